@@ -80,7 +80,9 @@ that reaches the block while the core is in reset is answered with status 1
 everything that the core reset does and also clears the AR output register
 and the record of outstanding reads, so ``mem_arvalid`` is low from the edge
 at which it takes effect. It must be asserted once after power is applied,
-while the memory port is idle, and is not used otherwise.
+together with the memory system's reset, and is not used otherwise. A read
+that is still outstanding when ``por_n`` is asserted alone may later be taken
+as the answer to a new read on its ID.
 
 2.3 Ring reset
 --------------

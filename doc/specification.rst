@@ -186,7 +186,11 @@ every later lookup reads the filled set. Its busy bit is cleared when its
 completion leaves stage P. A request parked on walker ``w`` becomes ready to
 replay when ``w``'s completion leaves stage P, and one that parks in that same
 cycle is ready at once. A request parked for any walker becomes ready when any
-completion leaves stage P. A replay keeps its replay-buffer slot until it
+completion leaves stage P, and also when the outstanding-read flag of a walker
+that is not busy clears. Without the second wake-up, a request that missed
+after a core reset, while every idle walker still waited for a stale read,
+would wait forever once those reads returned, since no completion would follow
+(found by the Murphi message model). A replay keeps its replay-buffer slot until it
 leaves stage P, so a replay that misses again parks in place. These rules keep
 two entries for one page out of a set and leave no request parked forever.
 The walker match and allocation were checked cycle by cycle in a Murphi model
@@ -257,7 +261,8 @@ engine named by ``mem_rid``.
 The AXI read master keeps one outstanding-read flag per ID. A flag is set when
 a read of that ID enters the AR output register and cleared by the read's last
 beat. The flags and the AR output register survive a core reset and are
-cleared by the power-on reset. During a core reset ``mem_rready`` is low and
+cleared by the power-on reset, which must therefore come together with the
+memory system's own reset. During a core reset ``mem_rready`` is low and
 an AR that is presented stays presented. After the reset, a beat on an ID
 whose engine has no walk is accepted and dropped, and allocation skips an
 engine while its flag is set. Because every read is a single beat and each ID

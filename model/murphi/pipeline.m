@@ -29,6 +29,7 @@ type
   Slot     : 0..REPLAY_SLOTS-1;
   Count    : 0..RESPONSE_SLOTS;
   Choice   : 0..WALKERS;           -- WALKERS means none
+  WayChoice: 0..WAYS;              -- WAYS means none
 
   OpKind   : enum { Lookup, Replay, Completion };
   WalkState: enum { WalkIdle, Walking, WalkDone, Completing };
@@ -50,8 +51,10 @@ type
     walker    : Walker;
     slot      : Slot;
     hit       : boolean;
+    free_way  : WayChoice;
     frame     : Page;
     fill      : boolean;
+    fill_way  : Way;
     parked    : boolean;
   end;
 
@@ -60,6 +63,7 @@ type
     matching : boolean;
     page     : Page;
     primary  : Request;
+    fill_way : Way;
     fill     : boolean;
     frame    : Page;
   end;
@@ -82,7 +86,7 @@ type
 -- ----------------------------------------------------------------------------
 var
   way          : array [Way] of Entry;
-  victim       : Way;
+  round_robin  : Way;
   stage_sram   : Op;
   stage_r      : Op;
   stage_s      : Op;
@@ -170,7 +174,8 @@ end;
 -- ----------------------------------------------------------------------------
 -- The inputs of the cycle are the offered request (valid and page), the
 -- channel's ch_rsp_ready, and the walk that ends in this cycle with its
--- outcome.
+-- outcome. Inputs that cannot matter are held at one value to avoid
+-- duplicate firings.
 ruleset offer : boolean; offer_page : Page; rsp_ready : boolean;
         finish : Choice; finish_fill : boolean do
 rule "cycle"
@@ -191,7 +196,6 @@ var
   head         : Request;
   issued       : boolean;
   w_hit        : boolean;
-  fill_way     : Way;
   released     : Slot;
   releasing    : boolean;
 begin
@@ -203,7 +207,7 @@ begin
   unmatched := WALKERS;
   releasing := false;
 
-  -- stage A: issue arbiter, on the state at the start of the cycle
+  -- issue arbiter at stage A, on the registered state
   issued := false;
   if response_count + in_flight() < RESPONSE_SLOTS then
     for w : Walker do
@@ -217,6 +221,7 @@ begin
         next_sram.fill := walker[w].fill;
         if walker[w].fill then
           next_sram.frame := walker[w].frame;
+          next_sram.fill_way := walker[w].fill_way;
         end;
       end;
     end;
@@ -344,6 +349,12 @@ begin
         walker[target].matching := true;
         walker[target].page := stage_s.page;
         walker[target].primary := stage_s.request;
+        if stage_s.free_way != WAYS then
+          walker[target].fill_way := stage_s.free_way;
+        else
+          walker[target].fill_way := round_robin;
+        end;
+        round_robin := (round_robin + 1) % WAYS;
         undefine walker[target].fill;
         undefine walker[target].frame;
         next_p.parked := false;
@@ -394,32 +405,25 @@ begin
     unmatched := stage_r.walker;
   end;
 
-  -- SRAM edge: a completion writes, a lookup reads
+  -- SRAM edge, fill write or lookup read
   next_r := stage_sram;
   if stage_sram.valid then
     if stage_sram.kind = Completion then
       if stage_sram.fill then
-        found := false;
-        for v : Way do
-          if !found & !way[v].valid then
-            fill_way := v;
-            found := true;
-          end;
-        end;
-        if !found then
-          fill_way := victim;
-          victim := (victim + 1) % WAYS;
-        end;
-        way[fill_way].valid := true;
-        way[fill_way].page := stage_sram.page;
-        way[fill_way].frame := stage_sram.frame;
+        way[stage_sram.fill_way].valid := true;
+        way[stage_sram.fill_way].page := stage_sram.page;
+        way[stage_sram.fill_way].frame := stage_sram.frame;
       end;
     else
       w_hit := false;
+      next_r.free_way := WAYS;
       for v : Way do
         if way[v].valid & way[v].page = stage_sram.page then
           w_hit := true;
           next_r.frame := way[v].frame;
+        end;
+        if !way[v].valid & next_r.free_way = WAYS then
+          next_r.free_way := v;
         end;
       end;
       next_r.hit := w_hit;
@@ -446,7 +450,7 @@ begin
     undefine way[v];
     way[v].valid := false;
   end;
-  victim := 0;
+  round_robin := 0;
   clear_op(stage_sram);
   clear_op(stage_r);
   clear_op(stage_s);
