@@ -9,6 +9,8 @@
     "rtl/ioat_round_robin.sv",
     "rtl/ioat_request_queue.sv",
     "rtl/ioat_way_slice.sv",
+    "rtl/ioat_walker_table.sv",
+    "rtl/ioat_replay_buffer.sv",
     "rtl/ioat_lookup.sv",
     "rtl/ioat_response_queue.sv",
     "rtl/ioat_purge.sv",
@@ -22,27 +24,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "por_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "por_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "slider_ioat_tb",
-    "files": ["tb/slider_ioat_tb.sv"],
+    "files": [
+      "tb/slider_ioat_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ioat_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/slider_ioat_func.sdc"]},
-  "goal": {"figure": "bench_hit_mtps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["RH11/RH70 MASSBUS controllers workbook"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/slider_ioat_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_mtps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "RH11/RH70 MASSBUS controllers workbook"
+    ]
+  }
 }

@@ -80,7 +80,9 @@ that reaches the block while the core is in reset is answered with status 1
 everything that the core reset does and also clears the AR output register
 and the record of outstanding reads, so ``mem_arvalid`` is low from the edge
 at which it takes effect. It must be asserted once after power is applied,
-together with the memory system's reset, and is not used otherwise. A read
+together with the memory system's reset, and is not used otherwise. A ring
+access made while ``por_n`` is low is answered with status 1 and may still be
+carried out when the power-on reset ends. A read
 that is still outstanding when ``por_n`` is asserted alone may later be taken
 as the answer to a new read on its ID.
 
@@ -292,7 +294,9 @@ The node handles a header as follows:
   response bit and the status set. The data word carries the register's value
   for a read and the written value for a write.
 
-An access addressed to this block is not carried out, and gets status 2, if
+The data word must follow its header directly or after one idle cycle. A
+frame addressed to this block whose data word comes later gets status 1 and
+is not carried out. An access addressed to this block is not carried out, and gets status 2, if
 either word has a parity error. It gets status 1 if the core is in reset or
 the previous access has not finished crossing to the core, and status 3 if
 the register number is not in section 5. Each access crosses to the core
@@ -397,7 +401,9 @@ A read address is above the real-storage limit when its bits 51:12 exceed
 
 The block caches successful translations, keyed by token, subchannel and
 page (virtual address bits 63 to 12), and walk results keyed by token and
-virtual address. A walk that ends in an exception caches nothing. Cached
+virtual address. A walk that ends in an exception fills no translation-cache
+entry, but the walk caches keep the region and segment results that it read
+without fault. Cached
 translations are used until a purge removes them, so the hub must quiesce
 and purge after it changes a table entry or a storage key (section 3.4).
 A translation-cache entry or walk-cache entry with a parity error is treated
