@@ -107,6 +107,18 @@ module ioat_lookup
     logic [1:0]  completion_access;
     logic [7:0]  completion_tag;
 
+    // The fill way is read from the walker table as the completion arrives and
+    // kept one-hot, which takes the table read and the decode off the issue
+    // path to the SRAM enables.
+    logic [WAYS-1:0] completion_victim;
+    logic [WAYS-1:0] victim_onehot;
+    logic [2:0]      victim_of_completion;
+
+    always_comb begin
+        victim_onehot = '0;
+        victim_onehot[victim_of_completion] = 1'b1;
+    end
+
     assign completion_accept = cmp_valid & cmp_ready;
     assign completion_next   = completion_accept | (completion_valid & ~grant_completion);
 
@@ -132,6 +144,7 @@ module ioat_lookup
 
     always_ff @(posedge completion_clk) begin
         completion_walker     <= cmp_walker;
+        completion_victim     <= victim_onehot;
         completion_status     <= cmp_status;
         completion_frame      <= cmp_frame;
         completion_acc        <= cmp_acc;
@@ -259,7 +272,6 @@ module ioat_lookup
     // Way enables and writes
     logic [WAYS-1:0] issue_enable;
     logic [WAYS-1:0] issue_write;
-    logic [2:0]      victim_of_completion;
 
     always_comb begin
         issue_enable = '0;
@@ -273,8 +285,8 @@ module ioat_lookup
             end
         end else if (grant_completion) begin
             if (completion_status == STATUS_TRANSLATED) begin
-                issue_enable[victim_of_completion] = 1'b1;
-                issue_write[victim_of_completion]  = 1'b1;
+                issue_enable = completion_victim;
+                issue_write  = completion_victim;
             end
         end else if (grant_replay | grant_new) begin
             issue_enable = '1;
@@ -786,7 +798,7 @@ module ioat_lookup
         .match_clear_walker (m_walker),
         .busy_clear         (s_completion),
         .busy_clear_walker  (s_walker),
-        .read_walker        (completion_walker),
+        .read_walker        (cmp_walker),
         .read_victim        (victim_of_completion),
         .busy               (walker_busy)
     );
