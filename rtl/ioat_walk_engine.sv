@@ -245,7 +245,8 @@ module ioat_walk_engine
         end else if (level_q == LEVEL_PAGE) begin
             beat_fault = entry_invalid;
         end else begin
-            beat_fault = 1'b0;
+            beat_fault  = 1'b0;
+            beat_status = STATUS_TRANSLATED[2:0];
         end
     end
 
@@ -406,7 +407,6 @@ module ioat_walk_engine
                     end else begin
                         acc_q        <= key_fields[7:4];
                         fetch_prot_q <= key_fields[3];
-                        status_q     <= STATUS_TRANSLATED[2:0];
                     end
                 end
             end
