@@ -61,7 +61,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=backpressure",
+      "+test=quiesce",
+      "+test=errors",
+      "+test=ring",
+      "+test=resets",
+      "+test=reset_ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

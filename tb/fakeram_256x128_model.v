@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128_model.v : behavioural model of the 256x128 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+    input              clk,
+    input              ce_in,
+    input              we_in,
+    input      [7:0]   addr_in,
+    input      [127:0] wd_in,
+    output reg [127:0] rd_out
+);
+
+    reg [127:0] memory [0:255];
+    integer     i;
+
+    // Random contents at power-up
+    initial begin
+        for (i = 0; i < 256; i = i + 1)
+            memory[i] = {$urandom, $urandom, $urandom, $urandom};
+        rd_out = {$urandom, $urandom, $urandom, $urandom};
+    end
+
+    // A read in a write cycle returns the old word. An unknown address or
+    // write enable corrupts the whole array, as the macro gives no guarantee.
+    always @(posedge clk) begin
+        if (ce_in === 1'b1) begin
+            if ((^addr_in === 1'bx) || (we_in !== 1'b0 && we_in !== 1'b1)) begin
+                for (i = 0; i < 256; i = i + 1)
+                    memory[i] <= {128{1'bx}};
+                rd_out <= {128{1'bx}};
+            end else begin
+                rd_out <= memory[addr_in];
+                if (we_in)
+                    memory[addr_in] <= wd_in;
+            end
+        end else begin
+            rd_out <= {128{1'bx}};
+        end
+    end
+
+endmodule
