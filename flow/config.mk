@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------
+# config.mk : ORFS settings for the flat slider_ioat block
+# ------------------------------------------------------------------------
+
+export DESIGN_NAME     = slider_ioat
+export DESIGN_NICKNAME = slider_ioat
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = constraints/slider_ioat_flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ORFS looks for the period only in SDC_FILE, which sources its clocks
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Map at the slow corner. The first Vt gives flip-flops and clock buffers.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# Adders go to ABC rather than to the kit's slow full-adder cells
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# ------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------
+
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
+
+# ------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------
+
+# L in a 200.34 um box, north-east quarter cut away, core 2.16 um inside
+# every edge: 28,390 um2 of core, 51% for 7,250 um2 of placed cells
+export DIE_AREA  = 0 0  200.34 0  200.34 100.17  100.17 100.17  100.17 200.34  0 200.34
+export CORE_AREA = 2.16 2.16  198.18 2.16  198.18 98.01  98.01 98.01  98.01 198.18  2.16 198.18
+
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/pins.tcl
+export PIN_ORDER_FILE       = $(DESIGN_DIR)/pin_order.txt
+export TAPCELL_TCL          = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/post_global_place.tcl
+export SCAN_CHAINS_FILE       = $(RESULTS_DIR)/scan_chains.txt
+export POST_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/place_report.tcl
+
+# The stock metrics take minutes a stage; place_report.tcl replaces them
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again against
+# the built tree
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 5
+
+# ------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------
+
+# M8 and M9 carry only the supply mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------
+# flow.mk : make targets from synthesis to the clock tree
+# ------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= build/flow
+FLOW_CONFIG  ?= flow/config.mk
+FLOW_CORES   := 8
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slider_ioat/base
+
+# The platform's own list is replaced on the command line, where it must be
+# given whole. DFFHQx4 has no scan twin, so Yosys must not map to it, and
+# flip-flops stay on LVT when repair swaps Vt.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
+	DFF*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(FLOW_ARGS)
+
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := $(wildcard constraints/*.sdc)
+
+SYNTH_NETLIST := $(FLOW_RESULTS)/1_synth.v
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
+PLACE_ODB     := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB       := $(FLOW_RESULTS)/4_cts.odb
+
+# ------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts early check-floorplan test-floorplan-check
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACE_ODB)
+cts: $(CTS_ODB)
+
+$(SYNTH_NETLIST): $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) flow/flow.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) flow/scan_swap.tcl flow/pins.tcl flow/pin_order.txt \
+		flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl
+	$(ORFS) do-floorplan
+
+$(PLACE_ODB): $(FLOORPLAN_ODB) flow/post_global_place.tcl flow/scan_stitch.tcl \
+		flow/place_report.tcl
+	$(ORFS) do-place
+
+$(CTS_ODB): $(PLACE_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl
+	$(ORFS) do-cts
+
+# ------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------
+
+early: $(PLACE_ODB)
+	signoff run signoff/slider_ioat.toml --early $(PLACE_ODB)
+
+CHECK_FLOORPLAN = FLOW_CONFIG=$(FLOW_CONFIG) PIN_ORDER_FILE=flow/pin_order.txt \
+	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACE_ODB)
+	CHECK_ODB=$(PLACE_ODB) $(CHECK_FLOORPLAN)
+
+# A copy of the placed database with one TLB way moved into the notch must
+# fail the check.
+test-floorplan-check: $(PLACE_ODB)
+	mkdir -p $(FLOW_WORK)/tests
+	GOOD_ODB=$(PLACE_ODB) BAD_ODB=$(FLOW_WORK)/tests/macro_in_notch.odb \
+		openroad -no_init -no_splash -exit tests/cases/macro_in_notch.tcl
+	@if CHECK_ODB=$(FLOW_WORK)/tests/macro_in_notch.odb $(CHECK_FLOORPLAN) \
+		> $(FLOW_WORK)/tests/macro_in_notch.log 2>&1; then \
+		echo "check_floorplan passed a macro in the notch"; exit 1; \
+	fi
+	@grep '^FAIL notch' $(FLOW_WORK)/tests/macro_in_notch.log || \
+		{ echo "check_floorplan failed, but not on the notch"; exit 1; }
+	@echo "check_floorplan rejected a macro in the notch"
