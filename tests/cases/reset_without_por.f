@@ -1,0 +1,4 @@
+# ------------------------------------------------------------------------
+# reset_without_por.f : reset run with por_n never asserted
+# ------------------------------------------------------------------------
++por_edges=0
