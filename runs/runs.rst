@@ -1,0 +1,48 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of Slider-IOAT flow and verification runs
+.. ----------------------------------------------------------------------------
+
+==================
+Slider-IOAT runs
+==================
+
+1. Flow runs
+============
+
+The table below lists every flow run on the real RTL. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with the flow SDC, placement parasitics, ideal
+clocks, 5% OCV and 30 ps setup uncertainty. Utilization is standard-cell area
+over the L core less the macros (specification section 10.2). Cells are
+counted as sign-off counts them, without taps and fill. Runs 1 to 6 were made
+on the working tree before the flow was first committed; run 7 is commit
+25ab73b, rebuilt identically from a clean clone by the CI script.
+
+===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
+Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cells    Util     SLVT  Record
+===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
+1     before ed3e1 194.40    place     -3124     large     n/a        0     34,939 s 48.3%    8.5%  ``run01_first_trial.rst``
+2     before ed3e1 192.24    place     +8.1      0         n/a        n/a   35,721   50.8%    3.7%  ``run01_first_trial.rst``
+3     ed3e1a1      192.24    place     -115.6    -525.5    n/a        n/a   42,629   60.5%    4.1%  ``run03_twelve_walkers.rst``
+4     53b309a      200.34    dpl fail  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run04_corner_blockage.rst``
+4b    53b309a      200.34    place     +20.1     0         -12.0      225   42,398   50.6%    4.1%  ``run04_corner_blockage.rst``
+5     53b309a      200.34    place     +19.6     0         n/a        73    42,335   50.6%    4.1%  ``run05_channel_density.rst``
+5c    53b309a      200.34    cts       +12.0     0         +1.9       n/a   51,475   56.7%    n/a   ``run05_channel_density.rst``
+6     e76ddc6      200.34    place     +13.5     0         n/a        n/a   42,284   50.4%    3.6%  ``run07_trial_placement.rst``
+7     25ab73b      200.34    place     +3.2      0         n/a        n/a   42,274   50.4%    3.6%  ``run07_trial_placement.rst``
+===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
+
+"34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
+is the overflow in gcells of a global route made on that placement outside
+the flow. No run has reached detailed routing, so the DRC column is left out.
+
+2. Verification runs
+====================
+
+The table below lists the verification runs that decided something.
+
+========================= ========= =========================================================== ================================
+Run                       Commit    Result                                                      Record
+========================= ========= =========================================================== ================================
+Murphi models             97ee20e   Both pass; message model found a parked-forever request     ``model_murphi.rst``
+Function (sign-off)       e76ddc6   design, bench, coverage, mutants PASS; 7 survivors          ``function_first.rst``
+========================= ========= =========================================================== ================================
