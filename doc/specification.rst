@@ -52,8 +52,8 @@ Wrappers                  ``ioat_sram_256x128``, ``ioat_clock_gate``, ``ioat_syn
 ========================= ====================== ==============================================================
 
 NUM_WALKS is a parameter of the top level, 8 planned and 4 to 12 allowed. It
-is set from the trial flow so that the placed cell count comes nearest 51,000
-(section 10.3).
+is set to 12 from the trial flow, so that the placed cell count comes nearest
+51,000 (section 10.4).
 
 3. Clocks and resets
 ====================
@@ -423,12 +423,64 @@ macro area. Only this measure gives both targets, 51% for the base and about
 the L needs 7,000 / 0.51 + 14,045 = 27,770 um2, three quarters of a square of
 about 192 um a side.
 
-10.3 Walk count
+10.3 Outline and channels
+-------------------------
+
+The core lies 2.16 um (eight rows) inside every edge of the die, the notch
+edges included. For a box of side ``2h`` the L core is then
+``(h - 4.32)(3h - 4.32)`` um2. The trial placement has 7,250 um2 of standard
+cells, so 51% needs 7,250 / 0.51 + 14,045 = 28,260 um2 of L core.
+``h`` = 100.17 um puts the core edges on the row and site grid and gives
+28,390 um2, so the box is 200.34 um a side and each arm has 95.85 um of core.
+This is the trial outline; the outline of the base revision is fixed at RTL
+freeze from the frozen netlist's area by the same formula.
+
+The macros stand upright in facing pairs, with their pin edges towards a
+channel of 9.72 um (180 sites) that holds the two way slices of about 50
+flip-flops each, a 1.08 um row halo on each macro edge and the M4 pin escape.
+A facing pair is 43.16 um wide, so two pairs take 86.32 um of an arm and leave
+a 9.53 um strip. The regions are given in the table below.
+
+============================================ =========================================================
+Region                                       Contents
+============================================ =========================================================
+North-west quadrant                          Ways 0 and 1, and 2 and 3, as facing pairs flush with the notch edge; a 9.53 um strip on the west
+South-east quadrant                          Ways 4 and 5, and 6 and 7, as facing pairs flush with the notch edge; an 11.85 um strip along the south edge
+South-west corner                            Region and segment caches as one facing pair
+South-west quadrant, remainder               Request and response queues at the west pins, issue, merge, walker table, replay buffer, purge engine, walk engines and the AXI port
+Inside corner                                A 16.2 um square partial placement blockage at 50% density
+North strip of the west arm (8.1 um)         Ring node, configuration registers, reset synchronizers
+============================================ =========================================================
+
+Each channel carries a 40% partial placement blockage, so that the walk
+engines gather in the south-west quadrant instead of straddling way 4. The
+blockages are made soft after global placement, because the detailed placer
+takes a hard partial blockage as full. The channel pins start at y = 88.32 um
+on the west edge at a 0.192 um step, the memory pins lie between x = 47.48 and
+109.70 um on the south edge, and the ring, quiesce, test and clock pins run
+along the north edge of the west arm with ``clk`` nearest the inside corner.
+``flow/pin_order.txt`` holds the order, and the final revision keeps it.
+
+10.4 Walk count
 ---------------
 
 NUM_WALKS is set so that the placed cell count of the trial flow, with scan
-flip-flops and clock gates, comes nearest 51,000. The step per engine is
-measured from the synthesized netlist.
+flip-flops and clock gates, comes nearest 51,000. A walk engine measures
+1,459 cells (the slope of the table walker's synthesized count from 4 to 12
+engines). The trial placement had 35,721 cells at 8 engines and 42,629 at 12,
+and the clock tree trial brought the latter to 51,475 with its hold buffers.
+NUM_WALKS is therefore 12, the largest value allowed.
+
+10.5 Clock tree
+---------------
+
+The clock enters on the north edge near the inside corner. Clock wires are
+estimated on M5. The SRAM clock pins are taken off the tree before it is
+built and joined to the leaf of the nearest flip-flop on the same net
+afterwards, so that the macros are clocked with the stage R registers instead
+of ahead of them on a macro tree. The SDC is read again once the tree is
+built, so that the port budgets count from the mean clock arrival, and timing
+is repaired at both corners.
 
 11. Budgets
 ===========
