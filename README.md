@@ -39,7 +39,7 @@ measured so far and the run that gave it.
 | NUM_WALKS | 4 to 12, nearest 51,000 placed | 12 | run record `runs/run03_twelve_walkers.rst` |
 | SLVT share of cells | at most 28% | 3.6% | flow run 7, 25ab73b |
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 640, 641 and 434 flip-flops, all flushed | `make scan-shift` on run 7's placement |
-| Reset | no control output unknown after reset | 26 of 26 items pass (8 control outputs and 16 scan outputs, and checks of their timing) | `make reset-sim` on run 7's netlist |
+| Reset | no control output unknown after reset | 26 of 26 items pass: an unknown start, the sweep, and 8 control and 16 scan outputs known after reset | `make reset-sim` on run 7's netlist |
 | Line and branch coverage | 90% | 99.37% and 98.53% | function run, e76ddc6 |
 | Mutants caught | 85% over all, 70% in control | 86.7% and 85% | function run, e76ddc6 |
 | Hold, routing, DRC, LVS, IR drop 3% per rail | sign-off | not run yet | |
