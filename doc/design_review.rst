@@ -43,7 +43,7 @@ are named by their plusargs as sign-off names them.
      - Serious
      - Walker table and allocation beside stage S, updated at its end; the miss
        carries its walker number (specification 4.4).
-     - ``test=misses``; Murphi pipeline model
+     - ``test=misses``, ``test=random +seed=1``; Murphi pipeline model
    * - DR-3
      - A request that parked while an exception walk's completion was in stage
        P was never woken.
@@ -78,7 +78,7 @@ are named by their plusargs as sign-off names them.
        errors, and the pin order is fixed at the base revision.
      - Serious
      - One parity bit per byte on every port.
-     - ``test=parity``
+     - ``test=errors``
    * - DR-8
      - Registered ready inputs made the output register hand a response or a
        read over twice.
@@ -128,20 +128,22 @@ are named by their plusargs as sign-off names them.
        an entry that the purged subchannel still hit.
      - Serious
      - The subchannel is part of the hit compare and the walker match.
-     - ``test=purge``
+     - ``test=quiesce``
    * - SR-3
      - An asynchronously asserted reset dropped handshake outputs inside the
        running hub's setup window.
      - Serious
      - Reset assertion is synchronized too (specification 3.2).
-     - ``test=resets``
+     - ``test=resets``, ``test=reset_ring``; every run checks that ready and
+       valid outputs fall at the edge at which a reset takes effect
    * - SR-4
      - No reset could clear an AR register that powered up presenting a
        random read.
      - Serious
      - Power-on reset input ``por_n`` clears the state that the core reset
        keeps.
-     - ``test=resets``
+     - ``test=resets``; ``make reset-sim``, whose bad input without
+       ``por_n`` leaves ``mem_arvalid`` unknown
    * - SR-5
      - A region-cache hit skipped the segment-table length check.
      - Serious
