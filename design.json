@@ -70,7 +70,9 @@
       "+test=resets",
       "+test=reset_ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=wakeup",
+      "+test=sram_parity +sram_flip_bit=77"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,12 +13,24 @@ module fakeram_256x128 (
 
     reg [127:0] memory [0:255];
     integer     i;
+    integer     flip_bit;
+    reg         flip_armed;
 
     // Random contents at power-up
     initial begin
         for (i = 0; i < 256; i = i + 1)
             memory[i] = {$urandom, $urandom, $urandom, $urandom};
         rd_out = {$urandom, $urandom, $urandom, $urandom};
+    end
+
+    // Fault injection for parity tests. With +sram_flip_bit=N each instance
+    // stores bit N inverted in the first word written with bit 0 (valid) set,
+    // and is exact from then on.
+    initial begin
+        flip_bit = 0;
+        flip_armed = 1'b0;
+        if ($value$plusargs("sram_flip_bit=%d", flip_bit))
+            flip_armed = (flip_bit >= 0 && flip_bit < 128);
     end
 
     // A read in a write cycle returns the old word. An unknown address or
@@ -31,8 +43,12 @@ module fakeram_256x128 (
                 rd_out <= {128{1'bx}};
             end else begin
                 rd_out <= memory[addr_in];
-                if (we_in)
+                if (we_in && flip_armed && wd_in[0]) begin
+                    memory[addr_in] <= wd_in ^ ({127'b0, 1'b1} << flip_bit);
+                    flip_armed <= 1'b0;
+                end else if (we_in) begin
                     memory[addr_in] <= wd_in;
+                end
             end
         end else begin
             rd_out <= {128{1'bx}};

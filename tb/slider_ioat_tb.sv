@@ -921,14 +921,46 @@ module slider_ioat_tb;
     int          late_in_traffic = 0;
     int          spurious_beats = 0;
     int          page_reads [longint unsigned];
+    int          entry_reads [longint unsigned];
     bit          slow_reads [longint unsigned];
     bit          check_legal = 1;
+    int          arready_spacing = 0;
+
+    // Round-robin order of the AR arbiter
+    bit          order_check = 0;
+    int          order_accepts = 0;
+    int          order_last = -1;
+    int          order_before = -1;
+    bit          order_finished [0:15];
 
     function automatic int busy_reads();
         int count = 0;
         for (int i = 0; i < 16; i++)
             count += int'(read_busy[i]);
         return count;
+    endfunction
+
+    // With every engine asking for a read at each arbitration, the IDs must
+    // follow each other in turn. An engine may be passed over only when its
+    // walk has read its key, or when it was granted just before the last one
+    // and so still waits for its beat. The first four reads are left out,
+    // because they are granted before every engine has started.
+    function automatic void check_read_order(int id, logic [63:0] address);
+        int skipped;
+        if (order_accepts >= 4 && order_last >= 0) begin
+            skipped = (order_last + 1) % num_walks;
+            while (skipped != id && skipped != order_last) begin
+                if (!order_finished[skipped] && skipped != order_before)
+                    fail($sformatf("AR ID %0d followed ID %0d while engine %0d was waiting for its turn",
+                                   id, order_last, skipped));
+                skipped = (skipped + 1) % num_walks;
+            end
+        end
+        if (address[51:12] >= config_skto() && address[51:12] < config_skto() + 40'h100)
+            order_finished[id] = 1;
+        order_before = order_last;
+        order_last = id;
+        order_accepts++;
     endfunction
 
     function automatic void accept_read();
@@ -958,6 +990,12 @@ module slider_ioat_tb;
             else
                 page_reads[index] = 1;
         end
+        if (entry_reads.exists(index))
+            entry_reads[index]++;
+        else
+            entry_reads[index] = 1;
+        if (order_check)
+            check_read_order(id, mem_araddr);
         read_busy[id] = 1;
         read_data[id] = memory_word(mem_araddr);
         read_response[id] = 2'b00;
@@ -1068,7 +1106,9 @@ module slider_ioat_tb;
         mem_rvalid <= beat_active;
         mem_rid <= 4'(beat_id);
         mem_rlast <= 1'b1;
-        mem_arready <= armed && !por_active && !ar_block && random_below(100) < arready_percent;
+        mem_arready <= armed && !por_active && !ar_block &&
+                       (arready_spacing > 0 ? cycle % arready_spacing == 0
+                                            : random_below(100) < arready_percent);
     end
 
     // ========================================================================
@@ -2051,6 +2091,26 @@ module slider_ioat_tb;
             send(traffic_request(page, 3));
         end
         wait_idle();
+
+        // Every engine on a cold walk of its own token, one read accepted
+        // every 40 cycles
+        latency_min = 2;
+        latency_span = 2;
+        request_gap = 0;
+        arready_spacing = 40;
+        for (int i = 0; i < 16; i++)
+            order_finished[i] = (i >= num_walks);
+        order_check = 1;
+        for (int i = 0; i < num_walks; i++) begin
+            token = create_token(3, 3);
+            page = new_page(token, 8'hA0 + i, 1);
+            send_page(page.token, page.vaddr);
+        end
+        wait_idle();
+        order_check = 0;
+        arready_spacing = 0;
+        if (order_accepts < 6 * num_walks)
+            fail($sformatf("only %0d reads for %0d walks started together", order_accepts, num_walks));
     endtask
 
     // Channel back-pressure with walkers busy and requests parked (DR-1, DR-8)
@@ -2117,6 +2177,8 @@ module slider_ioat_tb;
         page_t       page;
         page_t       token_pages [$];
         walk_t       walk;
+        longint unsigned segment_index;
+        int          segment_reads;
 
         token = create_token(3, 3);
         other = create_token(2, 3);
@@ -2158,6 +2220,11 @@ module slider_ioat_tb;
             send_page(other, page.vaddr);
         end
         wait_idle();
+        page = new_page(other, 8'hE8, 1);
+        send_page(other, page.vaddr);
+        wait_idle();
+        segment_index = path_address(other, page.vaddr, 0) >> 3;
+        segment_reads = entry_reads[segment_index];
         quiesce_enter();
         address = path_address(token, token_pages[0].vaddr, 0);
         set_word(address, segment_entry({allocate_table(1), 1'b0}, 1'b0, 1'b0));
@@ -2165,6 +2232,14 @@ module slider_ioat_tb;
             void'(map_page(token, token_pages[i].vaddr, random_frame(), i == 0, 8'h00));
         purge(OP_TOKEN, {24'b0, token});
         quiesce_exit();
+
+        // The other token's segment is still cached, so its next walk in
+        // that segment starts at the page entry
+        page = new_page(other, 8'hE9, 1);
+        send_page(other, page.vaddr);
+        wait_idle();
+        if (entry_reads[segment_index] != segment_reads)
+            fail($sformatf("purge of token %h dropped the segment-cache entry of token %h", token, other));
         foreach (token_pages[i]) begin
             send(make_request(token, token_pages[i].vaddr, 16'h0010, 4'h0, 2'b01));
             send_page(other, pages[pages.size() - 1 - i].vaddr);
@@ -2273,6 +2348,27 @@ module slider_ioat_tb;
         end
         expect_register(REG_ERROR_LOG, 32'h04, 32'hFF);
 
+        // Parity error on each engine in turn, while every engine below it
+        // still walks and completes after it
+        for (int engine = 0; engine < num_walks; engine++) begin
+            for (int i = 0; i < engine; i++) begin
+                page = new_page(tokens[1], -1, 16);
+                slow_reads[path_address(page.token, page.vaddr, -1) >> 3] = 1;
+                send_page(page.token, page.vaddr);
+            end
+            wait_cycles(engine * 2 + 60);
+            page = new_page(tokens[1], -1, 16);
+            inject_address = longint'(path_address(page.token, page.vaddr, -1));
+            inject_kind = 1;
+            inject_byte = engine % 9;
+            request = make_request(page.token, page.vaddr);
+            request.forced_status = 4;
+            send(request);
+            wait_idle();
+            if (inject_address >= 0)
+                fail($sformatf("the parity error for engine %0d was not injected", engine));
+        end
+
         // Error responses on the page entry and on the key word
         for (int kind = 1; kind < 4; kind++) begin
             page = new_page(tokens[2], -1, 16);
@@ -2377,7 +2473,9 @@ module slider_ioat_tb;
             send(make_request(page.token, page.vaddr, 16'h10, 4'(key), 2'b00));
         wait_idle();
 
-        // Translation disabled
+        // Translation disabled: a cached page neither hits nor misses
+        for (int number = REG_HIT; number <= REG_EXCEPT; number++)
+            ring_write(number, 32'h0);
         ring_write(REG_CONTROL, 32'h0);
         for (int i = 0; i < 4; i++)
             send_page(page.token, page.vaddr);
@@ -2385,7 +2483,14 @@ module slider_ioat_tb;
         request.parity_flip = 14'h0004;
         send(request);
         wait_idle();
+        expect_register(REG_HIT, 32'd0);
+        expect_register(REG_MISS, 32'd0);
+        expect_register(REG_WALK, 32'd0);
+        expect_register(REG_EXCEPT, 32'd5);
         ring_write(REG_CONTROL, 32'h1);
+        send_page(page.token, page.vaddr);
+        wait_idle();
+        expect_register(REG_HIT, 32'd1);
 
         // Out-of-order IDs: hold every beat, then return the highest ID first
         r_block = 1;
@@ -2906,6 +3011,130 @@ module slider_ioat_tb;
         ring_background = 0;
     endtask
 
+    // Stale reads across a core reset and a miss that must wait for them
+    // (Slider-IOAT specification, section 4.4)
+    task automatic run_wakeup();
+        logic [15:0] token;
+        page_t       page;
+        int          waited;
+        int          reads_before;
+        int          late_before;
+
+        token = create_token(3, 3);
+        check_traffic(20);
+
+        // A read outstanding on every engine, its beat held at the memory
+        r_block = 1;
+        late_min = 20;
+        late_span = 20;
+        for (int i = 0; i < num_walks; i++) begin
+            page = new_page(token, -1, 64);
+            send_page(token, page.vaddr);
+        end
+        waited = 0;
+        while (busy_reads() < num_walks && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (busy_reads() < num_walks)
+            fail($sformatf("only %0d of %0d engines had a read outstanding", busy_reads(), num_walks));
+
+        // Shortest core reset, then one miss to a new page. Every walker is
+        // idle, but none is free while its ID still carries a read.
+        late_before = late_beats;
+        core_reset(4);
+        restart_after_reset();
+        page = new_page(token, -1, 64);
+        reads_before = reads_accepted;
+        send_page(token, page.vaddr);
+        wait_cycles(300);
+        if (reads_accepted != reads_before)
+            fail("a walk started while every ID still carried a read");
+        if (expected.num() != 1)
+            fail($sformatf("%0d requests outstanding before the held beats return, expected 1",
+                           expected.num()));
+
+        // Release the held beats: the walk must start and the miss be answered
+        r_block = 0;
+        waited = 0;
+        while (reads_accepted == reads_before && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (reads_accepted == reads_before)
+            fail("no walk started within 400 cycles of the held beats' release");
+        waited = 0;
+        while (expected.num() != 0 && waited < 1500) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (expected.num() != 0)
+            fail("the parked miss was not answered within 1500 cycles of the release");
+        if (late_beats - late_before != num_walks)
+            fail($sformatf("%0d of %0d held beats came back", late_beats - late_before, num_walks));
+
+        // The block must then be able to quiesce
+        @(posedge clk);
+        qui_req <= 1'b1;
+        waited = 0;
+        do begin
+            @(posedge clk);
+            waited++;
+        end while (!qui_ack && waited < 500);
+        if (!qui_ack)
+            fail("qui_ack did not rise within 500 cycles after the parked miss");
+        quiesce_exit();
+        check_traffic(20);
+    endtask
+
+    // Translation-cache and walk-cache entries stored with one bit flipped
+    // (the SRAM model's +sram_flip_bit): each is treated as absent
+    task automatic run_sram_parity();
+        logic [15:0]     token;
+        page_t           set_pages [$];
+        longint unsigned asce_index;
+        longint unsigned index;
+
+        if (!$test$plusargs("sram_flip_bit"))
+            fail("run sram_parity needs +sram_flip_bit so that the SRAM model corrupts a word");
+        token = create_token(3, 3);
+        asce_index = asce_address(token) >> 3;
+        for (int way = 0; way < 8; way++)
+            set_pages.push_back(new_page(token, 8'h5A, 64));
+
+        // Each page twice in turn. Its first fill lands in a way that still
+        // has its flip to come, so the second request must walk again, and
+        // the refill takes the same way because a bad entry counts as free.
+        foreach (set_pages[i]) begin
+            index = path_address(token, set_pages[i].vaddr, -1) >> 3;
+            send_page(token, set_pages[i].vaddr);
+            wait_idle();
+            send_page(token, set_pages[i].vaddr);
+            wait_idle();
+            if (page_reads[index] != 2)
+                fail($sformatf("page entry of way %0d read %0d times, expected 2", i, page_reads[index]));
+            expect_register(REG_ERROR_LOG, i == 0 ? 32'h30 : 32'h10, 32'hFF);
+            ring_write(REG_ERROR_LOG, 32'hFF);
+        end
+
+        // Only the first page's walks read the ASCE: the first walk was cold,
+        // and the second found the region and segment entries bad
+        if (entry_reads[asce_index] != 2)
+            fail($sformatf("ASCE read %0d times, expected 2", entry_reads[asce_index]));
+
+        // The refilled entries hit
+        for (int number = REG_HIT; number <= REG_WALK; number++)
+            ring_write(number, 32'h0);
+        foreach (set_pages[i])
+            send_page(token, set_pages[i].vaddr);
+        wait_idle();
+        expect_register(REG_HIT, 32'd8);
+        expect_register(REG_MISS, 32'd0);
+        expect_register(REG_WALK, 32'd0);
+        expect_register(REG_ERROR_LOG, 32'h00, 32'hFF);
+        check_traffic(40);
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -2948,6 +3177,8 @@ module slider_ioat_tb;
             "resets":       run_resets();
             "reset_ring":   run_reset_ring();
             "random":       run_random();
+            "wakeup":       run_wakeup();
+            "sram_parity":  run_sram_parity();
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
 
