@@ -41,7 +41,7 @@ measured so far and the run that gave it.
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 640, 641 and 434 flip-flops, all flushed | `make scan-shift` on run 7's placement |
 | Reset | no control output unknown after reset | 26 of 26 items pass: an unknown start, the sweep, and 8 control and 16 scan outputs known after reset | `make reset-sim` on run 7's netlist |
 | Line and branch coverage | 90% | 99.37% and 98.53% | function run, e76ddc6 |
-| Mutants caught | 85% over all, 70% in control | 86.7% and 85% | function run, e76ddc6 |
+| Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | `runs/function_survivors.rst` |
 | Hold, routing, DRC, LVS, IR drop 3% per rail | sign-off | not run yet | |
 
 The clock tree trial on run 5 met setup (+12.0 ps) and hold (+1.9 ps) at both
