@@ -39,17 +39,17 @@ The clock must run while a reset is asserted.
 
 The table below lists the clocks and resets.
 
-=============  =========  =====================================================
-Port           Type       Function
-=============  =========  =====================================================
-``clk``        clock      Core clock, 1.0 ns
-``ring_clk``   clock      Configuration ring clock, 10 ns, asynchronous to clk
-``rst_n``      reset      Core reset, active low, on clk
-``por_n``      reset      Power-on reset, active low, on clk
-``ring_rst_n`` reset      Ring reset, active low, on ring_clk
-``test_mode``  test       1 in scan test: the synchronizers are bypassed
-``scan_en``    test       Scan shift enable
-=============  =========  =====================================================
+==============  =====  ====================================================
+Port            Type   Function
+==============  =====  ====================================================
+``clk``         clock  Core clock, 1.0 ns
+``ring_clk``    clock  Configuration ring clock, 10 ns, asynchronous to clk
+``rst_n``       reset  Core reset, active low, on clk
+``por_n``       reset  Power-on reset, active low, on clk
+``ring_rst_n``  reset  Ring reset, active low, on ring_clk
+``test_mode``   test   1 in scan test: the synchronizers are bypassed
+``scan_en``     test   Scan shift enable
+==============  =====  ====================================================
 
 2.1 Core reset
 --------------
@@ -468,19 +468,19 @@ completion. Up to NUM_WALKS walks run at once.
 
 The outcome where requests can meet on one address or resource is as follows.
 
-==================================================== =====================================================================
-Case                                                 Outcome
-==================================================== =====================================================================
-Two requests for one token, subchannel and page      Both get the same translation. At most one walk is made for the page at a time; the later request waits for it and then uses its result. Their responses may leave in either order.
-Requests for one page under different subchannels    Each subchannel has its own cached translation and its own walk.
-Requests for pages of one set                        Each is translated. A set holds at most one entry for a token, subchannel and page.
-A fill and a lookup of the same set                  A lookup accepted after the fill's walk has ended sees the fill. One that is already in the pipeline waits for the walk and then uses it.
-A walk that ends in an exception with requests waiting The waiting requests are looked up again and each walks on its own.
-More misses than walk engines                        The extra misses wait for a free engine. Every request is answered.
-Responses held back by the channel                   Requests are still accepted until the queues are full. Nothing is lost or answered twice.
-A purge and channel traffic                          Cannot meet: purges are accepted only while the block is quiesced.
-A ring access and a core reset                       The access gets status 1 and has no effect.
-A ring access and a ring reset                       The access may or may not be carried out and is not answered.
-A core reset and outstanding memory reads            The reads are drained after the reset. Their data is never used.
-Several reads outstanding on different IDs           Their data may return in any order.
-==================================================== =====================================================================
+======================================================  ===================================================================================================================================================================================
+Case                                                    Outcome
+======================================================  ===================================================================================================================================================================================
+Two requests for one token, subchannel and page         Both get the same translation. At most one walk is made for the page at a time; the later request waits for it and then uses its result. Their responses may leave in either order.
+Requests for one page under different subchannels       Each subchannel has its own cached translation and its own walk.
+Requests for pages of one set                           Each is translated. A set holds at most one entry for a token, subchannel and page.
+A fill and a lookup of the same set                     A lookup accepted after the fill's walk has ended sees the fill. One that is already in the pipeline waits for the walk and then uses it.
+A walk that ends in an exception with requests waiting  The waiting requests are looked up again and each walks on its own.
+More misses than walk engines                           The extra misses wait for a free engine. Every request is answered.
+Responses held back by the channel                      Requests are still accepted until the queues are full. Nothing is lost or answered twice.
+A purge and channel traffic                             Cannot meet: purges are accepted only while the block is quiesced.
+A ring access and a core reset                          The access gets status 1 and has no effect.
+A ring access and a ring reset                          The access may or may not be carried out and is not answered.
+A core reset and outstanding memory reads               The reads are drained after the reset. Their data is never used.
+Several reads outstanding on different IDs              Their data may return in any order.
+======================================================  ===================================================================================================================================================================================

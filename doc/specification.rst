@@ -34,22 +34,22 @@ Slider-IOAT interface document. This document gives the design behind them.
 The block has six units and four support modules. Every SRAM, clock gate and
 synchronizer is instantiated through a wrapper.
 
-========================= ====================== ==============================================================
-Unit                      Module                 Contents
-========================= ====================== ==============================================================
-Request queue             ``ioat_request_queue`` Input register at the pins, 8-entry FIFO, request parity check
-Combined-translation cache ``ioat_lookup``       Issue arbiter, 8 way slices, merge, key and protection check, walker table, allocation, 8-entry replay buffer
-Way slice                 ``ioat_way_slice``     One TLB way: SRAM wrapper, tag compare, entry parity, masked entry output
-Walk cache                ``ioat_walk_cache``    Region cache and segment cache, one 256x128 macro each, direct mapped
-Table walker              ``ioat_table_walker``  NUM_WALKS walk engines, walk-cache and completion arbiters, AXI4 read master
-Walk engine               ``ioat_walk_engine``   One walk: request, state, table address and checks
-AXI read master           ``ioat_axi_read``      AR arbiter and output register, outstanding-read flags, R demultiplexer
-Purge engine              ``ioat_purge``         Quiesce handshake, purge sweep, initialization sweep
-Response queue            ``ioat_response_queue`` 8-entry FIFO with a bypass into the output register
-Ring node                 ``ioat_ring_node``     Forwarding pipeline on ``ring_clk``, frame decode, handshake to the core
-Configuration registers   ``ioat_config``        Registers and counters on ``clk``, handshake responder
-Wrappers                  ``ioat_sram_256x128``, ``ioat_clock_gate``, ``ioat_sync``, ``ioat_reset_sync``
-========================= ====================== ==============================================================
+==========================  ==============================================================================  =============================================================================================================
+Unit                        Module                                                                          Contents
+==========================  ==============================================================================  =============================================================================================================
+Request queue               ``ioat_request_queue``                                                          Input register at the pins, 8-entry FIFO, request parity check
+Combined-translation cache  ``ioat_lookup``                                                                 Issue arbiter, 8 way slices, merge, key and protection check, walker table, allocation, 8-entry replay buffer
+Way slice                   ``ioat_way_slice``                                                              One TLB way: SRAM wrapper, tag compare, entry parity, masked entry output
+Walk cache                  ``ioat_walk_cache``                                                             Region cache and segment cache, one 256x128 macro each, direct mapped
+Table walker                ``ioat_table_walker``                                                           NUM_WALKS walk engines, walk-cache and completion arbiters, AXI4 read master
+Walk engine                 ``ioat_walk_engine``                                                            One walk: request, state, table address and checks
+AXI read master             ``ioat_axi_read``                                                               AR arbiter and output register, outstanding-read flags, R demultiplexer
+Purge engine                ``ioat_purge``                                                                  Quiesce handshake, purge sweep, initialization sweep
+Response queue              ``ioat_response_queue``                                                         8-entry FIFO with a bypass into the output register
+Ring node                   ``ioat_ring_node``                                                              Forwarding pipeline on ``ring_clk``, frame decode, handshake to the core
+Configuration registers     ``ioat_config``                                                                 Registers and counters on ``clk``, handshake responder
+Wrappers                    ``ioat_sram_256x128``, ``ioat_clock_gate``, ``ioat_sync``, ``ioat_reset_sync``  SRAM, clock gate and synchronizers
+==========================  ==============================================================================  =============================================================================================================
 
 NUM_WALKS is a parameter of the top level, 8 planned and 4 to 12 allowed. It
 is set to 12 from the trial flow, so that the placed cell count comes nearest

@@ -40,10 +40,10 @@ the flow. No run has reached detailed routing, so the DRC column is left out.
 
 The table below lists the verification runs that decided something.
 
-========================= ========= =========================================================== ================================
-Run                       Commit    Result                                                      Record
-========================= ========= =========================================================== ================================
-Murphi models             97ee20e   Both pass; message model found a parked-forever request     ``model_murphi.rst``
-Function (sign-off)       e76ddc6   design, bench, coverage, mutants PASS; 7 survivors          ``function_first.rst``
-Function (sign-off)       cbb7822   12 runs; mutants 29 of 30 and 19 of 20; 2 survivors unobservable ``function_survivors.rst``
-========================= ========= =========================================================== ================================
+===================  =======  ================================================================  ==========================
+Run                  Commit   Result                                                            Record
+===================  =======  ================================================================  ==========================
+Murphi models        97ee20e  Both pass; message model found a parked-forever request           ``model_murphi.rst``
+Function (sign-off)  e76ddc6  design, bench, coverage, mutants PASS; 7 survivors                ``function_first.rst``
+Function (sign-off)  cbb7822  12 runs; mutants 29 of 30 and 19 of 20; 2 survivors unobservable  ``function_survivors.rst``
+===================  =======  ================================================================  ==========================
