@@ -78,7 +78,10 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 5
+
+# Sign-off reads hold at each corner from its own extraction, a few ps off
+# the flow's estimate
+export HOLD_SLACK_MARGIN      = 10
 
 # ------------------------------------------------------------------------
 # Routing
@@ -87,3 +90,12 @@ export HOLD_SLACK_MARGIN      = 5
 # M8 and M9 carry only the supply mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_report.tcl
+
+# ------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# flow.mk : make targets from synthesis to the clock tree
+# flow.mk : make targets from synthesis to GDS
 # ------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------
@@ -9,7 +9,8 @@
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= build/flow
 FLOW_CONFIG  ?= flow/config.mk
-FLOW_CORES   := 8
+# Runs repeat exactly only at a fixed thread count
+FLOW_CORES   := 6
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slider_ioat/base
 
 # The platform's own list is replaced on the command line, where it must be
@@ -33,17 +34,25 @@ SYNTH_NETLIST := $(FLOW_RESULTS)/1_synth.v
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACE_ODB     := $(FLOW_RESULTS)/3_place.odb
 CTS_ODB       := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB       := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB     := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts early check-floorplan test-floorplan-check
+.PHONY: synth floorplan place cts grt route final gds early check-floorplan test-floorplan-check
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
 cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB) $(FINAL_GDS)
+gds: $(FINAL_GDS)
 
 $(SYNTH_NETLIST): $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) flow/flow.mk
 	$(ORFS) clean_synth
@@ -51,15 +60,31 @@ $(SYNTH_NETLIST): $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) flow/flow.mk
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 
 $(FLOORPLAN_ODB): $(SYNTH_NETLIST) flow/scan_swap.tcl flow/pins.tcl flow/pin_order.txt \
-		flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/layer_rc.tcl
+		flow/macro_place.tcl flow/macro_pin_access.tcl flow/tapcell.tcl flow/pdn.tcl \
+		flow/layer_rc.tcl
 	$(ORFS) do-floorplan
 
 $(PLACE_ODB): $(FLOORPLAN_ODB) flow/post_global_place.tcl flow/scan_stitch.tcl \
 		flow/place_report.tcl
 	$(ORFS) do-place
 
-$(CTS_ODB): $(PLACE_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl
+$(CTS_ODB): $(PLACE_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
+		flow/stage_summary.tcl
 	$(ORFS) do-cts
+
+$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl
+	$(ORFS) do-5_1_grt
+
+# Detailed route, then filler cells
+$(ROUTE_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_ODB): $(ROUTE_ODB) flow/final_report.tcl
+	$(ORFS) do-finish
+
+# Streamed from the DEF that the final report writes beside the database
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------
 # Checks

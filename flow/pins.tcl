@@ -101,3 +101,9 @@ foreach bterm [$block getBTerms] {
         utl::error FLW 903 "Port [$bterm getName] is missing from $::env(PIN_ORDER_FILE)"
     }
 }
+
+# ------------------------------------------------------------------------
+# Macro pin access
+# ------------------------------------------------------------------------
+
+source [file join $::env(DESIGN_DIR) macro_pin_access.tcl]
