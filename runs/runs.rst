@@ -29,11 +29,16 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 5c    53b309a      200.34    cts       +12.0     0         +1.9       n/a   51,475   56.7%    n/a   ``run05_channel_density.rst``
 6     e76ddc6      200.34    place     +13.5     0         n/a        n/a   42,284   50.4%    3.6%  ``run07_trial_placement.rst``
 7     25ab73b      200.34    place     +3.2      0         n/a        n/a   42,274   50.4%    3.6%  ``run07_trial_placement.rst``
+8     2859282      200.34    grt       -24.6     -89.3     +10.0      0     46,514   54.5%    n/a   ``run08_cts_route.rst``
+8d    2859282      200.34    drt fail  n/a       n/a       n/a        0     n/a      n/a      n/a   ``run08_cts_route.rst``
+9     2859282      200.34    place     +23.9     0         n/a        n/a   n/a      50.4%    3.6%  ``run08_cts_route.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
-is the overflow in gcells of a global route made on that placement outside
-the flow. No run has reached detailed routing, so the DRC column is left out.
+is the overflow in gcells of a global route (outside the flow before run 8).
+Run 8's timing is at global route with its parasitics; run 8d is its detailed
+route, stopped with 25,000 violations after iteration 0, so no run has a DRC
+count yet. Run 9 is the placement with the macros moved onto the M4 tracks.
 
 2. Verification runs
 ====================

@@ -24,9 +24,11 @@ interrupt router.
 
 ## Targets and results
 
-The design is **not signed off**. This revision has been taken through
-placement; clock tree, routing, GDS and the whole sign-off run are the next
-milestone. The table gives each target of the specification with the figure
+The design is **not signed off**. The trial netlist has been placed and taken
+through the clock tree and global route (run 8, no overflow); detailed
+routing, GDS and the whole sign-off run are still to come. The first detailed
+route stopped on off-track macro pins, which the floorplan now avoids
+(`runs/run08_cts_route.rst`). The table gives each target of the specification with the figure
 measured so far and the run that gave it.
 
 | Target | Specification | Measured | Run |
@@ -42,11 +44,15 @@ measured so far and the run that gave it.
 | Reset | no control output unknown after reset | 26 of 26 items pass: an unknown start, the sweep, and 8 control and 16 scan outputs known after reset | `make reset-sim` on run 7's netlist |
 | Line and branch coverage | 90% | 99.37% and 98.53% | function run, e76ddc6 |
 | Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | `runs/function_survivors.rst` |
-| Hold, routing, DRC, LVS, IR drop 3% per rail | sign-off | not run yet | |
+| Timing after the clock tree, global-route parasitics | WNS >= 0, hold >= 0 | setup -24.6 ps (TNS -89.3 ps) slow, +94.0 ps fast; hold +11.2 and +10.0 ps | flow run 8, 2859282 |
+| Global route overflow | 0 | 0 | flow run 8, 2859282 |
+| Routing, DRC, LVS, IR drop 3% per rail | sign-off | not run yet | |
 
-The clock tree trial on run 5 met setup (+12.0 ps) and hold (+1.9 ps) at both
-corners but needed 7,347 hold buffers, most of them on scan paths, and its
-clock skew on clk was 184 ps at the slow corner; `runs/` records both.
+Run 8's setup misses all start or end in the north strip of the west arm,
+whose clock leaves arrive up to 130 ps after the bulk of the flip-flops; a
+clock trunk with an early branch to that strip is the next fix. The chains
+reordered by clock leaf cut the hold buffers from 7,347 in the first clock
+tree trial to 1,655.
 
 ## Using the repository
 
@@ -60,7 +66,7 @@ checkout builds from its own files.
 |---|---|
 | `make test` | The test command run by CI: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early` |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
-| `make synth`, `make floorplan`, `make place`, `make cts` | Flow stages, each saving its database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
 | `make signoff` | The whole sign-off run and the project's own checks |
 | `make picture` | `doc/layout.png` from the placed database |
