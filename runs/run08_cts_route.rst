@@ -76,6 +76,10 @@ attempt with ways 4 to 6 nudged 12 nm east lost the error but ended iteration
 spacing 1,590) after 43 minutes and was stopped. The kept fix,
 ``flow/macro_pin_access.tcl``, moves every macro whose pin rows miss the M4
 tracks down onto the track below (42 nm for ways 4 to 7). The placement with
-it passes ``check-floorplan`` at +23.9 ps WNS. It has not been routed yet.
+it (run 9) passes ``check-floorplan`` at +23.9 ps WNS. Its clock tree started
+repair at -565 ps with 1,158 failing endpoints and was still at -262 ps on
+``mem_rready`` after 1,380 repair passes, so it was stopped: the late
+north-strip leaves are worse on this placement, and the clock trunk comes
+before the next route.
 
 Not run: fill, the final report, GDS, and sign-off on a routed database.

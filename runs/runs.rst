@@ -31,7 +31,8 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 7     25ab73b      200.34    place     +3.2      0         n/a        n/a   42,274   50.4%    3.6%  ``run07_trial_placement.rst``
 8     2859282      200.34    grt       -24.6     -89.3     +10.0      0     46,514   54.5%    n/a   ``run08_cts_route.rst``
 8d    2859282      200.34    drt fail  n/a       n/a       n/a        0     n/a      n/a      n/a   ``run08_cts_route.rst``
-9     2859282      200.34    place     +23.9     0         n/a        n/a   n/a      50.4%    3.6%  ``run08_cts_route.rst``
+9     2859282      200.34    place     +23.9     0         n/a        n/a   42,274   50.4%    3.6%  ``run08_cts_route.rst``
+9c    2859282      200.34    cts stop  -262      n/a       n/a        n/a   n/a      n/a      n/a   ``run08_cts_route.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
