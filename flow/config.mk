@@ -79,6 +79,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# Obstruction-aware placement pushes the H-tree's branch points off the
+# 84 um tall macros to their south ends, 100 um from the north strip they
+# serve. Without it they land on a macro and are legalized into the channel
+# beside it, at most 8 um away.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+	-no_obstruction_aware
+
 # Sign-off reads hold at each corner from its own extraction, a few ps off
 # the flow's estimate
 export HOLD_SLACK_MARGIN      = 10

@@ -4,29 +4,82 @@
 
 set block [ord::get_db_block]
 
+# Port budgets count from the mean clock arrival, which exists only now.
+# ORFS has dropped SDC_FILE at this stage, so the path comes under its own
+# name.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+source [file join $::env(DESIGN_DIR) cts_balance.tcl]
+
 # ------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------
 
-# Each macro is clocked from the net that feeds the leaf buffer of its
-# partner flip-flop, one buffer ahead of the stage R registers. The macro
-# wants about 50 ps of hold on every input, and the read path from it is
-# the tightest in the block, so both gain that buffer's delay. The leaf net
-# itself serves when a clock gate drives it.
+# The macro clock pin takes 25 fF, as much as 25 flip-flops, so each macro
+# gets a buffer of its own beside the pin. That buffer hangs on the net
+# above the nearest flip-flop's leaf or on one of the two above that, whichever
+# clocks the macro nearest 30 ps ahead of the mean register arrival without
+# delaying the net's other sinks by more than 10 ps. The macro wants about
+# 50 ps of hold on every input, and its read path is the tightest in the
+# block, so both gain from the early edge.
+set sram_lead  30.0
+set sram_index 0
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
 foreach pair $::sram_clock_partners {
     lassign $pair macro partner
-    set leaf [[[$block findInst $partner] findITerm CLK] getNet]
-    set clock_net $leaf
-    foreach iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[string match BUF* [[$driver getMaster] getName]]} {
-            set clock_net [[$driver findITerm A] getNet]
-        }
+    set sram_pin [[$block findInst $macro] findITerm clk]
+    set box [$sram_pin getBBox]
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_${sram_index}_clk]
+    $buffer setLocation [expr {[$box xMin] - [$buffer_master getWidth] - 540}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block clknet_sram_${sram_index}_clk]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $sram_pin connect $sram_net
+    set buffer_input [$buffer findITerm A]
+    incr sram_index
+
+    set candidates {}
+    set net [[[$block findInst $partner] findITerm CLK] getNet]
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} break
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend candidates $net
     }
-    [[$block findInst $macro] findITerm clk] connect $clock_net
-    utl::info FLW 942 "$macro clocked from [$clock_net getName], above the leaf of $partner"
+
+    set target [expr {$clock_mean - $sram_lead}]
+    set best ""
+    set best_error 0.0
+    foreach net $candidates {
+        set others [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        set before [lmap pin $others { sta::pin_property $pin arrival_max_rise }]
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set sram_arrival [sta::pin_property [get_pins $macro/clk] arrival_max_rise]
+        set shift 0.0
+        foreach pin $others old $before {
+            set shift [expr {max($shift, [sta::pin_property $pin arrival_max_rise] - $old)}]
+        }
+        set error [expr {abs($sram_arrival - $target)}]
+        if {$shift > 10.0} { set error [expr {$error + 1000.0}] }
+        utl::info FLW 943 [format "%s from %s: %.1f ps, others later by %.1f ps" \
+            $macro [$net getName] $sram_arrival $shift]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+        $buffer_input disconnect
+    }
+    $buffer_input connect $best
+    utl::info FLW 942 "$macro clocked from [$best getName]"
 }
+detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------
 # Scan order
@@ -38,10 +91,8 @@ source [file join $::env(DESIGN_DIR) scan_reorder.tcl]
 # Timing repair
 # ------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival, which exists only now.
-# ORFS has dropped SDC_FILE at this stage, so the path comes under its own
-# name.
-set ::clock_tree_built 1
+# The SDC is read again so that the port budgets follow the tree as the
+# SRAM clocks left it
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 

@@ -68,8 +68,8 @@ $(PLACE_ODB): $(FLOORPLAN_ODB) flow/post_global_place.tcl flow/scan_stitch.tcl \
 		flow/place_report.tcl
 	$(ORFS) do-place
 
-$(CTS_ODB): $(PLACE_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
-		flow/stage_summary.tcl
+$(CTS_ODB): $(PLACE_ODB) $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_repair.tcl \
+		flow/scan_reorder.tcl flow/stage_summary.tcl
 	$(ORFS) do-cts
 
 $(GRT_ODB): $(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl
