@@ -33,15 +33,23 @@ flow-test: place check-floorplan test-floorplan-check early reset-sim test-reset
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own checks of what sign-off does not measure, on the final
-# database
-own-checks: check-floorplan reset-sim
+# The project's own checks of what sign-off does not measure. Utilization is
+# judged on the placed base netlist, everything else on the final database
+# as well.
+own-checks: $(FINAL_ODB)
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(FINAL_ODB) CHECK_UTILIZATION=report
+	$(MAKE) reset-sim
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) clock-report
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full
-	$(MAKE) own-checks
+# Every own check runs even when the sign-off run fails, and the target
+# fails if either does
+signoff: $(FINAL_GDS)
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout picture

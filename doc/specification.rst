@@ -474,13 +474,26 @@ NUM_WALKS is therefore 12, the largest value allowed.
 10.5 Clock tree
 ---------------
 
-The clock enters on the north edge near the inside corner. Clock wires are
-estimated on M5. The SRAM clock pins are taken off the tree before it is
-built and joined to the leaf of the nearest flip-flop on the same net
-afterwards, so that the macros are clocked with the stage R registers instead
-of ahead of them on a macro tree. The SDC is read again once the tree is
-built, so that the port budgets count from the mean clock arrival, and timing
-is repaired at both corners.
+The clock enters on the north edge near the inside corner, and the tree is
+built of BUFx12 cells with its wires estimated on M5. The tree builder lays an
+H-tree over the whole bounding box of the L. Its branch points are placed
+without regard to the macros and then legalized, because the builder's own
+obstruction handling moves a branch point that falls on an upright macro to
+the macro's end, up to 100 um from the registers it serves, while the legalizer
+moves it at most 8 um into the channel beside the macro.
+
+The SRAM clock pins are taken off the tree before it is built. Each pin loads
+25 fF, so every macro then gets a BUFx12 of its own beside the pin. That buffer
+is fed from the tree net above the leaf of the nearest flip-flop, or from one
+of the two nets above that, whichever clocks the macro nearest 30 ps ahead of
+the mean register arrival without delaying the net's other sinks by more than
+10 ps. The early edge gives the macro's inputs their 50 ps of hold and the read
+path some time. A leaf buffer that still arrives more than 40 ps after the mean
+is moved, with the other late leaves on its net, to a branch buffer of its own,
+fed from whichever ancestor net brings the group nearest the mean.
+
+The SDC is read again once the tree is built, so that the port budgets count
+from the mean clock arrival, and timing is repaired at both corners.
 
 11. Budgets
 ===========

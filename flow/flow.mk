@@ -96,8 +96,13 @@ early: $(PLACE_ODB)
 CHECK_FLOORPLAN = FLOW_CONFIG=$(FLOW_CONFIG) PIN_ORDER_FILE=flow/pin_order.txt \
 	openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(PLACE_ODB)
-	CHECK_ODB=$(PLACE_ODB) $(CHECK_FLOORPLAN)
+# CHECK_FLOORPLAN_ODB=$(FINAL_ODB) CHECK_UTILIZATION=report checks the routed
+# block, whose utilization includes the tree and repair buffers
+CHECK_FLOORPLAN_ODB ?= $(PLACE_ODB)
+CHECK_UTILIZATION   ?= judge
+
+check-floorplan: $(CHECK_FLOORPLAN_ODB)
+	CHECK_ODB=$(CHECK_FLOORPLAN_ODB) CHECK_UTILIZATION=$(CHECK_UTILIZATION) $(CHECK_FLOORPLAN)
 
 # A copy of the placed database with one TLB way moved into the notch must
 # fail the check.

@@ -130,7 +130,11 @@ set half   [expr {(8 * $margin + sqrt(64 * $margin ** 2 - 12 * (4 * $margin ** 2
 set detail [format "%.1f%% (cells %.0f um2, L core %.0f um2, macros %.0f um2, box for %.0f%%: %.1f um)" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] \
     [expr {$macro_area / $dbu / $dbu}] $utilization_target [expr {2 * $half}]]
-if {abs($utilization - $utilization_target) <= $utilization_tolerance} {
+# The target is the base netlist's, so a database after the tree and its
+# repair buffers is only reported
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) eq "report"} {
+    puts "NOTE utilization: $detail, not judged after placement"
+} elseif {abs($utilization - $utilization_target) <= $utilization_tolerance} {
     pass utilization $detail
 } else {
     fail utilization "$detail, target $utilization_target% +/- $utilization_tolerance"
