@@ -539,3 +539,42 @@ match instead of taking a new entry. The purge engine also sweeps the array,
 and a purge by real frame matches an entry whose 1 MB frame holds that frame.
 The base floorplan keeps room for the array beside the merge, and the final
 revision keeps the base outline and every pin where the base placed it.
+
+14. RTL freeze proposal
+=======================
+
+The RTL of commit e76ddc6 is proposed for freeze. No RTL file has changed
+since, and the first routed block (flow run 10) called for no RTL change. Its
+figures are given in the table below.
+
+=================================== ============================================
+Figure                              Value
+=================================== ============================================
+Synthesized cells                   41,544 standard cells and 10 macros
+Synthesized standard-cell area      6,237 um2
+Placed cells (taps excluded)        42,274, SLVT 3.6%
+Placed standard-cell area           7,230 um2, taps included
+Placed setup slack at SS            +23.9 ps, ideal clocks
+=================================== ============================================
+
+The outline follows from the placed area by the formula of section 10.3. At
+51% the L core must hold 7,230 / 0.51 + 14,045 = 28,221 um2, so
+(h - 4.32)(3h - 4.32) = 28,221 gives h = 99.88 um. On the row grid (0.27 um)
+h becomes 99.90 um, 370 rows, which also lies on the site grid (0.054 um).
+The outline is then given in the table below.
+
+=================================== ============================================
+Dimension                           Value
+=================================== ============================================
+W x H of the bounding box           199.80 x 199.80 um
+Die area of the bounding box        39,920 um2
+Die area of the L                   29,940 um2
+L core area                         28,232 um2
+Utilization of the placed netlist   50.96%
+=================================== ============================================
+
+The trial outline of 200.34 um, on which run 10 was routed, is two rows wider
+in each arm and gives 50.4%. The final revision adds about 8% of logic and
+will reach about 55% in the frozen outline. Once approved, the outline and
+every pin position are fixed for both revisions, and die_area_um2 joins the
+limits as a goal.

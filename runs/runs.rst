@@ -33,6 +33,8 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 8d    2859282      200.34    drt fail  n/a       n/a       n/a        0     n/a      n/a      n/a   ``run08_cts_route.rst``
 9     2859282      200.34    place     +23.9     0         n/a        n/a   42,274   50.4%    3.6%  ``run08_cts_route.rst``
 9c    2859282      200.34    cts stop  -262      n/a       n/a        n/a   n/a      n/a      n/a   ``run08_cts_route.rst``
+10    3fa2bfd      200.34    cts       +1.9      0         +9.5       n/a   45,906   54.1%    4.2%  ``run10_clock_balance.rst``
+10    3fa2bfd      200.34    grt       +0.6      0         +4.6       0     46,031   54.2%    n/a   ``run10_clock_balance.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
