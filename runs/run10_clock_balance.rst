@@ -2,9 +2,9 @@
 .. run10_clock_balance.rst : balanced clock tree and the first routed block
 .. ----------------------------------------------------------------------------
 
-=====================================================
+======================================================
 Run 10: balanced clock tree and the first routed block
-=====================================================
+======================================================
 
 Run 10 took run 9's placement (macros on the M4 tracks) through a rebuilt
 clock tree, global and detailed route, the final report and GDS, on the flow
