@@ -105,4 +105,5 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_report.tcl
 # Final report
 # ------------------------------------------------------------------------
 
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl

@@ -79,7 +79,7 @@ $(GRT_ODB): $(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl
 $(ROUTE_ODB): $(GRT_ODB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FINAL_ODB): $(ROUTE_ODB) flow/final_report.tcl
+$(FINAL_ODB): $(ROUTE_ODB) flow/final_prepare.tcl flow/final_report.tcl
 	$(ORFS) do-finish
 
 # Streamed from the DEF that the final report writes beside the database

@@ -47,7 +47,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
         if {$pin eq ""} {
             if {[llength [get_clocks -quiet $name]]} { incr missing }
         } elseif {[llength [get_property $pin clocks]]} {
-            incr missing
+            # The tree builder's dummy loads (clkload*) drive no wire
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                incr missing
+            }
         }
     }
     if {$missing} {
