@@ -35,13 +35,15 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 9c    2859282      200.34    cts stop  -262      n/a       n/a        n/a   n/a      n/a      n/a   ``run08_cts_route.rst``
 10    3fa2bfd      200.34    cts       +1.9      0         +9.5       n/a   45,906   54.1%    4.2%  ``run10_clock_balance.rst``
 10    3fa2bfd      200.34    grt       +0.6      0         +4.6       0     46,031   54.2%    n/a   ``run10_clock_balance.rst``
+10    90df128      200.34    final     -75.6     -1789     +2.8       0     46,031   54.2%    4.2%  ``signoff_first.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
 is the overflow in gcells of a global route (outside the flow before run 8).
+Run 10's final row is sign-off's extracted timing; its detailed route ended
+with no violation and the sign-off DRC deck passed.
 Run 8's timing is at global route with its parasitics; run 8d is its detailed
-route, stopped with 25,000 violations after iteration 0, so no run has a DRC
-count yet. Run 9 is the placement with the macros moved onto the M4 tracks.
+route, stopped with 25,000 violations after iteration 0. Run 9 is the placement with the macros moved onto the M4 tracks.
 
 2. Verification runs
 ====================

@@ -15,44 +15,47 @@ quiesce, and the configuration registers sit on a daisy-chained ring. The
 block is hardened flat in ASAP7 at 1.0 GHz in an L-shaped outline around the
 hub's interrupt router.
 
-![Placement of flow run 7](doc/layout.png)
+![Routed block of flow run 10](doc/layout.png)
 
-Placement of flow run 7 (commit 25ab73b, drawn by `make picture`): SRAM
-macros in grey as facing pairs in both arms, flip-flops dark blue, other
-cells light blue, signal pins red. The north-east quarter belongs to the
-interrupt router.
+Routed block of flow run 10 (commit 90df128, drawn by `make picture` from
+`6_final.odb`): SRAM macros in grey as facing pairs in both arms, flip-flops
+dark blue, clock cells orange, other cells light blue, signal pins red. The
+north-east quarter belongs to the interrupt router.
 
 ## Targets and results
 
-The design is **not signed off**. The trial netlist has been placed and taken
-through the clock tree and global route (run 8, no overflow); detailed
-routing, GDS and the whole sign-off run are still to come. The first detailed
-route stopped on off-track macro pins, which the floorplan now avoids
-(`runs/run08_cts_route.rst`). The table gives each target of the specification with the figure
+The design is **not signed off**. Flow run 10 took the trial netlist to a
+routed database and GDS with no router violation, and one whole sign-off run
+was made on it (`runs/signoff.csv`, `runs/signoff_first.rst`). Its misses
+stand in `signoff/pending`: setup at SS by 75.6 ps on the walk-cache access
+registers, 76 pins over the slew limit, seven ring_clk pins over the clock
+slew limit at TT, the netlist simulations from random and all-ones starts
+(`mem_arvalid` one edge late at power-on), 51 constant outputs and four scan
+outputs with two drivers in the written netlist, and one scan input without a
+buffer. The table gives each target of the specification with the figure
 measured so far and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | placed WNS +3.2 ps, TNS 0 (ideal clocks, placement parasitics) | flow run 7, 25ab73b |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | WNS -75.6 ps, 83 of 21,461 endpoints, TNS -1.79 ns (sign-off, extracted) | flow run 10, sign-off run of 90df128 |
+| Hold at SS and FF | >= 0 | met in both modes (sign-off); flow +15.7 and +3.2 ps | flow run 10 |
 | Hit throughput | 1,000 million a second | `bench_hit_mtps` 1000 | function run, e76ddc6 |
 | Hit latency without contention | at most 5 cycles | `bench_hit_latency_cycles` 5 | function run, e76ddc6 |
-| Utilization over the L (section 10.2 of the specification) | 51% | 50.4% (7,228 um2 of cells, 28,390 um2 L core, 14,045 um2 macros) | flow run 7, 25ab73b |
-| Placed cells | about 51,000 | 42,274 at placement; 51,475 after the clock tree trial with its hold buffers | flow runs 7 and 5c |
+| Utilization over the L (section 10.2 of the specification) | 51% | 50.4% placed (7,230 um2 of cells, 28,390 um2 L core, 14,045 um2 macros); 54.2% routed | flow run 10 |
+| Placed cells | about 51,000 | 42,274 at placement; 46,031 routed | flow run 10 |
 | NUM_WALKS | 4 to 12, nearest 51,000 placed | 12 | run record `runs/run03_twelve_walkers.rst` |
-| SLVT share of cells | at most 28% | 3.6% | flow run 7, 25ab73b |
-| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 640, 641 and 434 flip-flops, all flushed | `make scan-shift` on run 7's placement |
-| Reset | no control output unknown after reset | 26 of 26 items pass: an unknown start, the sweep, and 8 control and 16 scan outputs known after reset | `make reset-sim` on run 7's netlist |
+| SLVT share of cells | at most 28% | 4.2% routed | `make check-floorplan` on run 10's `6_final.odb` |
+| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 640, 641 and 434 flip-flops, all flushed | `make scan-shift` on run 10's `6_final.odb` |
+| Reset | no control output unknown after reset | 26 of 26 items pass | `make reset-sim` on the synthesized netlist of run 10 |
+| Clock skew (project target) | 60 ps | clk 82.2 ps SS, 56.1 ps FF; ring_clk 33.8 and 34.7 ps | `make clock-report` on run 10 |
 | Line and branch coverage | 90% | 99.37% and 98.53% | function run, e76ddc6 |
 | Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | `runs/function_survivors.rst` |
-| Timing after the clock tree, global-route parasitics | WNS >= 0, hold >= 0 | setup -24.6 ps (TNS -89.3 ps) slow, +94.0 ps fast; hold +11.2 and +10.0 ps | flow run 8, 2859282 |
-| Global route overflow | 0 | 0 | flow run 8, 2859282 |
-| Routing, DRC, LVS, IR drop 3% per rail | sign-off | not run yet | |
+| Global route overflow | 0 | 0 | flow run 10 |
+| Routing, DRC, LVS, IR drop | sign-off | routing, drc, lvs and ir pass | sign-off run of 90df128 |
 
-Run 8's setup misses all start or end in the north strip of the west arm,
-whose clock leaves arrive up to 130 ps after the bulk of the flip-flops; a
-clock trunk with an early branch to that strip is the next fix. The chains
-reordered by clock leaf cut the hold buffers from 7,347 in the first clock
-tree trial to 1,655.
+The RTL of commit e76ddc6 is proposed for freeze, with an outline of
+199.80 um derived in section 14 of the specification. Run 10 was made in the
+trial outline of 200.34 um.
 
 ## Using the repository
 
