@@ -98,7 +98,11 @@ module ioat_axi_read
     logic        arvalid_q;
     logic [3:0]  arid_q;
     logic [48:0] araddr_q;
-    logic [7:0]  araddr_parity_q;
+    logic [6:0]  araddr_parity_q;
+    logic [7:0]  next_address_parity;
+
+    // Byte 7 of the address is always zero: its parity bit is a constant
+    assign next_address_parity = odd_parity_64({12'd0, next_address_q, 3'd0});
 
     assign ar_load = mem_arready | !arvalid_q;
     assign ar_take = ar_load & next_valid_q & !reset;
@@ -132,11 +136,13 @@ module ioat_axi_read
         if (ar_take) begin
             arid_q          <= next_id_q;
             araddr_q        <= next_address_q;
-            araddr_parity_q <= odd_parity_64({12'd0, next_address_q, 3'd0});
+            araddr_parity_q <= next_address_parity[6:0];
         end
     end
 
-    assign mem_arvalid = arvalid_q;
+    // The power-on reset takes the request down at the edge where it takes
+    // effect; the register clears one edge later
+    assign mem_arvalid = arvalid_q & ~por_reset;
     assign mem_arid    = arid_q;
     assign mem_araddr  = {12'd0, araddr_q, 3'd0};
     assign mem_arlen   = 8'd0;
@@ -146,7 +152,8 @@ module ioat_axi_read
     assign mem_arcache = 4'd2;
 
     // The fixed fields have constant parity and the last byte follows the ID
-    assign mem_arpar[7:0] = araddr_parity_q;
+    assign mem_arpar[6:0] = araddr_parity_q;
+    assign mem_arpar[7]   = odd_parity(8'd0);
     assign mem_arpar[8]   = odd_parity(mem_arlen);
     assign mem_arpar[9]   = odd_parity({mem_arprot, mem_arburst, mem_arsize});
     assign mem_arpar[10]  = ^arid_q;

@@ -737,8 +737,6 @@ module ioat_lookup
     logic [SLOT_BITS-1:0] s_slot;
     logic [3:0]           s_walker;
     logic [39:0]          s_frame;
-    logic [11:0]          s_offset;
-    logic [7:0]           s_tag;
     logic [3:0]           s_status;
     logic                 s_translated;
 
@@ -762,15 +760,15 @@ module ioat_lookup
         s_slot       <= r_slot;
         s_walker     <= r_walker;
         s_frame      <= merged_frame;
-        s_offset     <= r_vaddr[11:0];
-        s_tag        <= r_tag;
         s_status     <= status;
         s_translated <= (status == STATUS_TRANSLATED);
     end
 
     assign rsp_valid  = s_response;
-    assign rsp_raddr  = {s_frame, s_offset} & {52{s_translated}};
-    assign rsp_tag    = s_tag;
+    // The page offset and the tag are the miss registers' copies of stage R,
+    // loaded on every cycle like the rest of stage S
+    assign rsp_raddr  = {s_frame, miss_vaddr[11:0]} & {52{s_translated}};
+    assign rsp_tag    = miss_tag;
     assign rsp_status = s_status;
 
     // ------------------------------------------------------------------------

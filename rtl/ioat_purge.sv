@@ -171,7 +171,6 @@ module ioat_purge
                             set_index      <= '0;
                             wc_sweep_start <= (command_op == PURGE_ADDRESS_SPACE) | (command_op == PURGE_ALL);
                             wc_sweep_kind  <= (command_op == PURGE_ALL) ? SWEEP_ALL : SWEEP_TOKEN;
-                            wc_sweep_token <= command_operand[15:0];
                             state          <= STATE_READ_WAIT;
                         end
                     end
@@ -255,5 +254,8 @@ module ioat_purge
 
     assign accept_requests = init_done & ~request_seen & ~ack & sequencer_idle;
     assign purge_busy      = (state == STATE_READ_WAIT) | (state == STATE_WRITTEN) | (state == STATE_FINISH);
+
+    // The walk cache's sweep token is the low half of the held operand
+    assign wc_sweep_token = sweep_operand[15:0];
 
 endmodule

@@ -118,25 +118,33 @@ module ioat_replay_buffer #(
         assign issued   = issue & (issue_slot == SLOT_BITS'(s));
         assign released = release_valid & (release_slot == SLOT_BITS'(s));
 
+        // Each slot's registers are declared in its own block, so that they
+        // keep one name from the RTL to the netlist
+        slot_state_t state_q;
+        logic [3:0]  waiting_q;
+
         always_ff @(posedge clk) begin
             if (reset) begin
-                state[s] <= SLOT_FREE;
+                state_q <= SLOT_FREE;
             end else if (parks_here) begin
-                state[s] <= parked_state;
+                state_q <= parked_state;
             end else if (released) begin
-                state[s] <= SLOT_FREE;
+                state_q <= SLOT_FREE;
             end else if (issued) begin
-                state[s] <= SLOT_ISSUED;
+                state_q <= SLOT_ISSUED;
             end else if (woken) begin
-                state[s] <= SLOT_READY;
+                state_q <= SLOT_READY;
             end
         end
 
         always_ff @(posedge clk) begin
             if (parks_here) begin
-                waiting_walker[s] <= park_walker;
+                waiting_q <= park_walker;
             end
         end
+
+        assign state[s]          = state_q;
+        assign waiting_walker[s] = waiting_q;
 
         // A new request at stage S is written into the first free slot
         // whether or not it misses, which keeps the gate enable off the hit
