@@ -24,9 +24,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER       = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# Adders go to ABC rather than to the kit's slow full-adder cells
+# Adders go to ABC rather than to the kit's slow full-adder cells. State
+# machines keep the RTL's encoding and register names (-nofsm), so that
+# sign-off's rtl check pairs every register with the RTL's.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -nofsm
 
 # ------------------------------------------------------------------------
 # Timing corners
@@ -41,10 +43,10 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
 # Floorplan
 # ------------------------------------------------------------------------
 
-# L in a 200.34 um box, north-east quarter cut away, core 2.16 um inside
-# every edge: 28,390 um2 of core, 51% for 7,250 um2 of placed cells
-export DIE_AREA  = 0 0  200.34 0  200.34 100.17  100.17 100.17  100.17 200.34  0 200.34
-export CORE_AREA = 2.16 2.16  198.18 2.16  198.18 98.01  98.01 98.01  98.01 198.18  2.16 198.18
+# L in a 199.80 um box (specification section 14), north-east quarter cut
+# away, core 2.16 um inside every edge
+export DIE_AREA  = 0 0  199.80 0  199.80 99.90  99.90 99.90  99.90 199.80  0 199.80
+export CORE_AREA = 2.16 2.16  197.64 2.16  197.64 97.74  97.74 97.74  97.74 197.64  2.16 197.64
 
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macro_place.tcl
@@ -87,8 +89,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 	-no_obstruction_aware
 
 # Sign-off reads hold at each corner from its own extraction, a few ps off
-# the flow's estimate
+# the flow's estimate. Setup read 76 ps worse on the extracted layout than
+# at global route in run 10 (the walk-cache access registers), so repair
+# after the tree and after global route keeps 30 ps in hand.
 export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 30
 
 # ------------------------------------------------------------------------
 # Routing

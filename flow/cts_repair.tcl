@@ -10,6 +10,77 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
+# ------------------------------------------------------------------------
+# Far leaf buffers
+# ------------------------------------------------------------------------
+
+# Without obstruction awareness a branch point that falls on a macro is
+# legalized to the nearest free site, which for the gated trees of the ring
+# node can be 80 um from the registers it clocks (run 10: 94 ps of clock
+# slew at TT on u_ring_node.ring_write_data[12]). A leaf buffer, one that
+# drives only registers, clock gates, macros and the tree's dummy loads, is
+# moved with its dummy loads to the register nearest its sinks' centroid
+# when that lies more than 40 um away. The long wire then carries one
+# buffer input instead of the whole leaf.
+set far_leaf_limit 40000
+set far_leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend dummies $inst
+        } elseif {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]
+                  || [[$inst getMaster] isBlock]} {
+            set leaf 0
+        } else {
+            lappend sinks $inst
+        }
+    }
+    if {!$leaf || $driver eq "" || ![llength $sinks]} continue
+    if {![string match clkbuf* [$driver getName]]} continue
+    set sx 0.0
+    set sy 0.0
+    foreach inst $sinks {
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $sinks]}]
+    set cy [expr {$sy / [llength $sinks]}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance <= $far_leaf_limit} continue
+    set nearest ""
+    set nearest_distance 0
+    foreach inst $sinks {
+        lassign [$inst getLocation] x y
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $d < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $d
+        }
+    }
+    lassign [$nearest getLocation] nx ny
+    foreach inst [concat [list $driver] $dummies] {
+        $inst setLocation $nx $ny
+        $inst setPlacementStatus PLACED
+    }
+    incr far_leaf_moves
+    utl::info FLW 944 [format "%s moved %.1f um to its %d sinks on %s" \
+        [$driver getName] [expr {$distance / 1000.0}] [llength $sinks] [$net getName]]
+}
+if {$far_leaf_moves} {
+    detailed_placement
+}
+utl::info FLW 945 "$far_leaf_moves far leaf buffers moved"
+
 source [file join $::env(DESIGN_DIR) cts_balance.tcl]
 
 # ------------------------------------------------------------------------

@@ -10,7 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= build/flow
 FLOW_CONFIG  ?= flow/config.mk
 # Runs repeat exactly only at a fixed thread count
-FLOW_CORES   := 6
+FLOW_CORES   := 8
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slider_ioat/base
 
 # The platform's own list is replaced on the command line, where it must be

@@ -71,7 +71,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set clock [lindex $entries 0 2]
     lassign [leaf_order $entries] ordered leaf_count
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
     set position 0
     foreach inst $ordered {
         [$inst findITerm SI] connect $previous
@@ -80,16 +80,13 @@ foreach chain [lsort -integer [dict keys $chains]] {
         incr position
     }
 
-    # The port hangs on an inverter for odd chains and on the last QN net
-    # for even ones, as scan_stitch.tcl left it
+    # The port hangs on an inverter for odd chains and on a buffer for even
+    # ones, as scan_stitch.tcl left it
     set inverter [$block findInst "scan_out_inverter_$chain"]
-    if {$inverter ne "NULL"} {
-        [$inverter findITerm A] connect $previous
-    } else {
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        $port disconnect
-        $port connect $previous
+    if {$inverter eq "NULL"} {
+        set inverter [$block findInst "scan_out_buffer_$chain"]
     }
+    [$inverter findITerm A] connect $previous
     utl::info FLW 951 "Scan chain $chain on $clock: $position flip-flops on $leaf_count leaf nets"
 }
 close $report

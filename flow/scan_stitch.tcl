@@ -97,6 +97,19 @@ set chains [concat [cut [snake_order [dict get $flops clk] $band] 15] \
 # ------------------------------------------------------------------------
 
 set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
+set buffer_master   [$db findMaster BUFx2_ASAP7_75t_L]
+
+# Each scan port gets a buffer of its own beside its pin, as buffer_ports
+# gives the functional ports before this hook runs. The port nets then hold
+# one buffer and the pin, and repair never names an inner net after a port.
+proc port_buffer {master port name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
 
 # Returns the net on a flip-flop's QN, creating one for an unused output
 proc output_net {inst} {
@@ -119,7 +132,11 @@ foreach flops_in_chain $chains {
     }
     set clock [expr {$chain < 15 ? "clk" : "ring_clk"}]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_buffer [port_buffer $buffer_master $in_port scan_in_buffer_$chain]
+    [$in_buffer findITerm A] connect [$in_port getNet]
+    set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$in_buffer findITerm Y] connect $previous
     set position 0
     foreach inst $flops_in_chain {
         [$inst findITerm SI] connect $previous
@@ -129,7 +146,8 @@ foreach flops_in_chain $chains {
     }
 
     # The RTL ties scan_out low. Drop the tie cell and drive the port from
-    # the chain, through an inverter when the chain length is odd.
+    # the chain, through an inverter when the chain length is odd and
+    # through a buffer when it is even.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$port getNet]
     foreach iterm [$port_net getITerms] {
@@ -151,11 +169,9 @@ foreach flops_in_chain $chains {
         $inverter setLocation {*}[$last getLocation]
         $inverter setPlacementStatus PLACED
     } else {
-        $port disconnect
-        $port connect $previous
-        if {![llength [$port_net getITerms]] && ![llength [$port_net getBTerms]]} {
-            odb::dbNet_destroy $port_net
-        }
+        set out_buffer [port_buffer $buffer_master $port scan_out_buffer_$chain]
+        [$out_buffer findITerm A] connect $previous
+        [$out_buffer findITerm Y] connect $port_net
     }
     utl::info FLW 922 "Scan chain $chain on $clock: $position flip-flops"
     incr chain

@@ -83,3 +83,33 @@ from   = ["u_ring_node.ring_write*", "u_ring_node.ring_register*",
           "u_config.config_read_data*", "u_config.config_status*"]
 reason = "held stable while the handshake is up, and read only behind the synchronized request or acknowledge"
 
+
+# ------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_arlen", "mem_arsize", "mem_arburst", "mem_arprot", "mem_arcache"]
+reason = "every read is one 8-byte INCR beat with fixed protection and cache attributes (Slider-IOAT interface, section 3.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]",
+          "mem_araddr[52]", "mem_araddr[53]", "mem_araddr[54]", "mem_araddr[55]",
+          "mem_araddr[56]", "mem_araddr[57]", "mem_araddr[58]", "mem_araddr[59]",
+          "mem_araddr[60]", "mem_araddr[61]", "mem_araddr[62]", "mem_araddr[63]"]
+reason = "the read address is a multiple of 8 with its upper 12 bits zero (Slider-IOAT interface, section 3.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_arpar[7]", "mem_arpar[8]", "mem_arpar[9]"]
+reason = "odd parity over address byte 7, mem_arlen and {mem_arprot, mem_arburst, mem_arsize}, all of them constant (Slider-IOAT interface, section 3.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ch_rsp_raddr[52]", "ch_rsp_raddr[53]", "ch_rsp_raddr[54]", "ch_rsp_raddr[55]",
+          "ch_rsp_raddr[56]", "ch_rsp_raddr[57]", "ch_rsp_raddr[58]", "ch_rsp_raddr[59]",
+          "ch_rsp_raddr[60]", "ch_rsp_raddr[61]", "ch_rsp_raddr[62]", "ch_rsp_raddr[63]",
+          "ch_rsp_par[7]"]
+reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 bits and the parity of byte 7 are constant (Slider-IOAT interface, sections 3.2 and 4.4)"
