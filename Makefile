@@ -8,6 +8,13 @@ PYTHON  ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 THREADS ?= 8
 
+# The stage files named below come from these, so they are read before any
+# rule that depends on them
+include flow/flow.mk
+include scripts/scripts.mk
+include model/murphi/model.mk
+
+.DEFAULT_GOAL := test
 .PHONY: test lock function model-test flow-test own-checks picture signoff
 
 # ----------------------------------------------------------------------------
@@ -64,6 +71,3 @@ picture: $(PICTURE_ODB)
 		openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/picture/boxes.log
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/boxes.txt doc/layout.png
 
-include flow/flow.mk
-include scripts/scripts.mk
-include model/murphi/model.mk
