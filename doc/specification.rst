@@ -543,25 +543,45 @@ revision keeps the base outline and every pin where the base placed it.
 14. RTL freeze proposal
 =======================
 
-The RTL of commit e76ddc6 is proposed for freeze. No RTL file has changed
-since, and the first routed block (flow run 10) called for no RTL change. Its
-figures are given in the table below.
+The RTL of commit 908dd61 is proposed for freeze. It differs from the RTL of
+e76ddc6, on which flow run 10 was routed, by four changes that the first
+whole sign-off run asked for:
+
+- gatesim found ``mem_arvalid`` high at the edge where the power-on reset
+  takes effect, from random and all-ones starts. Section 2.2 of the
+  interface requires it low from that edge, so the output is gated by the
+  synchronized power-on reset; the register still clears one edge later.
+- The rtl check found registers only in the RTL that synthesis had merged
+  or tied: ``mem_arpar[7]`` (the parity of an address byte that is always
+  zero), ``s_offset`` and ``s_tag`` (copies of ``miss_vaddr[11:0]`` and
+  ``miss_tag``) and ``wc_sweep_token`` (a copy of ``sweep_operand[15:0]``).
+  The first is now a constant, the others wires from their twins.
+- The replay buffer's slot state and waiting walker are declared in each
+  slot's own block, so that they keep their RTL names in the netlist.
+- Synthesis no longer recodes state machines (Yosys ``-nofsm``), for the
+  same reason.
+
+With these the rtl check passed on the floorplan netlist of flow run 12 (7 of
+7 items; 360 of 31,435 compare points rest on random cycles, among them 4
+SRAM write-data bits), and the bench passed on the RTL (16 of 16 items). The
+figures of flow run 12 (commit d5f98ba) are given in the table below.
 
 =================================== ============================================
 Figure                              Value
 =================================== ============================================
-Synthesized cells                   41,544 standard cells and 10 macros
-Synthesized standard-cell area      6,237 um2
-Placed cells (taps excluded)        42,274, SLVT 3.6%
-Placed standard-cell area           7,230 um2, taps included
-Placed setup slack at SS            +23.9 ps, ideal clocks
+Synthesized cells                   42,073 standard cells and 10 macros
+Synthesized standard-cell area      6,271 um2
+Placed cells (taps excluded)        42,950, SLVT 4.2%
+Placed standard-cell area           7,265 um2, taps included
+Placed setup slack at SS            +10.2 ps, ideal clocks
 =================================== ============================================
 
 The outline follows from the placed area by the formula of section 10.3. At
-51% the L core must hold 7,230 / 0.51 + 14,045 = 28,221 um2, so
-(h - 4.32)(3h - 4.32) = 28,221 gives h = 99.88 um. On the row grid (0.27 um)
-h becomes 99.90 um, 370 rows, which also lies on the site grid (0.054 um).
-The outline is then given in the table below.
+51% the L core must hold 7,265 / 0.51 + 14,045 = 28,290 um2, so
+(h - 4.32)(3h - 4.32) = 28,290 gives h = 100.00 um. The nearest row (0.27 um)
+is h = 99.90 um, 370 rows, which also lies on the site grid (0.054 um) and
+gives 51.2%; the next row up, 100.17 um (the trial outline), gives 50.6%. The
+outline is then given in the table below.
 
 =================================== ============================================
 Dimension                           Value
@@ -570,11 +590,10 @@ W x H of the bounding box           199.80 x 199.80 um
 Die area of the bounding box        39,920 um2
 Die area of the L                   29,940 um2
 L core area                         28,232 um2
-Utilization of the placed netlist   50.96%
+Utilization of the placed netlist   51.2%
 =================================== ============================================
 
-The trial outline of 200.34 um, on which run 10 was routed, is two rows wider
-in each arm and gives 50.4%. The final revision adds about 8% of logic and
-will reach about 55% in the frozen outline. Once approved, the outline and
-every pin position are fixed for both revisions, and die_area_um2 joins the
-limits as a goal.
+Flow run 12 and later runs use this outline, and the sign-off configuration
+holds die_area_um2 to it as a goal (at most 39,921 um2, the bounding box).
+The final revision adds about 8% of logic and will reach about 55% in it.
+The outline and every pin position are fixed for both revisions.

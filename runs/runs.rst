@@ -36,13 +36,20 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 10    3fa2bfd      200.34    cts       +1.9      0         +9.5       n/a   45,906   54.1%    4.2%  ``run10_clock_balance.rst``
 10    3fa2bfd      200.34    grt       +0.6      0         +4.6       0     46,031   54.2%    n/a   ``run10_clock_balance.rst``
 10    90df128      200.34    final     -75.6     -1789     +2.8       0     46,031   54.2%    4.2%  ``signoff_first.rst``
+12    d5f98ba      199.80    place     +10.2     0         n/a        n/a   42,950   51.2%    4.2%  ``run12_freeze.rst``
+12    d5f98ba      199.80    cts       +27.9     0         +10.0      n/a   46,644   55.0%    n/a   ``run12_freeze.rst``
+12    d5f98ba      199.80    grt       +31.5     0         +10.0      0     46,768   55.0%    n/a   ``run12_freeze.rst``
+12d   d5f98ba      199.80    drt stop  n/a       n/a       n/a        0     n/a      n/a      n/a   ``run12_freeze.rst``
+13    e36ffca      199.80    grt       +31.5     0         +10.0      0     46,768   55.0%    n/a   ``run12_freeze.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
 is the overflow in gcells of a global route (outside the flow before run 8).
 Run 10's final row is sign-off's extracted timing; its detailed route ended
 with no violation and the sign-off DRC deck passed.
-Run 8's timing is at global route with its parasitics; run 8d is its detailed
+Run 12 stopped in detailed route iteration 1 for memory (12d). Run 13 is
+``make signoff`` from a clean clone and matched run 12 exactly through global
+route. Run 8's timing is at global route with its parasitics; run 8d is its detailed
 route, stopped with 25,000 violations after iteration 0. Run 9 is the placement with the macros moved onto the M4 tracks.
 
 2. Verification runs

@@ -1,0 +1,102 @@
+.. ----------------------------------------------------------------------------
+.. run12_freeze.rst : the frozen RTL in the 199.80 um outline, from a clean clone
+.. ----------------------------------------------------------------------------
+
+==============================================================
+Runs 12 and 13: the frozen RTL in the 199.80 um outline
+==============================================================
+
+Run 12 took the RTL proposed for freeze (commit 908dd61) and the flow of
+commit d5f98ba from a clean clone through ``make route``. Run 13 is
+``make signoff`` in another clean clone, of commit e36ffca, whose flow adds
+the post-route ECO stage (``flow/eco.tcl``) and reads the makefiles in the
+right order; nothing that the stages up to routing read differs between the
+two commits.
+
+What changed since run 10, and why
+==================================
+
+Each change below names the report line that asked for it and its file.
+
+- ``mem_arvalid`` gated by the power-on reset. gatesim, all 24 items:
+  "mem_arvalid is high while the power-on reset is in effect"
+  (``rtl/ioat_axi_read.sv``).
+- A constant parity bit for address byte 7. rtl: "1 of 229 outputs differ
+  from the RTL: mem_arpar[7]" (``rtl/ioat_axi_read.sv``).
+- Duplicate registers made wires from their twins. rtl: "only in the RTL:
+  s_offset[11]", "wc_sweep_token[15]", "miss_vaddr[0]" and more
+  (``rtl/ioat_lookup.sv``, ``rtl/ioat_purge.sv``).
+- Replay slot registers declared in each slot's block. rtl: "only in the
+  final netlist: u_lookup.u_replay_buffer.state[0][0]" and more
+  (``rtl/ioat_replay_buffer.sv``).
+- No state machine recoding (``-nofsm``). rtl: "134 registers of the RTL
+  have no partner: u_table_walker.g_engine[9].u_engine.state_q[2]" and more
+  (``flow/config.mk``).
+- A buffer on every scan port. structure: scan_out[0], [5], [10] and [15]
+  with drivers that can fight; electrical: "scan_in[6] meets logic with no
+  buffer" (``flow/scan_stitch.tcl``, ``flow/scan_reorder.tcl``).
+- Leaf clock buffers moved to their sinks. clocks: "94.161 ps (at most 60),
+  u_ring_node.ring_write_data[12]" (``flow/cts_repair.tcl``).
+- 30 ps of setup margin in repair. slack: -75.6 ps at sign-off against
+  +0.6 ps at global route (``flow/config.mk``).
+- Route reserve of 0.50, 0.40 and 0.20 on M2, M3 and M4. Run 10's detailed
+  route: 23,854 violations after iteration 0 and 2 h 40 min in all
+  (``flow/global_route.tcl``).
+- A post-route ECO stage. slack -75.6 ps and 76 slew pins on the routed
+  block (``flow/eco.tcl``, ``flow/flow.mk``).
+- Constant outputs listed under ``[[allow]]`` with their reasons. structure:
+  "51 constant outputs not listed" (``signoff/slider_ioat.toml``).
+- The 199.80 um outline of specification section 14 (``flow/config.mk``).
+
+The tree's far-leaf step found the ring node's gated tree with leaf buffers
+97.5 and 40.8 um from their registers (``FLW-0944``) and moved them; on the
+clk tree no leaf qualified.
+
+Before the flow ran, the rtl check was run on run 12's floorplan netlist
+(``signoff run`` with only ``rtl`` and ``equiv``, the database named in a
+scratch copy of the configuration): both passed, rtl with 7 of 7 items and
+360 of 31,435 compare points resting on 20,000 random cycles. The bench on
+the changed RTL passed 16 of 16 items.
+
+Results up to global route
+==========================
+
+Runs 12 and 13 gave the same synthesized netlist (byte for byte), the same
+placement report and the same global-route report, at eight threads.
+
+========================= ================= ================= =========== ============
+Stage                     Setup SS / FF     Hold SS / FF      Cells       Utilization
+========================= ================= ================= =========== ============
+Placement (ideal clocks)  +10.2 ps          n/a               42,950      51.2%
+Clock tree (repaired)     +27.9 / +122.7 ps +19.9 / +10.0 ps  46,644      55.0%
+Global route              +31.5 / +138.8 ps +20.6 / +10.0 ps  46,768      55.0%
+========================= ================= ================= =========== ============
+
+Synthesis gave 42,073 standard cells (6,271 um2) and 10 macros. SLVT is 4.2%
+of the placed cells. The tree added 1,809 hold buffers (run 10: 1,655).
+Global route had no overflow; M2 is 47.5% used, M3 53.8%, M4 44.3%.
+
+``make clock-report`` on run 12's ``5_1_grt.odb`` (placement parasitics,
+clock wires on M5): clk skew 98.8 ps at SS and 72.3 ps at FF against the
+project's 60 ps, insertion 293.6 / 337.5 / 392.4 ps; ring_clk 37.2 and 30.4 ps.
+The earliest register is ``u_table_walker.cmp_token[10]``, the latest the
+channel input register ``u_request_queue.in_par[7]``.
+
+Detailed route
+==============
+
+Iteration 0 ended with 19,715 violations in both runs (run 10: 23,854).
+Run 12 was stopped in iteration 1 to free memory: two detailed routes at
+once held 21 and 10 GB, growing, on a 48 GB machine.
+
+ECO stage
+=========
+
+The stage was first tried on run 10's routed database (scratch folder). Its
+extraction read what sign-off read (setup -75.6 ps, TNS -1,788.5 ps, 76 slew
+pins). Repair inserted 15 buffers on 11 nets for slew, resized 28 cells
+(mostly to SLVT) and added 24 hold buffers; the extracted estimate then read
++11.1 ps. Its detailed route was stopped in iteration 0 after 18 minutes,
+when it held 22 GB beside run 12's route, so that trial gave no routed
+figures. A second round in the same session stopped in ``repair_design`` with
+``EST-0104 inconsistent parasitics state``.
