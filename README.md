@@ -15,47 +15,44 @@ quiesce, and the configuration registers sit on a daisy-chained ring. The
 block is hardened flat in ASAP7 at 1.0 GHz in an L-shaped outline around the
 hub's interrupt router.
 
-![Routed block of flow run 10](doc/layout.png)
+![Routed block of flow run 13](doc/layout.png)
 
-Routed block of flow run 10 (commit 90df128, drawn by `make picture` from
-`6_final.odb`): SRAM macros in grey as facing pairs in both arms, flip-flops
-dark blue, clock cells orange, other cells light blue, signal pins red. The
-north-east quarter belongs to the interrupt router.
+Routed block of flow run 13 before its ECO stage (commit e36ffca, drawn by
+`make picture` from `5_route.odb`): SRAM macros in grey as facing pairs in
+both arms, flip-flops dark blue, clock cells orange, other cells light blue,
+signal pins red. The north-east quarter belongs to the interrupt router.
 
 ## Targets and results
 
-The design is **not signed off**. Flow run 10 took the trial netlist to a
-routed database and GDS with no router violation, and one whole sign-off run
-was made on it (`runs/signoff.csv`, `runs/signoff_first.rst`). Its misses
-stand in `signoff/pending`: setup at SS by 75.6 ps on the walk-cache access
-registers, 76 pins over the slew limit, seven ring_clk pins over the clock
-slew limit at TT, the netlist simulations from random and all-ones starts
-(`mem_arvalid` one edge late at power-on), 51 constant outputs and four scan
-outputs with two drivers in the written netlist, and one scan input without a
-buffer. The table gives each target of the specification with the figure
-measured so far and the run that gave it.
+The design is **not signed off**. The RTL of commit 908dd61 is proposed for
+freeze with the 199.80 um outline derived in section 14 of the
+specification. Flow run 13, `make signoff` from a clean clone of commit
+e36ffca, routed it with no router violation (2 h 34 min on eight threads)
+and is in its post-route ECO stage; sign-off has not yet run on it. Run 12
+(commit d5f98ba) matched it exactly through global route. The last whole
+sign-off run is still run 10's (commit 90df128, `runs/signoff_first.rst`);
+its misses and what has been done about each stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | WNS -75.6 ps, 83 of 21,461 endpoints, TNS -1.79 ns (sign-off, extracted) | flow run 10, sign-off run of 90df128 |
-| Hold at SS and FF | >= 0 | met in both modes (sign-off); flow +15.7 and +3.2 ps | flow run 10 |
-| Hit throughput | 1,000 million a second | `bench_hit_mtps` 1000 | function run, e76ddc6 |
-| Hit latency without contention | at most 5 cycles | `bench_hit_latency_cycles` 5 | function run, e76ddc6 |
-| Utilization over the L (section 10.2 of the specification) | 51% | 50.4% placed (7,230 um2 of cells, 28,390 um2 L core, 14,045 um2 macros); 54.2% routed | flow run 10 |
-| Placed cells | about 51,000 | 42,274 at placement; 46,031 routed | flow run 10 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | -9.4 ps, TNS -34.1 ps, extracted by the flow before the ECO stage (run 10 at sign-off: -75.6 ps) | flow run 13 |
+| Hold at SS and FF | >= 0 | +1.7 and +1.6 ps, extracted by the flow before the ECO stage | flow run 13 |
+| Slew | sign-off's limits | 98 pins over before the ECO stage, which buffered 16 nets | flow run 13 |
+| Hit throughput | 1,000 million a second | `bench_hit_mtps` 1000 | bench on RTL 908dd61 |
+| Hit latency without contention | at most 5 cycles | `bench_hit_latency_cycles` 5 | bench on RTL 908dd61 |
+| Utilization over the L (section 10.2 of the specification) | 51% | 51.2% placed (7,265 um2 of cells, 28,232 um2 L core, 14,045 um2 macros); 55.0% after the tree | flow run 13 |
+| Placed cells | about 51,000 | 42,950 at placement; 46,768 routed | flow run 13 |
 | NUM_WALKS | 4 to 12, nearest 51,000 placed | 12 | run record `runs/run03_twelve_walkers.rst` |
-| SLVT share of cells | at most 28% | 4.2% routed | `make check-floorplan` on run 10's `6_final.odb` |
-| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 640, 641 and 434 flip-flops, all flushed | `make scan-shift` on run 10's `6_final.odb` |
-| Reset | no control output unknown after reset | 26 of 26 items pass | `make reset-sim` on the synthesized netlist of run 10 |
-| Clock skew (project target) | 60 ps | clk 82.2 ps SS, 56.1 ps FF; ring_clk 33.8 and 34.7 ps | `make clock-report` on run 10 |
-| Line and branch coverage | 90% | 99.37% and 98.53% | function run, e76ddc6 |
-| Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | `runs/function_survivors.rst` |
-| Global route overflow | 0 | 0 | flow run 10 |
-| Routing, DRC, LVS, IR drop | sign-off | routing, drc, lvs and ir pass | sign-off run of 90df128 |
-
-The RTL of commit e76ddc6 is proposed for freeze, with an outline of
-199.80 um derived in section 14 of the specification. Run 10 was made in the
-trial outline of 200.34 um.
+| SLVT share of cells | at most 28% | 4.3% placed | `make check-floorplan` on run 13 |
+| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434 flip-flops, all flushed on the placed block | `make scan-shift` on run 13 |
+| Reset | no control output unknown after reset | 26 of 26 items pass | `make reset-sim` on run 13's synthesized netlist |
+| Clock skew (project target) | 60 ps | clk 88.6 ps SS, 65.7 ps FF; ring_clk 35.8 and 30.2 ps | `make clock-report` on run 13's routed block |
+| Line and branch coverage | 90% | 99.37% and 98.53% | sign-off coverage on RTL 908dd61 |
+| Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | sign-off mutants on RTL 908dd61 |
+| Global route overflow | 0 | 0 | flow run 13 |
+| Detailed route | no violation | 0 after 8 iterations (19,715 after iteration 0) | flow run 13 |
+| Routing, DRC, LVS, IR drop | sign-off | routing, drc, lvs and ir passed on run 10; not yet run on run 13 | sign-off run of 90df128 |
+| Die area (bounding box) | the frozen outline | 199.80 x 199.80 um, 39,920 um2, a goal in `signoff/slider_ioat.toml` | flow run 13 |
 
 ## Using the repository
 
@@ -69,9 +66,9 @@ checkout builds from its own files.
 |---|---|
 | `make test` | The test command run by CI: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early` |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Flow stages, each saving its database; `eco` is the post-route repair on the extracted block |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
-| `make signoff` | The whole sign-off run and the project's own checks |
+| `make signoff` | The flow to GDS, then the whole sign-off run and the project's own checks |
 | `make picture` | `doc/layout.png` from the placed database |
 
 ## Contents
