@@ -89,6 +89,45 @@ Iteration 0 ended with 19,715 violations in both runs (run 10: 23,854).
 Run 12 was stopped in iteration 1 to free memory: two detailed routes at
 once held 21 and 10 GB, growing, on a 48 GB machine.
 
+Run 13's detailed route ended with no violation after eight iterations
+(19,715, 3,205, 2,501, 69, 8, 7, 7, 0) in 2 h 34 min on eight threads, at a
+peak of 21.3 GB.
+
+Routed block before the ECO stage
+=================================
+
+The ECO stage's extraction of run 13's ``5_route.odb`` (the kit's rules,
+both corners) read:
+
+========================= =================================================
+Figure                    Value
+========================= =================================================
+Setup at SS               -9.4 ps, TNS -34.1 ps (run 10 at sign-off: -75.6)
+Setup at FF               +171.4 ps
+Hold at SS and FF         +1.7 and +1.6 ps
+Slew violations           98 pins
+Capacitance violations    0
+========================= =================================================
+
+The worst setup path of the flow SDC ran from ``u_ring_node.ring_register[1]``,
+the last flip-flop of chain 15, to the output ``scan_out[15]``.
+The stage's repair inserted 22 buffers on 16 nets for slew and resized 3
+cells, swapped 9 cells to SLVT for setup (estimate +25.6 ps with 20 ps in
+hand) and inserted 29 hold buffers: 51 cells added, 12 resized, 143 nets to
+route again.
+
+``make clock-report`` on ``5_route.odb`` with the stage's extraction: clk
+skew 88.6 ps at SS and 65.7 ps at FF against the project's 60 ps, insertion
+263.2 / 306.2 / 351.8 ps at SS, SRAMs 276.8 to 288.8 ps; ring_clk 35.8 and
+30.2 ps. The earliest register is ``u_table_walker.cmp_vaddr[15]``, the
+latest ``u_request_queue.in_par[7]``.
+
+On run 13's placed block, ``make check-floorplan`` passed every item
+(utilization 51.2%, SLVT 4.3% of 42,808 cells, 16 chains), and
+``make scan-shift`` flushed all 16 chains. ``make reset-sim`` passed 26 of 26
+items on its synthesized netlist. Each own check's bad input was rejected as
+before (``test-floorplan-check``, ``test-reset-sim``, ``test-scan-shift``).
+
 ECO stage
 =========
 
