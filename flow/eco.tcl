@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------------
 
 # Reads the routed database with fill (5_route.odb), extracts it, repairs
-# what the extracted timing still misses, legalizes only the new and resized
-# cells, routes again only the nets whose pins changed or moved, and writes
-# 6_1_fill.odb, which the final report reads. The kit has no metal fill, so
-# the stock fill step would copy 5_route.odb unchanged.
+# what the extracted timing still misses and writes 6_1_fill.odb, which the
+# final report reads. The kit has no metal fill, so the stock fill step would
+# copy 5_route.odb unchanged. ECO_MODE (below) chooses between a threshold
+# swap that keeps every wire and a full repair that routes again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -47,6 +47,34 @@ proc eco_summary {label stage} {
 
 extracted_parasitics $eco_spef
 eco_summary "extracted before repair" 5_4_eco_before
+
+# ECO_MODE vt (the default) swaps threshold flavors for setup and nothing
+# else: the flavors share one layout apart from their implant, so the routed
+# wires stay as they are and no routing is needed. ECO_MODE full also
+# buffers for slew and hold and routes the changed nets again; its detailed
+# route in a new session worked on the whole block (run 13: 804,912
+# violations at 30% of iteration 0) and is not yet usable.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "vt"}]
+if {$eco_mode eq "vt"} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence vt_swap -verbose
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            utl::error FLW 986 "The threshold swap added $name"
+        }
+        if {[dict get $before $name] ne [[$inst getMaster] getName]} { incr swapped }
+    }
+    utl::info FLW 987 "ECO: $swapped cells swapped to a faster threshold flavor, no routing changed"
+    extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
+    eco_summary "extracted after repair" 5_4_eco_after
+    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+    file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+    exit
+}
 
 # ------------------------------------------------------------------------
 # Snapshot
