@@ -59,7 +59,12 @@ if {$eco_mode eq "vt"} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    # A cell swap marks its nets for the global router, which must hold
+    # routes by then or the swap stops on a null grid (signal 11 in
+    # GlobalRouter::addDirtyNet). Its incremental pass changes guides only.
+    global_route -start_incremental
     repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence vt_swap -verbose
+    global_route -end_incremental
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
