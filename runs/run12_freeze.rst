@@ -122,14 +122,52 @@ skew 88.6 ps at SS and 65.7 ps at FF against the project's 60 ps, insertion
 30.2 ps. The earliest register is ``u_table_walker.cmp_vaddr[15]``, the
 latest ``u_request_queue.in_par[7]``.
 
-On run 13's placed block, ``make check-floorplan`` passed every item
+``make scan-shift`` on ``5_route.odb`` flushed all 16 chains (632, 633 and
+434 flip-flops, each pattern out after exactly its length, non-inverting).
+
+On run 13's placed block, ``signoff run --early`` passed placement,
+exceptions, constrained and sdc, and ``make check-floorplan`` passed every item
 (utilization 51.2%, SLVT 4.3% of 42,808 cells, 16 chains), and
 ``make scan-shift`` flushed all 16 chains. ``make reset-sim`` passed 26 of 26
 items on its synthesized netlist. Each own check's bad input was rejected as
 before (``test-floorplan-check``, ``test-reset-sim``, ``test-scan-shift``).
 
-ECO stage
-=========
+ECO stage on run 13
+===================
+
+With the full repair (commit e36ffca), run 13's ECO stage found 16 nets with
+slew violations (22 buffers), 43 setup endpoints (9 cells to SLVT, estimate
++25.6 ps) and 29 hold endpoints (29 buffers): 51 cells added, 12 resized,
+143 nets to route again. Its detailed route, in a new session, worked over
+the whole block: iteration 0 stood at 804,912 violations at 30% after
+10 minutes, on 21.8 GB. It was stopped.
+
+The stage was then made a threshold swap by default (commits ad4423a and its
+follow-up): ``repair_timing -sequence vt_swap`` between an incremental start
+and end of global routing, which changes guides only, so every wire stays.
+The first try stopped with signal 11 in ``GlobalRouter::addDirtyNet``, as the
+swap marks nets for a global router that held no routes; the follow-up
+starts the incremental global route first. On run 13:
+
+========================= ================= =================
+Figure (flow extraction)  Before the swap   After the swap
+========================= ================= =================
+Setup at SS               -9.4 ps           +25.6 ps
+Setup TNS at SS           -34.1 ps          0
+Hold at SS                +1.7 ps           +1.7 ps
+Hold at FF                +1.6 ps           -6.9 ps
+Slew violations           98 pins           98 pins
+Cells swapped             n/a               9
+========================= ================= =================
+
+The hold miss at FF is one endpoint, the scan input of
+``u_table_walker.g_engine[2].u_engine.sum_q[14]`` (required 201.3 ps,
+arrival 194.4 ps): a swapped cell sits on that chain's shift path as well as
+on the setup path it was swapped for. The threshold swap does not check hold,
+and the slew violations need buffers, which need routing; both are open.
+
+ECO trial on run 10
+===================
 
 The stage was first tried on run 10's routed database (scratch folder). Its
 extraction read what sign-off read (setup -75.6 ps, TNS -1,788.5 ps, 76 slew

@@ -27,24 +27,26 @@ signal pins red. The north-east quarter belongs to the interrupt router.
 The design is **not signed off**. The RTL of commit 908dd61 is proposed for
 freeze with the 199.80 um outline derived in section 14 of the
 specification. Flow run 13, `make signoff` from a clean clone of commit
-e36ffca, routed it with no router violation (2 h 34 min on eight threads)
-and is in its post-route ECO stage; sign-off has not yet run on it. Run 12
+e36ffca, routed it with no router violation (2 h 34 min on eight threads).
+Its post-route ECO stage, a threshold swap since commit ad4423a, met setup
+in the flow's extraction and broke hold at FF by 6.9 ps on one scan input;
+98 slew pins remain. Sign-off has not yet run on it. Run 12
 (commit d5f98ba) matched it exactly through global route. The last whole
 sign-off run is still run 10's (commit 90df128, `runs/signoff_first.rst`);
 its misses and what has been done about each stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | -9.4 ps, TNS -34.1 ps, extracted by the flow before the ECO stage (run 10 at sign-off: -75.6 ps) | flow run 13 |
-| Hold at SS and FF | >= 0 | +1.7 and +1.6 ps, extracted by the flow before the ECO stage | flow run 13 |
-| Slew | sign-off's limits | 98 pins over before the ECO stage, which buffered 16 nets | flow run 13 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +25.6 ps after the ECO stage's threshold swap, -9.4 ps (TNS -34.1 ps) before it, both extracted by the flow (run 10 at sign-off: -75.6 ps) | flow run 13 |
+| Hold at SS and FF | >= 0 | +1.7 ps at SS; -6.9 ps at FF after the ECO stage's threshold swap (+1.6 ps before it), extracted by the flow | flow run 13 |
+| Slew | sign-off's limits | 98 pins over, which the threshold swap leaves | flow run 13 |
 | Hit throughput | 1,000 million a second | `bench_hit_mtps` 1000 | bench on RTL 908dd61 |
 | Hit latency without contention | at most 5 cycles | `bench_hit_latency_cycles` 5 | bench on RTL 908dd61 |
 | Utilization over the L (section 10.2 of the specification) | 51% | 51.2% placed (7,265 um2 of cells, 28,232 um2 L core, 14,045 um2 macros); 55.0% after the tree | flow run 13 |
 | Placed cells | about 51,000 | 42,950 at placement; 46,768 routed | flow run 13 |
 | NUM_WALKS | 4 to 12, nearest 51,000 placed | 12 | run record `runs/run03_twelve_walkers.rst` |
 | SLVT share of cells | at most 28% | 4.3% placed | `make check-floorplan` on run 13 |
-| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434 flip-flops, all flushed on the placed block | `make scan-shift` on run 13 |
+| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434 flip-flops, all flushed on the placed and on the routed block | `make scan-shift` on run 13 |
 | Reset | no control output unknown after reset | 26 of 26 items pass | `make reset-sim` on run 13's synthesized netlist |
 | Clock skew (project target) | 60 ps | clk 88.6 ps SS, 65.7 ps FF; ring_clk 35.8 and 30.2 ps | `make clock-report` on run 13's routed block |
 | Line and branch coverage | 90% | 99.37% and 98.53% | sign-off coverage on RTL 908dd61 |
