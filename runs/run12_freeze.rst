@@ -142,8 +142,8 @@ slew violations (22 buffers), 43 setup endpoints (9 cells to SLVT, estimate
 the whole block: iteration 0 stood at 804,912 violations at 30% after
 10 minutes, on 21.8 GB. It was stopped.
 
-The stage was then made a threshold swap by default (commits ad4423a and its
-follow-up): ``repair_timing -sequence vt_swap`` between an incremental start
+The stage was then made a threshold swap by default (commits ad4423a and
+8622a24, pulled into run 13's clone, whose earlier stages they do not touch): ``repair_timing -sequence vt_swap`` between an incremental start
 and end of global routing, which changes guides only, so every wire stays.
 The first try stopped with signal 11 in ``GlobalRouter::addDirtyNet``, as the
 swap marks nets for a global router that held no routes; the follow-up

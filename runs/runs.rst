@@ -41,6 +41,8 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 12    d5f98ba      199.80    grt       +31.5     0         +10.0      0     46,768   55.0%    n/a   ``run12_freeze.rst``
 12d   d5f98ba      199.80    drt stop  n/a       n/a       n/a        0     n/a      n/a      n/a   ``run12_freeze.rst``
 13    e36ffca      199.80    grt       +31.5     0         +10.0      0     46,768   55.0%    n/a   ``run12_freeze.rst``
+13    e36ffca      199.80    route     -9.4      -34.1     +1.6       0     46,768   55.0%    n/a   ``run12_freeze.rst``
+13    8622a24      199.80    eco       +25.6     0         -6.9       0     46,768   55.0%    n/a   ``run12_freeze.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -49,7 +51,9 @@ Run 10's final row is sign-off's extracted timing; its detailed route ended
 with no violation and the sign-off DRC deck passed.
 Run 12 stopped in detailed route iteration 1 for memory (12d). Run 13 is
 ``make signoff`` from a clean clone and matched run 12 exactly through global
-route. Run 8's timing is at global route with its parasitics; run 8d is its detailed
+route; its route row is the flow's extraction of the routed block (0
+detailed-route violations), and its eco row the same after the threshold
+swap, from the same clone pulled to the ECO commit. Run 8's timing is at global route with its parasitics; run 8d is its detailed
 route, stopped with 25,000 violations after iteration 0. Run 9 is the placement with the macros moved onto the M4 tracks.
 
 2. Verification runs
