@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------------
 
 # Reads the routed database with fill (5_route.odb), extracts it, repairs
-# what the extracted timing still misses and writes 6_1_fill.odb, which the
-# final report reads. The kit has no metal fill, so the stock fill step would
-# copy 5_route.odb unchanged. ECO_MODE (below) chooses between a threshold
-# swap that keeps every wire and a full repair that routes again.
+# what the extracted timing still misses and writes 5_4_eco.odb. It is not
+# yet on the path to GDS: neither mode below has given a clean routed block.
+# ECO_MODE chooses between a threshold swap and a full repair that routes
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -61,7 +61,8 @@ if {$eco_mode eq "vt"} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
     # A cell swap marks its nets for the global router, which must hold
     # routes by then or the swap stops on a null grid (signal 11 in
-    # GlobalRouter::addDirtyNet). Its incremental pass changes guides only.
+    # GlobalRouter::addDirtyNet). In run 13 the incremental pass left the
+    # swapped cells' 35 nets without wires: not yet mended.
     global_route -start_incremental
     repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence vt_swap -verbose
     global_route -end_incremental
@@ -76,8 +77,8 @@ if {$eco_mode eq "vt"} {
     utl::info FLW 987 "ECO: $swapped cells swapped to a faster threshold flavor, no routing changed"
     extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
     eco_summary "extracted after repair" 5_4_eco_after
-    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-    file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+    orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+    file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
     exit
 }
 
@@ -199,5 +200,5 @@ if {![design_is_routed]} {
 extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
 eco_summary "extracted after repair" 5_4_eco_after
 
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
+file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 5_4_eco.sdc]

@@ -166,6 +166,34 @@ arrival 194.4 ps): a swapped cell sits on that chain's shift path as well as
 on the setup path it was swapped for. The threshold swap does not check hold,
 and the slew violations need buffers, which need routing; both are open.
 
+Sign-off on run 13 after the threshold swap
+===========================================
+
+``make signoff THREADS=14`` in run 13's clone (commit 8622a24) built the final
+report and GDS from the swapped block and ran sign-off. The lines read before
+this record was written:
+
+- passed: design, bench (16 of 16), coverage, crossings, equiv, macros,
+  placement, grid, size, corners; structure passed every item (the 51
+  constant outputs are listed; no net with two drivers), and port_buffers
+  passed.
+- slack: setup passed in both modes at every corner; hold failed at FF by
+  6.9 ps and at TT by 4.3 ps, one endpoint (``g_engine[10].offset_q[11]`` to
+  the scan input of ``g_engine[2].sum_q[14]``), in both modes.
+- electrical: slew 78 pins over at SS (worst ``place7449/A`` 401.7 ps), 13 at
+  TT and 32 at FF.
+- parasitics: 35 of 47,509 nets without or with partial parasitics; lvs: the
+  same 35 nets open (among them ``clknet_leaf_381_clk_regs``), and 13 wires,
+  vias or pins of the database missing from the GDS.
+
+The 35 open nets are taken to be those of the 9 swapped cells, whose wires
+the swap's incremental global route left out; that is reasoning from the
+counts and the net names, not yet traced. The remaining checks (routing,
+drc, ir, power, clocks, gatesim, rtl, sdc and the rest) had not reported
+when this record was written. The ECO was then taken off the path to GDS
+(``flow/flow.mk``): ``make final`` reads ``5_route.odb`` again, and
+``make eco`` writes ``5_4_eco.odb`` beside the flow.
+
 ECO trial on run 10
 ===================
 

@@ -52,8 +52,9 @@ with no violation and the sign-off DRC deck passed.
 Run 12 stopped in detailed route iteration 1 for memory (12d). Run 13 is
 ``make signoff`` from a clean clone and matched run 12 exactly through global
 route; its route row is the flow's extraction of the routed block (0
-detailed-route violations), and its eco row the same after the threshold
-swap, from the same clone pulled to the ECO commit. Run 8's timing is at global route with its parasitics; run 8d is its detailed
+detailed-route violations), and its eco row the flow's extraction after the
+threshold-swap ECO trial (sign-off also met setup and read hold -6.9 ps at FF), from the same clone pulled to commit 8622a24,
+which left 35 nets open. Run 8's timing is at global route with its parasitics; run 8d is its detailed
 route, stopped with 25,000 violations after iteration 0. Run 9 is the placement with the macros moved onto the M4 tracks.
 
 2. Verification runs
