@@ -186,11 +186,18 @@ this record was written:
   same 35 nets open (among them ``clknet_leaf_381_clk_regs``), and 13 wires,
   vias or pins of the database missing from the GDS.
 
+Later lines: clocks passed its slew items (the ring node's far leaves are
+mended) but failed 1 of 17 items, not yet read; constrained, sdc and power
+passed; routing failed 17 of 21 items, the same 35 opens among them; gatesim
+passed 22 of 24 items, the power-on miss of run 10 gone, and failed
+``test=sram_parity,sram_flip_bit=77`` on the synthesized netlist from seed 3
+("ASCE read 1 times, expected 2") and on the final netlist from every seed,
+not yet diagnosed.
+
 The 35 open nets are taken to be those of the 9 swapped cells, whose wires
 the swap's incremental global route left out; that is reasoning from the
-counts and the net names, not yet traced. The remaining checks (routing,
-drc, ir, power, clocks, gatesim, rtl, sdc and the rest) had not reported
-when this record was written. The ECO was then taken off the path to GDS
+counts and the net names, not yet traced. The remaining checks (drc, ir, rtl and the rest) had not reported when
+this record was written. The ECO was then taken off the path to GDS
 (``flow/flow.mk``): ``make final`` reads ``5_route.odb`` again, and
 ``make eco`` writes ``5_4_eco.odb`` beside the flow.
 
