@@ -88,12 +88,19 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
 	-no_obstruction_aware
 
-# Sign-off reads hold at each corner from its own extraction, a few ps off
-# the flow's estimate. Setup read 76 ps worse on the extracted layout than
-# at global route in run 10 (the walk-cache access registers), so repair
-# after the tree and after global route keeps 30 ps in hand.
-export HOLD_SLACK_MARGIN      = 10
+# Setup read 76 ps worse on the extracted layout than at global route in
+# run 10 (the walk-cache access registers), and 41 ps worse in run 13, so
+# repair after the tree and after global route keeps 30 ps in hand and the
+# post-route threshold swap (eco.tcl) takes the rest. Hold fell from +10.0
+# to +1.6 ps at the fast corner between global route and extraction in
+# run 13, so the hold margin is 15 ps.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 30
+
+# Slew read up to 25% over its global-route estimate on the extracted run 13
+# block (place7449/A 401.7 ps at SS against the kit's 320 ps, 78 pins over),
+# so every repair_design buffers to 25% under the limit
+export SLEW_MARGIN = 25
 
 # ------------------------------------------------------------------------
 # Routing

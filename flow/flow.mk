@@ -36,7 +36,7 @@ PLACE_ODB     := $(FLOW_RESULTS)/3_place.odb
 CTS_ODB       := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB       := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_ODB     := $(FLOW_RESULTS)/5_route.odb
-ECO_ODB       := $(FLOW_RESULTS)/5_4_eco.odb
+ECO_ODB       := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
@@ -81,17 +81,18 @@ $(GRT_ODB): $(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl
 $(ROUTE_ODB): $(GRT_ODB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route repair on the extracted block, kept off the path to GDS: in
-# run 13 the full repair's detailed route reworked the whole block, and the
-# threshold swap's incremental global route left 35 nets open (see
-# runs/run12_freeze.rst). make eco writes 5_4_eco.odb beside the flow.
+# Post-route repair on the extracted block: a threshold swap for setup that
+# keeps every wire (eco.tcl). It writes 6_1_fill.odb in place of the stock
+# fill step, which the kit's lack of metal fill makes a copy, so the final
+# report and GDS come from the repaired block. The database is written
+# last, so its presence means the script ended.
 $(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl flow/stage_summary.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
-$(FINAL_ODB): $(ROUTE_ODB) flow/final_prepare.tcl flow/final_report.tcl
-	$(ORFS) do-finish
+$(FINAL_ODB): $(ECO_ODB) flow/final_prepare.tcl flow/final_report.tcl
+	$(ORFS) do-6_final.sdc do-6_report elapsed
 
 # Streamed from the DEF that the final report writes beside the database
 $(FINAL_GDS): $(FINAL_ODB)
