@@ -1,27 +1,36 @@
 # ------------------------------------------------------------------------
-# eco.tcl : slew, setup and hold repair on the routed block
+# eco.tcl : threshold-swap repair of the routed block
 # ------------------------------------------------------------------------
 
-# Reads the routed database with fill (5_route.odb), extracts it, repairs
-# what the extracted timing still misses and writes 5_4_eco.odb. It is not
-# yet on the path to GDS: neither mode below has given a clean routed block.
-# ECO_MODE chooses between a threshold swap and a full repair that routes
-# again.
+# Reads the routed database with fill (5_route.odb), extracts it as
+# sign-off does, swaps cells to a faster threshold flavor where setup or
+# slew still misses, keeps the swap off every hold-critical path, and writes
+# 6_1_fill.odb for the final report and GDS. The flavors share one layout
+# apart from their implant, so no wire changes and no routing is needed.
+#
+# Buffering (for slew or hold) needs an incremental detailed route. A full
+# repair tried in run 13 routed the whole block again (804,912 violations at
+# 30% of iteration 0) and was dropped; slew is instead repaired with a
+# margin before routing (SLEW_MARGIN in config.mk).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set eco_spef [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+source [file join $::env(DESIGN_DIR) stage_summary.tcl]
+
+# Setup is repaired with this much in hand, and no swapped cell may sit on
+# a path whose hold slack at any corner is below the hold guard (ps).
+set setup_margin 20
+set hold_guard   $::env(HOLD_SLACK_MARGIN)
 
 # ------------------------------------------------------------------------
-# Extracted timing before the repair
+# Extraction
 # ------------------------------------------------------------------------
 
-# Nets that the repair changes have no extracted parasitics: they get the
-# placement estimate, which is made first and then overwritten by the SPEF
-# for every net that the extraction covers.
+# Cells that the swap changes keep their wires, so the extraction after the
+# swap differs from the one before only in the pins' capacitance.
 proc extracted_parasitics {spef} {
     estimate_parasitics -placement
     define_process_corner -ext_model_index 0 X
@@ -31,8 +40,6 @@ proc extracted_parasitics {spef} {
         read_spef -corner $corner $spef
     }
 }
-
-source [file join $::env(DESIGN_DIR) stage_summary.tcl]
 
 proc eco_summary {label stage} {
     set setup [sta::worst_slack -max]
@@ -45,160 +52,193 @@ proc eco_summary {label stage} {
     stage_summary $stage
 }
 
-extracted_parasitics $eco_spef
-eco_summary "extracted before repair" 5_4_eco_before
-
-# ECO_MODE vt (the default) swaps threshold flavors for setup and nothing
-# else: the flavors share one layout apart from their implant, so the routed
-# wires stay as they are and no routing is needed. ECO_MODE full also
-# buffers for slew and hold and routes the changed nets again; its detailed
-# route in a new session worked on the whole block (run 13: 804,912
-# violations at 30% of iteration 0) and is not yet usable.
-set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "vt"}]
-if {$eco_mode eq "vt"} {
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-    # A cell swap marks its nets for the global router, which must hold
-    # routes by then or the swap stops on a null grid (signal 11 in
-    # GlobalRouter::addDirtyNet). In run 13 the incremental pass left the
-    # swapped cells' 35 nets without wires: not yet mended.
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence vt_swap -verbose
-    global_route -end_incremental
-    set swapped 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            utl::error FLW 986 "The threshold swap added $name"
+# Instances on every min path whose slack is below the limit, at any corner
+proc hold_path_instances {limit} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            dict set names [[[sta::sta_to_db_pin $pin] getInst] getName] 1
         }
-        if {[dict get $before $name] ne [[$inst getMaster] getName]} { incr swapped }
     }
-    utl::info FLW 987 "ECO: $swapped cells swapped to a faster threshold flavor, no routing changed"
-    extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
-    eco_summary "extracted after repair" 5_4_eco_after
-    orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
-    file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
-    exit
+    return [dict keys $names]
+}
+
+proc wired_nets {block} {
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { incr wired }
+    }
+    return $wired
+}
+
+extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+eco_summary "extracted before repair" 5_4_eco_before
+set wired_before [wired_nets $block]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ------------------------------------------------------------------------
-# Snapshot
+# Hold-critical cells stay as they are
 # ------------------------------------------------------------------------
 
-# A net is routed again when any of its pins changed cell, master or place.
-proc net_signature {net} {
-    set pins {}
+# Run 13's swap, without this, sped up a scan path to -6.9 ps of hold at
+# the fast corner. Cells on paths within the guard are kept out.
+set protected [hold_path_instances $hold_guard]
+foreach name $protected { [$block findInst $name] setDoNotTouch 1 }
+utl::info FLW 988 "ECO: [llength $protected] cells on min paths under $hold_guard ps kept out of the swap"
+
+# ------------------------------------------------------------------------
+# Threshold swap for setup and slew
+# ------------------------------------------------------------------------
+
+# Cells are swapped in the database, with the extraction's parasitics kept.
+# repair_timing's own threshold swap was tried in run 13 and here: it needs
+# an incremental global route open, and with that open it left 30 to 35
+# nets of the swapped cells without wires.
+proc flavor_twin {master_name} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master_name -> base]} { return "" }
+    set twin ${base}_ASAP7_75t_SL
+    # One library cell a corner
+    set cells [get_lib_cells -quiet $twin]
+    if {[llength $cells] == 0} { return "" }
+    if {[get_property [lindex $cells 0] dont_use]} { return "" }
+    return $twin
+}
+
+# On each path under the margin, the slowest cell that has a faster twin
+proc slowest_swappable {path} {
+    set previous_pin ""
+    set previous_arrival 0.0
+    set best ""
+    set best_delay -1.0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output" && $previous_pin ne ""} {
+            set iterm [sta::sta_to_db_pin $pin]
+            set inst [$iterm getInst]
+            set delay [expr {$arrival - $previous_arrival}]
+            if {![$inst isDoNotTouch] && [flavor_twin [[$inst getMaster] getName]] ne "" && $delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
+            }
+        }
+        set previous_pin $pin
+        set previous_arrival $arrival
+    }
+    return $best
+}
+
+set db [ord::get_db]
+set setup_swaps 0
+for {set round 1} {$round <= 100} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[llength $paths] == 0} break
+    set chosen [dict create]
+    foreach path $paths {
+        set inst [slowest_swappable $path]
+        if {$inst ne ""} { dict set chosen [$inst getName] $inst }
+    }
+    if {[dict size $chosen] == 0} break
+    dict for {name inst} $chosen {
+        $inst swapMaster [$db findMaster [flavor_twin [[$inst getMaster] getName]]]
+        incr setup_swaps
+    }
+}
+utl::info FLW 985 [format "ECO: %d cells swapped for setup in %d rounds, setup %.1f ps" \
+    $setup_swaps $round [sta::worst_slack -max]]
+
+# Drivers of pins over their slew limit get the same swap. The violators
+# are read from the slew report, whose every line must parse.
+proc slew_violators {report} {
+    report_check_types -max_slew -violators > $report
+    set pins [dict create]
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+            dict set pins $pin 1
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 992 "Unparsed slew report line: $line"
+        }
+    }
+    close $in
+    return [dict keys $pins]
+}
+set slew_swaps 0
+foreach pin [slew_violators [file join $::env(REPORTS_DIR) 5_4_eco_slew.rpt]] {
+    set slash [string last / $pin]
+    # The report prints bus brackets bare, the database escapes them
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 993 "Slew violator $pin: no such instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-            [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[$driver isDoNotTouch]} continue
+        set twin [flavor_twin [[$driver getMaster] getName]]
+        if {$twin eq ""} continue
+        $driver swapMaster [$db findMaster $twin]
+        incr slew_swaps
     }
-    foreach bterm [$net getBTerms] { lappend pins [list [$bterm getName]] }
-    return [lsort $pins]
 }
+utl::info FLW 989 "ECO: $slew_swaps slew drivers swapped to SLVT"
 
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set signatures [$net getName] [net_signature $net]
-}
+foreach name $protected { [$block findInst $name] setDoNotTouch 0 }
 
-set masters [dict create]
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
+# ------------------------------------------------------------------------
+# Hold check on the new extraction; swaps on failing paths are undone
+# ------------------------------------------------------------------------
+
+for {set round 1} {$round <= 3} {incr round} {
+    extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
+    set undone 0
+    foreach name [hold_path_instances 1] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $before $name]} continue
+        set original [dict get $before $name]
+        if {$original eq [[$inst getMaster] getName]} continue
+        $inst swapMaster [$db findMaster $original]
+        incr undone
+    }
+    utl::info FLW 990 "ECO hold round $round: $undone swaps undone"
+    if {$undone == 0} break
 }
 
 # ------------------------------------------------------------------------
-# Repair
+# Every net keeps its wire
 # ------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
-
-# As after the tree: the HB delay cells serve hold repair
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-
-repair_design_helper
-# The changed nets' placement estimate reads a few ps optimistic against
-# their extraction, so setup is repaired with 20 ps in hand
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Only new and resized cells move: everything else is locked in place while
-# the legalizer runs, then given its status back.
-set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] in {PLACED}} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {![dict exists $before $name]} {
+        utl::error FLW 986 "The threshold swap added $name"
     }
+    if {[dict get $before $name] ne [[$inst getMaster] getName]} { incr swapped }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# ------------------------------------------------------------------------
-# Routing of the changed nets
-# ------------------------------------------------------------------------
-
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+set wired_after [wired_nets $block]
+if {$wired_after != $wired_before} {
+    utl::error FLW 991 "ECO: $wired_before nets had wires before the swap, $wired_after after"
 }
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-}
-utl::info FLW 981 "ECO: $added cells added, $resized resized, $rerouted nets to route again"
-
-global_route -end_incremental -congestion_report_file \
-    [file join $::env(REPORTS_DIR) congestion_eco.rpt]
-
-set route_args [list \
-    -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
-    -output_maze [file join $::env(RESULTS_DIR) maze_eco.log] \
-    -verbose 1]
-if {[env_var_exists_and_non_empty dbProcessNode]} {
-    lappend route_args -db_process_node $::env(dbProcessNode)
-}
-detailed_route {*}$route_args
-
-set drc_report [open [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]]
-set drc_count [regexp -all -line {^violation type} [read $drc_report]]
-close $drc_report
-utl::info FLW 983 "ECO detailed route left $drc_count violations"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-if {![design_is_routed]} {
-    utl::error FLW 982 "The ECO left unrouted nets"
-}
-
-# ------------------------------------------------------------------------
-# Extracted timing after the repair
-# ------------------------------------------------------------------------
+utl::info FLW 987 "ECO: $swapped cells swapped to a faster threshold flavor, $wired_after nets keep their wires"
 
 extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
 eco_summary "extracted after repair" 5_4_eco_after
 
-orfs_write_db [file join $::env(RESULTS_DIR) 5_4_eco.odb]
-file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 5_4_eco.sdc]
+file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
