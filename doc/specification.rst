@@ -78,7 +78,10 @@ running through a core reset. With both edges synchronized, every output
 changes just after a clock edge. In scan test, ``test_mode`` selects the reset
 pin directly. The synchronizer flip-flops are kept off the scan chains.
 
-Every other flip-flop has a synchronous reset. The synchronized reset is
+Every other flip-flop that holds control state (a valid bit, a state machine,
+a counter or a credit) has a synchronous reset. Data registers that are only
+read under such a valid bit have none, so from a random start they keep their
+start value until first loaded. The synchronized reset is
 ANDed into every ready and valid output of its domain except ``mem_arvalid``,
 so no port accepts or offers a transfer from the edge at which the reset takes
 effect. The clock-gate wrapper ORs the synchronized reset into the gate

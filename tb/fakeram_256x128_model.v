@@ -15,6 +15,7 @@ module fakeram_256x128 (
     integer     i;
     integer     flip_bit;
     reg         flip_armed;
+    reg [255:0] written;
 
     // Random contents at power-up
     initial begin
@@ -24,11 +25,14 @@ module fakeram_256x128 (
     end
 
     // Fault injection for parity tests. With +sram_flip_bit=N each instance
-    // stores bit N inverted in the first word written with bit 0 (valid) set,
-    // and is exact from then on.
+    // stores bit N inverted in the first word written with bit 0 (valid) set
+    // once every word has been written, and is exact from then on. Waiting for
+    // the initialization sweep keeps writes from random pre-reset state, which
+    // a two-state simulator makes definite, from spending the flip.
     initial begin
         flip_bit = 0;
         flip_armed = 1'b0;
+        written = 256'b0;
         if ($value$plusargs("sram_flip_bit=%d", flip_bit))
             flip_armed = (flip_bit >= 0 && flip_bit < 128);
     end
@@ -43,7 +47,9 @@ module fakeram_256x128 (
                 rd_out <= {128{1'bx}};
             end else begin
                 rd_out <= memory[addr_in];
-                if (we_in && flip_armed && wd_in[0]) begin
+                if (we_in)
+                    written[addr_in] <= 1'b1;
+                if (we_in && flip_armed && wd_in[0] && &written) begin
                     memory[addr_in] <= wd_in ^ ({127'b0, 1'b1} << flip_bit);
                     flip_armed <= 1'b0;
                 end else if (we_in) begin
