@@ -223,22 +223,42 @@ for {set round 1} {$round <= 3} {incr round} {
 # Every net keeps its wire
 # ------------------------------------------------------------------------
 
-set swapped 0
+set swaps [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         utl::error FLW 986 "The threshold swap added $name"
     }
-    if {[dict get $before $name] ne [[$inst getMaster] getName]} { incr swapped }
+    set master [[$inst getMaster] getName]
+    if {[dict get $before $name] ne $master} { dict set swaps $name $master }
 }
 set wired_after [wired_nets $block]
 if {$wired_after != $wired_before} {
     utl::error FLW 991 "ECO: $wired_before nets had wires before the swap, $wired_after after"
 }
-utl::info FLW 987 "ECO: $swapped cells swapped to a faster threshold flavor, $wired_after nets keep their wires"
 
 extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
 eco_summary "extracted after repair" 5_4_eco_after
 
+# ------------------------------------------------------------------------
+# Swaps applied to a fresh copy of the routed block
+# ------------------------------------------------------------------------
+
+# extract_parasitics drops the router's minimum-area and enclosure patches
+# from the database in memory, so the swaps are written into a copy of the
+# routed block read afresh. Written from this session, run 13's block had
+# 13,617 M2 minimum-area markers at sign-off.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed [file join $::env(RESULTS_DIR) 5_route.odb]
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swaps {
+    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+set wired_copy [wired_nets $routed_block]
+if {$wired_copy != $wired_before} {
+    utl::error FLW 994 "ECO: the copy has $wired_copy nets with wires, the routed block $wired_before"
+}
+utl::info FLW 987 "ECO: [dict size $swaps] cells swapped to a faster threshold flavor, $wired_copy nets keep their wires"
+
 file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+odb::write_db $routed [file join $::env(RESULTS_DIR) 6_1_fill.odb]
