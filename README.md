@@ -27,20 +27,20 @@ signal pins red. The north-east quarter belongs to the interrupt router.
 The design is **not signed off**. The RTL of commit 908dd61 is proposed for
 freeze with the 199.80 um outline derived in section 14 of the
 specification. Flow run 13, `make signoff` from a clean clone of commit
-e36ffca, routed it with no router violation (2 h 34 min on eight threads);
-run 12 (commit d5f98ba) matched it exactly through global route. An ECO
-trial on the routed block (a threshold swap, commit 8622a24) met setup, then
-sign-off found hold short by 6.9 ps at FF on one scan input and 35 nets left
-open by the trial's incremental global route, so the ECO is kept off the
-path to GDS: `make signoff` now finishes the route-only block, which has not
-been through sign-off. What sign-off measured and what is open stand in
-`signoff/pending` and `runs/run12_freeze.rst`.
+e36ffca, routed it with no router violation. The post-route ECO now swaps
+threshold flavors in the database, off every hold-critical path, and writes
+the swaps into a fresh copy of the routed block (commit 821b3e2). On run
+13's block, sign-off then met setup and hold at every corner in both modes
+and passed routing, drc and lvs; slew stays open (33 pins at SS). Run 14,
+`make signoff` from a clean clone with a 25% slew margin and this ECO, is
+recorded in `runs/run14_signoff.rst`. What is open stands in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | -9.4 ps, TNS -34.1 ps on the routed block (flow extraction; run 10 at sign-off: -75.6 ps); met at sign-off after the ECO trial's threshold swap | flow run 13 |
-| Hold at SS and FF | >= 0 | +1.7 and +1.6 ps on the routed block (flow extraction); -6.9 ps at FF and -4.3 ps at TT at sign-off after the ECO trial | flow run 13 |
-| Slew | sign-off's limits | 98 pins over on the routed block (flow extraction); sign-off after the ECO trial: 78 at SS, 13 at TT, 32 at FF | flow run 13 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | met at sign-off after the ECO (+23.0 ps in the flow's extraction, 18 cells swapped); -9.4 ps before it | run 13 with the ECO of 821b3e2 |
+| Hold at SS and FF | >= 0 | met at sign-off in both modes, +1.6 ps at FF | run 13 with the ECO of 821b3e2 |
+| Slew | sign-off's limits | 33 pins over at SS (worst 378.7 ps against 320), 6 at TT, 28 at FF | run 13 with the ECO of 821b3e2 |
 | Hit throughput | 1,000 million a second | `bench_hit_mtps` 1000 | bench on RTL 908dd61 |
 | Hit latency without contention | at most 5 cycles | `bench_hit_latency_cycles` 5 | bench on RTL 908dd61 |
 | Utilization over the L (section 10.2 of the specification) | 51% | 51.2% placed (7,265 um2 of cells, 28,232 um2 L core, 14,045 um2 macros); 55.0% after the tree | flow run 13 |
@@ -54,7 +54,7 @@ been through sign-off. What sign-off measured and what is open stand in
 | Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | sign-off mutants on RTL 908dd61 |
 | Global route overflow | 0 | 0 | flow run 13 |
 | Detailed route | no violation | 0 after 8 iterations (19,715 after iteration 0) | flow run 13 |
-| Routing, DRC, LVS, IR drop | sign-off | passed on run 10; on run 13 after the ECO trial, lvs failed (35 open nets, 13 shapes missing from the GDS) | sign-off runs of 90df128 and 8622a24 |
+| Routing, DRC, LVS, IR drop | sign-off | routing, drc and lvs pass; ir passed on the same cells and nets | run 13 with the ECO of 821b3e2 (ir: 37217b4) |
 | Die area (bounding box) | the frozen outline | 199.80 x 199.80 um, 39,920 um2, a goal in `signoff/slider_ioat.toml` | flow run 13 |
 
 ## Using the repository
@@ -70,7 +70,7 @@ checkout builds from its own files.
 | `make test` | The test command run by CI: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early` |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
-| `make eco` | The post-route repair trial on the extracted block, off the path to GDS |
+| `make eco` | The post-route threshold swap on the extracted block, whose database the final report and GDS come from |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
 | `make signoff` | The flow to GDS, then the whole sign-off run and the project's own checks |
 | `make picture` | `doc/layout.png` from the placed database |
