@@ -51,10 +51,10 @@ own-checks: $(FINAL_ODB)
 	$(MAKE) clock-report
 
 # Every own check runs even when the sign-off run fails, and the target
-# fails if either does
+# fails if either does. The run's figures go to runs/signoff.csv.
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
