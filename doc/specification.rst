@@ -516,6 +516,19 @@ Quiesce           450 ps     about 470 ps       Input register at the pins
 Ring              4 ns       about 5.9 ns       Input register at the pins
 ================= ========== ================== ==========================================================
 
+The flow repairs timing with margins that cover the difference between its
+estimates and the extracted layout. They are set from flow run 13, the first
+routed run of the frozen RTL, and are given in the table below.
+
+========== ======================================= ==========================================================
+Margin     Value                                   Basis
+========== ======================================= ==========================================================
+Setup      30 ps after the tree and global route   41 ps lost from global route to extraction (76 ps in run 10)
+Setup      20 ps in the post-route threshold swap  kept in hand; the swap times the same extraction as sign-off
+Hold       15 ps                                   8.4 ps lost at FF from global route to extraction
+Slew       25% under the kit's 320 ps              extracted slew up to 25% over the estimate (401.7 ps)
+========== ======================================= ==========================================================
+
 12. Verification
 ================
 
