@@ -111,4 +111,74 @@ cts   +29.9    +127.4   +16.8   +12.3   n/a      49,661 57.2%
 grt   +30.4    +135.5   +34.5   +13.5   0        49,966 57.4%
 ===== ======== ======== ======= ======= ======== ====== =====
 
-Detailed route iteration 0 left 21,085 violations (run 13: 19,715).
+Detailed route ended with no violation after iteration 7 (21,085 after
+iteration 0, 3,028 after 1, 2,701 after 2, 168 after 3, 13 after 4), in
+2 h 37 min at eight threads and 21.1 GB at its peak. The flow's extraction
+of the routed block then read as follows.
+
+====== ========== ========== ========= ========= ========= =========
+Block  Setup SS   TNS SS     Hold SS   Hold FF   Slew pins Swaps
+====== ========== ========== ========= ========= ========= =========
+route  -11.4      -40.7      +9.4      -0.5      0         0
+eco    +20.6      0          +9.4      -0.5      0         7
+====== ========== ========== ========= ========= ========= =========
+
+The slew margin removed every slew miss (98 pins on run 13). The ECO kept
+494 cells on min paths under 15 ps out of its swap and moved seven cells to
+SLVT for setup. The flow read -0.5 ps of hold at FF on ``qui_purge_valid``
+to ``u_purge.command_valid``, a path from an input port through an input
+buffer and one AND gate, with no SLVT cell to undo. Sign-off, whose input
+delay counts from its own clock arrival, read +0.3 ps there, so no further
+step was added. A swap of the capture register's leaf clock buffer to SLVT
+was written for this case and taken out again untried, since sign-off met
+hold without it.
+
+3. Sign-off of run 14
+=====================
+
+``make signoff`` stopped once after routing, while the ECO stage ran, so
+that the sign-off run picked up ``--record`` (commit 3c39204); the second
+invocation redid only the ECO. That make was then stopped while its
+sign-off run went on (to add the leaf-clock step below, then dropped), so the
+sign-off run ended on its own and the own checks were run afterwards by
+``make own-checks`` in the same clone. The sign-off run passed 25 groups
+and failed two, gatesim and electrical, each only on a pending row that no
+longer had a miss under it. With those rows removed (commit 286dd2f), the sign-off run
+was repeated on the same database with ``--record`` and passed::
+
+    SIGNOFF PASS slider_ioat: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock group is not applicable in the clone, which has no locked limits
+beside it; in the repository ``signoff run --only lock`` passes against
+them. The figures below are those of ``runs/signoff.csv``.
+
+==================== ====================================================
+Figure               Value
+==================== ====================================================
+Setup at SS          +20.6 ps (func), both modes met at SS, TT and FF
+Hold                 +0.3 ps at FF, +7.7 ps at TT, +15.0 ps at SS
+Slew, capacitance    no pin over its limit at any corner
+Routing, drc, lvs    pass (drc 3 of 3, routing 6 of 6, lvs 7 of 7)
+IR drop, power       pass; 84.0 mW
+gatesim              24 of 24 items, sram_parity from every start it ran
+rtl, equiv           pass (rtl 7 of 7, equiv 6 of 6)
+Wire length          532,962 um
+Die area             39,920 um2 (goal: at most 39,921)
+==================== ====================================================
+
+The project's own checks, run by ``make own-checks`` on the same block:
+
+- check-floorplan: pass on the placed block (51.3% over the L, SLVT 4.2%
+  of 42,899 cells) and on the final block (57.4% reported, SLVT 4.6% of
+  49,834 cells); notch, pins, macros, chains and layers pass on both.
+- reset-sim: 26 of 26 items pass.
+- scan-shift: all 16 chains flushed on the final block.
+- clock-report: clk skew 95.3 ps at SS and 70.4 ps at FF against the
+  project's 60 ps (insertion 264.8 to 360.1 ps at SS); ring_clk 49.1 and
+  42.2 ps pass. This is listed in ``signoff/pending``; sign-off's own clock
+  checks pass (clocks 16 of 16).
+
+Not run or not judged: the leaf-clock hold swap (written, not run); a
+random-start run of the RTL bench with assertions, which fire in the first
+edges because their guard uses the synchronized reset before it settles;
+clock skew against the project's 60 ps, which needs another tree.

@@ -48,6 +48,9 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 14    387d6d6      199.80    place     +9.7      0         n/a        n/a   43,041   n/a      4.2%  ``run14_signoff.rst``
 14    387d6d6      199.80    cts       +29.9     0         +12.3      n/a   49,661   57.2%    n/a   ``run14_signoff.rst``
 14    387d6d6      199.80    grt       +30.4     0         +13.5      0     49,966   57.4%    n/a   ``run14_signoff.rst``
+14    387d6d6      199.80    route     -11.4     -40.7     -0.5       0     49,966   57.4%    n/a   ``run14_signoff.rst``
+14    821b3e2      199.80    eco       +20.6     0         -0.5       0     49,966   57.4%    4.6%  ``run14_signoff.rst``
+14    821b3e2      199.80    final     +20.6     0         +0.3       0     49,966   57.4%    4.6%  ``run14_signoff.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -59,7 +62,7 @@ Run 12 stopped in detailed route iteration 1 for memory (12d). Run 13 is
 route; its route row is the flow's extraction of the routed block (0
 detailed-route violations), and its eco row the flow's extraction after the
 threshold-swap ECO trial (sign-off also met setup and read hold -6.9 ps at FF), from the same clone pulled to commit 8622a24,
-which left 35 nets open. Run 13's later eco rows are the database threshold swap: 37217b4 in the flow's extraction, 821b3e2 at sign-off (setup and hold met at every corner). Run 14 is ``make signoff`` from a clean clone. Run 8's timing is at global route with its parasitics; run 8d is its detailed
+which left 35 nets open. Run 13's later eco rows are the database threshold swap: 37217b4 in the flow's extraction, 821b3e2 at sign-off (setup and hold met at every corner). Run 14 is ``make signoff`` from a clean clone; its final row is sign-off's extracted timing, with 0 detailed-route and DRC violations. Run 8's timing is at global route with its parasitics; run 8d is its detailed
 route, stopped with 25,000 violations after iteration 0. Run 9 is the placement with the macros moved onto the M4 tracks.
 
 2. Verification runs
