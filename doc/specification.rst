@@ -611,5 +611,7 @@ Utilization of the placed netlist   51.2%
 
 Flow run 12 and later runs use this outline, and the sign-off configuration
 holds die_area_um2 to it as a goal (at most 39,921 um2, the bounding box).
+Flow run 14 was signed off in it, with 49,966 cells and 57.4% utilization
+after routing.
 The final revision adds about 8% of logic and will reach about 55% in it.
 The outline and every pin position are fixed for both revisions.
