@@ -178,6 +178,18 @@ The project's own checks, run by ``make own-checks`` on the same block:
   42.2 ps pass. This is listed in ``signoff/pending``; sign-off's own clock
   checks pass (clocks 16 of 16).
 
+The clk arrivals at SS on the final block (read with the same libraries,
+SDC and SPEF as clock-report) lie between 298.0 and 323.0 ps for the middle
+half of the 9,496 registers, and 352.2 ps at the 99th percentile. Both ends
+of the 95.3 ps come from small groups. The earliest sinks (264.8 to
+272.6 ps) are behind clock gates: the gated trees of
+``u_table_walker.completion_clk`` and the request queue's entry gates. The
+latest (351.6 to 360.1 ps) are about 100 registers on leaves 97 to 106 of the
+register tree, which arrive 40 to 50 ps after the mean once extracted,
+though no leaf was more than 40 ps late at the tree stage (FLW-0970). The
+next tree would add a buffer stage after those gates and apply the late-leaf
+move with a smaller threshold; neither is tried yet.
+
 Not run or not judged: the leaf-clock hold swap (written, not run); a
 random-start run of the RTL bench with assertions, which fire in the first
 edges because their guard uses the synchronized reset before it settles;
