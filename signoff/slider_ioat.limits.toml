@@ -112,3 +112,10 @@ min    = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 5
+
+# Outline fixed at RTL freeze: a 199.80 um square bounding box, 51%
+# utilization over the L core less macros on the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min    = 39919
+max    = 39921

@@ -113,13 +113,3 @@ names  = ["ch_rsp_raddr[52]", "ch_rsp_raddr[53]", "ch_rsp_raddr[54]", "ch_rsp_ra
           "ch_rsp_raddr[60]", "ch_rsp_raddr[61]", "ch_rsp_raddr[62]", "ch_rsp_raddr[63]",
           "ch_rsp_par[7]"]
 reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 bits and the parity of byte 7 are constant (Slider-IOAT interface, sections 3.2 and 4.4)"
-
-# ------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------
-
-# The frozen outline (specification section 14): a 199.80 um square box
-# with its north-east quarter cut away. Sign-off's die area is the box.
-[[goal]]
-figure = "die_area_um2"
-max    = 39921
