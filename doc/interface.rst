@@ -8,8 +8,9 @@ Slider-IOAT interface
 
 Slider-IOAT translates the 64-bit virtual addresses of channel programs into
 real addresses. This document gives everything that is seen at its ports and
-in its registers, fully enough to verify the block from it. The internal
-design is in the Slider-IOAT specification.
+in its registers, fully enough to verify the block from it. Sections 1 to 7
+give the base revision, and section 8 gives what the final revision changes.
+The internal design is in the Slider-IOAT specification.
 
 1. Conventions
 ==============
@@ -484,3 +485,179 @@ A ring access and a ring reset                          The access may or may no
 A core reset and outstanding memory reads               The reads are drained after the reset. Their data is never used.
 Several reads outstanding on different IDs              Their data may return in any order.
 ======================================================  ===================================================================================================================================================================================
+
+8. Final revision
+=================
+
+The final revision translates large frames of 1 MB, each described by one
+segment entry. Its ports, pin order, register numbers, resets and port
+timing are those of the base revision, and whatever this section does not
+name is unchanged. A table with no valid segment entry that has bit 10 set
+is translated by the final revision exactly as by the base revision.
+
+8.1 Large-frame segment entry
+-----------------------------
+
+A valid segment entry with bit 10 set describes a large frame. Its format is
+proposed and awaits the firmware architects' approval. The proposed fields
+are given in the table below. Bits not named are ignored.
+
+========= ==================================================================
+Bits      Field
+========= ==================================================================
+51:20     Real address bits 51:20 of the 1 MB frame
+19:16     Access-control key ACC of every byte of the frame
+15        Fetch protection F of every byte of the frame
+10        1: large frame
+9         Segment protection, which protects every page of the frame
+5         Invalid
+========= ==================================================================
+
+An entry with bit 5 set is invalid whatever bit 10 holds, and ends the walk
+with status 1.
+
+8.2 Walk and translation
+------------------------
+
+A walk that reads a valid segment entry with bit 10 set stops there and
+reads no page entry and no key byte. A large-frame walk therefore reads the
+ASCE, the region entries and the segment entry, in that order, or only the
+segment entry when it starts from a cached region result. Up to the segment
+entry the walk and its checks are those of the base revision. The storage-key
+table is not
+read for a large frame, and its bytes for the frames of a large frame have no
+effect.
+
+A large frame is above the real-storage limit when its highest frame number,
+``{entry[51:20], 8'hFF}``, exceeds ``LIMIT``. The walk then ends with status
+3, whichever page of the frame it was made for. Otherwise the translation of
+a page in the frame is given in the table below.
+
+============================ ===================================================
+Item                         Value
+============================ ===================================================
+Frame                        ``{entry[51:20], vaddr[19:12]}``
+``ch_rsp_raddr``             ``{12'b0, entry[51:20], vaddr[19:0]}`` for status 0
+Page protection bit          Entry bit 9
+ACC and F                    Entry bits 19:16 and 15
+============================ ===================================================
+
+The protection check of section 4.3 is applied to this translation
+unchanged.
+
+8.3 Status codes
+----------------
+
+The status codes of the final revision are given in the table below. Their
+values, order and precedence are those of section 4.4, and only the causes
+of 1, 3 and 8 differ.
+
+====== ============================ =================================================================
+Status Name                         Cause
+====== ============================ =================================================================
+7      Request parity error         A parity error in the request; it is not translated
+9      Translation disabled         ``CONTROL`` bit 0 is clear
+8      Translation cache error      Two entries of the translation cache match the request, counting its ways and its large-frame entries (section 8.4)
+1      Translation exception        An invalid ASCE, region, segment or page entry, or nonzero address bits above the top table
+2      Length exception             A region or segment index beyond its table's length
+3      Addressing exception         A read address, the page frame or the large frame above the real-storage limit, or an AXI error response
+4      Memory parity error          A parity error in a read data beat
+5      Page protection              Section 4.3
+6      Key-controlled protection    Section 4.3
+0      Translated                   ``ch_rsp_raddr`` = ``{12'b0, frame, vaddr[11:0]}``
+====== ============================ =================================================================
+
+8.4 Caching
+-----------
+
+Besides the translation cache of section 4.5, the final revision keeps eight
+large-frame entries, keyed by token, subchannel and virtual address bits 63
+to 20. A request whose token, subchannel and address bits 63:20 match an
+entry is translated from it without a walk. A large-frame walk that ends
+without an exception fills one entry and no translation-cache way, and a
+walk of a 4 KB page fills a way as before. A fill goes to:
+
+1. the entry with the fill's token, subchannel and address bits 63:20, which
+   is rewritten, so that no token, subchannel and segment ever has two
+   entries,
+2. otherwise the lowest-numbered free entry (one that is invalid or has a
+   parity error),
+3. otherwise the entry numbered by a replacement count, which then advances
+   by one, from 7 back to 0.
+
+The count is 0 after a core reset or power-on reset and moves only in the
+third case. Every entry is invalid after either reset and after a purge of
+all. A fill is used by every request accepted after the walk's response has
+been offered on ``ch_rsp_*``, until a purge or a later fill removes it. A
+request for the same page accepted earlier waits for the walk as in section
+7. A request for another page of the same frame accepted earlier may make a
+walk of its own, whose fill rewrites the same entry.
+
+An entry with a parity error is treated as absent and logged in
+``ERROR_LOG`` bit 4. It is free for the next fill, and every purge removes
+it.
+
+8.5 Purge
+---------
+
+Every purge command also removes large-frame entries, as given in the table
+below, besides the translation-cache and walk-cache entries of section 3.4.
+
+====== ================= ==========================================================================
+Op     Purge             Large-frame entries removed
+====== ================= ==========================================================================
+0      By subchannel     Those of that subchannel
+1      By address space  Those of that token
+2      By real frame     The one whose 1 MB frame holds the frame named: entry bits 51:20 equal to ``qui_purge_operand[39:8]``
+3      All               Every entry
+====== ================= ==========================================================================
+
+After it changes a segment entry from or to a large frame, or the real
+address of a large frame, the hub must purge by address space or purge all,
+because the translation cache and the segment cache may hold results of the
+old entry. After it changes only the ACC, F or protection bit of a large
+frame, a purge by real frame of any frame inside the large frame is enough.
+A change of the key table's bytes for a large frame needs no purge, since
+they are not used.
+
+8.6 Registers
+-------------
+
+The registers and their numbers are those of section 5. ``IDENT`` reads the
+same value in both revisions. The changes are given in the table below.
+
+=================== ==================================================================
+Register            Final revision
+=================== ==================================================================
+``ERROR_LOG`` bit 4 A translation-cache entry parity error, in a way or in a large-frame entry
+``ERROR_LOG`` bit 6 A translation-cache multiple hit, counting large-frame entries
+``HIT_COUNT``       Counts lookups that hit a way or a large-frame entry
+``MISS_COUNT``      Counts lookups that hit neither
+``WALK_COUNT``      Counts large-frame walks too
+=================== ==================================================================
+
+8.7 Performance
+---------------
+
+A request that hits a large-frame entry is answered 5 cycles after it is
+accepted, as a translation-cache hit is, and a stream of such hits with
+``ch_rsp_ready`` held high is accepted and answered at one per cycle, 1,000
+million translations a second. Hits on ways and on large-frame entries may be
+mixed in such a stream at the same rate.
+
+8.8 Requests that meet
+----------------------
+
+The outcomes of section 7 hold for the final revision. The cases that large
+frames add are given in the table below.
+
+=======================================================  ===========================================================================================================================================
+Case                                                     Outcome
+=======================================================  ===========================================================================================================================================
+Requests for different pages of one large frame          Each gets the frame's translation. Those that miss before the first walk ends may each walk, and their fills leave one entry for the frame.
+One large frame under different subchannels              Each subchannel has its own entry and its own walk.
+More than eight large frames in use                      Each fill beyond eight replaces an entry by the rule of section 8.4, and a request to a replaced frame walks again.
+A page in a way and its frame in a large-frame entry     Happens only if the hub changes a table without the purge of section 8.5. The request gets status 8 and ``ERROR_LOG`` bit 6 is set.
+A purge and a large-frame fill                           Cannot meet: purges are accepted only while the block is quiesced, with no walk in progress.
+A core reset during a large-frame walk                   No entry is left from the walk. Every entry is invalid when ``ch_req_ready`` rises.
+=======================================================  ===========================================================================================================================================

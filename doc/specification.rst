@@ -543,18 +543,271 @@ and latency figures.
 13. Final revision
 ==================
 
-The final revision adds large frames. An eight-entry fully associative array
-of 1 MB segment-level results, in flip-flops, is probed at stage R beside the
-ways and joins the stage S merge as a ninth input. The walker stops at a
-segment entry whose large-frame bit (bit 10) is set. In the entry format
-proposed for approval, such an entry carries the frame's bits 51:20 in bits
-51:20, its ACC in bits 19:16 and F in bit 15, so that the walk needs no key
-read and the array's one key is exact for the whole 1 MB frame. An array fill
-compares token, subchannel and segment with its eight entries and rewrites a
-match instead of taking a new entry. The purge engine also sweeps the array,
-and a purge by real frame matches an entry whose 1 MB frame holds that frame.
-The base floorplan keeps room for the array beside the merge, and the final
-revision keeps the base outline and every pin where the base placed it.
+13.1 Design
+-----------
+
+The final revision adds large frames of 1 MB. A segment entry with its
+large-frame bit (bit 10) set describes a whole 1 MB frame, so the walk stops
+at that entry and reads neither a page entry nor a storage key. In the entry
+format proposed for the firmware architects' approval, the entry carries the
+frame's real address bits 51:20 in its bits 51:20, the frame's ACC in bits
+19:16 and F in bit 15 (Slider-IOAT interface, section 8.1). The base revision
+ends such a walk with a translation exception, and the final revision
+translates it. Until the format is approved it may still change, so the base
+revision goes to the first hub integration and both revisions are delivered.
+
+Large-frame translations are cached in an array of eight fully associative
+entries in flip-flops, in the lookup unit. The array is probed at stage R
+beside the eight ways and joins the stage S merge as a ninth input, within
+the five-cycle hit latency. Ports, pin order, registers, the outline, the
+macros and every base parameter (NUM_WALKS = 12 included) are unchanged. A
+table with no large-frame entry is translated exactly as by the base
+revision.
+
+The final revision is a patch on the frozen base RTL. The modules that it
+adds or changes are given in the table below.
+
+======================  ================================================================================
+Module                  Change
+======================  ================================================================================
+``ioat_large_frames``   New: the eight entries, their probe, fill, purge and initialization
+``ioat_lookup``         Array instance, probe result in the stage R registers, fill flag, no way write for a large frame
+``ioat_walk_engine``    Stop at a large-frame segment entry, limit check of the large frame, large flag
+``ioat_table_walker``   Large flag carried through the completion arbiter and register
+``ioat_pkg``            Array entry layout
+``slider_ioat``         Large flag and the initialization state wired to the lookup
+======================  ================================================================================
+
+13.2 Large-frame array
+----------------------
+
+Each entry is one 117-bit register. The fields of an entry are given in the
+table below. An invalid entry is all zeros with both parity bits set, as a
+TLB word written by a sweep is.
+
+========= ====== ======================================================
+Bits      Width  Field
+========= ====== ======================================================
+0         1      Valid
+16:1      16     Token
+60:17     44     Virtual address bits 63:20 (the segment)
+76:61     16     Subchannel
+108:77    32     Real address bits 51:20 of the large frame
+112:109   4      ACC
+113       1      F
+114       1      Segment protection
+115       1      Odd parity over bits 60:0
+116       1      Odd parity over bits 114:61
+========= ====== ======================================================
+
+An entry is free when it is invalid or its parity is bad. An entry with bad
+parity never hits, and a lookup that finds one logs it in ``ERROR_LOG`` bit
+4, as for a TLB word.
+
+A fill is compared with all eight entries on token, subchannel and virtual
+address bits 63:20, and is written to one entry chosen in this order:
+
+1. the valid entry with good parity that matches all three fields, which is
+   rewritten in place,
+2. otherwise the lowest-numbered free entry,
+3. otherwise the entry that a 3-bit replacement counter names, after which
+   the counter advances by one, from 7 to 0 at the end.
+
+The counter is cleared by the core reset and moves only in the third case.
+From reset, eight fills of different segments take entries 0 to 7, and later
+ones replace entries 0, 1, 2 and onwards in turn until a purge frees an entry.
+The entries have no reset of their own. While the initialization sweep runs,
+every entry is written with the invalid word in every cycle, which clears
+their random power-up state before ``ch_req_ready`` first rises.
+
+13.3 Probe and merge
+--------------------
+
+The probe uses the operation in the SRAM stage register, which also drives
+the way slices' compare. In the cycle of stage R each entry compares its
+token, subchannel and segment with the operation's and checks its two
+parity bits. An entry hits when it is valid, its parity is good and all three
+fields are equal. At the edge that ends stage R the lookup unit registers a
+hit bit, a bit for two or more hits, a bit for any entry with bad parity, and
+the hit entry's translation ANDed with its hit: the 4 KB frame
+``{entry bits 108:77, vaddr[19:12]}``, ACC, F and the segment protection bit
+as page protection. Only a new request or a replay probes.
+
+The work of each stage in the final revision is given in the table below,
+for an operation issued at edge ``k+1``.
+
+====== ====== =====================================================================================
+Edge   Stage  Work of the final revision in the cycle before the edge
+====== ====== =====================================================================================
+k+1    A      A completion of a large-frame walk enables no way
+k+2    (SRAM) No array work
+k+3    R      Probe of a lookup, or fill compare of a completion, or purge compare of a sweep read; array written at this edge
+k+4    S      Array hit and multi-hit bits join the way hit bits; the translation arrives through the ninth merge input
+k+5    P      Unchanged
+====== ====== =====================================================================================
+
+The longest path of stage S runs from the way registers through the OR merge
+of ACC and the key compare to the status register. The array adds no input to
+that merge, because its registered translation shares the stage R register
+that carries a completion's translation into the merge. A completion never
+probes the array and a lookup carries no completion translation, so the two
+are ORed before that register, and the merge at stage S keeps the nine inputs
+of the base revision. The array's hit bit widens the hit OR of the eight ways
+by one input, and its two multi-hit terms join the multi-hit tree, which is
+shorter than the key path. Stage R has room for the probe: it starts from
+flip-flops at the beginning of the cycle, while the ways wait about 240 ps
+for their read data.
+
+A request that hits both a way and an array entry, or two array entries,
+gets status 8 and sets ``ERROR_LOG`` bit 6, as for two ways. With the hub's
+purge rules (interface document, section 8.5) this does not happen.
+
+13.4 Fills
+----------
+
+A large-frame walk ends with a completion that carries a large flag with its
+frame, ACC, F and protection, and travels down the pipeline like any other.
+At stage A it enables no way, and the way chosen for it at allocation is not
+used. In the cycle of its stage R it is compared with the entries by the
+probe's own comparators, and the fill is written at the edge that ends stage
+R, the same edge that clears its walker's match bit. At stage S its request's
+response is formed from its own translation, and when it leaves stage P its
+walker's busy bit clears and the requests parked on that walker become ready
+to replay. They then hit the array.
+
+A fill must be seen by the next lookup of its segment, as a way fill is by
+the next lookup of its set. The cases where a fill and a lookup of the same
+segment meet in consecutive cycles are given in the table below, for a
+completion issued at edge ``c``.
+
+=====================================================  ================================================================================
+Case                                                   Outcome
+=====================================================  ================================================================================
+Lookup issued at ``c+1`` or later                      Probes at ``c+2`` or later, after the fill is written, and hits
+Lookup of the walk's own page issued at ``c-1``        Probes before the fill and misses, matches the walker, whose match bit clears only at ``c+2``, parks, and hits on its replay
+Lookup of another page of the frame issued at ``c-1``  Misses and starts a walk of its own, whose fill later rewrites the same entry
+Two completions of one segment at ``c`` and ``c+1``    The second is compared after the first is written, and rewrites that entry
+=====================================================  ================================================================================
+
+The first and second rows are the base revision's rules for a set. The third
+costs one redundant walk and gives the same translation, because the walker
+table keeps its match per page and a walk is not known to be large until its
+segment entry returns.
+
+13.5 Walk engines
+-----------------
+
+An engine reads the segment entry as in the base revision. If the entry is
+valid and bit 10 is set, the walk stops there. The engine takes ACC, F and
+the segment protection bit from the entry, and checks the highest 4 KB frame
+of the large frame, ``{entry[51:20], 8'hFF}``, against ``LIMIT`` in the add
+and check cycles that the page frame uses. If that frame is above the limit
+the walk ends with status 3, so no page of a large frame that crosses the
+limit is translated. Otherwise the completion carries the frame
+``{entry[51:20], vaddr[19:12]}`` and the large flag. A large-frame walk makes
+at most five reads: the ASCE, three region entries and the segment entry.
+
+The region cache is written as in any walk, when the entry that gives the
+segment-table origin has been read. A large-frame segment entry holds no
+page-table origin, so it is never written to the segment cache, and a
+segment-cache hit always leads to a page table. A later walk in the same
+large frame therefore reads the segment entry again, after a region-cache hit
+or from the ASCE.
+
+13.6 Purge and initialization
+-----------------------------
+
+The array is purged by the read operations of a purge sweep. When a sweep
+read is in the SRAM stage register, each entry compares its fields with the
+sweep operand as the purge command selects, and every entry that matches, or
+has bad parity, is written with the invalid word at the edge that ends stage
+R. The first read, of set 0, removes all that the command names, and the
+other 255 find nothing more. The compare of each command is given in the
+table below.
+
+================== ==================================================================
+Command            Entries removed
+================== ==================================================================
+By subchannel      Subchannel equal to operand bits 15:0
+By address space   Token equal to operand bits 15:0
+By real frame      Real address bits 51:20 equal to operand bits 39:8, so the entry whose 1 MB frame holds the 4 KB frame named
+All                Every entry
+================== ==================================================================
+
+A purge cannot meet a fill. A command is accepted only while ``qui_ack`` is
+high, which needs an empty pipeline, no completion waiting and every walker
+idle, and no request is accepted until the sweep has ended, so no walk and no
+completion exists while the array is purged. An assertion in the lookup unit
+checks that no walker is busy and no completion waits when a sweep read
+reaches the array.
+
+The initialization sweep clears the array in each of its cycles (section
+13.2). A core reset in the middle of a walk, a completion or a purge
+therefore leaves no large-frame entry behind.
+
+13.7 Review findings
+--------------------
+
+DR-11 is answered by the fill compare of section 13.2. Two walks of pages in
+one large frame fill the same entry, because the second fill matches the
+first's token, subchannel and segment and rewrites it. The compare takes
+place in the cycle before the write, against the array as already written,
+so a fill in the next cycle sees the one before it. A duplicate would give
+status 8 on every later hit in the frame, which the multi-hit assertion of
+the lookup unit catches.
+
+DR-12 is answered by the proposed entry format. The large-frame segment
+entry carries one ACC and one F for the whole 1 MB frame, the walk reads no
+key byte, and the key table's bytes for the 256 frames of a large frame are
+not used, so the cached key is exact. A purge by real frame removes the entry
+whose 1 MB frame holds the frame named, so the hub can purge a large frame by
+any of its frames after it changes the entry.
+
+13.8 Area and floorplan
+-----------------------
+
+The array's cells are estimated in the table below, in synthesized cells at
+NUM_WALKS = 12.
+
+==================================================  ==============
+Part                                                Cells
+==================================================  ==============
+Entries, 8 x 117 flip-flops, with 8 clock gates     944
+Compare of token, subchannel and segment, 8 x 76    about 800
+Parity trees, 8 x 115 bits                          about 900
+Purge compare of the frame, 8 x 32                  about 350
+Hit data, fill select and write data                about 500
+Walk engines, about 30 cells each                   about 360
+Total                                               about 3,900
+==================================================  ==============
+
+Against 42,073 synthesized cells in flow run 12, this is about 9% more, close
+to the planned 8%. Standard-cell area grows from the 7,265 um2 placed in
+flow run 12 to about 7,850 um2, or 55.3% of the 14,187 um2 that the L core
+leaves beside the macros (sections 10.2 and 14). The base outline and every pin
+position are kept.
+
+The array and its comparators are placed beside the stage S merge, in the
+north-east part of the south-west quadrant next to the inside corner, where
+the SRAM stage register that feeds the probe and the stage R registers that
+take its result already are. The probe's key comes from the same register as
+the walker table's compare, and its result is registered before it travels,
+so the only new wires into the merge are its hit bits.
+
+13.9 Build and sign-off
+-----------------------
+
+The base RTL in ``rtl/`` stays as frozen, so that the base revision's
+database can still be rebuilt. ``eco/final_rtl.patch`` holds the final
+revision's RTL as a patch on it, and ``make final-rtl`` applies it to a copy
+in ``build/final/rtl/``. The testbench's patch, ``eco/final_tb.patch``, is
+applied in the same way by ``make final-tb``. The final revision is built
+from the base revision's floorplan and signed off by its own configuration,
+``slider_ioat_final``, whose locked limits are the base revision's with two
+large-frame goals (``bench_lf_hit_mtps`` at least 1,000 and
+``bench_lf_hit_latency_cycles`` at most 5) and a ceiling of 110,000 cells.
+Its ``[frozen]`` table holds the ports, pin shapes, pin order and outline to
+those of the base revision's final database.
 
 14. RTL freeze proposal
 =======================
