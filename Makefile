@@ -30,6 +30,7 @@ lock:
 
 model-test:
 	$(PYTHON) model/ioat_model.py --self-test
+	$(PYTHON) model/ioat_model.py --self-test --revision final
 
 function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
