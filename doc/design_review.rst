@@ -149,3 +149,147 @@ are named by their plusargs as sign-off names them.
      - Serious
      - The region cache keeps the segment-table length (specification 8.2).
      - ``test=misses``
+
+3. Final revision
+=================
+
+The large-frame design of the final revision (Slider-IOAT specification,
+section 13, with the base sections that it builds on, and Slider-IOAT
+interface, section 8) was reviewed in the same way, by working cases through
+the text. The RTL, the testbench and the models were not read. Findings FR-1
+to FR-7 are given in the table below. None is fixed yet, so the fix column
+gives the change proposed to the text, and the covering run is one that the
+final-revision testbench must add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - Token 1 maps segment 1 (virtual 0x10_0000 to 0x1F_FFFF) as a large
+       frame at real address 0x50_0000, which holds 4 KB frames 0x500 to
+       0x5FF. Its page table maps virtual page 0x20_0000 to frame 0x505,
+       whose key byte holds ACC 5 with F set. A fetch of that page with key
+       5 walks, gets status 0 and fills a way with ACC 5. The hub then sets
+       the key byte to ACC 3 and does not purge, because interface 8.2 and
+       8.5 say that the key bytes of a large frame's frames have no effect
+       and need no purge. The next fetch with key 5 hits the stale way and
+       gets status 0, where the tables give status 6. The answer to DR-12 in
+       specification 13.7 makes the same claim.
+     - Serious
+     - Interface 8.2 and specification 13.7 say that a large-frame walk
+       reads no key byte, and that a 4 KB page entry naming a frame inside
+       a large frame still uses that frame's key byte. The sentence on key
+       bytes is removed from interface 8.5, so a key change keeps the base
+       revision's purge by real frame.
+     - Final-revision bench run of a key change on a 4 KB page that aliases
+       a large frame, followed by a purge by real frame and a fetch that
+       gets status 6
+   * - FR-2
+     - The ASCEs of tokens 1 and 2 designate one segment table. Token 2,
+       subchannel 7, translates virtual page 0x20_0000 through the page
+       table of segment 2 and fills a way. The hub makes segment 2 a large
+       frame and, as interface 8.5 asks, purges by address space for token
+       1, whose table it changed. Token 2's way is left, so the next token 2
+       request for the page gets the old 4 KB frame. Once another page of
+       segment 2 has walked under token 2 and filled an array entry, the
+       page gets status 8, which specification 13.3 says the purge rules
+       prevent.
+     - Minor
+     - Interface 8.5 asks for a purge by address space of every token whose
+       tables lead to the changed entry, or a purge of all.
+     - Final-revision bench run of a shared segment table changed to a
+       large frame, with purges of both tokens
+   * - FR-3
+     - Subchannels 1 and 2 of token 1 each translate a page of the large
+       frame at real address 0x50_0000, which leaves one entry for each
+       (interface 8.8). The hub changes the frame's ACC and purges by real
+       frame with operand 0x512, which interface 8.5 says is enough. Its
+       purge table removes "the one" entry whose frame holds 0x512, so a
+       testbench written from it expects the second entry to stay, with the
+       old ACC. Specification 13.6 removes every matching entry, which is
+       the only reading under which the purge rule holds.
+     - Minor
+     - Interface 8.5 and specification 13.6 remove every entry whose 1 MB
+       frame holds the frame named.
+     - Final-revision bench run of a purge by real frame with one large
+       frame cached under two subchannels and two tokens
+   * - FR-4
+     - Array entry 5 takes a single-bit error in its frame field. Requests
+       that hit ways only follow, and the hub clears ``ERROR_LOG`` bit 4
+       after each read. Specification 13.3 registers a bad-parity bit on
+       every probe, so every lookup of any address sets bit 4 again until a
+       fill takes entry 5 or a purge clears it. Interface 8.4 says only that
+       the entry is logged, and a way's error is seen only by a lookup of its
+       set, so a testbench has no rule for which requests set the bit. Fill
+       compares and sweep reads also see the entry, and neither document
+       says whether they log it.
+     - Minor
+     - Interface 8.4 states that every lookup of a new request or replay
+       sets bit 4 while any large-frame entry has bad parity, and that fill
+       compares and sweep reads do not.
+     - Final-revision bench run with a parity error forced in one array
+       entry, checking bit 4 after way hits, a fill and a purge
+   * - FR-5
+     - Array entry 3 belongs to subchannel 5 and entry 6 has bad parity.
+       The hub sends a purge by subchannel with operand 5 and a wrong
+       ``qui_purge_par[0]``. Interface 3.4 says that the command purges
+       nothing, while interface 8.4 says that every purge removes a
+       bad-parity entry. Specification 6.2 and 13.6 do not say whether the
+       command's sweep reads run, or whether they compare. If they run,
+       entry 3 (or the entry of whatever subchannel the bad operand names)
+       is removed, and the next request for it walks and raises
+       ``WALK_COUNT``.
+     - Minor
+     - Specification 13.6 states that a command with a parity error makes
+       no array compare, and interface 8.4 limits the removal of bad-parity
+       entries to commands with good parity.
+     - Final-revision bench run of a purge command with a parity error
+       while the array holds an entry that it names, followed by a request
+       for that entry that makes no walk
+   * - FR-6
+     - By specification 13.3 a lookup issued at edge ``k+1`` probes from the
+       SRAM stage register in the cycle before ``k+3``, and its result
+       reaches the merge at stage S. Specification 13.8 says instead that
+       the probe's key comes from the register of the walker table's
+       compare, which holds the stage S operation (section 4.4). Built that
+       way, the lookup is compared in the cycle before ``k+4``, after its own
+       stage S has formed its status, so it misses and starts a walk while
+       its hit lands on the operation behind it.
+     - Minor
+     - Specification 13.8 names the SRAM stage register as the source of
+       the probe's key.
+     - Final-revision bench run of back-to-back array hits on different
+       frames, checking each translation and the 5-cycle latency
+   * - FR-7
+     - Hub firmware reads ``IDENT`` as 0x10A7010C and must decide whether
+       to write segment entries with bit 10 set. The base revision ends a
+       walk through such an entry with status 1 (interface 4.4) and the
+       final revision translates it, but interface 8.6 gives both revisions
+       the same ``IDENT``. Both revisions are delivered and the first hub
+       integration carries the base, so firmware can meet either, and no
+       register tells them apart.
+     - Minor
+     - The final revision reads 2 in the revision field, ``IDENT`` bits
+       15:8 (interface 5 and 8.6).
+     - Final-revision bench run that reads ``IDENT``
+
+The following cases were worked through the text and gave one correct answer
+each: a fill and a lookup of one segment in consecutive cycles (the four rows
+of specification 13.4, and lookups of either page issued two cycles before
+the completion), two walks of pages in one large frame, a purge against a
+fill in flight, a core reset during a large-frame walk and at the edge of its
+fill, and the initialization sweep. The fill select and the probe were also
+estimated in gate levels at 15 to 20 ps each, which is an estimate and not a
+timing run. The probe and the fill select take about 23 levels (460 ps at
+most) of the 920 ps that stage R leaves after uncertainty, derate and setup.
+At stage S the array widens the hit OR from eight inputs to nine, which ASAP7
+gates do in the same two levels, and adds one level to the multi-hit branch,
+which joins the status priority at its last level. The placement of the array
+beside the merge was not checked, because the specification gives no cell
+density for the south-west quadrant and no placement report was read.
