@@ -19,7 +19,9 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slider_ioat/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
 	DFF*_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# do-floorplan and do-place hand several steps to one ORFS make as goals,
+# which make -j would start together, so ORFS always runs with -j1
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) \
@@ -40,6 +42,70 @@ ECO_ODB       := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
+# Everything besides the input files that can change a stage's result.
+# The tool versions and a sum over the ORFS scripts are read once, and only
+# when a stage is checked.
+FLOW_VARIABLES := FLOW_HOME FLOW_CONFIG FLOW_CORES FLOW_DONT_USE FLOW_ARGS FLOW_TOOLS
+
+FLOW_TOOLS = $(eval FLOW_TOOLS := $$(shell openroad -version; yosys -V; klayout -v; \
+	cat $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.*) | sha1sum | cut -d " " -f 1))$(FLOW_TOOLS)
+
+# ------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------
+
+# $(call stamped,OUTPUT,INPUTS,VARIABLES) on a rule's prerequisite line
+# runs the rule again when the content of an input or the value of a named
+# variable has changed since its last run, or when a stamped input is
+# rebuilt. Dates are never compared, so a copied build folder stays
+# current. OUTPUT is deleted before the recipe and after a failed one, so
+# a failed run leaves nothing to be taken as current. A changed recipe
+# alone is not seen: delete the output's stamp.
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.PHONY: stamp-force stamps
+
+STAMP_DIR ?= build/stamps
+
+stamp_file  = $(STAMP_DIR)/$(patsubst build/%,%,$(1)).sum
+stamp_quote = '$(subst ','\'',$(1))'
+stamp_sums  = { $(if $(STAMP_INPUTS.$(1)),sha1sum $(STAMP_INPUTS.$(1)) &&) printf '%s\n' \
+	$(foreach name,$(STAMP_VARIABLES.$(1)),$(call stamp_quote,$(name)=$($(name)))); }
+
+stamped = $(eval $(call stamp_rule,$(1),$(2),$(3)))$$(if $$(call stamp_stale,$(1)),$(call stamp_file,$(1))) | $(2)
+
+define stamp_rule
+STAMPED += $(1)
+STAMP_INPUTS.$(1)    := $(2)
+STAMP_VARIABLES.$(1) := $(3)
+
+$(call stamp_file,$(1)): stamp-force | $(2)
+	@mkdir -p $$(@D)
+	$$(call stamp_sums,$(1)) > $$@.new && mv $$@.new $$@
+	rm -f $(1)
+endef
+
+# Decided once for each output, by the first rule that asks
+stamp_stale = $(if $(filter undefined,$(origin STAMP_STALE.$(1))),$(eval STAMP_STALE.$(1) := $$(call stamp_check,$(1))))$(STAMP_STALE.$(1))
+
+stamp_check = $(or $(strip $(foreach input,$(filter $(STAMPED),$(STAMP_INPUTS.$(1))),$(call stamp_stale,$(input)))),$(shell \
+	$(call stamp_sums,$(1)) 2> /dev/null | cmp -s - $(call stamp_file,$(1)) && test -e $(1) || echo changed))
+
+# For a build folder made before the stamps: the present inputs are
+# recorded for every output found, and nothing runs. Use it only where
+# those outputs are known to come from the present sources.
+stamps:
+	$(foreach output,$(wildcard $(STAMPED)),$(call stamp_adopt,$(output)))
+
+define stamp_adopt
+@mkdir -p $(dir $(call stamp_file,$(1)))
+$(call stamp_sums,$(1)) > $(call stamp_file,$(1))
+
+endef
+
+stamp-force:
+
 # ------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------
@@ -56,29 +122,29 @@ eco: $(ECO_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 
-$(SYNTH_NETLIST): $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) flow/flow.mk
+$(SYNTH_NETLIST): $(call stamped,$(SYNTH_NETLIST),$(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG),$(FLOW_VARIABLES))
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) flow/scan_swap.tcl flow/pins.tcl flow/pin_order.txt \
-		flow/macro_place.tcl flow/macro_pin_access.tcl flow/tapcell.tcl flow/pdn.tcl \
-		flow/layer_rc.tcl
+$(FLOORPLAN_ODB): $(call stamped,$(FLOORPLAN_ODB),$(SYNTH_NETLIST) flow/scan_swap.tcl flow/pins.tcl \
+		flow/pin_order.txt flow/macro_place.tcl flow/macro_pin_access.tcl flow/tapcell.tcl \
+		flow/pdn.tcl flow/layer_rc.tcl,$(FLOW_VARIABLES))
 	$(ORFS) do-floorplan
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) flow/post_global_place.tcl flow/scan_stitch.tcl \
-		flow/place_report.tcl
+$(PLACE_ODB): $(call stamped,$(PLACE_ODB),$(FLOORPLAN_ODB) flow/post_global_place.tcl flow/scan_stitch.tcl \
+		flow/place_report.tcl,$(FLOW_VARIABLES))
 	$(ORFS) do-place
 
-$(CTS_ODB): $(PLACE_ODB) $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_repair.tcl \
-		flow/scan_reorder.tcl flow/stage_summary.tcl
+$(CTS_ODB): $(call stamped,$(CTS_ODB),$(PLACE_ODB) $(FLOW_CONFIG) flow/cts_prepare.tcl flow/cts_balance.tcl \
+		flow/cts_repair.tcl flow/scan_reorder.tcl flow/stage_summary.tcl,$(FLOW_VARIABLES))
 	$(ORFS) do-cts
 
-$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl
+$(GRT_ODB): $(call stamped,$(GRT_ODB),$(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl,$(FLOW_VARIABLES))
 	$(ORFS) do-5_1_grt
 
 # Detailed route, then filler cells
-$(ROUTE_ODB): $(GRT_ODB)
+$(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Post-route repair on the extracted block: a threshold swap for setup that
@@ -86,16 +152,16 @@ $(ROUTE_ODB): $(GRT_ODB)
 # fill step, which the kit's lack of metal fill makes a copy, so the final
 # report and GDS come from the repaired block. The database is written
 # last, so its presence means the script ended.
-$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl flow/stage_summary.tcl
+$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/stage_summary.tcl,$(FLOW_VARIABLES))
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
-$(FINAL_ODB): $(ECO_ODB) flow/final_prepare.tcl flow/final_report.tcl
+$(FINAL_ODB): $(call stamped,$(FINAL_ODB),$(ECO_ODB) flow/final_prepare.tcl flow/final_report.tcl,$(FLOW_VARIABLES))
 	$(ORFS) do-6_final.sdc do-6_report elapsed
 
 # Streamed from the DEF that the final report writes beside the database
-$(FINAL_GDS): $(FINAL_ODB)
+$(FINAL_GDS): $(call stamped,$(FINAL_GDS),$(FINAL_ODB),$(FLOW_VARIABLES))
 	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------

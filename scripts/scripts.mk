@@ -28,11 +28,15 @@ KIT_NAMES     = sed -E 's/^(\s*\w+)_ASAP7_75t_S?L /\1_ASAP7_75t_R /'
 # correctly without it, so it is a guard against event order.
 SIM_SEQ_MODELS := $(SCRIPTS_WORK)/cells/seq_models.v
 SIM_CELLS       = $(SIM_SEQ_MODELS) tb/fakeram_256x128_model.v $(addprefix -l ,$(CELL_LIBRARY))
+SEQ_DELAY       = -e 's/buf (QN, int_fwire_IQN);/buf \#0.01 (QN, int_fwire_IQN);/' \
+	-e 's/buf (Q, int_fwire_IQ);/buf \#0.01 (Q, int_fwire_IQ);/'
 
-$(SIM_SEQ_MODELS): $(SEQ_MODELS) scripts/scripts.mk
+# Read once, and only when a simulation build is checked
+SIM_TOOLS = $(eval SIM_TOOLS := $$(shell iverilog -V 2>&1 | head -n 1))$(SIM_TOOLS)
+
+$(SIM_SEQ_MODELS): $(call stamped,$(SIM_SEQ_MODELS),$(SEQ_MODELS),SEQ_DELAY)
 	mkdir -p $(@D)
-	sed -e 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' \
-	    -e 's/buf (Q, int_fwire_IQ);/buf #0.01 (Q, int_fwire_IQ);/' $< > $@
+	sed $(SEQ_DELAY) $(SEQ_MODELS) > $@
 
 .PHONY: scan-shift test-scan-shift reset-sim test-reset-sim clock-report test-clock-report
 
@@ -90,7 +94,8 @@ test-scan-shift: $(SCAN_ODB) $(SIM_SEQ_MODELS)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_WORK    := $(SCRIPTS_WORK)/reset_sim
 
-$(RESET_WORK)/reset_sim.vvp: $(RESET_NETLIST) scripts/reset_tb.sv $(SIM_SEQ_MODELS)
+$(RESET_WORK)/reset_sim.vvp: $(call stamped,$(RESET_WORK)/reset_sim.vvp,$(RESET_NETLIST) scripts/reset_tb.sv \
+		$(SIM_SEQ_MODELS) tb/fakeram_256x128_model.v $(CELL_LIBRARY),KIT_NAMES SIM_CELLS SIM_TOOLS)
 	mkdir -p $(@D)
 	$(KIT_NAMES) $(RESET_NETLIST) > $(@D)/netlist_kit.v
 	iverilog -g2012 -o $@ scripts/reset_tb.sv $(@D)/netlist_kit.v $(SIM_CELLS) \

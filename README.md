@@ -64,11 +64,18 @@ Verilator, Icarus Verilog, KLayout's Python module, and `rumur` (Debian
 package) for the protocol models. `build/` holds every output; a clean
 checkout builds from its own files.
 
+Each flow stage, and each simulation build of the project's own checks,
+keeps the checksums of its inputs, settings and tool versions in
+`build/stamps/`. It runs again only when one of them changes or a stage
+before it runs again. File dates are not compared, so a `build/` folder
+brought beside a fresh checkout is used as it stands.
+
 | Command | What it does |
 |---|---|
 | `make test` | The test command run by CI: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early` |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
+| `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
 | `make eco` | The post-route threshold swap on the extracted block, whose database the final report and GDS come from |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
 | `make signoff` | The flow to GDS, then the whole sign-off run and the project's own checks |
