@@ -57,8 +57,8 @@ FLOW_TOOLS = $(eval FLOW_TOOLS := $$(shell openroad -version; yosys -V; klayout 
 # $(call stamped,OUTPUT,INPUTS,VARIABLES) on a rule's prerequisite line
 # runs the rule again when the content of an input or the value of a named
 # variable has changed since its last run, or when a stamped input is
-# rebuilt. Dates are never compared, so a copied build folder stays
-# current. OUTPUT is deleted before the recipe and after a failed one, so
+# rebuilt. Once an output has its stamp, dates are not compared, so a
+# copied build folder stays current. OUTPUT is deleted before the recipe and after a failed one, so
 # a failed run leaves nothing to be taken as current. A changed recipe
 # alone is not seen: delete the output's stamp.
 
@@ -89,8 +89,11 @@ endef
 # Decided once for each output, by the first rule that asks
 stamp_stale = $(if $(filter undefined,$(origin STAMP_STALE.$(1))),$(eval STAMP_STALE.$(1) := $$(call stamp_check,$(1))))$(STAMP_STALE.$(1))
 
+# An output made before the stamps, without one of its own, is judged by
+# dates as it was until it is rebuilt or `make stamps` records it
 stamp_check = $(or $(strip $(foreach input,$(filter $(STAMPED),$(STAMP_INPUTS.$(1))),$(call stamp_stale,$(input)))),$(shell \
-	$(call stamp_sums,$(1)) 2> /dev/null | cmp -s - $(call stamp_file,$(1)) && test -e $(1) || echo changed))
+	if [ -e $(call stamp_file,$(1)) ]; then $(call stamp_sums,$(1)) 2> /dev/null | cmp -s - $(call stamp_file,$(1)); \
+	else [ -z "$$(find $(STAMP_INPUTS.$(1)) -newer $(1) 2> /dev/null)" ]; fi && test -e $(1) || echo changed))
 
 # For a build folder made before the stamps: the present inputs are
 # recorded for every output found, and nothing runs. Use it only where
