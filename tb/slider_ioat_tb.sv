@@ -925,6 +925,8 @@ module slider_ioat_tb;
     bit          slow_reads [longint unsigned];
     bit          check_legal = 1;
     int          arready_spacing = 0;
+    bit          trace_reads = 0;
+    longint unsigned traced_reads [$];
 
     // Round-robin order of the AR arbiter
     bit          order_check = 0;
@@ -996,6 +998,8 @@ module slider_ioat_tb;
             entry_reads[index] = 1;
         if (order_check)
             check_read_order(id, mem_araddr);
+        if (trace_reads)
+            traced_reads.push_back(index);
         read_busy[id] = 1;
         read_data[id] = memory_word(mem_araddr);
         read_response[id] = 2'b00;
@@ -1789,6 +1793,34 @@ module slider_ioat_tb;
         return request;
     endfunction
 
+    // One walk alone. Its reads must be the last ones of the walk's full
+    // path, as many as the walk caches leave to read.
+    task automatic check_walk_reads(logic [15:0] token, logic [63:0] vaddr, int expected, string start);
+        walk_t walk;
+        int    first;
+        traced_reads.delete();
+        trace_reads = 1;
+        send_page(token, vaddr);
+        wait_idle();
+        wait_memory_idle();
+        trace_reads = 0;
+        walk = model_walk(token, vaddr);
+        first = path_reads.size() - expected;
+        if (walk.status != 0 || first < 0) begin
+            fail($sformatf("walk of %h from %s has no path of %0d reads", vaddr, start, expected));
+            return;
+        end
+        if (traced_reads.size() != expected) begin
+            fail($sformatf("walk of %h from %s made %0d reads, expected %0d", vaddr, start,
+                           traced_reads.size(), expected));
+            return;
+        end
+        foreach (traced_reads[i])
+            if (traced_reads[i] != path_reads[first + i])
+                fail($sformatf("walk of %h from %s: read %0d at %h, expected %h", vaddr, start, i,
+                               traced_reads[i] << 3, path_reads[first + i] << 3));
+    endtask
+
     // ========================================================================
     // Runs
     // ========================================================================
@@ -2111,6 +2143,22 @@ module slider_ioat_tb;
         arready_spacing = 0;
         if (order_accepts < 6 * num_walks)
             fail($sformatf("only %0d reads for %0d walks started together", order_accepts, num_walks));
+
+        // Reads per walk: cold from each top table, then a segment-cache hit
+        // (another page of the segment) and a region-cache hit (another
+        // segment under the same region entry)
+        for (int designation = 0; designation < 4; designation++) begin
+            token = create_token(designation, 3);
+            page = new_page(token, 8'h60 + 2 * designation, 1);
+            check_walk_reads(token, page.vaddr, designation + 4, "the top table");
+            vaddr = page.vaddr;
+            vaddr[19:12] = 8'h61 + 8'(2 * designation);
+            void'(map_page(token, vaddr, random_frame(), 0, 8'h00));
+            check_walk_reads(token, vaddr, 2, "a segment-cache hit");
+            vaddr[30:20] = vaddr[30:20] + 11'd1;
+            void'(map_page(token, vaddr, random_frame(), 0, 8'h00));
+            check_walk_reads(token, vaddr, 3, "a region-cache hit");
+        end
     endtask
 
     // Channel back-pressure with walkers busy and requests parked (DR-1, DR-8)
