@@ -2351,6 +2351,71 @@ module slider_ioat_tb;
         end
     endtask
 
+    // Two ways of one set holding one page. The SRAM model's +sram_flip_pair=17
+    // makes every macro store its first valid word after the sweep with
+    // virtual address bits 20 and 21 inverted and both parity bits still
+    // good. Two fills of one page then leave the page with those bits
+    // inverted in two ways, and the six fills after them spend the flips of
+    // the other ways. Without the plusarg the same requests are translated.
+    task automatic check_multiple_hit();
+        logic [15:0] token = create_token(3, 3);
+        logic [63:0] vaddr;
+        logic [63:0] other;
+        logic [63:0] twin;
+        request_t    request;
+        int          pair_bit = -1;
+        bit          planted;
+
+        planted = $value$plusargs("sram_flip_pair=%d", pair_bit);
+        if (planted && pair_bit != 17)
+            fail($sformatf("+sram_flip_pair=%0d: the multiple hit needs bits 17 and 18 (vaddr bits 20 and 21)",
+                           pair_bit));
+        vaddr = token_base[token] & ~64'h3F_FFFF;
+        vaddr[19:12] = 8'h6D;
+        twin = vaddr ^ (64'h3 << 20);
+        void'(map_page(token, vaddr, random_frame(), 0, 8'h00));
+        void'(map_page(token, twin, random_frame(), 0, 8'h00));
+
+        // The page twice, then six more pages of its set
+        send_page(token, vaddr);
+        wait_idle();
+        send_page(token, vaddr);
+        wait_idle();
+        for (int i = 1; i <= 6; i++) begin
+            other = vaddr + (64'(i) << 22);
+            void'(map_page(token, other, random_frame(), 0, 8'h00));
+            send_page(token, other);
+            wait_idle();
+        end
+
+        // The twin page hits in both ways: status 8, and no walk
+        for (int number = REG_HIT; number <= REG_EXCEPT; number++)
+            ring_write(number, 32'h0);
+        for (int i = 0; i < 2; i++) begin
+            request = make_request(token, twin | 64'(random32() & 32'hFFF));
+            if (planted)
+                request.forced_status = 8;
+            send(request);
+            wait_idle();
+        end
+        expect_register(REG_ERROR_LOG, planted ? 32'h40 : 32'h00, 32'hFF);
+        expect_register(REG_HIT, planted ? 32'd2 : 32'd1);
+        expect_register(REG_MISS, planted ? 32'd0 : 32'd1);
+        expect_register(REG_WALK, planted ? 32'd0 : 32'd1);
+        expect_register(REG_EXCEPT, planted ? 32'd2 : 32'd0);
+        ring_write(REG_ERROR_LOG, 32'h40);
+        expect_register(REG_ERROR_LOG, 32'h00, 32'hFF);
+
+        // Both entries stay until a purge, after which the page is walked
+        quiesce_enter();
+        purge(OP_ALL, 40'h0);
+        quiesce_exit();
+        send_page(token, twin);
+        send_page(token, vaddr);
+        wait_idle();
+        expect_register(REG_ERROR_LOG, 32'h00, 32'hFF);
+    endtask
+
     // Parity errors on every port, error responses and every exception status (DR-7)
     task automatic run_errors();
         logic [15:0] token;
@@ -2364,6 +2429,9 @@ module slider_ioat_tb;
 
         for (int i = 0; i < 4; i++)
             tokens[i] = create_token(i, i == 3 ? 0 : 3);
+
+        // Multiple hit
+        check_multiple_hit();
 
         // Request parity, each bit
         page = new_page(tokens[0], 8'h10, 1);
