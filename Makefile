@@ -13,6 +13,7 @@ THREADS ?= 8
 include flow/flow.mk
 include scripts/scripts.mk
 include model/murphi/model.mk
+include tb/bench.mk
 
 .DEFAULT_GOAL := test
 .PHONY: test lock function model-test flow-test own-checks picture signoff
@@ -23,7 +24,7 @@ include model/murphi/model.mk
 
 # The test command: lock, design, bench and mutants, the reference model's
 # own cases, and the flow through global placement with its checks
-test: lock model-test function flow-test
+test: lock model-test function flow-test reset-random multi-hit
 
 lock:
 	signoff lock
