@@ -540,6 +540,94 @@ self-checking SystemVerilog testbench in ``tb/`` checks every response
 against its own model of the interface document and prints the throughput
 and latency figures.
 
+12.1 Testbench runs
+-------------------
+
+Sign-off runs the testbench once for each run in the table below. Every run
+starts with all three resets asserted, programs the registers over the ring
+and waits for the initialization sweep before its traffic.
+
+======================== =====================================================================================================
+Run                      Contents
+======================== =====================================================================================================
+workload                 Warm-up, hit latency alone, 2,000 cycles of hits at one per cycle, then mixed traffic for power
+misses                   Cold misses beyond the walk engines, walk sharing, pages of one set, walk-cache hits and their checks,
+                         pages one address, token or subchannel bit apart, the AR arbiter's order, and the reads of each walk
+backpressure             Responses held back with the walkers busy and requests parked
+quiesce                  Table changes under quiesce and each kind of purge
+errors                   A multiple hit, parity errors on every port, error responses, every exception status, translation
+                         disabled, reads returned out of order and a beat with no read outstanding
+ring                     Forwarding, every register, the counters and ``ERROR_LOG``
+resets                   Core and power-on resets in mid-traffic, with reads outstanding, twice in quick succession, during a
+                         quiesce and a purge, and together with the ring reset
+reset_ring               Ring reset alone, and a core or ring reset in each ring cycle of an access
+random, seeds 1 and 2    Random traffic with quiesce, purges and ring reads
+wakeup                   A miss that waits for reads left outstanding by a core reset
+sram_parity              Entries stored with bit 77 inverted by the SRAM model, which must be treated as absent
+======================== =====================================================================================================
+
+The sign-off runs start every register from zero. ``make test`` also runs
+the testbench, built with the same Verilator options, in two targets of its
+own, ``reset-random`` (section 12.3) and ``multi-hit`` (section 12.4).
+
+12.2 Reads per walk
+-------------------
+
+A walk reads both walk caches first and then, over the AXI port, only the
+entries that they leave to read (section 5.1). The number of reads for one
+walk is given in the table below, where DT is the designation type of the
+token's ASCE.
+
+============================= ======= ================================================================
+Walk starts at                Reads   Entries read
+============================= ======= ================================================================
+The ASCE (both caches miss)   DT + 4  ASCE, DT region entries, segment entry, page entry, key word
+A region-cache hit            3       Segment entry, page entry, key word
+A segment-cache hit           2       Page entry, key word
+============================= ======= ================================================================
+
+The misses run starts one walk at a time for a new token of each DT, then
+for another page of the same segment and for another segment under the same
+region entry. It counts the AR handshakes of each walk and compares their
+addresses with the end of the walk's full path.
+
+12.3 Random start
+-----------------
+
+``make reset-random`` runs the resets and reset_ring runs from random start
+states, with Verilator's ``--x-initial unique`` and ``+verilator+rand+reset+2``
+and seeds 1, 2, 3, 8, 10, 21, 22 and 35. Every register, SRAM word and reset
+synchronizer flip-flop then starts random, the synchronized resets included.
+The RTL's assertions are therefore checked only after the first edge at
+which their reset has been asserted (the power-on reset where they read the
+outstanding-read flags). Before they had this guard, seeds 8, 10, 21, 22 and
+35 failed at the first clock edge.
+
+12.4 Multiple hit
+-----------------
+
+Two ways of one set never hold the same token, subchannel and page, so a
+multiple hit needs a fault in a macro. ``make multi-hit`` runs the errors
+run with an SRAM model that takes ``+sram_flip_pair=17``. Each macro then
+stores its first valid word after the initialization sweep with bits 17 and
+18 inverted. Both bits are under the parity bit of bits 61:0, so the entry
+keeps good parity and is stored under the page with virtual address bits 20
+and 21 inverted. Two fills of one page leave that twin page in ways 0 and 1,
+and six fills of other pages of the set spend the errors of ways 2 to 7. The
+walk caches store their first entries under addresses that no later walk
+looks up. For two requests to the twin page the run expects:
+
+- status 8 with a zero real address, and no walk (``MISS_COUNT`` and
+  ``WALK_COUNT`` stay 0, ``HIT_COUNT`` and ``EXCEPT_COUNT`` reach 2),
+- ``ERROR_LOG`` bit 6 and no other bit, cleared by writing 1,
+- both entries kept until a purge of all, after which the twin page is
+  walked and translated.
+
+The lookup's assertion that no two ways hit must fail once for each of the
+two requests, and no other assertion may fail. The sign-off SRAM model has
+no such error, so the sign-off errors run sends the same requests and
+expects the twin page to be walked and translated.
+
 13. Final revision
 ==================
 
