@@ -523,10 +523,9 @@ A walk that reads a valid segment entry with bit 10 set stops there and
 reads no page entry and no key byte. A large-frame walk therefore reads the
 ASCE, the region entries and the segment entry, in that order, or only the
 segment entry when it starts from a cached region result. Up to the segment
-entry the walk and its checks are those of the base revision. The storage-key
-table is not
-read for a large frame, and its bytes for the frames of a large frame have no
-effect.
+entry the walk and its checks are those of the base revision. A large-frame
+walk reads no key byte. A 4 KB page entry whose frame lies inside a large
+frame is translated as in the base revision, with that frame's key byte.
 
 A large frame is above the real-storage limit when its highest frame number,
 ``{entry[51:20], 8'hFF}``, exceeds ``LIMIT``. The walk then ends with status
@@ -617,8 +616,6 @@ address of a large frame, the hub must purge by address space or purge all,
 because the translation cache and the segment cache may hold results of the
 old entry. After it changes only the ACC, F or protection bit of a large
 frame, a purge by real frame of any frame inside the large frame is enough.
-A change of the key table's bytes for a large frame needs no purge, since
-they are not used.
 
 8.6 Registers
 -------------

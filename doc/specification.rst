@@ -845,9 +845,10 @@ status 8 on every later hit in the frame, which the multi-hit assertion of
 the lookup unit catches.
 
 DR-12 is answered by the proposed entry format. The large-frame segment
-entry carries one ACC and one F for the whole 1 MB frame, the walk reads no
-key byte, and the key table's bytes for the 256 frames of a large frame are
-not used, so the cached key is exact. A purge by real frame removes the entry
+entry carries one ACC and one F for the whole 1 MB frame and a large-frame
+walk reads no key byte, so the cached key is exact. A 4 KB page entry that
+names a frame inside a large frame still takes that frame's key byte, and a
+change of that byte still needs the base revision's purge by real frame. A purge by real frame removes the entry
 whose 1 MB frame holds the frame named, so the hub can purge a large frame by
 any of its frames after it changes the entry.
 
