@@ -607,15 +607,18 @@ Op     Purge             Large-frame entries removed
 ====== ================= ==========================================================================
 0      By subchannel     Those of that subchannel
 1      By address space  Those of that token
-2      By real frame     The one whose 1 MB frame holds the frame named: entry bits 51:20 equal to ``qui_purge_operand[39:8]``
+2      By real frame     Every entry whose 1 MB frame holds the frame named: entry bits 51:20 equal to ``qui_purge_operand[39:8]``
 3      All               Every entry
 ====== ================= ==========================================================================
 
 After it changes a segment entry from or to a large frame, or the real
-address of a large frame, the hub must purge by address space or purge all,
-because the translation cache and the segment cache may hold results of the
-old entry. After it changes only the ACC, F or protection bit of a large
-frame, a purge by real frame of any frame inside the large frame is enough.
+address of a large frame, the hub must purge by address space every token
+whose tables lead to that entry (several tokens can share one segment
+table), or purge all, because the translation cache and the segment cache
+may hold results of the old entry. After it changes only the ACC, F or
+protection bit of a large frame, a purge by real frame of any frame inside
+the large frame is enough, since it removes the entries of every token and
+subchannel that hold that frame.
 
 8.6 Registers
 -------------

@@ -818,7 +818,7 @@ Command            Entries removed
 ================== ==================================================================
 By subchannel      Subchannel equal to operand bits 15:0
 By address space   Token equal to operand bits 15:0
-By real frame      Real address bits 51:20 equal to operand bits 39:8, so the entry whose 1 MB frame holds the 4 KB frame named
+By real frame      Real address bits 51:20 equal to operand bits 39:8, so every entry whose 1 MB frame holds the 4 KB frame named
 All                Every entry
 ================== ==================================================================
 
