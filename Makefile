@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/scripts.mk
 include model/murphi/model.mk
 include tb/bench.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := test
 .PHONY: test lock function model-test flow-test own-checks picture signoff
