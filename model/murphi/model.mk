@@ -4,7 +4,7 @@
 
 MODEL_SOURCE  := model/murphi
 MODEL_BUILD   := build/model
-MODEL_NAMES   := messages pipeline
+MODEL_NAMES   := messages pipeline pipeline_final
 MODEL_THREADS := 2
 MODEL_TARGETS := $(MODEL_NAMES:%=model-%)
 
