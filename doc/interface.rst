@@ -579,8 +579,7 @@ walk of a 4 KB page fills a way as before. A fill goes to:
 1. the entry with the fill's token, subchannel and address bits 63:20, which
    is rewritten, so that no token, subchannel and segment ever has two
    entries,
-2. otherwise the lowest-numbered free entry (one that is invalid or has a
-   parity error),
+2. otherwise the lowest-numbered invalid entry,
 3. otherwise the entry numbered by a replacement count, which then advances
    by one, from 7 back to 0.
 
@@ -592,9 +591,12 @@ request for the same page accepted earlier waits for the walk as in section
 7. A request for another page of the same frame accepted earlier may make a
 walk of its own, whose fill rewrites the same entry.
 
-An entry with a parity error is treated as absent and logged in
-``ERROR_LOG`` bit 4. It is free for the next fill, and every purge removes
-it.
+A request whose one matching entry has a parity error is translated by a
+walk, as if the entry were absent, and sets ``ERROR_LOG`` bit 4. The walk's
+fill rewrites that entry. For large-frame entries only such a request sets
+bit 4, and fills and purges do not. Two entries that match one request give
+status 8 whatever their parity. A purge removes an entry with a parity error
+only when the command names it.
 
 8.5 Purge
 ---------
@@ -629,7 +631,7 @@ same value in both revisions. The changes are given in the table below.
 =================== ==================================================================
 Register            Final revision
 =================== ==================================================================
-``ERROR_LOG`` bit 4 A translation-cache entry parity error, in a way or in a large-frame entry
+``ERROR_LOG`` bit 4 A translation-cache entry parity error, in a way or in a large-frame entry that matches a request
 ``ERROR_LOG`` bit 6 A translation-cache multiple hit, counting large-frame entries
 ``HIT_COUNT``       Counts lookups that hit a way or a large-frame entry
 ``MISS_COUNT``      Counts lookups that hit neither

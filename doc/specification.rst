@@ -684,20 +684,16 @@ Bits      Width  Field
 112:109   4      ACC
 113       1      F
 114       1      Segment protection
-115       1      Odd parity over bits 60:0
-116       1      Odd parity over bits 114:61
+115       1      Odd parity over bits 76:0 (the key)
+116       1      Odd parity over bits 114:77 (the translation)
 ========= ====== ======================================================
-
-An entry is free when it is invalid or its parity is bad. An entry with bad
-parity never hits, and a lookup that finds one logs it in ``ERROR_LOG`` bit
-4, as for a TLB word.
 
 A fill is compared with all eight entries on token, subchannel and virtual
 address bits 63:20, and is written to one entry chosen in this order:
 
-1. the valid entry with good parity that matches all three fields, which is
-   rewritten in place,
-2. otherwise the lowest-numbered free entry,
+1. the valid entry that matches all three fields, which is rewritten in
+   place, whatever its parity,
+2. otherwise the lowest-numbered invalid entry,
 3. otherwise the entry that a 3-bit replacement counter names, after which
    the counter advances by one, from 7 to 0 at the end.
 
@@ -713,13 +709,28 @@ their random power-up state before ``ch_req_ready`` first rises.
 
 The probe uses the operation in the SRAM stage register, which also drives
 the way slices' compare. In the cycle of stage R each entry compares its
-token, subchannel and segment with the operation's and checks its two
-parity bits. An entry hits when it is valid, its parity is good and all three
-fields are equal. At the edge that ends stage R the lookup unit registers a
-hit bit, a bit for two or more hits, a bit for any entry with bad parity, and
-the hit entry's translation ANDed with its hit: the 4 KB frame
-``{entry bits 108:77, vaddr[19:12]}``, ACC, F and the segment protection bit
-as page protection. Only a new request or a replay probes.
+token, subchannel and segment with the operation's, and an entry matches
+when it is valid and all three fields are equal.
+
+The parity of an entry is checked only when it matches, without a tree per
+entry. The key bits of a matching entry equal the probe's key, so its key
+parity bit must equal the odd parity of the probe's key, which is computed
+once. The translation bits are selected by the match and checked by one tree
+after the select. A probe hits when one entry matches and both of its parity
+bits are good. If the one matching entry has a parity error, the probe
+misses, the request walks as if the entry were absent, and ``ERROR_LOG`` bit
+4 is set. The walk's fill then rewrites the entry. Two or more matching
+entries are a multiple hit whatever their parity, so that the request gets
+status 8 and is not walked. An entry with a parity error that no probe
+matches stays until a fill rewrites or replaces it, a purge names it, or the
+initialization sweep clears it. Fill compares and purge compares set no
+error bit.
+
+At the edge that ends stage R the lookup unit registers a hit bit, a
+multiple-hit bit, a parity-error bit, and the selected translation ANDed
+with the hit: the 4 KB frame ``{entry bits 108:77, vaddr[19:12]}``, ACC, F
+and the segment protection bit as page protection. Only a new request or a
+replay probes.
 
 The work of each stage in the final revision is given in the table below,
 for an operation issued at edge ``k+1``.
@@ -807,11 +818,11 @@ or from the ASCE.
 
 The array is purged by the read operations of a purge sweep. When a sweep
 read is in the SRAM stage register, each entry compares its fields with the
-sweep operand as the purge command selects, and every entry that matches, or
-has bad parity, is written with the invalid word at the edge that ends stage
-R. The first read, of set 0, removes all that the command names, and the
-other 255 find nothing more. The compare of each command is given in the
-table below.
+sweep operand as the purge command selects, and every entry that matches is
+written with the invalid word at the edge that ends stage R. The first read,
+of set 0, removes all that the command names, and the other 255 find nothing
+more. A command with a parity error makes no sweep read and leaves the array
+as it was. The compare of each command is given in the table below.
 
 ================== ==================================================================
 Command            Entries removed
@@ -855,26 +866,30 @@ any of its frames after it changes the entry.
 13.8 Area and floorplan
 -----------------------
 
-The array's cells are estimated in the table below, in synthesized cells at
-NUM_WALKS = 12.
+The growth in logic was measured by a quick Yosys synthesis of the RTL of
+commit 85eafe1 and of the base RTL, outside the flow: ``read_slang``,
+``synth -flatten``, and ABC mapping to the kit's LVT cells at the TT corner
+with a 1,000 ps target, at NUM_WALKS = 12. The counts are given in the
+table below.
 
 ==================================================  ==============
-Part                                                Cells
+Netlist                                             Cells
 ==================================================  ==============
-Entries, 8 x 117 flip-flops, with 8 clock gates     944
-Compare of token, subchannel and segment, 8 x 76    about 800
-Parity trees, 8 x 115 bits                          about 900
-Purge compare of the frame, 8 x 32                  about 350
-Hit data, fill select and write data                about 500
-Walk engines, about 30 cells each                   about 360
-Total                                               about 3,900
+Base revision                                       36,750
+Final revision                                      39,722
+Growth                                              2,972 (8.1%)
+``ioat_large_frames`` alone                         2,831
+Flip-flops and clock gates in it                    939 and 8
 ==================================================  ==============
 
-Against 42,073 synthesized cells in flow run 12, this is about 9% more, close
-to the planned 8%. Standard-cell area grows from the 7,265 um2 placed in
-flow run 12 to about 7,850 um2, or 55.3% of the 14,187 um2 that the L core
-leaves beside the macros (sections 10.2 and 14). The base outline and every pin
-position are kept.
+The generic gates of ``synth -flatten`` alone grew from 47,286 to 51,684
+(9.3%). A first version of the array, which checked the parity of every
+entry with a tree of its own, grew the mapped netlist by 11.6%, and the
+check of section 13.3 removed most of the difference. At 8.1%, the standard
+cells grow from the 7,265 um2 placed in flow run 12 to about 7,850 um2, or
+55.4% of the 14,187 um2 that the L core leaves beside the macros (sections
+10.2 and 14). These are estimates until the final revision is placed. The
+base outline and every pin position are kept.
 
 The array and its comparators are placed beside the stage S merge, in the
 north-east part of the south-west quadrant next to the inside corner, where
