@@ -894,9 +894,10 @@ base outline and every pin position are kept.
 The array and its comparators are placed beside the stage S merge, in the
 north-east part of the south-west quadrant next to the inside corner, where
 the SRAM stage register that feeds the probe and the stage R registers that
-take its result already are. The probe's key comes from the same register as
-the walker table's compare, and its result is registered before it travels,
-so the only new wires into the merge are its hit bits.
+take its result already are. The probe's key comes from the SRAM stage
+register, which also feeds the way slices' compare, so a lookup issued at
+``k+1`` is probed in the cycle before ``k+3``. Its result is registered
+before it travels, so the only new wires into the merge are its hit bits.
 
 13.9 Build and sign-off
 -----------------------
