@@ -625,12 +625,13 @@ subchannel that hold that frame.
 8.6 Registers
 -------------
 
-The registers and their numbers are those of section 5. ``IDENT`` reads the
-same value in both revisions. The changes are given in the table below.
+The registers and their numbers are those of section 5. The changes are
+given in the table below.
 
 =================== ==================================================================
 Register            Final revision
 =================== ==================================================================
+``IDENT`` 15:8      Revision 2, so that firmware can tell whether segment entries with bit 10 set are translated
 ``ERROR_LOG`` bit 4 A translation-cache entry parity error, in a way or in a large-frame entry that matches a request
 ``ERROR_LOG`` bit 6 A translation-cache multiple hit, counting large-frame entries
 ``HIT_COUNT``       Counts lookups that hit a way or a large-frame entry

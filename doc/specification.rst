@@ -647,8 +647,9 @@ revision goes to the first hub integration and both revisions are delivered.
 Large-frame translations are cached in an array of eight fully associative
 entries in flip-flops, in the lookup unit. The array is probed at stage R
 beside the eight ways and joins the stage S merge as a ninth input, within
-the five-cycle hit latency. Ports, pin order, registers, the outline, the
-macros and every base parameter (NUM_WALKS = 12 included) are unchanged. A
+the five-cycle hit latency. Ports, pin order, register numbers, the outline,
+the macros and every base parameter (NUM_WALKS = 12 included) are unchanged,
+and ``IDENT`` reads revision 2. A
 table with no large-frame entry is translated exactly as by the base
 revision.
 
