@@ -664,6 +664,7 @@ Module                  Change
 ``ioat_walk_engine``    Stop at a large-frame segment entry, limit check of the large frame, large flag
 ``ioat_table_walker``   Large flag carried through the completion arbiter and register
 ``ioat_pkg``            Array entry layout
+``ioat_config``         ``IDENT`` revision 2
 ``slider_ioat``         Large flag and the initialization state wired to the lookup
 ======================  ================================================================================
 
@@ -789,10 +790,14 @@ Lookup of another page of the frame issued at ``c-1``  Misses and starts a walk 
 Two completions of one segment at ``c`` and ``c+1``    The second is compared after the first is written, and rewrites that entry
 =====================================================  ================================================================================
 
-The first and second rows are the base revision's rules for a set. The third
-costs one redundant walk and gives the same translation, because the walker
-table keeps its match per page and a walk is not known to be large until its
-segment entry returns.
+The first and second rows are the base revision's rules for a set. In the
+third, every lookup of another page that misses before the first fill is
+written starts a walk of its own, up to NUM_WALKS at once, and the rest park
+for any walker and then hit on their replay. All get the same translation.
+The walker table keeps its match per page, and a walk is not known to be
+large until its segment entry returns. Sixteen pages of one frame requested
+back to back made 12 walks in a scratch run of the base bench with large
+frames added, and the 64 requests that followed made none.
 
 13.5 Walk engines
 -----------------
