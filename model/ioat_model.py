@@ -267,12 +267,12 @@ def tlb_parity_good(word):
 def large_word(token, subch, vaddr, frame_high, acc, fetch_protect, protect):
     word = 1 | (token << 1) | (field(vaddr, 63, 20) << 17) | (subch << 61) | (frame_high << 77)
     word |= (acc << 109) | (fetch_protect << 113) | (protect << 114)
-    return word | (parity_bit(word, 60, 0) << 115) | (parity_bit(word, 114, 61) << 116)
+    return word | (parity_bit(word, 76, 0) << 115) | (parity_bit(word, 114, 77) << 116)
 
 
 def large_parity_good(word):
-    return parity_bit(word, 60, 0) == field(word, 115, 115) and \
-        parity_bit(word, 114, 61) == field(word, 116, 116)
+    return parity_bit(word, 76, 0) == field(word, 115, 115) and \
+        parity_bit(word, 114, 77) == field(word, 116, 116)
 
 
 def large_fields(word):
@@ -373,16 +373,19 @@ class Translator:
                 hits.append(Translation(STATUS_TRANSLATED, field(word, 116, 77), field(word, 122, 122),
                                         field(word, 120, 117), field(word, 121, 121), False))
 
+        # Only a matching entry has its parity checked, and two matches are a
+        # multiple hit whatever their parity.
         if self.large_frames:
-            for word in self.entries:
-                good = large_parity_good(word)
-                if not good:
-                    self.error_log |= ERROR_ENTRY_PARITY
-                if word & 1 and good and (field(word, 16, 1), field(word, 60, 17), field(word, 76, 61)) == key:
-                    hits.append(Translation(STATUS_TRANSLATED,
-                                            (field(word, 108, 77) << 8) | field(vaddr, 19, 12),
-                                            field(word, 114, 114), field(word, 112, 109),
-                                            field(word, 113, 113), True))
+            matches = [word for word in self.entries
+                       if word & 1 and (field(word, 16, 1), field(word, 60, 17), field(word, 76, 61)) == key]
+            if len(matches) == 1 and not large_parity_good(matches[0]):
+                self.error_log |= ERROR_ENTRY_PARITY
+                matches = []
+            for word in matches:
+                hits.append(Translation(STATUS_TRANSLATED,
+                                        (field(word, 108, 77) << 8) | field(vaddr, 19, 12),
+                                        field(word, 114, 114), field(word, 112, 109),
+                                        field(word, 113, 113), True))
         return hits, free_way
 
     # Fills
@@ -399,12 +402,12 @@ class Translator:
         key = field(word, 76, 0) & ~1
         target = None
         for index, old in enumerate(self.entries):
-            if old & 1 and large_parity_good(old) and field(old, 76, 0) & ~1 == key:
+            if old & 1 and field(old, 76, 0) & ~1 == key:
                 target = index
                 break
         if target is None:
             for index, old in enumerate(self.entries):
-                if not old & 1 or not large_parity_good(old):
+                if not old & 1:
                     target = index
                     break
         if target is None:
@@ -516,14 +519,11 @@ class Translator:
 
         if self.large_frames:
             for index, word in enumerate(self.entries):
-                good = large_parity_good(word)
-                if not good:
-                    self.error_log |= ERROR_ENTRY_PARITY
                 if op == PURGE_REAL_FRAME:
                     match = field(word, 108, 77) == operand >> 8
                 else:
                     match = compare[op](word)
-                if not good or (word & 1 and match):
+                if word & 1 and match:
                     self.entries[index] = LARGE_INVALID
 
 
@@ -618,6 +618,7 @@ FINAL_CASES = [
             {"check": {"counts": {"hit": 3, "miss": 1, "walk": 1, "exception": 1},
                        "entries": {0: entry(token=7, segment=0x123, subch=0x10, frame=0xABC, acc=3,
                                             fetch_protect=1, protect=0)},
+                       "words": {0: 0x12_6000_0157_8002_0000_0000_0246_000F},
                        "valid_entries": 1, "tlb_valid": 0}},
             {"request": ask(0x12345678, subch=0x11), "expect": {"status": 0, "raddr": 0xABC45678,
                                                                 "reads": [0x1000918]}},
@@ -699,24 +700,38 @@ FINAL_CASES = [
         ],
     },
     {
+        # Bit 90 is a frame bit, bit 110 an ACC bit and bit 17 a segment bit
         "name": "large_entry_parity",
         "memory": image(ASCE_7, SEGMENT_123, SEGMENT_124),
         "steps": [
             {"request": ask(0x12345678), "expect": {"status": 0, "raddr": 0xABC45678}},
             {"request": ask(0x12445678), "expect": {"status": 0, "raddr": 0xABD45678}},
-            {"flip": {"entry": 0, "bits": [20]}},
-            {"check": {"entries": {0: entry(parity_good=0)}, "error_log": 0}},
+            {"flip": {"entry": 0, "bits": [90]}},
+            {"check": {"entries": {0: entry(frame=0x2ABC, parity_good=0)}, "error_log": 0}},
             {"request": ask(0x12345678), "expect": {"status": 0, "raddr": 0xABC45678,
                                                      "reads": [0x1000918]}},
-            {"check": {"error_log": 0x10, "counts": {"miss": 3, "walk": 3},
+            {"check": {"error_log": 0x10, "counts": {"hit": 0, "miss": 3, "walk": 3},
                        "entries": {0: entry(segment=0x123, frame=0xABC)}, "valid_entries": 2}},
             {"purge": {"op": PURGE_REAL_FRAME, "operand": 0xABC00}},
-            {"flip": {"entry": 1, "bits": [116]}},
+            {"flip": {"entry": 1, "bits": [110]}},
+            {"clear_error_log": 1},
             {"request": ask(0x12445678), "expect": {"status": 0, "raddr": 0xABD45678,
                                                      "reads": [0x1000920]}},
-            {"check": {"entries": {0: entry(segment=0x124, frame=0xABD), 1: entry(parity_good=0)}}},
+            {"check": {"entries": {0: entry(valid=0), 1: entry(segment=0x124, acc=3)},
+                       "error_log": 0x10}},
+            {"flip": {"entry": 1, "bits": [17]}},
+            {"clear_error_log": 1},
+            {"request": ask(0x12445678), "expect": {"status": 0, "raddr": 0xABD45678,
+                                                     "reads": [0x1000920]}},
+            {"check": {"entries": {0: entry(segment=0x124), 1: entry(segment=0x125, parity_good=0)},
+                       "error_log": 0}},
+            {"request": ask(0x12545678), "expect": {"status": 1, "reads": [0x1000928]}},
+            {"check": {"entries": {1: entry(segment=0x125, parity_good=0)}, "error_log": 0x10}},
+            {"clear_error_log": 1},
             {"purge": {"op": PURGE_SUBCHANNEL, "operand": 0x99}},
-            {"check": {"entries": {0: entry(segment=0x124), 1: entry(valid=0)}, "valid_entries": 1}},
+            {"check": {"entries": {1: entry(segment=0x125, parity_good=0)}, "valid_entries": 2}},
+            {"purge": {"op": PURGE_SUBCHANNEL, "operand": 0x10}},
+            {"check": {"valid_entries": 0, "error_log": 0}},
         ],
     },
     {
@@ -731,6 +746,9 @@ FINAL_CASES = [
             {"check": {"entries": {1: entry(segment=0x123, frame=0xABE)}, "error_log": 0}},
             {"request": ask(0x12345678), "expect": {"status": 8, "reads": []}},
             {"check": {"error_log": 0x40}},
+            {"flip": {"entry": 1, "bits": [90]}},
+            {"request": ask(0x12345678), "expect": {"status": 8, "reads": []}},
+            {"check": {"counts": {"walk": 2}}},
         ],
     },
     {
@@ -817,6 +835,9 @@ def check_state(translator, expected):
         for name, value in fields.items():
             if found[name] != value:
                 misses.append("entry %d %s %#x, expected %#x" % (index, name, found[name], value))
+    for index, word in expected.get("words", {}).items():
+        if translator.entries[index] != word:
+            misses.append("entry %d word %#x, expected %#x" % (index, translator.entries[index], word))
     if "valid_entries" in expected:
         count = sum(1 for word in translator.entries if word & 1)
         if count != expected["valid_entries"]:
@@ -849,6 +870,8 @@ def run_final_case(case):
             translator.memory.words.update(step["write"])
         elif "registers" in step:
             translator.registers.update(step["registers"])
+        elif "clear_error_log" in step:
+            translator.error_log = 0
         elif "purge" in step:
             purge = step["purge"]
             translator.purge(purge["op"], purge["operand"], purge.get("parity_flip", 0))
