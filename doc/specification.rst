@@ -52,8 +52,8 @@ Wrappers                    ``ioat_sram_256x128``, ``ioat_clock_gate``, ``ioat_s
 ==========================  ==============================================================================  =============================================================================================================
 
 NUM_WALKS is a parameter of the top level, 8 planned and 4 to 12 allowed. It
-is set to 12 from the trial flow, so that the placed cell count comes nearest
-51,000 (section 10.4).
+is set to 12 from the trial flow, the value whose placed cell count comes
+nearest the planned 51,000 (section 10.4 gives the corrected size).
 
 3. Clocks and resets
 ====================
@@ -470,9 +470,16 @@ along the north edge of the west arm with ``clk`` nearest the inside corner.
 NUM_WALKS is set so that the placed cell count of the trial flow, with scan
 flip-flops and clock gates, comes nearest 51,000. A walk engine measures
 1,459 cells (the slope of the table walker's synthesized count from 4 to 12
-engines). The trial placement had 35,721 cells at 8 engines and 42,629 at 12,
-and the clock tree trial brought the latter to 51,475 with its hold buffers.
-NUM_WALKS is therefore 12, the largest value allowed.
+engines). The trial placement had 35,721 cells at 8 engines and 42,629 at 12.
+The clock tree trial brought the latter to 51,475, but that count holds the
+tree and 4,722 hold buffers, which the plan's placed figure does not.
+
+Flow run 14, the first signed-off run, placed 43,041 cells at NUM_WALKS = 12.
+Twelve is the top of the parameter's range, so it is the value that comes
+nearest the planned 51,000 placed cells, and the design is neither padded
+nor changed in function to reach that figure. The planned size is therefore
+corrected to about 43,000 placed cells, or about 50,000 once the clock tree
+and the hold repair are in (49,834 in run 14's final block).
 
 10.5 Clock tree
 ---------------
