@@ -15,6 +15,7 @@ include scripts/scripts.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include eco/eco.mk
+include flow/final.mk
 
 .DEFAULT_GOAL := test
 .PHONY: test lock function model-test flow-test own-checks picture signoff
