@@ -505,6 +505,31 @@ fed from whichever ancestor net brings the group nearest the mean.
 The SDC is read again once the tree is built, so that the port budgets count
 from the mean clock arrival, and timing is repaired at both corners.
 
+10.6 Power grid
+---------------
+
+The grid runs on M1 and M2 along the rows, with straps on M5 and M6 at a
+5.4 um pitch, M7 at 10.8 um and M8 and M9 at 21.6 um. The block's supply
+pins are its M9 straps, nine for VDD and nine for VSS, and the hub connects
+to them from above. Each SRAM gets M5 straps at 2.7 um over its M4 pins.
+
+Sign-off's static analysis feeds each rail over its nine M9 pin shapes as
+ideal sources, with the cell power of the workload run (``test=workload``,
+6.2 us of warm-up, 2,000 cycles of hits at one per cycle and mixed traffic)
+at TT in func mode, 84.0 mW in all. The SRAMs' share, 68.3 mW, is only what
+their Liberty view and the limits' 4 mW a macro give. The table below gives
+the results of run 14's sign-off.
+
+====== ============ ========== =============================================
+Rail   Worst drop   Of 0.7 V   Where
+====== ============ ========== =============================================
+VDD    6.9 mV       0.99%      clkbuf_5_16__f_clk_regs (46.98, 20.79 um)
+VSS    7.36 mV      1.05%      clkload10 (46.82, 20.52 um)
+====== ============ ========== =============================================
+
+The limit is 3% of the supply. The drop is the block's own, so a hub that
+feeds the M9 straps from bumps adds its package and bump drop to it.
+
 11. Budgets
 ===========
 
