@@ -15,6 +15,7 @@ include scripts/scripts.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include eco/eco.mk
+include views/views.mk
 include flow/final.mk
 
 .DEFAULT_GOAL := test
@@ -56,7 +57,7 @@ own-checks: $(FINAL_ODB)
 
 # Every own check runs even when the sign-off run fails, and the target
 # fails if either does. The run's figures go to runs/signoff.csv.
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
