@@ -1,29 +1,38 @@
 # ------------------------------------------------------------------------
-# eco.tcl : threshold-swap repair of the routed block
+# eco.tcl : post-route repair plan on the extracted block
 # ------------------------------------------------------------------------
 
 # Reads the routed database with fill (5_route.odb), extracts it as
 # sign-off does, swaps cells to a faster threshold flavor where setup or
-# slew still misses, keeps the swap off every hold-critical path, and writes
-# 6_1_fill.odb for the final report and GDS. The flavors share one layout
-# apart from their implant, so no wire changes and no routing is needed.
+# slew still misses, keeps the swap off every hold-critical path, and picks
+# a delay cell for each endpoint still short of the hold target. The plan
+# goes to 5_4_eco_plan.tcl, which eco_route.tcl applies to a fresh copy of
+# the routed block. The flavors share one layout apart from their implant,
+# so a swap needs no routing; a delay cell is legalized alone, and its nets
+# are routed by a detailed route over the whole block.
 #
-# Buffering (for slew or hold) needs an incremental detailed route. A full
-# repair tried in run 13 routed the whole block again (804,912 violations at
-# 30% of iteration 0) and was dropped; slew is instead repaired with a
-# margin before routing (SLEW_MARGIN in config.mk).
+# A full buffering repair tried in run 13 routed the whole block again
+# (804,912 violations at 30% of iteration 0) and was dropped; slew is
+# instead repaired with a margin before routing (SLEW_MARGIN in config.mk).
 
+# The SDC is read once the block is extracted (below), so the block is
+# loaded with an empty one. OpenSTA can crash after an input delay with a
+# reference register is replaced.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+close [open [file join $::env(RESULTS_DIR) 5_4_eco_empty.sdc] w]
+load_design 5_route.odb 5_4_eco_empty.sdc
 
 set block [ord::get_db_block]
 source [file join $::env(DESIGN_DIR) stage_summary.tcl]
 
 # Setup is repaired with this much in hand, and no swapped cell may sit on
-# a path whose hold slack at any corner is below the hold guard (ps).
+# a path whose hold slack at any corner is below the hold guard. Every
+# endpoint below the hold target after the swap gets a delay cell
+# (specification section 11). The target is low because a delay cell costs
+# a detailed route of the whole block in eco_route.tcl.
 set setup_margin 20
 set hold_guard   $::env(HOLD_SLACK_MARGIN)
+set hold_target  1
 
 # ------------------------------------------------------------------------
 # Extraction
@@ -76,6 +85,15 @@ proc wired_nets {block} {
 }
 
 extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+
+# 5_route.sdc holds the port budgets' reference register as the tree stage
+# chose it from placement estimates, so the flow's SDC is read instead. Sign-off chooses again on the
+# extracted block, the register nearest the mean arrival, which in run 14
+# put qui_purge_valid's hold at +0.3 ps against the flow's -0.5 ps. The
+# SDC is read again here so that the repair counts from the same choice.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 eco_summary "extracted before repair" 5_4_eco_before
 set wired_before [wired_nets $block]
 
@@ -238,27 +256,90 @@ if {$wired_after != $wired_before} {
 }
 
 extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
-eco_summary "extracted after repair" 5_4_eco_after
+eco_summary "extracted after the swap" 5_4_eco_after
 
 # ------------------------------------------------------------------------
-# Swaps applied to a fresh copy of the routed block
+# Delay cells for hold
 # ------------------------------------------------------------------------
 
-# extract_parasitics drops the router's minimum-area and enclosure patches
-# from the database in memory, so the swaps are written into a copy of the
-# routed block read afresh. Written from this session, run 13's block had
-# 13,617 M2 minimum-area markers at sign-off.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed [file join $::env(RESULTS_DIR) 5_route.odb]
-set routed_block [[$routed getChip] getBlock]
+# Each endpoint under the hold target at any corner gets one delay cell
+# ahead of its input pin, the smallest that lifts its hold to the target
+# while its setup keeps the swap's margin. The trial cell is placed on the
+# endpoint and its two short nets go unannotated, which the extraction of
+# the rerouted block then settles.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
+proc pin_slack {pin side} {
+    set path [find_timing_paths -path_delay $side -to $pin -group_path_count 1]
+    if {![llength $path]} { return 1e6 }
+    return [get_property [lindex $path 0] slack]
+}
+
+# Each search frees the paths of the one before, so the endpoints are
+# collected first
+set delays {}
+set short_endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $hold_target] {
+    lappend short_endpoints [get_property $path endpoint]
+}
+foreach pin $short_endpoints {
+    set name [get_full_name $pin]
+    set hold_before [pin_slack $pin min]
+    set iterm [sta::sta_to_db_pin $pin]
+    set original_net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set fixed 0
+    foreach cell $delay_cells {
+        set index [llength $delays]
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name hold_eco_$index -net_name net_hold_eco_$index
+        set hold  [pin_slack $pin min]
+        set setup [pin_slack $pin max]
+        utl::info FLW 995 [format "ECO: %s with %s: hold %.1f ps (was %.1f), setup %.1f ps" \
+            $name $cell $hold $hold_before $setup]
+        if {$hold >= $hold_target && $setup >= $setup_margin} {
+            lappend delays [list $name $cell]
+            set fixed 1
+            break
+        }
+
+        # Undone by hand: remove_buffers with a name it cannot match strips
+        # every buffer in the block
+        set trial_net [$iterm getNet]
+        set trial ""
+        foreach net_pin [$trial_net getITerms] {
+            if {[$net_pin isOutputSignal]} { set trial [$net_pin getInst] }
+        }
+        $iterm disconnect
+        $iterm connect $original_net
+        odb::dbInst_destroy $trial
+        odb::dbNet_destroy $trial_net
+        if {$setup < $setup_margin} break
+    }
+    if {!$fixed} {
+        utl::error FLW 996 [format "ECO: no delay cell lifts %s (hold %.1f ps) to %d ps with setup kept" \
+            $name $hold_before $hold_target]
+    }
+}
+utl::info FLW 997 "ECO: [llength $delays] delay cells planned for hold"
+eco_summary "planned" 5_4_eco_plan
+
+# ------------------------------------------------------------------------
+# Plan
+# ------------------------------------------------------------------------
+
+set plan [open [file join $::env(RESULTS_DIR) 5_4_eco_plan.tcl] w]
 dict for {name master} $swaps {
-    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+    puts $plan [list swap $name $master]
 }
-set wired_copy [wired_nets $routed_block]
-if {$wired_copy != $wired_before} {
-    utl::error FLW 994 "ECO: the copy has $wired_copy nets with wires, the routed block $wired_before"
+foreach entry $delays {
+    puts $plan [list delay {*}$entry]
 }
-utl::info FLW 987 "ECO: [dict size $swaps] cells swapped to a faster threshold flavor, $wired_copy nets keep their wires"
+close $plan
+utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps and [llength $delays] delay cells written to the plan"
 
-file copy -force [file join $::env(RESULTS_DIR) 5_route.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
-odb::write_db $routed [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+# The final report counts port budgets from the same reference register
+write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]

@@ -11,6 +11,9 @@ FLOW_WORK    ?= build/flow
 FLOW_CONFIG  ?= flow/config.mk
 # Runs repeat exactly only at a fixed thread count
 FLOW_CORES   := 8
+# Detailed routing is over half the run: 2 h 37 min at 8 threads in run
+# 14. It gets 12, pinned like the rest.
+ROUTE_CORES  := 12
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slider_ioat/base
 
 # The platform's own list is replaced on the command line, where it must be
@@ -45,7 +48,7 @@ FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 # Everything besides the input files that can change a stage's result.
 # The tool versions and a sum over the ORFS scripts are read once, and only
 # when a stage is checked.
-FLOW_VARIABLES := FLOW_HOME FLOW_CONFIG FLOW_CORES FLOW_DONT_USE FLOW_ARGS FLOW_TOOLS
+FLOW_VARIABLES := FLOW_HOME FLOW_CONFIG FLOW_CORES ROUTE_CORES FLOW_DONT_USE FLOW_ARGS FLOW_TOOLS
 
 FLOW_TOOLS = $(eval FLOW_TOOLS := $$(shell openroad -version; yosys -V; klayout -v; \
 	cat $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.*) | sha1sum | cut -d " " -f 1))$(FLOW_TOOLS)
@@ -148,20 +151,32 @@ $(GRT_ODB): $(call stamped,$(GRT_ODB),$(CTS_ODB) flow/global_route.tcl flow/glob
 
 # Detailed route, then filler cells
 $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route repair on the extracted block: a threshold swap for setup that
-# keeps every wire (eco.tcl). It writes 6_1_fill.odb in place of the stock
-# fill step, which the kit's lack of metal fill makes a copy, so the final
-# report and GDS come from the repaired block. The database is written
-# last, so its presence means the script ended.
-$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/stage_summary.tcl,$(FLOW_VARIABLES))
+# Post-route repair on the extracted block (eco.tcl): threshold swaps for
+# setup and slew, and a delay cell on each endpoint under the hold target.
+# eco_route.tcl applies that plan to a fresh copy of the routed block,
+# legalizes the delay cells alone and routes again, and writes 6_1_fill.odb
+# in place of the stock fill step, which the kit's lack of metal fill makes
+# a copy. The final report and GDS come from the repaired block. The
+# database is written last, so its presence means both scripts ended.
+$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_route.tcl flow/stage_summary.tcl \
+		$(FLOW_SDC),$(FLOW_VARIABLES))
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 
-$(FINAL_ODB): $(call stamped,$(FINAL_ODB),$(ECO_ODB) flow/final_prepare.tcl flow/final_report.tcl,$(FLOW_VARIABLES))
-	$(ORFS) do-6_final.sdc do-6_report elapsed
+# The final SDC is the ECO's, whose port budgets count from the reference
+# register chosen on the extracted block. Hold is then reported in each
+# sign-off mode, and a negative slack stops the flow.
+$(FINAL_ODB): $(call stamped,$(FINAL_ODB),$(ECO_ODB) flow/final_prepare.tcl flow/final_report.tcl \
+		flow/hold_report.tcl $(FLOW_SDC),$(FLOW_VARIABLES))
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report elapsed
+	$(ORFS) run RUN_SCRIPT=flow/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_func HOLD_MODE=func
+	$(ORFS) run RUN_SCRIPT=flow/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_shift HOLD_MODE=shift
 
 # Streamed from the DEF that the final report writes beside the database
 $(FINAL_GDS): $(call stamped,$(FINAL_GDS),$(FINAL_ODB),$(FLOW_VARIABLES))

@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------------
+# eco_route.tcl : post-route plan applied to the routed block
+# ------------------------------------------------------------------------
+
+# extract_parasitics drops the router's minimum-area and enclosure patches
+# from the database in memory, so the plan of eco.tcl is applied here to
+# the routed block read afresh. Written from the extracting session, run
+# 13's block had 13,617 M2 minimum-area markers at sign-off.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 6_1_fill.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc wired_nets {block} {
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { incr wired }
+    }
+    return $wired
+}
+set wired_before [wired_nets $block]
+
+set swaps  {}
+set delays {}
+set plan [open [file join $::env(RESULTS_DIR) 5_4_eco_plan.tcl]]
+foreach line [split [read $plan] "\n"] {
+    if {$line eq ""} continue
+    switch [lindex $line 0] {
+        swap    { lappend swaps  [lrange $line 1 end] }
+        delay   { lappend delays [lrange $line 1 end] }
+        default { utl::error FLW 1001 "Unknown plan line: $line" }
+    }
+}
+close $plan
+
+# ------------------------------------------------------------------------
+# Threshold swaps
+# ------------------------------------------------------------------------
+
+foreach entry $swaps {
+    lassign $entry name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 1002 "Plan names no such instance: $name" }
+    $inst swapMaster [$db findMaster $master]
+}
+utl::info FLW 1003 "ECO: [llength $swaps] cells swapped to a faster threshold flavor"
+
+if {![llength $delays]} {
+    set wired_after [wired_nets $block]
+    if {$wired_after != $wired_before} {
+        utl::error FLW 994 "ECO: $wired_before nets had wires before the swap, $wired_after after"
+    }
+    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+    exit
+}
+
+# ------------------------------------------------------------------------
+# Delay cells
+# ------------------------------------------------------------------------
+
+# Every other cell is locked, so that the legalizer moves only the new
+# cells into the gaps that the fillers leave
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+remove_fillers
+set status [dict create]
+foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+global_route -start_incremental
+
+set touched {}
+set index 0
+foreach entry $delays {
+    lassign $entry pin_name cell
+
+    # The plan holds the timer's names, whose bus brackets the database
+    # escapes
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {[llength $pin] != 1} {
+        utl::error FLW 1007 "ECO: the plan's pin $pin_name matches [llength $pin] pins"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name hold_eco_$index -net_name net_hold_eco_$index
+    # insert_buffer appends a number to the names, so the cell is found
+    # as the driver of the endpoint's new net
+    set buffer ""
+    foreach net_pin [[$iterm getNet] getITerms] {
+        if {[$net_pin isOutputSignal]} { set buffer [$net_pin getInst] }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
+        utl::error FLW 1006 "ECO: no $cell drives $pin_name after insert_buffer"
+    }
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne "NULL"} { lappend touched [$buffer_pin getNet] }
+    }
+    incr index
+}
+detailed_placement
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} { $inst setPlacementStatus [dict get $status $name] }
+}
+
+# The driver's net lost a pin and gained one, so its wire goes with it,
+# as does the new net's, which has none yet
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+# The router has no mode for a few nets: it passes over the whole block
+# again, which took 5 min 40 s a tenth of its first iteration at 8 threads
+# on run 14's block, so delay cells are kept to the endpoints that need them
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
+    -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# The router reports its markers in the DRC file, which must be empty
+set drc [open [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]]
+set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+if {$markers} {
+    utl::error FLW 1004 "ECO: $markers routing violations after the delay cells"
+}
+
+set wired_after [wired_nets $block]
+if {$wired_after != $wired_before + [llength $delays]} {
+    utl::error FLW 994 "ECO: $wired_before nets had wires before, $wired_after after [llength $delays] delay cells"
+}
+utl::info FLW 1005 "ECO: [llength $delays] delay cells placed and routed, $wired_after nets with wires"
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
