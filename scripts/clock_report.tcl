@@ -2,7 +2,8 @@
 # clock_report.tcl : clock insertion delay and skew at one corner
 # ------------------------------------------------------------------------
 
-foreach name {CLOCK_ODB CLOCK_SDC CLOCK_CORNER CLOCK_LIBS CLOCK_SKEW_LIMIT_PS RING_CLOCK_SKEW_LIMIT_PS} {
+foreach name {CLOCK_ODB CLOCK_SDC CLOCK_CORNER CLOCK_LIBS CLOCK_SKEW_LIMIT_PS RING_CLOCK_SKEW_LIMIT_PS
+               CLOCK_INSERTION_LIMIT_PS SRAM_LEAD_MIN_PS SRAM_LEAD_MAX_PS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL setup: $name is not set"
         exit 2
@@ -70,15 +71,19 @@ puts "Clock tree of [file tail $::env(CLOCK_ODB)] at the $corner corner, parasit
 # Latency at every register and SRAM clock pin
 # ------------------------------------------------------------------------
 
-# Latency is the late arrival of the rising edge, and the skew is the spread
-# of those arrivals over every sink of the clock. report_clock_latency takes
-# the earliest sink's early arrival instead, which reads about 10 ps more.
+# Latency is the late arrival of the rising edge. The skew is the spread of
+# those arrivals over the clock's flip-flops. The SRAM clock pins are meant
+# to arrive early (specification section 10.5), so each is judged by its
+# lead on the flip-flops' mean instead. report_clock_latency takes the
+# earliest sink's early arrival, which reads about 10 ps more.
 
 set limits [dict create clk $::env(CLOCK_SKEW_LIMIT_PS) ring_clk $::env(RING_CLOCK_SKEW_LIMIT_PS)]
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT_PS)
+set lead_min $::env(SRAM_LEAD_MIN_PS)
+set lead_max $::env(SRAM_LEAD_MAX_PS)
 set failures 0
 
 foreach clock {clk ring_clk} {
-    set registers 0
     set srams {}
     set latencies {}
     set untimed {}
@@ -88,19 +93,18 @@ foreach clock {clk ring_clk} {
             lappend untimed [get_full_name $pin]
             continue
         }
-        lappend latencies [list $arrival [get_full_name $pin]]
         set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
         if {[$master getType] eq "BLOCK"} {
-            lappend srams $arrival
+            lappend srams [list $arrival [get_full_name $pin]]
         } else {
-            incr registers
+            lappend latencies [list $arrival [get_full_name $pin]]
         }
     }
 
     set limit [dict get $limits $clock]
     set label "$clock $corner"
     if {![llength $latencies]} {
-        puts "FAIL $label: no clock pin reached"
+        puts "FAIL $label: no flip-flop clock pin reached"
         incr failures
         continue
     }
@@ -117,18 +121,37 @@ foreach clock {clk ring_clk} {
     foreach entry $latencies { set sum [expr {$sum + [lindex $entry 0]}] }
     set mean [expr {$sum / [llength $latencies]}]
     set skew [expr {$maximum - $minimum}]
-    set detail [format "%d registers, %d SRAMs, insertion %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, limit %.0f ps" \
-        $registers [llength $srams] $minimum $mean $maximum $skew $limit]
-    if {[llength $srams]} {
-        set sorted_srams [lsort -real $srams]
-        append detail [format ", SRAMs %.1f to %.1f ps" [lindex $sorted_srams 0] [lindex $sorted_srams end]]
-    }
-    append detail ", earliest $earliest, latest $latest"
+    set detail [format "%d flip-flops, insertion %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, limit %.0f ps, earliest %s, latest %s" \
+        [llength $latencies] $minimum $mean $maximum $skew $limit $earliest $latest]
     if {$skew > $limit} {
         puts "FAIL $label: $detail"
         incr failures
     } else {
         puts "PASS $label: $detail"
+    }
+
+    # Insertion is judged at the slow corner, where it is longest
+    if {$clock eq "clk" && $corner eq "slow"} {
+        set detail [format "mean insertion %.1f ps, limit %.0f ps" $mean $insertion_limit]
+        if {$mean > $insertion_limit} {
+            puts "FAIL $label insertion: $detail"
+            incr failures
+        } else {
+            puts "PASS $label insertion: $detail"
+        }
+    }
+
+    foreach entry [lsort -real -index 0 $srams] {
+        lassign $entry arrival name
+        set lead [expr {$mean - $arrival}]
+        set detail [format "%s at %.1f ps, %.1f ps ahead of the flip-flops' mean, window %.0f to %.0f ps" \
+            $name $arrival $lead $lead_min $lead_max]
+        if {$lead < $lead_min || $lead > $lead_max} {
+            puts "FAIL $label SRAM: $detail"
+            incr failures
+        } else {
+            puts "PASS $label SRAM: $detail"
+        }
     }
 }
 

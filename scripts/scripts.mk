@@ -123,8 +123,12 @@ test-reset-sim: $(RESET_WORK)/reset_sim.vvp tests/cases/reset_without_por.f
 CLOCK_ODB                ?= $(FINAL_ODB)
 CLOCK_SDC                ?= constraints/slider_ioat_flow.sdc
 CLOCK_SPEF               ?= $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),$(FLOW_RESULTS)/6_final.spef)
+# Targets of specification section 10.5
 CLOCK_SKEW_LIMIT_PS      ?= 60
 RING_CLOCK_SKEW_LIMIT_PS ?= 60
+CLOCK_INSERTION_LIMIT_PS ?= 360
+SRAM_LEAD_MIN_PS         ?= 0
+SRAM_LEAD_MAX_PS         ?= 40
 CLOCK_WORK               := $(SCRIPTS_WORK)/clock_report
 
 LIBERTY    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -140,6 +144,8 @@ clock_report = set -o pipefail; status=0; \
 		CLOCK_ODB=$(1) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
 		CLOCK_LIBS="$$libraries" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) RING_CLOCK_SKEW_LIMIT_PS=$(RING_CLOCK_SKEW_LIMIT_PS) \
+		CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) SRAM_LEAD_MIN_PS=$(SRAM_LEAD_MIN_PS) \
+		SRAM_LEAD_MAX_PS=$(SRAM_LEAD_MAX_PS) \
 		$(OPENROAD_SCRIPT) scripts/clock_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL|Clock tree)' $(2)/$$corner.log; \
 	done; exit $$status
