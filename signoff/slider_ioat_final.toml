@@ -122,3 +122,22 @@ names  = ["ch_rsp_raddr[52]", "ch_rsp_raddr[53]", "ch_rsp_raddr[54]", "ch_rsp_ra
           "ch_rsp_raddr[60]", "ch_rsp_raddr[61]", "ch_rsp_raddr[62]", "ch_rsp_raddr[63]",
           "ch_rsp_par[7]"]
 reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 bits and the parity of byte 7 are constant (Slider-IOAT interface, sections 3.2 and 4.4)"
+
+# ------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------
+
+# Drafts, to be uncommented with the first committed views. The LEF and the
+# Liberty models must come from the final revision's database of a clean
+# build to GDS: copy build/views/final/slider_ioat.lef and
+# slider_ioat_SS.lib, _TT.lib and _FF.lib to views/final/, and commit them
+# as written by `make views VIEWS_REVISION=final`, which must also run
+# ahead of this configuration's sign-off run.
+#
+# [[rebuilt]]
+# committed = "views/final/slider_ioat.lef"
+# built     = "build/views/final/slider_ioat.lef"
+#
+# [[rebuilt]]
+# committed = "views/final/slider_ioat_*.lib"
+# built     = "build/views/final/slider_ioat_*.lib"
