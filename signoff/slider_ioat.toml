@@ -122,7 +122,8 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # Liberty models must come from the database of a clean `make signoff`:
 # copy build/views/base/slider_ioat.lef and slider_ioat_SS.lib, _TT.lib and
 # _FF.lib to views/base/, and commit them as written by `make views`.
-# Those of `make signoff` come first, as it builds the views before its sign-off run.
+# `make signoff` builds the views before its sign-off run, so the run
+# compares the committed files with that database's.
 #
 # [[rebuilt]]
 # committed = "views/base/slider_ioat.lef"
