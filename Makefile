@@ -55,12 +55,14 @@ own-checks: $(FINAL_ODB)
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) clock-report
 
-# Every own check runs even when the sign-off run fails, and the target
-# fails if either does. The run's figures go to runs/signoff.csv.
-signoff: $(FINAL_GDS) views
+# Every own check and the hand-off views run even when the sign-off run
+# fails, and the target fails if any does. The run's figures go to
+# runs/signoff.csv.
+signoff: $(FINAL_GDS)
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -498,12 +498,45 @@ is fed from the tree net above the leaf of the nearest flip-flop, or from one
 of the two nets above that, whichever clocks the macro nearest 30 ps ahead of
 the mean register arrival without delaying the net's other sinks by more than
 10 ps. The early edge gives the macro's inputs their 50 ps of hold and the read
-path some time. A leaf buffer that still arrives more than 40 ps after the mean
-is moved, with the other late leaves on its net, to a branch buffer of its own,
-fed from whichever ancestor net brings the group nearest the mean.
+path some time.
 
-The SDC is read again once the tree is built, so that the port budgets count
-from the mean clock arrival, and timing is repaired at both corners.
+After the tree is built, each leaf whose registers arrive more than 20 ps
+after the mean is moved, with the other late leaves on its net, to a branch
+buffer of its own, fed from whichever ancestor net brings the group nearest
+the mean. Each clock gate whose registers arrive more than 20 ps before the
+mean gets a BUFx12 after it, up to three. The tree builder hangs the gates
+high in the tree with only their own subtree below, so their registers
+arrived 30 to 45 ps early in run 14. The SDC is read again once the tree is
+built, so that the port budgets count from the mean clock arrival, and
+timing is repaired at both corners.
+
+The tree is built to the targets in the table below, which
+``make clock-report`` checks on the final block at SS and FF. The skew is
+the spread of the late arrivals over the clock's flip-flops. Sign-off keeps
+every register on a port path within 30 ps of the mean at every corner, and
+every flip-flop can be on one, through scan if not otherwise, so the window
+of 30 ps either side of the mean applies to all of them. Skew also costs
+hold buffers: the scan chains are ordered by clock leaf, but a shift path
+between leaves that arrive apart by more than about 20 ps at FF (the scan
+flip-flop's clock-to-output less its hold time and the 10 ps of hold
+uncertainty) needs a delay cell. Run 14 had 4,722 hold buffers, 9.5% of its
+cells, but a tree with 67.2 ps of skew at SS in place of 96.6 ps, built from
+run 14's placement, needed 4,665, so most of them serve the SRAM inputs and
+short paths rather than skew. The SRAM clock pins are measured apart from the flip-flops. Each
+must arrive no later than the flip-flops' mean, since its inputs want about
+50 ps of hold, and no more than 40 ps before it, since the address and
+write-data paths into the macro lose what the read path gains. The mean
+insertion delay is the block's clock latency seen by the hub, and its
+spread between corners cannot be balanced by the hub's tree.
+
+=========================== =============== =====================================================
+Target                      Value           Run 14 (final block, SS / FF)
+=========================== =============== =====================================================
+clk skew, flip-flops        60 ps           95.3 / 70.4 ps
+ring_clk skew, flip-flops   60 ps           49.1 / 42.2 ps
+clk mean insertion at SS    at most 360 ps  310.3 ps (186.1 ps at FF)
+SRAM clock lead on the mean 0 to 40 ps      9.0 to 29.3 ps at SS, -6.3 to 18.2 ps at FF
+=========================== =============== =====================================================
 
 10.6 Power grid
 ---------------
@@ -557,9 +590,32 @@ Margin     Value                                   Basis
 ========== ======================================= ==========================================================
 Setup      30 ps after the tree and global route   41 ps lost from global route to extraction (76 ps in run 10)
 Setup      20 ps in the post-route threshold swap  kept in hand; the swap times the same extraction as sign-off
-Hold       15 ps                                   8.4 ps lost at FF from global route to extraction
+Hold       15 ps after the tree and global route   8.4 ps lost at FF from global route to extraction
+Hold       1 ps after routing, every path          0.7 ps between the flow and sign-off on a port path (run 14)
 Slew       25% under the kit's 320 ps              extracted slew up to 25% over the estimate (401.7 ps)
 ========== ======================================= ==========================================================
+
+After routing, the ECO extracts the block as sign-off does and reads the
+flow's SDC again, so that the port budgets count from the register nearest
+the mean clock arrival on the extracted block. Every endpoint still under
+1 ps of hold at either corner then gets one delay cell (HB1xp67 to HB4xp67,
+the smallest that lifts it to 1 ps while its setup keeps 20 ps), legalized
+alone. The same 1 ps holds for port paths and register paths, and covers
+the 0.7 ps by which sign-off read a port path below the flow in run 14.
+The margin is small because the router cannot route two nets alone: a
+delay cell costs a detailed route over the whole block, whose first tenth
+took 5 min 40 s at 8 threads on run 14's block. Hold is then reported in
+func and shift mode on the final block, and a negative slack at either
+corner stops the flow.
+
+The flow and sign-off differed on a port path in run 14 because the
+reference register of the port budgets is chosen when the SDC is read. The
+routed block kept the register chosen at the tree stage from placement
+estimates, whose extracted FF arrival sits below the mean, so
+``qui_purge_valid`` to ``u_purge.command_valid`` read -0.5 ps in the flow and
++0.3 ps at sign-off. Read again on the extracted block, the flow gives
++1.0 ps. The remaining 0.7 ps comes from choosing the register with both
+corners loaded, where sign-off loads one corner at a time.
 
 12. Verification
 ================

@@ -88,6 +88,15 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
 	-no_obstruction_aware
 
+# After the tree, leaves whose registers arrive more than this after the
+# mean move to an earlier branch, and a clock gate whose registers arrive
+# more than this before it gets a buffer stage (cts_balance.tcl). Run 14's
+# tree, built with a 40 ps threshold on the leaf buffers' own output, left
+# about 100 registers 45 to 52 ps late and the gated branches 30 to 45 ps
+# early, 95.3 ps of skew against the 60 ps of specification 10.5.
+export CTS_LATE_MARGIN  = 20
+export CTS_EARLY_MARGIN = 20
+
 # Setup read 76 ps worse on the extracted layout than at global route in
 # run 10 (the walk-cache access registers), and 41 ps worse in run 13, so
 # repair after the tree and after global route keeps 30 ps in hand and the
@@ -112,6 +121,11 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_report.tcl
+
+# The stock arguments with a marker report after every iteration, so that
+# the first iterations' markers can be located (run 14: 21,085 after the
+# first, half of them on M2)
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # ------------------------------------------------------------------------
 # Final report
