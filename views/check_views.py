@@ -188,9 +188,24 @@ def check_liberty_corner(views, work, order, corner):
     unarced = [name for name in timed if name in pins and not pins[name]["arcs"]]
     clocks = [clock for clock in CLOCKS if clock in pins and
               {"min_clock_tree_path", "max_clock_tree_path"} - {kind for _, kind in pins[clock]["arcs"]}]
+    arrivals = {}
+    report = read(os.path.join(views, f"{DESIGN}_{corner}_outputs.txt"))
+    if not re.search(r"^# SRAM pins on a port path: \d+$", report, re.M):
+        raise Failure(f"{DESIGN}_{corner}_outputs.txt does not count the SRAM pins on port paths")
+    means = re.findall(r"^# Mean clock arrival of (\w+): ([\d.]+)$", report, re.M)
+    if sorted(clock for clock, _ in means) != sorted(CLOCKS) or min(float(value) for _, value in means) <= 0:
+        raise Failure(f"{DESIGN}_{corner}_outputs.txt lacks a mean clock arrival of each clock")
+    for line in report.splitlines():
+        if line.strip() and not line.startswith("#"):
+            name, early, late = line.split()
+            arrivals[name] = (float(early), float(late))
+    outputs = [name for name in timed if name in pins and pins[name]["direction"] == "output"]
+    unlisted = [name for name in outputs if name not in arrivals or arrivals[name][0] > arrivals[name][1]]
     problems = []
     if missing:
         problems.append(f"pins missing: {', '.join(missing[:5])}")
+    if unlisted:
+        problems.append(f"outputs without an early and a late arrival: {', '.join(unlisted[:5])}")
     if unarced:
         problems.append(f"timed ports without an arc: {', '.join(unarced[:5])}")
     if clocks:
@@ -198,7 +213,8 @@ def check_liberty_corner(views, work, order, corner):
     if problems:
         raise Failure("; ".join(problems))
     arcs = sum(len(pin["arcs"]) for pin in pins.values())
-    return f"{len(pins)} pins, {arcs} arcs, an arc at each of {len(timed)} timed ports, insertion delay on both clocks"
+    return (f"{len(pins)} pins, {arcs} arcs, an arc at each of {len(timed)} timed ports, insertion delay on both "
+            f"clocks, early and late arrival at {len(outputs)} outputs")
 
 
 def check_liberty(views, order, context):

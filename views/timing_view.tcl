@@ -64,7 +64,7 @@ if {$kind eq "liberty" && $dropped_drivers == 0} {
 # ------------------------------------------------------------------------
 
 set design [get_name [sta::top_instance]]
-file delete -force $output
+file delete -force $output [file rootname $output]_outputs.txt
 
 if {$kind eq "sdc"} {
     write_sdc -no_timestamp $output
@@ -74,17 +74,35 @@ if {$kind eq "sdc"} {
 }
 
 # ------------------------------------------------------------------------
-# Timing model
+# Port report
 # ------------------------------------------------------------------------
-
-write_timing_model -library_name ${design}_$corner -cell_name $design $output
-puts "Wrote [file tail $output] at $corner from [file tail $::env(VIEWS_SDC)],\
-    $dropped_drivers set_driving_cell left out"
 
 # Ports with a timed path in this mode, each of which needs an arc in the
 # model. Clock ports are checked for their insertion delay instead.
 set timed [open $::env(VIEWS_TIMED) w]
 set count 0
+
+# The model keeps one clock-to-output table an arc, from the late path, so
+# the early arrival at each output is written beside it for hold at the hub
+set arrivals [open [file rootname $output]_outputs.txt w]
+puts $arrivals "# Arrival at each clocked output from the rising edge at its clock pin, $corner,"
+puts $arrivals "# 10 fF load, on-chip variation included (ps)"
+
+# Port paths that start or end at an SRAM pin rest on its typical-only view
+set macro_pins 0
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { incr macro_pins }
+}
+puts $arrivals "# SRAM pins on a port path: $macro_pins"
+
+# The port budgets count from these, midway between early and late
+foreach clock {clk ring_clk} {
+    puts $arrivals [format "# Mean clock arrival of %s: %.1f" $clock [mean_clock_arrival $clock]]
+}
+puts $arrivals [format "# %-22s %8s %8s" output early late]
+
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {[llength [get_clocks -quiet $name]]} continue
@@ -93,10 +111,25 @@ foreach port [get_ports *] {
     } else {
         set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
     }
-    if {[llength $paths]} {
-        puts $timed $name
-        incr count
+    if {![llength $paths]} continue
+    puts $timed $name
+    incr count
+    if {[get_property $port direction] eq "output"} {
+        # Each find_timing_paths frees the path ends of the one before
+        set late [expr {[[[lindex $paths 0] path] arrival] * 1e12}]
+        set paths [find_timing_paths -to $port -path_delay min -group_path_count 1]
+        set early [expr {[[[lindex $paths 0] path] arrival] * 1e12}]
+        puts $arrivals [format "%-24s %8.1f %8.1f" $name $early $late]
     }
 }
 close $timed
-puts "$count timed ports listed in [file tail $::env(VIEWS_TIMED)], [expr {[clock seconds] - $start}] s in all"
+close $arrivals
+puts "$count timed ports listed in [file tail $::env(VIEWS_TIMED)]"
+
+# ------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $output
+puts "Wrote [file tail $output] at $corner from [file tail $::env(VIEWS_SDC)],\
+    $dropped_drivers set_driving_cell left out, in [expr {[clock seconds] - $start}] s"

@@ -110,7 +110,9 @@ views_timing = mkdir -p $(dir $(4)) $(VIEWS_WORK); \
 
 VIEWS_TIMING_INPUTS = $(VIEWS_ODB) $(VIEWS_SPEF) $(call views_libs,$(1)) $(VIEWS_SDC_INPUTS) views/timing_view.tcl
 
-# The model is written in functional mode, in which the hub runs
+# The model is written in functional mode, in which the hub runs. Its
+# clock-to-output arcs are the late paths, and slider_ioat_<corner>_outputs.txt
+# beside it gives the early and late arrival at each output.
 define views_liberty_rule
 $(VIEWS_OUT)/slider_ioat_$(1).lib: $$(call stamped,$(VIEWS_OUT)/slider_ioat_$(1).lib,$(VIEWS_TIMING_INPUTS),VIEWS_TOOLS)
 	$$(call views_timing,$(1),liberty,constraints/slider_ioat_func.sdc,$$@)
