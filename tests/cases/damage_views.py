@@ -2,10 +2,6 @@
 # damage_views.py : a view set with one view damaged
 # ------------------------------------------------------------------------
 
-# Usage: damage_views.py VIEW GOOD_FOLDER BAD_FOLDER. Every file of the
-# good set is linked into the bad folder, and one file of the named view is
-# replaced by a damaged copy, which check_views.py must reject.
-
 import os
 import re
 import sys
