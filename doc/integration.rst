@@ -421,7 +421,7 @@ layout only.
 
 ``make views`` builds the base revision's views, and
 ``make views VIEWS_REVISION=final`` those of the final revision once its
-database exists. ``make signoff`` builds the base revision's views before
+database exists. ``make signoff`` builds the base revision's views after
 its sign-off run. Each view is rebuilt only when the content of its inputs
 changes. ``VIEWS_RESULTS``, ``VIEWS_OUT`` and ``STAMP_DIR`` point the target
 at a database folder, a view folder and a stamp folder of another build.
@@ -466,7 +466,8 @@ All, four at a time                354 s
 
 The LEF and Liberty views will be committed under ``views/base/`` and
 ``views/final/`` once a clean build has made them, and sign-off will then
-hold the committed files equal to the ones that each later run builds.
+hold the committed files equal to the ones that each later run builds. That
+comparison needs the views built before the sign-off run.
 The GDS, netlist and SPEF are not committed.
 
 9. Revisions
