@@ -686,10 +686,14 @@ addresses with the end of the walk's full path.
 states, with Verilator's ``--x-initial unique`` and ``+verilator+rand+reset+2``
 and seeds 1, 2, 3, 8, 10, 21, 22 and 35. Every register, SRAM word and reset
 synchronizer flip-flop then starts random, the synchronized resets included.
-The RTL's assertions are therefore checked only after the first edge at
-which their reset has been asserted (the power-on reset where they read the
-outstanding-read flags). Before they had this guard, seeds 8, 10, 21, 22 and
-35 failed at the first clock edge.
+The testbench therefore holds the RTL's assertions off (``$assertoff``) until
+both core resets have been applied for six edges, which clears every state
+they read. Without that, seeds 8, 10, 21, 22 and 35 failed at the first
+clock edge. A guard inside the RTL was tried first: wrapped in
+``ifndef SYNTHESIS``, it took the assertions out of synthesis, which changed
+the frozen netlist by four cells and gave ``u_purge.set_index`` reset logic
+that stays unknown in the four-state reset simulation, so the RTL stays as
+frozen.
 
 12.4 Multiple hit
 -----------------

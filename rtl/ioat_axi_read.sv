@@ -265,23 +265,10 @@ module ioat_axi_read
     // Invariants
     // ------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-    // The reset synchronizers start random in simulation, and the read flags
-    // clear only with the power-on reset. The check waits for the first edge
-    // at which por_reset is asserted.
-    logic por_reset_seen = 1'b0;
-
     always_ff @(posedge clk) begin
-        if (por_reset) begin
-            por_reset_seen <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (por_reset_seen && !reset) begin
+        if (!reset) begin
             assert (!(ar_take && outstanding_q[next_id_q]));
         end
     end
-`endif
 
 endmodule

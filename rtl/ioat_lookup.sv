@@ -943,19 +943,8 @@ module ioat_lookup
     // Invariants
     // ------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-    // The reset synchronizers start random in simulation. The checks wait for
-    // the first edge at which reset is asserted, which clears what they read.
-    logic reset_seen = 1'b0;
-
     always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset_seen && !reset) begin
+        if (!reset) begin
             assert (!(r_lookup && hit_multiple));
             assert (!(allocate && (walker_free & first_free_walker) == '0));
             assert ((walker_match & (walker_match - 1'b1)) == '0);
@@ -965,6 +954,5 @@ module ioat_lookup
             assert (replay_credit <= REPLAY_BITS'(REPLAY_SLOTS));
         end
     end
-`endif
 
 endmodule

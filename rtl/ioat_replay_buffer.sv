@@ -103,26 +103,6 @@ module ioat_replay_buffer #(
         end
     end
 
-`ifndef SYNTHESIS
-    // The reset synchronizers start random in simulation. The checks here and
-    // in every slot wait for the first edge at which reset is asserted, which
-    // clears what they read.
-    logic reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-
-    // A parking new request always finds a free slot
-    always_ff @(posedge clk) begin
-        if (reset_seen && !reset) begin
-            assert (!(park_new && first_free == '0));
-        end
-    end
-`endif
-
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         logic parks_here;
         logic woken;
@@ -187,17 +167,22 @@ module ioat_replay_buffer #(
 
         assign payload[s] = stored;
 
-`ifndef SYNTHESIS
         // Each update finds the slot in the state it expects
         always_ff @(posedge clk) begin
-            if (reset_seen && !reset) begin
+            if (!reset) begin
                 assert (!(park_new && first_free[s] && state[s] != SLOT_FREE));
                 assert (!(park_replay && park_slot == SLOT_BITS'(s) && state[s] != SLOT_ISSUED));
                 assert (!(released && state[s] != SLOT_ISSUED));
                 assert (!(issued && state[s] != SLOT_READY));
             end
         end
-`endif
+    end
+
+    // A parking new request always finds a free slot
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(park_new && first_free == '0));
+        end
     end
 
 endmodule

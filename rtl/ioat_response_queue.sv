@@ -140,22 +140,10 @@ module ioat_response_queue
 
     assign queue_empty = fifo_empty & ~out_valid;
 
-`ifndef SYNTHESIS
-    // The reset synchronizers start random in simulation. The checks wait for
-    // the first edge at which reset is asserted, which clears what they read.
-    logic reset_seen = 1'b0;
-
     always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset_seen && !reset) begin
+        if (!reset) begin
             assert (!(push && count == COUNT_BITS'(DEPTH) && !pop));
         end
     end
-`endif
 
 endmodule

@@ -436,21 +436,9 @@ module ioat_table_walker
     // Invariants
     // ------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-    // The reset synchronizers start random in simulation, and the read flags
-    // clear only with the power-on reset. The check waits for the first edge
-    // at which por_reset is asserted.
-    logic por_reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (por_reset) begin
-            por_reset_seen <= 1'b1;
-        end
-    end
-
     // A walk goes only to an idle engine whose ID carries no read
     always_ff @(posedge clk) begin
-        if (por_reset_seen && !reset && miss_valid_q) begin
+        if (!reset && miss_valid_q) begin
             assert (miss_walker_q < 4'(NUM_WALKS));
             for (int index = 0; index < NUM_WALKS; index++) begin
                 if (miss_walker_q == 4'(index)) begin
@@ -459,6 +447,5 @@ module ioat_table_walker
             end
         end
     end
-`endif
 
 endmodule

@@ -298,23 +298,11 @@ module ioat_walk_cache
     // Invariants
     // ------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-    // The reset synchronizers start random in simulation. The checks wait for
-    // the first edge at which reset is asserted, which clears what they read.
-    logic reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-
     // Sweeps run only while the walkers are idle
     always_ff @(posedge clk) begin
-        if (reset_seen && !reset) begin
+        if (!reset) begin
             assert (!(access_valid_q && sweep_active_q));
         end
     end
-`endif
 
 endmodule

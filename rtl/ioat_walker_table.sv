@@ -75,26 +75,14 @@ module ioat_walker_table #(
             end
         end
 
-`ifndef SYNTHESIS
-        // Allocation and clears never meet on one walker. The reset
-        // synchronizers start random in simulation, so the checks wait for
-        // the first edge at which reset is asserted.
-        logic reset_seen = 1'b0;
-
+        // Allocation and clears never meet on one walker
         always_ff @(posedge clk) begin
-            if (reset) begin
-                reset_seen <= 1'b1;
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (reset_seen && !reset) begin
+            if (!reset) begin
                 assert (!(set_walker && busy[w]));
                 assert (!(clear_busy && !busy[w]));
                 assert (!(clear_match && !busy[w]));
             end
         end
-`endif
     end
 
     // ------------------------------------------------------------------------

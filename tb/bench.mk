@@ -44,8 +44,8 @@ bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q -e '^BENCH FAIL' -e '%Err
 
 # Every register, SRAM word and reset synchronizer starts random. Seeds 8,
 # 10, 21, 22 and 35 start with the synchronized resets released, which made
-# an RTL assertion fail at the first edge before the assertions waited for
-# reset.
+# an RTL assertion fail at the first edge before the bench held the
+# assertions off until reset.
 RESET_SEEDS ?= 1 2 3 8 10 21 22 35
 
 reset-random: $(BENCH_BIN)

@@ -1664,12 +1664,17 @@ module slider_ioat_tb;
             fail("ch_req_ready did not rise after the initialization sweep");
     endtask
 
+    // In a random-start run the reset synchronizers start random as well, so
+    // the design's assertions are held off until both core resets have been
+    // applied for six edges, which clears every state they read
     task automatic power_on();
+        $assertoff;
         fork
             begin
                 repeat (6) @(posedge clk);
                 rst_n <= 1'b1;
                 por_n <= 1'b1;
+                $asserton;
             end
             begin
                 repeat (5) @(posedge ring_clk);
