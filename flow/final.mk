@@ -66,8 +66,8 @@ $(FINAL_FLOW_SYNTH): $(call stamped,$(FINAL_FLOW_SYNTH),$(FINAL_FLOW_RTL_INPUTS)
 # 2_floorplan.odb. The copy is then held to the base before any later stage
 # can read it.
 $(FINAL_FLOW_FLOORPLAN): $(call stamped,$(FINAL_FLOW_FLOORPLAN),$(FINAL_FLOW_SYNTH) $(FLOORPLAN_ODB) \
-		flow/scan_swap.tcl flow/layer_rc.tcl flow/final_floorplan.tcl flow/final_floorplan_check.tcl \
-		$(FINAL_FLOW_CONFIG),$(FINAL_FLOW_VARIABLES))
+		flow/scan_swap.tcl flow/layer_rc.tcl flow/final_floorplan.tcl \
+		flow/final_floorplan_check.tcl,$(FINAL_FLOW_VARIABLES))
 	rm -f $(FINAL_FLOW_RESULTS)/2_*
 	$(ORFS_FINAL) do-2_1_floorplan
 	$(ORFS_FINAL) run RUN_SCRIPT=flow/final_floorplan.tcl RUN_LOG_NAME_STEM=2_2_final_floorplan \
@@ -76,8 +76,9 @@ $(FINAL_FLOW_FLOORPLAN): $(call stamped,$(FINAL_FLOW_FLOORPLAN),$(FINAL_FLOW_SYN
 	cp $(FINAL_FLOW_RESULTS)/2_1_floorplan.sdc $(FINAL_FLOW_RESULTS)/2_floorplan.sdc
 	$(call final_floorplan_check,$@)
 
-$(FINAL_FLOW_PLACE): $(call stamped,$(FINAL_FLOW_PLACE),$(FINAL_FLOW_FLOORPLAN) flow/post_global_place.tcl \
-		flow/scan_stitch.tcl flow/place_report.tcl,$(FINAL_FLOW_VARIABLES))
+$(FINAL_FLOW_PLACE): $(call stamped,$(FINAL_FLOW_PLACE),$(FINAL_FLOW_FLOORPLAN) $(FINAL_FLOW_CONFIG) \
+		flow/final_array_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+		flow/place_report.tcl,$(FINAL_FLOW_VARIABLES))
 	$(ORFS_FINAL) do-place
 
 $(FINAL_FLOW_CTS): $(call stamped,$(FINAL_FLOW_CTS),$(FINAL_FLOW_PLACE) $(FLOW_CONFIG) $(FINAL_FLOW_CONFIG) \
