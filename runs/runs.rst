@@ -51,6 +51,11 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 14    387d6d6      199.80    route     -11.4     -40.7     -0.5       0     49,966   57.4%    n/a   ``run14_signoff.rst``
 14    821b3e2      199.80    eco       +20.6     0         -0.5       0     49,966   57.4%    4.6%  ``run14_signoff.rst``
 14    821b3e2      199.80    final     +20.6     0         +0.3       0     49,966   57.4%    4.6%  ``run14_signoff.rst``
+F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
+F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
+F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
+F1b   daad3af      199.80    cts       +26.2     0         +13.2      n/a   52,178   61.2%    n/a   ``run_final01.rst``
+F1b   daad3af      199.80    grt       +24.3     0         +14.1      0     52,525   61.4%    n/a   ``run_final01.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -64,6 +69,12 @@ detailed-route violations), and its eco row the flow's extraction after the
 threshold-swap ECO trial (sign-off also met setup and read hold -6.9 ps at FF), from the same clone pulled to commit 8622a24,
 which left 35 nets open. Run 13's later eco rows are the database threshold swap: 37217b4 in the flow's extraction, 821b3e2 at sign-off (setup and hold met at every corner). Run 14 is ``make signoff`` from a clean clone; its final row is sign-off's extracted timing, with 0 detailed-route and DRC violations. Run 8's timing is at global route with its parasitics; run 8d is its detailed
 route, stopped with 25,000 violations after iteration 0. Run 9 is the placement with the macros moved onto the M4 tracks.
+Runs F1 to F1b are the final revision's, built from run 14's floorplan
+database. F1 and F1a ran in the shared working tree at commit 911778a,
+and F1a's placement region for the large-frame array stopped global
+placement.
+F1b ran in a clean clone of 1fc6cfc with the final flow files of commit
+daad3af, which fix the array's entry flip-flops beside the inside corner.
 
 2. Verification runs
 ====================
