@@ -47,13 +47,15 @@ flow-test: place check-floorplan test-floorplan-check early reset-sim test-reset
 
 # The project's own checks of what sign-off does not measure. Utilization is
 # judged on the placed base netlist, everything else on the final database
-# as well.
+# as well. Each check runs even when one before it fails.
 own-checks: $(FINAL_ODB)
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(FINAL_ODB) CHECK_UTILIZATION=report
-	$(MAKE) reset-sim
-	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB)
-	$(MAKE) clock-report
+	status=0; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(FINAL_ODB) CHECK_UTILIZATION=report || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status
 
 # Every own check and the hand-off views run even when the sign-off run
 # fails, and the target fails if any does. The run's figures go to
