@@ -15,46 +15,64 @@ quiesce, and the configuration registers sit on a daisy-chained ring. The
 block is hardened flat in ASAP7 at 1.0 GHz in an L-shaped outline around the
 hub's interrupt router.
 
-![Routed block of flow run 14](doc/layout.png)
+![Routed block of flow run 15](doc/layout.png)
 
-Routed block of flow run 14 after its ECO (`make signoff` from a clean clone
-of commit 387d6d6, drawn by `make picture` from `6_final.odb`): SRAM macros
-in grey as facing pairs in both arms, flip-flops dark blue, clock cells
-orange, other cells light blue, signal pins red. The north-east quarter
-belongs to the interrupt router.
+Routed block of flow run 15 (`make signoff` from a clean clone of commit
+bf7545f, drawn by `make picture` from `6_final.odb`): SRAM macros in grey as
+facing pairs in both arms, flip-flops dark blue, clock cells orange, other
+cells light blue, signal pins red. The north-east quarter belongs to the
+interrupt router.
 
 ## Targets and results
 
-The RTL of commit 908dd61 is proposed for freeze with the 199.80 um outline
-derived in section 14 of the specification. Flow run 14, `make signoff` from
-a clean clone of commit 387d6d6, routed it with no router violation and
-closed it with a post-route threshold swap of seven cells. Sign-off of that
-block reads **SIGNOFF PASS** (27 groups: setup +20.6 ps, hold +0.3 ps at FF,
-no slew miss, routing, drc, lvs, IR drop, gatesim and rtl among them), with
-its figures in `runs/signoff.csv` and the run in `runs/run14_signoff.rst`. One project target is missed: clock skew over the whole
-clk tree reads 95.3 ps at SS against the project's 60 ps, listed in
-`signoff/pending`.
+The base revision's RTL is frozen at commit 908dd61 in the 199.80 um outline
+of section 14 of the specification. Flow run 14, `make signoff` from a clean
+clone of commit 387d6d6, reads **SIGNOFF PASS** (27 groups, setup +20.6 ps,
+hold +0.3 ps at FF; `runs/run14_signoff.rst`). Run 15, `make signoff` from a
+clean clone of commit bf7545f with the new clock balancing, post-route hold
+ECO and 12-thread detailed route, reached GDS in 2 h 43 min and reads
+**SIGNOFF FAIL** on one group: the clock-pin slew at TT of two ring node
+registers (85.3 ps against 60). Its other 26 groups pass, with setup
++20.7 ps and hold +8.5 ps at FF, and the flow's own extraction reads the
+same hold (`runs/run15_closure.rst`, figures in `runs/signoff.csv`). Run 15
+synthesized RTL with assertion guards that changed the netlist; the closing
+commit restores the frozen RTL, and its own uninterrupted `make signoff` has
+not been run. The misses are listed in `signoff/pending`: clk skew, SRAM
+clock lead and the ring node's clock slew.
+
+The table below gives run 15's figures unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.6 ps at sign-off after the ECO (7 cells swapped); -11.4 ps before it | flow run 14 |
-| Hold at SS and FF | >= 0 | +15.0 ps at SS, +7.7 ps at TT, +0.3 ps at FF at sign-off, both modes | flow run 14 |
-| Slew | sign-off's limits | no pin over at any corner (run 13: 78 at SS) | flow run 14 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.7 ps at sign-off after the ECO (4 cells swapped); +15.2 ps before it | flow run 15 |
+| Hold at SS, TT and FF | >= 0 | +13.1, +11.2 and +8.5 ps at sign-off, both modes; the flow reads +8.5 ps at FF | flow run 15 |
+| Worst port path hold at FF | >= 0 | +9.2 ps func (`scan_in[3]`), +19.1 ps shift (input); outputs +48.8 and +45.5 ps | `flow/hold_report.tcl`, run 15 |
+| Clock-pin slew at TT | 60 ps | missed: 85.3 ps on two ring node pins | flow run 15 |
+| Slew, capacitance, fanout | sign-off's limits | no pin over at any corner | flow run 15 |
 | Hit throughput | 1,000 million a second | `bench_hit_mtps` 1000 | bench on RTL 908dd61 |
 | Hit latency without contention | at most 5 cycles | `bench_hit_latency_cycles` 5 | bench on RTL 908dd61 |
-| Utilization over the L (section 10.2 of the specification) | 51% | 51.3% placed (7,278 um2 of cells, 28,232 um2 L core, 14,045 um2 macros); 57.4% routed | flow run 14 |
-| Placed cells | about 51,000 | 43,041 at placement; 49,966 routed | flow run 14 |
-| NUM_WALKS | 4 to 12, nearest 51,000 placed | 12 | run record `runs/run03_twelve_walkers.rst` |
-| SLVT share of cells | at most 28% | 4.2% placed, 4.6% final | `make check-floorplan` on run 14 |
-| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434 flip-flops, all flushed on the final block | `make scan-shift` on run 14 |
-| Reset | no control output unknown after reset | 26 of 26 items pass | `make reset-sim` on run 14's synthesized netlist |
-| Clock skew (project target) | 60 ps | missed: clk 95.3 ps SS, 70.4 ps FF; ring_clk 49.1 and 42.2 ps | `make clock-report` on run 14's final block |
-| Line and branch coverage | 90% | 99.37% and 98.53% | sign-off coverage on RTL 908dd61 |
-| Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | sign-off mutants on RTL 908dd61 |
-| Global route overflow | 0 | 0 | flow run 14 |
-| Detailed route | no violation | 0 after 8 iterations (21,085 after iteration 0), 2 h 37 min on eight threads | flow run 14 |
-| Routing, DRC, LVS, IR drop, power | sign-off | all pass; 84.0 mW | flow run 14 |
-| Die area (bounding box) | the frozen outline | 199.80 x 199.80 um, 39,920 um2, a goal in `signoff/slider_ioat.toml` | flow run 14 |
+| Utilization over the L (section 10.2 of the specification) | 51% | 51.1% placed; 57.0% routed | flow run 15 |
+| Placed cells (section 10.4, corrected) | about 43,000 placed, 50,000 routed | 43,034 placed; 49,695 routed (4,587 hold buffers) | flow run 15 |
+| SLVT share of cells | at most 28% | 4.0% placed | `make check-floorplan`, run 15 |
+| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434 flip-flops, all flushed on the final block | `make scan-shift`, run 15 |
+| Reset | no control output unknown after reset | 26 of 26 on RTL 908dd61's netlist (run 14, CI of 26501d6); 3 fail on bf7545f's (run 15) | `make reset-sim` |
+| Clock skew over flip-flops (section 10.5) | 60 ps | missed: clk 66.8 ps SS, 46.1 ps FF (run 14: 95.3, 70.4); ring_clk 74.5 and 63.2 ps | `make clock-report`, run 15 |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | missed: -4.6 to 51.6 ps at SS | `make clock-report`, run 15 |
+| Mean clock insertion at SS | at most 360 ps | 315.7 ps | `make clock-report`, run 15 |
+| Line and branch coverage | 90% | 99.38% and 98.58% | sign-off, run 15 |
+| Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | sign-off, run 15 |
+| Global route overflow | 0 | 0 | flow run 15 |
+| Detailed route | no violation | 0 after 6 iterations (19,917 after the first), 1 h 32 min on 12 threads, 22.8 GB (run 14: 2 h 37 min on 8) | flow run 15 |
+| Routing, DRC, LVS | sign-off | pass | flow run 15 |
+| IR drop, fed over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 1.00% (7.02 mV), VSS 1.04% (7.31 mV) | flow run 15 |
+| Power | n/a | 84.0 mW (`test=workload`, TT) | flow run 15 |
+| Die area (bounding box) | 39,919 to 39,921 um2 | 199.80 x 199.80 um, 39,920 um2 | flow run 15 |
+| CI time (`make -j 8 -k test`) | 20 minutes | 16 min 1 s (bf7545f), 16 min 58 s (26501d6) | CI script in a clean clone |
+
+The final revision (large frames, specification section 13) is specified,
+reviewed, modelled and patched (`eco/`), and its flow from the base's
+floorplan database meets timing through global route (run F1b,
+`runs/run_final01.rst`); it is not yet routed or signed off.
 
 ## Using the repository
 
@@ -73,12 +91,17 @@ brought beside a fresh checkout is used as it stands.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 16 min 1 s for commit bf7545f, against 26 min 10 s for a serial `make -k test` of the same commit |
-| `make model` | The two Murphi models (outside CI, about two minutes) |
+| `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
-| `make eco` | The post-route threshold swap on the extracted block, whose database the final report and GDS come from |
+| `make eco` | The post-route ECO on the extracted block: threshold swaps for setup and slew and a delay cell on any endpoint under 1 ps of hold, applied to a fresh copy of the routed block, whose database the final report and GDS come from; the final stage then reports hold in func and shift mode |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
-| `make signoff` | The flow to GDS, then the whole sign-off run and the project's own checks |
+| `make signoff` | The flow to GDS, then the whole sign-off run, the project's own checks and the hand-off views |
+| `make reset-random`, `make multi-hit` | The testbench's random-start reset runs (eight seeds) and its multiple-hit run, both in `make test` |
+| `make clock-report` | Clock skew over the flip-flops, the SRAM clock lead and the insertion delay at SS and FF against specification 10.5 |
+| `make views` | GDS, abstract LEF, SS/TT/FF Liberty and SPEF, SDC per mode, netlist and pin order of a revision under `build/views/` |
+| `make final-rtl`, `make final-tb` | The final revision's RTL and testbench: the patches in `eco/` applied to copies under `build/final/` |
+| `make final-synth` to `make final-gds` | The final revision's flow, from the base revision's floorplan database |
 | `make picture` | `doc/layout.png` from the placed database |
 
 ## Contents
@@ -92,6 +115,8 @@ brought beside a fresh checkout is used as it stands.
 | `flow/` | ORFS configuration and the floorplan, macro, pin, power grid, scan and clock tree scripts |
 | `scripts/` | The project's own checks and the picture |
 | `signoff/` | Sign-off configuration and the locked limits |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and run records |
+| `eco/` | The final revision's RTL and testbench patches and their make rules |
+| `views/` | The hand-off views' scripts and checks |
 | `tests/cases/` | Inputs written by the project: translation cases and the bad inputs of the own checks |
