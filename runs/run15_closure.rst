@@ -146,6 +146,8 @@ Final report, hold     11 min 43 s  2.7 GB       func FF hold +8.5 ps, shift FF 
 GDS                    24 s         0.7 GB
 To GDS                 2 h 43 min
 Sign-off, -j 12        21 min 20 s  n/a          26 groups pass, clocks fails
+Own checks, views      about 40 min n/a          views all pass (make views' checks)
+Whole run              3 h 25 min   22.8 GB      exit status 2 (sign-off, reset-sim)
 ====================== ============ ============ =================================
 
 The flow's extraction and sign-off now agree on hold at FF: both read
