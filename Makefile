@@ -27,7 +27,7 @@ include flow/final.mk
 
 # The test command: lock, design, bench and mutants, the reference model's
 # own cases, and the flow through global placement with its checks
-test: lock model-test function flow-test reset-random multi-hit
+test: lock model-test function flow-test reset-random multi-hit final-double-hit
 
 lock:
 	signoff lock
