@@ -157,7 +157,15 @@ run. With ``+verilator+error+limit+100`` on the sign-off build it passes::
     BENCH PASS
 
 It checks status 8, ``ERROR_LOG`` bit 6, ``HIT_COUNT`` 1 and no walk, and the
-translation after a purge by address space. No target runs it yet.
+translation after a purge by address space. ``make final-double-hit``
+(commit cadd695, part of ``make test``) runs it on a bench of its own, built
+as the base bench is, and passes only on ``BENCH PASS`` with exactly one
+failed assertion, at the multiple-hit assertion of the final
+``ioat_lookup.sv`` (now line 1017), and no other error. It passed at that
+commit, whose patches are those of 26501d6. The build took 2 min 14 s
+on four jobs and the run 0.26 s. The target was seen to fail with
+``+test=errors`` in place of ``+test=double_hit`` (no multiple hit), without
+the error limit (no verdict) and with no assertion line found.
 
 No run puts a parity error into an array entry. Each write of an entry
 computes its parity, the entries are flip-flops, and the bench does not reach
