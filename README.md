@@ -90,7 +90,7 @@ brought beside a fresh checkout is used as it stands.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 16 min 1 s for commit bf7545f, against 26 min 10 s for a serial `make -k test` of the same commit |
+| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the final revision's double_hit run, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 16 min 1 s for commit bf7545f, against 26 min 10 s for a serial `make -k test` of the same commit |
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
@@ -101,6 +101,7 @@ brought beside a fresh checkout is used as it stands.
 | `make clock-report` | Clock skew over the flip-flops, the SRAM clock lead and the insertion delay at SS and FF against specification 10.5 |
 | `make views` | GDS, abstract LEF, SS/TT/FF Liberty and SPEF, SDC per mode, netlist and pin order of a revision under `build/views/` |
 | `make final-rtl`, `make final-tb` | The final revision's RTL and testbench: the patches in `eco/` applied to copies under `build/final/` |
+| `make final-double-hit` | The final revision's bench run `test=double_hit` (a way and an array entry hit one request), which passes with exactly one multiple-hit assertion failure; in `make test` |
 | `make final-synth` to `make final-gds` | The final revision's flow, from the base revision's floorplan database |
 | `make picture` | `doc/layout.png` from the placed database |
 
