@@ -22,8 +22,42 @@ read_sdc $::env(FLOW_SDC_FILE)
 # moved with its dummy loads to the register nearest its sinks' centroid
 # when that lies more than 40 um away. The long wire then carries one
 # buffer input instead of the whole leaf.
+#
+# A leaf can also hold two groups of registers far apart: the ring node's
+# write data registers sit beside the ring ports at the south and north
+# edges, and the sink clustering put two of the middle ones (y 101 um) on
+# a leaf whose other five sit at y 191 um (run 15: 85.3 ps of clock slew
+# at TT on u_ring_node.ring_write_data[4]). Flip-flops more than 40 um
+# from the leaf buffer's new place move to a buffer of their own, fed from
+# the same net as the leaf buffer and placed at the register nearest their
+# centroid.
 set far_leaf_limit 40000
 set far_leaf_moves 0
+set far_sink_splits 0
+
+proc nearest_to_centroid {insts} {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $insts]}]
+    set cy [expr {$sy / [llength $insts]}]
+    set nearest ""
+    set nearest_distance 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $d < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $d
+        }
+    }
+    return [list $cx $cy $nearest]
+}
+
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -45,41 +79,57 @@ foreach net [$block getNets] {
     }
     if {!$leaf || $driver eq "" || ![llength $sinks]} continue
     if {![string match clkbuf* [$driver getName]]} continue
-    set sx 0.0
-    set sy 0.0
-    foreach inst $sinks {
-        lassign [$inst getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set cx [expr {$sx / [llength $sinks]}]
-    set cy [expr {$sy / [llength $sinks]}]
+    lassign [nearest_to_centroid $sinks] cx cy nearest
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    if {$distance <= $far_leaf_limit} continue
-    set nearest ""
-    set nearest_distance 0
+    if {$distance > $far_leaf_limit} {
+        lassign [$nearest getLocation] nx ny
+        foreach inst [concat [list $driver] $dummies] {
+            $inst setLocation $nx $ny
+            $inst setPlacementStatus PLACED
+        }
+        incr far_leaf_moves
+        utl::info FLW 944 [format "%s moved %.1f um to its %d sinks on %s" \
+            [$driver getName] [expr {$distance / 1000.0}] [llength $sinks] [$net getName]]
+    }
+
+    # Far flip-flops of the leaf
+    lassign [$driver getLocation] dx dy
+    set far {}
     foreach inst $sinks {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
         lassign [$inst getLocation] x y
-        set d [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$nearest eq "" || $d < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance $d
+        if {abs($x - $dx) + abs($y - $dy) > $far_leaf_limit} { lappend far $inst }
+    }
+    if {![llength $far]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    set split [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${far_sink_splits}]
+    lassign [nearest_to_centroid $far] fx fy anchor
+    lassign [$anchor getLocation] ax ay
+    $split setLocation $ax $ay
+    $split setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block clknet_split_${far_sink_splits}]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $parent
+    [$split findITerm Y] connect $split_net
+    foreach inst $far {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $net} {
+                $iterm disconnect
+                $iterm connect $split_net
+            }
         }
     }
-    lassign [$nearest getLocation] nx ny
-    foreach inst [concat [list $driver] $dummies] {
-        $inst setLocation $nx $ny
-        $inst setPlacementStatus PLACED
-    }
-    incr far_leaf_moves
-    utl::info FLW 944 [format "%s moved %.1f um to its %d sinks on %s" \
-        [$driver getName] [expr {$distance / 1000.0}] [llength $sinks] [$net getName]]
+    incr far_sink_splits
+    utl::info FLW 946 [format "%d flip-flops of %s more than 40 um from its buffer moved to %s" \
+        [llength $far] [$net getName] [$split getName]]
 }
-if {$far_leaf_moves} {
+if {$far_leaf_moves || $far_sink_splits} {
     detailed_placement
 }
-utl::info FLW 945 "$far_leaf_moves far leaf buffers moved"
+utl::info FLW 945 "$far_leaf_moves far leaf buffers moved, $far_sink_splits far flip-flop groups split off"
 
 source [file join $::env(DESIGN_DIR) cts_balance.tcl]
 
