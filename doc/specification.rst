@@ -492,6 +492,15 @@ obstruction handling moves a branch point that falls on an upright macro to
 the macro's end, up to 100 um from the registers it serves, while the legalizer
 moves it at most 8 um into the channel beside the macro.
 
+The clock pins must see no more than 60 ps of slew at TT. A leaf buffer more
+than 40 um from the centroid of its registers, which happens where a branch
+point is legalized off a macro, is moved beside the register nearest that
+centroid. Flip-flops that still lie more than 40 um from their leaf buffer
+then move to a BUFx12 of their own on the same parent net. The ring node's
+write data registers sit beside the ring ports on both the south and north
+edges, and in run 15 one leaf held five of them at the north edge and two
+89 um away, whose clock pins saw 85.3 ps of slew.
+
 The SRAM clock pins are taken off the tree before it is built. Each pin loads
 25 fF, so every macro then gets a BUFx12 of its own beside the pin. That buffer
 is fed from the tree net above the leaf of the nearest flip-flop, or from one
