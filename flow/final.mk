@@ -94,6 +94,10 @@ $(FINAL_FLOW_GRT): $(call stamped,$(FINAL_FLOW_GRT),$(FINAL_FLOW_CTS) flow/globa
 $(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINAL_FLOW_VARIABLES))
 	$(ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# A detailed route holds about 23 GB of the machine's 47, and there is no
+# swap, so this one waits until the base's route and ECO route have ended.
+$(FINAL_FLOW_ROUTE): | $(ECO_ODB)
+
 # The base's post-route repair, plan and then its application to a fresh
 # copy of the routed block. The database is written last.
 $(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_route.tcl \
