@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 SHELL   := /bin/bash
-CONFIG  := signoff/slider_ioat.toml
+CONFIG       := signoff/slider_ioat.toml
+FINAL_CONFIG := signoff/slider_ioat_final.toml
 PYTHON  ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
 THREADS ?= 8
@@ -19,7 +20,8 @@ include views/views.mk
 include flow/final.mk
 
 .DEFAULT_GOAL := test
-.PHONY: test lock function model-test flow-test own-checks picture signoff
+.PHONY: test lock function model-test flow-test own-checks final-own-checks picture signoff \
+	signoff-base signoff-final
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -57,15 +59,59 @@ own-checks: $(FINAL_ODB)
 	$(MAKE) clock-report || status=1; \
 	exit $$status
 
-# Every own check and the hand-off views run even when the sign-off run
-# fails, and the target fails if any does. The run's figures go to
-# runs/signoff.csv.
-signoff: $(FINAL_GDS)
+# The final revision's own checks, on its synthesized netlist for reset and
+# on its final database otherwise. Its simulations get their own work
+# folder, so they can run beside the base's.
+FINAL_SCRIPTS_WORK := $(SCRIPTS_WORK)/final
+
+final-own-checks: $(FINAL_FLOW_SYNTH) $(FINAL_FLOW_FINAL)
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) views || status=1; \
+	$(MAKE) final-floorplan-check FINAL_FLOORPLAN_CHECK_ODB=$(FINAL_FLOW_FINAL) || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(FINAL_FLOW_FINAL) CHECK_UTILIZATION=report || status=1; \
+	$(MAKE) reset-sim SCRIPTS_WORK=$(FINAL_SCRIPTS_WORK) RESET_NETLIST=$(FINAL_FLOW_SYNTH) || status=1; \
+	$(MAKE) scan-shift SCRIPTS_WORK=$(FINAL_SCRIPTS_WORK) SCAN_ODB=$(FINAL_FLOW_FINAL) \
+		SCAN_CHAINS=$(FINAL_FLOW_RESULTS)/4_scan_chains.txt || status=1; \
+	$(MAKE) clock-report SCRIPTS_WORK=$(FINAL_SCRIPTS_WORK) CLOCK_ODB=$(FINAL_FLOW_FINAL) \
+		CLOCK_SPEF=$(FINAL_FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
+
+# Views go ahead of the sign-off run, whose rebuilt check compares them with
+# the committed ones. A failed step is written to the revision's .failed
+# file, the later steps still run, and the target fails at the end. The
+# steps stay on separate lines so that make -n prints the sign-off run
+# rather than starting it.
+signoff_failed = build/signoff/$(1).failed
+
+signoff-base: $(FINAL_GDS)
+	mkdir -p build/signoff && rm -f $(call signoff_failed,base)
+	$(MAKE) views || echo views >> $(call signoff_failed,base)
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || \
+		echo "signoff run" >> $(call signoff_failed,base)
+	$(MAKE) -k own-checks || echo own-checks >> $(call signoff_failed,base)
+	@if [ -s $(call signoff_failed,base) ]; then \
+		echo "signoff-base failed: $$(paste -sd , $(call signoff_failed,base))"; exit 1; \
+	fi
+
+# The final configuration also reads the base's 6_final.odb and the final
+# testbench's SRAM model. --record replaces only the rows of its own
+# configuration's name in runs/signoff.csv, so the two runs keep theirs.
+signoff-final: $(FINAL_FLOW_GDS) $(FINAL_ODB) final-tb
+	mkdir -p build/signoff && rm -f $(call signoff_failed,final)
+	$(MAKE) views VIEWS_REVISION=final || echo views >> $(call signoff_failed,final)
+	signoff run $(FINAL_CONFIG) -j $(THREADS) --record --out build/signoff/final_full || \
+		echo "signoff run" >> $(call signoff_failed,final)
+	$(MAKE) -k final-own-checks || echo final-own-checks >> $(call signoff_failed,final)
+	@if [ -s $(call signoff_failed,final) ]; then \
+		echo "signoff-final failed: $$(paste -sd , $(call signoff_failed,final))"; exit 1; \
+	fi
+
+# Both revisions side by side, on two jobs unless make was given -j, so the
+# final revision's stages to global route run during the base's routes.
+# With -k a failure in one revision leaves the other running.
+SIGNOFF_JOBS ?= 2
+
+signoff:
+	$(MAKE) -k $(if $(filter -j%,$(MAKEFLAGS)),,-j $(SIGNOFF_JOBS)) signoff-base signoff-final
 
 # ----------------------------------------------------------------------------
 # Layout picture
