@@ -8,6 +8,7 @@
 
 FINAL_FLOW_CONFIG  ?= flow/config_final.mk
 FINAL_FLOW_CORES   ?= $(FLOW_CORES)
+FINAL_ROUTE_CORES  ?= $(ROUTE_CORES)
 FINAL_FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slider_ioat/final
 
 ORFS_FINAL = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -90,9 +91,10 @@ $(FINAL_FLOW_GRT): $(call stamped,$(FINAL_FLOW_GRT),$(FINAL_FLOW_CTS) flow/globa
 		flow/global_route_report.tcl,$(FINAL_FLOW_VARIABLES))
 	$(ORFS_FINAL) do-5_1_grt
 
-# Detailed route, then filler cells
-$(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINAL_FLOW_VARIABLES))
-	$(ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route on the base's thread count, then filler cells
+$(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES)
+	$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) do-5_2_route
+	$(ORFS_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # A detailed route holds about 23 GB of the machine's 47, and there is no
 # swap, so this one waits until the base's route and ECO route have ended.
@@ -101,10 +103,10 @@ $(FINAL_FLOW_ROUTE): | $(ECO_ODB)
 # The base's post-route repair, plan and then its application to a fresh
 # copy of the routed block. The database is written last.
 $(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_route.tcl \
-		flow/stage_summary.tcl $(FLOW_SDC),$(FINAL_FLOW_VARIABLES))
+		flow/stage_summary.tcl $(FLOW_SDC),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES)
 	rm -f $@
 	$(ORFS_FINAL) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_FINAL) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 
 # The final SDC is the ECO's, as for the base. The final block is held to
