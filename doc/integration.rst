@@ -421,8 +421,8 @@ layout only.
 
 ``make views`` builds the base revision's views, and
 ``make views VIEWS_REVISION=final`` those of the final revision once its
-database exists. ``make signoff`` builds the base revision's views after
-its sign-off run. Each view is rebuilt only when the content of its inputs
+database exists. ``make signoff`` builds each revision's views ahead of
+that revision's sign-off run. Each view is rebuilt only when the content of its inputs
 changes. ``VIEWS_RESULTS``, ``VIEWS_OUT`` and ``STAMP_DIR`` point the target
 at a database folder, a view folder and a stamp folder of another build.
 

@@ -122,10 +122,8 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # Liberty models must come from the database of a clean `make signoff`:
 # copy build/views/base/slider_ioat.lef and slider_ioat_SS.lib, _TT.lib and
 # _FF.lib to views/base/, and commit them as written by `make views`.
-# The rebuilt check reads build/views/base/, which `make signoff` now
-# writes after its sign-off run: the views target must go back ahead of
-# the run before these entries are uncommented, or the check fails on a
-# clean build.
+# The rebuilt check reads build/views/base/, which `make signoff` writes
+# ahead of the sign-off run.
 #
 # [[rebuilt]]
 # committed = "views/base/slider_ioat.lef"
