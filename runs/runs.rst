@@ -61,11 +61,20 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 15    bf7545f      199.80    route     +15.2     0         +8.5       0     49,695   57.0%    n/a   ``run15_closure.rst``
 15    bf7545f      199.80    eco       +20.7     0         +8.5       0     49,695   57.0%    n/a   ``run15_closure.rst``
 15    bf7545f      199.80    final     +20.7     0         +8.5       0     49,695   57.0%    4.0%  ``run15_closure.rst``
+16    b1d7f13      199.80    place     +9.7      0         n/a        n/a   43,041   n/a      4.2%  ``run16_closure.rst``
+16    b1d7f13      199.80    cts       +30.0     0         +14.3      n/a   49,621   57.2%    n/a   ``run16_closure.rst``
+16    b1d7f13      199.80    grt       +30.6     0         +14.1      0     50,111   57.5%    n/a   ``run16_closure.rst``
+16    b1d7f13      199.80    route     -4.8      -35.4     +10.2      0     50,111   57.5%    n/a   ``run16_closure.rst``
+16    b1d7f13      199.80    eco       +20.5     0         +10.2      0     50,111   57.5%    n/a   ``run16_closure.rst``
+16    b1d7f13      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run16_closure.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
 F1b   daad3af      199.80    cts       +26.2     0         +13.2      n/a   52,178   61.2%    n/a   ``run_final01.rst``
 F1b   daad3af      199.80    grt       +24.3     0         +14.1      0     52,525   61.4%    n/a   ``run_final01.rst``
+F2    b1d7f13      199.80    place     -25.5     n/a       n/a        n/a   45,160   n/a      6.6%  ``run_final01.rst``
+F2    b1d7f13      199.80    cts       +13.7     0         +14.1      n/a   52,025   61.3%    n/a   ``run_final01.rst``
+F2    b1d7f13      199.80    grt       +28.6     0         +12.2      0     52,461   61.6%    n/a   ``run_final01.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -77,7 +86,7 @@ Run 12 stopped in detailed route iteration 1 for memory (12d). Run 13 is
 route; its route row is the flow's extraction of the routed block (0
 detailed-route violations), and its eco row the flow's extraction after the
 threshold-swap ECO trial (sign-off also met setup and read hold -6.9 ps at FF), from the same clone pulled to commit 8622a24,
-which left 35 nets open. Run 13's later eco rows are the database threshold swap: 37217b4 in the flow's extraction, 821b3e2 at sign-off (setup and hold met at every corner). Run 14 is ``make signoff`` from a clean clone; its final row is sign-off's extracted timing, with 0 detailed-route and DRC violations. Rows 14A to 14C are clock trees built on run 14's placement with the balancing of commit bf7545f (A: late leaves only, B: late leaves and a buffer after early clock gates, C: late leaves and early gates hung from the register tree), and 14R is a global route of run 14's tree with more capacity held back on M2 to M4. Run 15 is ``make signoff`` from a clean clone of bf7545f with tree B; its route row is the ECO's extraction before the threshold swap, its final row sign-off's extracted timing (sign-off failed on the clock-pin slew of two ring node registers). Run 8's timing is at global route with its parasitics; run 8d is its detailed
+which left 35 nets open. Run 13's later eco rows are the database threshold swap: 37217b4 in the flow's extraction, 821b3e2 at sign-off (setup and hold met at every corner). Run 14 is ``make signoff`` from a clean clone; its final row is sign-off's extracted timing, with 0 detailed-route and DRC violations. Rows 14A to 14C are clock trees built on run 14's placement with the balancing of commit bf7545f (A: late leaves only, B: late leaves and a buffer after early clock gates, C: late leaves and early gates hung from the register tree), and 14R is a global route of run 14's tree with more capacity held back on M2 to M4. Run 15 is ``make signoff`` from a clean clone of bf7545f with tree B; its route row is the ECO's extraction before the threshold swap, its final row sign-off's extracted timing (sign-off failed on the clock-pin slew of two ring node registers). Run 16 is ``make signoff`` from a clean clone of b1d7f13 (the RTL of 908dd61 and the far flip-flop split of the tree stage); its route row is the ECO's extraction before the threshold swap and its final row sign-off's extracted timing (SIGNOFF PASS on a second ``signoff run`` of c56cfb3, after the first failed only on a stale pending row). Run 8's timing is at global route with its parasitics; run 8d is its detailed
 route, stopped with 25,000 violations after iteration 0. Run 9 is the placement with the macros moved onto the M4 tracks.
 Runs F1 to F1b are the final revision's, built from run 14's floorplan
 database. F1 and F1a ran in the shared working tree at commit 911778a,
@@ -85,6 +94,8 @@ and F1a's placement region for the large-frame array stopped global
 placement.
 F1b ran in a clean clone of 1fc6cfc with the final flow files of commit
 daad3af, which fix the array's entry flip-flops beside the inside corner.
+F2 ran in a clean clone of b1d7f13 (the final RTL patch against the
+restored base RTL, and the far flip-flop split), beside run 16.
 
 2. Verification runs
 ====================

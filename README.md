@@ -15,10 +15,10 @@ quiesce, and the configuration registers sit on a daisy-chained ring. The
 block is hardened flat in ASAP7 at 1.0 GHz in an L-shaped outline around the
 hub's interrupt router.
 
-![Routed block of flow run 15](doc/layout.png)
+![Routed block of flow run 16](doc/layout.png)
 
-Routed block of flow run 15 (`make signoff` from a clean clone of commit
-bf7545f, drawn by `make picture` from `6_final.odb`): SRAM macros in grey as
+Routed block of flow run 16 (`make signoff` from a clean clone of commit
+b1d7f13, drawn by `make picture` from `6_final.odb`): SRAM macros in grey as
 facing pairs in both arms, flip-flops dark blue, clock cells orange, other
 cells light blue, signal pins red. The north-east quarter belongs to the
 interrupt router.
@@ -26,53 +26,54 @@ interrupt router.
 ## Targets and results
 
 The base revision's RTL is frozen at commit 908dd61 in the 199.80 um outline
-of section 14 of the specification. Flow run 14, `make signoff` from a clean
-clone of commit 387d6d6, reads **SIGNOFF PASS** (27 groups, setup +20.6 ps,
-hold +0.3 ps at FF; `runs/run14_signoff.rst`). Run 15, `make signoff` from a
-clean clone of commit bf7545f with the new clock balancing, post-route hold
-ECO and 12-thread detailed route, reached GDS in 2 h 43 min and reads
-**SIGNOFF FAIL** on one group: the clock-pin slew at TT of two ring node
-registers (85.3 ps against 60). Its other 26 groups pass, with setup
-+20.7 ps and hold +8.5 ps at FF, and the flow's own extraction reads the
-same hold (`runs/run15_closure.rst`, figures in `runs/signoff.csv`). Run 15
-synthesized RTL with assertion guards that changed the netlist; the closing
-commit restores the frozen RTL, and its own uninterrupted `make signoff` has
-not been run. The misses are listed in `signoff/pending`: clk skew, SRAM
-clock lead and the ring node's clock slew.
+of section 14 of the specification. Flow run 16, `make signoff THREADS=12`
+from a clean clone of commit b1d7f13, started once and not stopped or
+resumed, reached GDS in 3 h 04 min and ended in 3 h 48 min
+(`runs/run16_closure.rst`). Its own sign-off run failed only on a pending
+row for the clock-pin slew that the run no longer failed; with that row
+removed (commit c56cfb3, no input of the flow or of the design changed),
+`signoff run` on run 16's build folder reads **SIGNOFF PASS** (27 groups,
+setup +20.5 ps, hold +10.2 ps at FF; figures in `runs/signoff.csv`). The
+project's own checks pass except the clock report, whose two misses are
+listed in `signoff/pending`: clk skew over the flip-flops (67.6 ps at SS
+against 60) and the SRAM clock lead (way 0 44.3 ps after the flip-flops'
+mean at SS).
 
-The table below gives run 15's figures unless a row names another run.
+The table below gives run 16's figures unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.7 ps at sign-off after the ECO (4 cells swapped); +15.2 ps before it | flow run 15 |
-| Hold at SS, TT and FF | >= 0 | +13.1, +11.2 and +8.5 ps at sign-off, both modes; the flow reads +8.5 ps at FF | flow run 15 |
-| Worst port path hold at FF | >= 0 | +9.2 ps func (`scan_in[3]`), +19.1 ps shift (input); outputs +48.8 and +45.5 ps | `flow/hold_report.tcl`, run 15 |
-| Clock-pin slew at TT | 60 ps | missed: 85.3 ps on two ring node pins | flow run 15 |
-| Slew, capacitance, fanout | sign-off's limits | no pin over at any corner | flow run 15 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps at sign-off after the ECO (6 cells swapped); -4.8 ps before it | flow run 16 |
+| Hold at SS, TT and FF | >= 0 | +21.5, +18.9 and +10.2 ps at sign-off, both modes; the flow reads +10.2 ps at FF | flow run 16 |
+| Worst port path hold at FF | >= 0 | +14.5 ps func, +24.9 ps shift (inputs); outputs +51.1 and +45.9 ps | `flow/hold_report.tcl`, run 16 |
+| Clock-pin slew at TT | 60 ps | 54.0 ps, no pin over (run 15: 85.3 ps on two ring node pins) | flow run 16 |
+| Slew, capacitance, fanout | sign-off's limits | no pin over at any corner | flow run 16 |
 | Hit throughput | 1,000 million a second | `bench_hit_mtps` 1000 | bench on RTL 908dd61 |
 | Hit latency without contention | at most 5 cycles | `bench_hit_latency_cycles` 5 | bench on RTL 908dd61 |
-| Utilization over the L (section 10.2 of the specification) | 51% | 51.1% placed; 57.0% routed | flow run 15 |
-| Placed cells (section 10.4, corrected) | about 43,000 placed, 50,000 routed | 43,034 placed; 49,695 routed (4,587 hold buffers) | flow run 15 |
-| SLVT share of cells | at most 28% | 4.0% placed | `make check-floorplan`, run 15 |
-| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434 flip-flops, all flushed on the final block | `make scan-shift`, run 15 |
-| Reset | no control output unknown after reset | 26 of 26 on RTL 908dd61's netlist (run 14, CI of 26501d6); 3 fail on bf7545f's (run 15) | `make reset-sim` |
-| Clock skew over flip-flops (section 10.5) | 60 ps | missed: clk 66.8 ps SS, 46.1 ps FF (run 14: 95.3, 70.4); ring_clk 74.5 and 63.2 ps | `make clock-report`, run 15 |
-| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | missed: -4.6 to 51.6 ps at SS | `make clock-report`, run 15 |
-| Mean clock insertion at SS | at most 360 ps | 315.7 ps | `make clock-report`, run 15 |
-| Line and branch coverage | 90% | 99.38% and 98.58% | sign-off, run 15 |
-| Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | sign-off, run 15 |
-| Global route overflow | 0 | 0 | flow run 15 |
-| Detailed route | no violation | 0 after 6 iterations (19,917 after the first), 1 h 32 min on 12 threads, 22.8 GB (run 14: 2 h 37 min on 8) | flow run 15 |
-| Routing, DRC, LVS | sign-off | pass | flow run 15 |
-| IR drop, fed over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 1.00% (7.02 mV), VSS 1.04% (7.31 mV) | flow run 15 |
-| Power | n/a | 84.0 mW (`test=workload`, TT) | flow run 15 |
-| Die area (bounding box) | 39,919 to 39,921 um2 | 199.80 x 199.80 um, 39,920 um2 | flow run 15 |
+| Utilization over the L (section 10.2 of the specification) | 51% | 51.3% placed; 57.5% routed | flow run 16 |
+| Placed cells (section 10.4, corrected) | about 43,000 placed, 50,000 routed | 43,041 placed; 50,111 routed (4,998 hold buffers) | flow run 16 |
+| SLVT share of cells | at most 28% | 4.2% placed, 4.6% routed | `make check-floorplan`, run 16 |
+| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434 flip-flops, all flushed on the final block | `make scan-shift`, run 16 |
+| Reset | no control output unknown after reset | 26 of 26 on the netlist of RTL 908dd61 | `make reset-sim`, run 16 |
+| Clock skew over flip-flops (section 10.5) | 60 ps | missed: clk 67.6 ps SS, 61.6 ps FF (run 14: 95.3, 70.4); ring_clk 32.6 and 26.4 ps | `make clock-report`, run 16 |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | missed: -44.3 to 33.6 ps at SS, -40.3 to 21.5 ps at FF (ways 0 to 3 late) | `make clock-report`, run 16 |
+| Mean clock insertion at SS | at most 360 ps | 312.4 ps | `make clock-report`, run 16 |
+| Line and branch coverage | 90% | 99.37% and 98.53% | sign-off, run 16 |
+| Mutants caught | 85% over all, 70% in control | 96.7% and 95% (29 of 30, 19 of 20) | sign-off, run 16 |
+| Global route overflow | 0 | 0 | flow run 16 |
+| Detailed route | no violation | 0 after 10 iterations (20,645 after the first), 1 h 48 min on 12 threads, partly beside the final revision's runs, 23.2 GB (run 15: 1 h 32 min alone) | flow run 16 |
+| Routing, DRC, LVS | sign-off | pass | flow run 16 |
+| IR drop, fed over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98% (6.89 mV), VSS 1.05% (7.35 mV) | flow run 16 |
+| Power | n/a | 84.1 mW (`test=workload`, TT) | flow run 16 |
+| Die area (bounding box) | 39,919 to 39,921 um2 | 199.80 x 199.80 um, 39,920 um2 | flow run 16 |
 | CI time (`make -j 8 -k test`) | 20 minutes | 16 min 1 s (bf7545f), 16 min 58 s (26501d6) | CI script in a clean clone |
 
 The final revision (large frames, specification section 13) is specified,
 reviewed, modelled and patched (`eco/`), and its flow from the base's
-floorplan database meets timing through global route (run F1b,
-`runs/run_final01.rst`); it is not yet routed or signed off.
+floorplan database meets timing through global route (runs F1b and F2,
+`runs/run_final01.rst`; F2 +28.6 ps, no overflow); it is not yet routed or
+signed off, and its clock tree misses the skew and insertion targets at the
+tree stage (82.4 ps and 372.5 ps at SS).
 
 ## Using the repository
 
