@@ -208,23 +208,59 @@ in run 14. The array block is the new hot spot: its placed density is
 83.1% of its rows (run 14: 72.8% over the same rows), and its traffic to
 the stage R registers in the west arm raises M6 and M7 there.
 
-7. Not run or not checked
+7. Run F2
+=========
+
+F2 is the final flow in a clean clone of b1d7f13, which holds the final
+RTL patch written against the restored base RTL and the tree stage's far
+flip-flop split (``make final-grt`` at 4 threads, then ``make final-route``
+at 12 threads once run 16's detailed route had ended). The patched netlist
+differs from F1b's, so synthesis ran again. The results are given in the
+table below, timing at SS as in section 4.
+
+============ ======== ======== ======= ======= ======== ====== =====
+Stage        WNS (ps) TNS (ps) Hold FF GR OF   Cells    Util   SLVT
+============ ======== ======== ======= ======= ======== ====== =====
+F2 place     -25.5    n/a      n/a     n/a     45,160   n/a    6.6%
+F2 cts       +13.7    0        +14.1   n/a     52,025   61.3%  n/a
+F2 grt       +28.6    0        +12.2   0       52,461   61.6%  n/a
+============ ======== ======== ======= ======= ======== ====== =====
+
+The tree stage split 33 groups of far flip-flops (FLW-0946), 16 of them
+from the replay buffer's slot clocks and 12 from the walker table's entry
+clocks, where run 16's base split two. ``make clock-report`` on F2's
+``4_cts.odb`` read::
+
+    FAIL clk slow: 10454 flip-flops, insertion 339.4 / 372.5 / 421.8 ps (min / mean / max), skew 82.4 ps, limit 60 ps
+    FAIL clk slow insertion: mean insertion 372.5 ps, limit 360 ps
+    PASS clk fast: 10454 flip-flops, insertion 204.0 / 225.0 / 260.2 ps (min / mean / max), skew 56.2 ps, limit 60 ps
+
+The latest registers are on the split buffers of the replay buffer slots
+(``clknet_split_9``, ``_11`` and ``_12``, 418 to 422 ps), whose groups are
+spread over 20 ps inside themselves, and the earliest on the walker table's
+split buffers (339 ps). The balancing step moves only leaves of the
+register tree, so neither group is balanced afterwards. The final
+revision's tree needs its own attempt before sign-off.
+
+The detailed route started at 14:59 beside run 16's ECO, sign-off and own
+checks, and its first iteration left 23,318 markers after 1 h 30 min (run
+16's base: 20,645 after 25 min on 12 threads).
+
+8. Not run or not checked
 =========================
 
 ``make scan-shift`` on F1b's ``4_cts.odb``, with its reordered chains,
 shifted a pattern through all 16 chains (696 or 697 flip-flops on each clk
-chain, 434 on ring_clk). Detailed route, the post-route ECO, the final
-report and GDS of the final revision were not run, nor sign-off of any
-kind, nor the reset simulation of the final netlist. Left for detailed
-route:
+chain, 434 on ring_clk). ``make reset-sim`` on F2's synthesized netlist
+passed 26 of 26. F2's detailed route was still in its second iteration when
+this record was written; the post-route ECO, the final report, GDS and
+sign-off of the final revision were not run. Left for the next runs:
 
-- The probe keeps 24.3 ps at global route in the flow's own timing and
-  read -4.3 ps in a second route, with 60 ps of its cycle spent on the
+- The final revision's clock tree (section 7): 82.4 ps of skew and 372.5 ps
+  of mean insertion at SS at the tree stage, against 60 and 360 ps.
+- F1b's probe path kept 24.3 ps at global route in the flow's own timing
+  and read -4.3 ps in a second route, with 60 ps of its cycle spent on the
   late launch clock of ``u_lookup.m_frame``. The post-route ECO swaps
   threshold flavors on paths under 20 ps of setup, as for the base.
-- The array block is the densest part of the block (83% placed, M6 and
-  M7 at 56% and 33%), which no detailed route has seen yet.
-- The clock-tree balancing of commit bf7545f and the other flow commits
-  after 1fc6cfc change ``flow/config.mk`` and ``flow/cts_balance.tcl``, so
-  the final flow at the present head reruns from synthesis and the tree
-  and hold figures above will move.
+- The array block is the densest part of the block (83% placed in F1b, M6
+  and M7 at 56% and 33%), which no finished detailed route has seen yet.
