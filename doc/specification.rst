@@ -539,12 +539,13 @@ insertion delay is the block's clock latency seen by the hub, and its
 spread between corners cannot be balanced by the hub's tree.
 
 =========================== =============== =====================================================
-Target                      Value           Run 14 (final block, SS / FF)
+Target                      Value           Run 16 (final block, SS / FF)
 =========================== =============== =====================================================
-clk skew, flip-flops        60 ps           95.3 / 70.4 ps
-ring_clk skew, flip-flops   60 ps           49.1 / 42.2 ps
-clk mean insertion at SS    at most 360 ps  310.3 ps (186.1 ps at FF)
-SRAM clock lead on the mean 0 to 40 ps      9.0 to 29.3 ps at SS, -6.3 to 18.2 ps at FF
+clk skew, flip-flops        60 ps           67.6 / 61.6 ps (run 14: 95.3 / 70.4 ps)
+ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps
+clk mean insertion at SS    at most 360 ps  312.4 ps (187.7 ps at FF)
+SRAM clock lead on the mean 0 to 40 ps      -44.3 to 33.6 ps at SS, -40.3 to 21.5 ps at FF
+Clock-pin slew at TT        at most 60 ps   54.0 ps
 =========================== =============== =====================================================
 
 10.6 Power grid
