@@ -66,7 +66,7 @@ The table below gives run 16's figures unless a row names another run.
 | IR drop, fed over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98% (6.89 mV), VSS 1.05% (7.35 mV) | flow run 16 |
 | Power | n/a | 84.1 mW (`test=workload`, TT) | flow run 16 |
 | Die area (bounding box) | 39,919 to 39,921 um2 | 199.80 x 199.80 um, 39,920 um2 | flow run 16 |
-| CI time (`make -j 8 -k test`) | 20 minutes | 16 min 1 s (bf7545f), 16 min 58 s (26501d6) | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 14 min 7 s (28d9915, beside a detailed route on 12 threads); 16 min 1 s (bf7545f) | CI script in a clean clone |
 
 The final revision (large frames, specification section 13) is specified,
 reviewed, modelled and patched (`eco/`), and its flow from the base's
@@ -91,7 +91,7 @@ brought beside a fresh checkout is used as it stands.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the final revision's double_hit run, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 16 min 1 s for commit bf7545f, against 26 min 10 s for a serial `make -k test` of the same commit |
+| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the final revision's double_hit run, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 14 min 7 s for commit 28d9915 and 16 min 1 s for commit bf7545f, against 26 min 10 s for a serial `make -k test` of bf7545f |
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
