@@ -7,7 +7,9 @@
 # ------------------------------------------------------------------------
 
 FINAL_FLOW_CONFIG  ?= flow/config_final.mk
-FINAL_FLOW_CORES   ?= $(FLOW_CORES)
+# Four threads, so that the final revision's stages to global route run
+# beside the base's eight without oversubscribing the machine's cores
+FINAL_FLOW_CORES   ?= 4
 FINAL_ROUTE_CORES  ?= $(ROUTE_CORES)
 FINAL_FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slider_ioat/final
 
