@@ -118,17 +118,15 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # Hand-off views
 # ------------------------------------------------------------------------
 
-# Drafts, to be uncommented with the first committed views. The LEF and the
-# Liberty models must come from the database of a clean `make signoff`:
-# copy build/views/base/slider_ioat.lef and slider_ioat_SS.lib, _TT.lib and
-# _FF.lib to views/base/, and commit them as written by `make views`.
-# The rebuilt check reads build/views/base/, which `make signoff` writes
-# ahead of the sign-off run.
-#
-# [[rebuilt]]
-# committed = "views/base/slider_ioat.lef"
-# built     = "build/views/base/slider_ioat.lef"
-#
-# [[rebuilt]]
-# committed = "views/base/slider_ioat_*.lib"
-# built     = "build/views/base/slider_ioat_*.lib"
+# The LEF and the Liberty models in views/base/ were written by `make views`
+# in a clean `make signoff` (flow run 17, commit 41b4504). The rebuilt check
+# reads build/views/base/, which `make signoff` writes ahead of the sign-off
+# run.
+
+[[rebuilt]]
+committed = "views/base/slider_ioat.lef"
+built     = "build/views/base/slider_ioat.lef"
+
+[[rebuilt]]
+committed = "views/base/slider_ioat_*.lib"
+built     = "build/views/base/slider_ioat_*.lib"
