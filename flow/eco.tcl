@@ -8,12 +8,14 @@
 # a delay cell for each endpoint still short of the hold target. The plan
 # goes to 5_4_eco_plan.tcl, which eco_route.tcl applies to a fresh copy of
 # the routed block. The flavors share one layout apart from their implant,
-# so a swap needs no routing; a delay cell is legalized alone, and its nets
-# are routed by a detailed route over the whole block.
+# so a swap needs no routing; a delay cell, or a buffer for a net whose slew
+# the swap cannot mend, is legalized alone, and its nets are routed by a
+# detailed route over the whole block.
 #
 # A full buffering repair tried in run 13 routed the whole block again
 # (804,912 violations at 30% of iteration 0) and was dropped; slew is
-# instead repaired with a margin before routing (SLEW_MARGIN in config.mk).
+# repaired with a margin before routing (SLEW_MARGIN in config.mk), and
+# only the nets left over get a buffer here.
 
 # The SDC is read once the block is extracted (below), so the block is
 # loaded with an empty one. OpenSTA can crash after an input delay with a
@@ -216,6 +218,29 @@ foreach pin [slew_violators [file join $::env(REPORTS_DIR) 5_4_eco_slew.rpt]] {
 }
 utl::info FLW 989 "ECO: $slew_swaps slew drivers swapped to SLVT"
 
+# Sign-off holds every register clock pin to 60 ps of slew at TT, a corner
+# that this session does not load. The final revision's run 17 read 62.5 ps
+# at TT and 70.6 ps at SS on two walker table registers 30 um from their
+# leaf buffer, so the driver of any clock pin over 65 ps at SS gets its SLVT
+# twin. The swap keeps the tree's wires and moves the leaf's arrival by a
+# few picoseconds.
+set clock_slew_limit 65
+set clock_swaps 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[$driver isDoNotTouch]} continue
+        set twin [flavor_twin [[$driver getMaster] getName]]
+        if {$twin eq ""} continue
+        $driver swapMaster [$db findMaster $twin]
+        incr clock_swaps
+    }
+}
+utl::info FLW 1018 "ECO: $clock_swaps clock drivers swapped to SLVT for clock-pin slew over $clock_slew_limit ps at SS"
+
 foreach name $protected { [$block findInst $name] setDoNotTouch 0 }
 
 # ------------------------------------------------------------------------
@@ -257,6 +282,47 @@ if {$wired_after != $wired_before} {
 
 extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
 eco_summary "extracted after the swap" 5_4_eco_after
+
+# ------------------------------------------------------------------------
+# Buffers for slew
+# ------------------------------------------------------------------------
+
+# A net still over its slew limit after the swap gets a BUFx12f beside its
+# driver, which takes every load of the net. The final revision's run 17
+# left two such nets, whose drivers were already SLVT: a BUFx6f driving 98
+# gates over 35 um (349 ps at SS) and a scan flip-flop driving 58 um of wire
+# (333 ps). The buffers are routed with the delay cells.
+set slew_buffer_cell BUFx12f_ASAP7_75t_L
+set slew_drivers [dict create]
+foreach pin [slew_violators [file join $::env(REPORTS_DIR) 5_4_eco_slew_after.rpt]] {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 1011 "Slew violator $pin: no such instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        utl::error FLW 1012 "Slew violator $pin is on the clock net [$net getName], which the tree stage owns"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 1013 "Slew violator $pin: its net [$net getName] has no driving cell"
+    }
+    dict set slew_drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]] 1
+}
+set slew_buffers {}
+foreach driver [dict keys $slew_drivers] {
+    lappend slew_buffers [list {*}$driver $slew_buffer_cell]
+}
+utl::info FLW 1014 "ECO: [llength $slew_buffers] nets over their slew limit get a buffer beside the driver"
 
 # ------------------------------------------------------------------------
 # Delay cells for hold
@@ -338,8 +404,11 @@ dict for {name master} $swaps {
 foreach entry $delays {
     puts $plan [list delay {*}$entry]
 }
+foreach entry $slew_buffers {
+    puts $plan [list slew {*}$entry]
+}
 close $plan
-utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps and [llength $delays] delay cells written to the plan"
+utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps, [llength $delays] delay cells and [llength $slew_buffers] slew buffers written to the plan"
 
 # The final report counts port budgets from the same reference register
 write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]

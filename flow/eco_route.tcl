@@ -25,12 +25,14 @@ set wired_before [wired_nets $block]
 
 set swaps  {}
 set delays {}
+set slews  {}
 set plan [open [file join $::env(RESULTS_DIR) 5_4_eco_plan.tcl]]
 foreach line [split [read $plan] "\n"] {
     if {$line eq ""} continue
     switch [lindex $line 0] {
         swap    { lappend swaps  [lrange $line 1 end] }
         delay   { lappend delays [lrange $line 1 end] }
+        slew    { lappend slews  [lrange $line 1 end] }
         default { utl::error FLW 1001 "Unknown plan line: $line" }
     }
 }
@@ -48,7 +50,7 @@ foreach entry $swaps {
 }
 utl::info FLW 1003 "ECO: [llength $swaps] cells swapped to a faster threshold flavor"
 
-if {![llength $delays]} {
+if {![llength $delays] && ![llength $slews]} {
     set wired_after [wired_nets $block]
     if {$wired_after != $wired_before} {
         utl::error FLW 994 "ECO: $wired_before nets had wires before the swap, $wired_after after"
@@ -58,7 +60,7 @@ if {![llength $delays]} {
 }
 
 # ------------------------------------------------------------------------
-# Delay cells
+# Delay cells and slew buffers
 # ------------------------------------------------------------------------
 
 # Every other cell is locked, so that the legalizer moves only the new
@@ -106,6 +108,39 @@ foreach entry $delays {
     }
     incr index
 }
+
+# A slew buffer sits on its driver and takes every load of the net
+set index 0
+foreach entry $slews {
+    lassign $entry name mterm cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 1015 "Plan names no such driver: $name" }
+    set net [[$inst findITerm $mterm] getNet]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+        set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    }
+    if {[llength $sta_net] != 1} {
+        utl::error FLW 1016 "ECO: the net [$net getName] of $name/$mterm matches [llength $sta_net] nets"
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -net $sta_net -buffer_cell $cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name slew_eco_$index -net_name net_slew_eco_$index
+    set buffer ""
+    foreach net_pin [[[$inst findITerm $mterm] getNet] getITerms] {
+        if {[$net_pin getInst] ne $inst && [[$net_pin getInst] getMaster] eq [$db findMaster $cell]} {
+            set buffer [$net_pin getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 1017 "ECO: no $cell hangs on $name/$mterm after insert_buffer"
+    }
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne "NULL"} { lappend touched [$buffer_pin getNet] }
+    }
+    incr index
+}
 detailed_placement
 
 foreach inst [$block getInsts] {
@@ -133,12 +168,13 @@ set drc [open [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]]
 set markers [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc
 if {$markers} {
-    utl::error FLW 1004 "ECO: $markers routing violations after the delay cells"
+    utl::error FLW 1004 "ECO: $markers routing violations after the delay cells and slew buffers"
 }
 
 set wired_after [wired_nets $block]
-if {$wired_after != $wired_before + [llength $delays]} {
-    utl::error FLW 994 "ECO: $wired_before nets had wires before, $wired_after after [llength $delays] delay cells"
+set added [expr {[llength $delays] + [llength $slews]}]
+if {$wired_after != $wired_before + $added} {
+    utl::error FLW 994 "ECO: $wired_before nets had wires before, $wired_after after $added delay cells and slew buffers"
 }
-utl::info FLW 1005 "ECO: [llength $delays] delay cells placed and routed, $wired_after nets with wires"
+utl::info FLW 1005 "ECO: [llength $delays] delay cells and [llength $slews] slew buffers placed and routed, $wired_after nets with wires"
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
