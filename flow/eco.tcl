@@ -124,6 +124,9 @@ utl::info FLW 988 "ECO: [llength $protected] cells on min paths under $hold_guar
 # nets of the swapped cells without wires.
 proc flavor_twin {master_name} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master_name -> base]} { return "" }
+    # Flip-flops, latches and clock gates stay on LVT (run 17's final ECO
+    # swapped a scan flip-flop that drove a slow net)
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} { return "" }
     set twin ${base}_ASAP7_75t_SL
     # One library cell a corner
     set cells [get_lib_cells -quiet $twin]
