@@ -8,9 +8,9 @@
 # a delay cell for each endpoint still short of the hold target. The plan
 # goes to 5_4_eco_plan.tcl, which eco_route.tcl applies to a fresh copy of
 # the routed block. The flavors share one layout apart from their implant,
-# so a swap needs no routing; a delay cell, or a buffer for a net whose slew
-# the swap cannot mend, is legalized alone, and its nets are routed by a
-# detailed route over the whole block.
+# so a swap needs no routing. A delay cell, or a buffer for a net whose
+# slew the swap cannot mend, is legalized alone in the global-route
+# database, and eco_route.tcl then routes the whole block again.
 #
 # A full buffering repair tried in run 13 routed the whole block again
 # (804,912 violations at 30% of iteration 0) and was dropped; slew is

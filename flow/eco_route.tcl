@@ -6,22 +6,13 @@
 # from the database in memory, so the plan of eco.tcl is applied here to
 # the routed block read afresh. Written from the extracting session, run
 # 13's block had 13,617 M2 minimum-area markers at sign-off.
-
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 6_1_fill.sdc
-
-set block [ord::get_db_block]
-set db    [ord::get_db]
-
-proc wired_nets {block} {
-    set wired 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} { incr wired }
-    }
-    return $wired
-}
-set wired_before [wired_nets $block]
+#
+# A plan of swaps alone goes onto the routed block, whose wires it keeps. A
+# plan with new cells goes onto the global-route database instead, which is
+# then routed from scratch as in the route stage. The detailed route of the
+# routed block with new cells in it stopped on a pin without an access point
+# (u_lookup.m_tag[5] SE, far from either new cell) in the final revision's
+# run 17.
 
 set swaps  {}
 set delays {}
@@ -37,6 +28,27 @@ foreach line [split [read $plan] "\n"] {
     }
 }
 close $plan
+set new_cells [expr {[llength $delays] + [llength $slews]}]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+if {$new_cells} {
+    load_design 5_1_grt.odb 6_1_fill.sdc
+} else {
+    load_design 5_route.odb 6_1_fill.sdc
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc wired_nets {block} {
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { incr wired }
+    }
+    return $wired
+}
+set wired_before [wired_nets $block]
 
 # ------------------------------------------------------------------------
 # Threshold swaps
@@ -50,7 +62,7 @@ foreach entry $swaps {
 }
 utl::info FLW 1003 "ECO: [llength $swaps] cells swapped to a faster threshold flavor"
 
-if {![llength $delays] && ![llength $slews]} {
+if {!$new_cells} {
     set wired_after [wired_nets $block]
     if {$wired_after != $wired_before} {
         utl::error FLW 994 "ECO: $wired_before nets had wires before the swap, $wired_after after"
@@ -155,11 +167,10 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 
-# The router has no mode for a few nets: it passes over the whole block
-# again, which took 5 min 40 s a tenth of its first iteration at 8 threads
-# on run 14's block, so delay cells are kept to the endpoints that need them
+# The whole block is routed from the global route, with the route stage's
+# settings
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
-    -droute_end_iter 64 -verbose 1
+    {*}$::env(DETAILED_ROUTE_ARGS)
 filler_placement $::env(FILL_CELLS)
 check_placement
 
@@ -171,10 +182,15 @@ if {$markers} {
     utl::error FLW 1004 "ECO: $markers routing violations after the delay cells and slew buffers"
 }
 
-set wired_after [wired_nets $block]
-set added [expr {[llength $delays] + [llength $slews]}]
-if {$wired_after != $wired_before + $added} {
-    utl::error FLW 994 "ECO: $wired_before nets had wires before, $wired_after after $added delay cells and slew buffers"
+# Every signal net with two or more pins must have a wire
+set unwired {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unwired [$net getName] }
 }
-utl::info FLW 1005 "ECO: [llength $delays] delay cells and [llength $slews] slew buffers placed and routed, $wired_after nets with wires"
+if {[llength $unwired]} {
+    utl::error FLW 994 "ECO: [llength $unwired] nets without wires after the route, first [lindex $unwired 0]"
+}
+utl::info FLW 1005 "ECO: [llength $delays] delay cells and [llength $slews] slew buffers placed, the block routed again, [wired_nets $block] nets with wires"
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
