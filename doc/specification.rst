@@ -612,11 +612,24 @@ the mean clock arrival on the extracted block. Every endpoint still under
 the smallest that lifts it to 1 ps while its setup keeps 20 ps), legalized
 alone. The same 1 ps holds for port paths and register paths, and covers
 the 0.7 ps by which sign-off read a port path below the flow in run 14.
-The margin is small because the router cannot route two nets alone: a
-delay cell costs a detailed route over the whole block, whose first tenth
-took 5 min 40 s at 8 threads on run 14's block. Hold is then reported in
-func and shift mode on the final block, and a negative slack at either
-corner stops the flow.
+The margin is small because the router cannot route a few new nets
+alone: a plan with a new cell is applied to the global-route database, and
+the whole block is then routed again from scratch with the route stage's
+settings. The router stopped on a pin without an access point when the
+routed block itself was routed again with two new cells in it (run 17).
+
+Slew is repaired before routing with the margin in the table above. A net
+still over the kit's 320 ps after the threshold swap, whose driver has no
+faster twin, gets a BUFx12f beside its driver that takes every load. The
+final revision's run 17 left two: a BUFx6f driving 98 gates over 35 um
+(337 ps at FF) and a scan flip-flop driving 58 um of wire. Flip-flops,
+latches and clock gates keep LVT in every swap. The driver of any register
+clock pin over 65 ps at SS also gets its SLVT twin, because the flow times
+SS and FF only and sign-off holds clock pins to 60 ps at TT; the walker
+table pins that run 17 failed read 62.5 ps at TT and 70.6 ps at SS.
+
+Hold is then reported in func and shift mode on the final block, and a
+negative slack at either corner stops the flow.
 
 The flow and sign-off differed on a port path in run 14 because the
 reference register of the port budgets is chosen when the SDC is read. The

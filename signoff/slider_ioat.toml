@@ -119,9 +119,9 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # ------------------------------------------------------------------------
 
 # The LEF and the Liberty models in views/base/ were written by `make views`
-# in a clean `make signoff` (flow run 17, commit 41b4504). The rebuilt check
-# reads build/views/base/, which `make signoff` writes ahead of the sign-off
-# run.
+# in flow run 17c, `make signoff` of commit 497b136 resumed on the build
+# folder of run 17 (a clean clone of 41b4504). The rebuilt check reads
+# build/views/base/, which `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]
 committed = "views/base/slider_ioat.lef"

@@ -5,8 +5,9 @@ README.md : hand-off views of both revisions
 # Hand-off views
 
 The files in `base/` are generated files. `make views` wrote them in flow
-run 17 (`make signoff` from a clean clone of commit 41b4504) from the base
-revision's routed block, with `abstract.tcl` for the abstract LEF
+run 17c (`make signoff` of commit 497b136, resumed on the build folder of
+run 17, a clean clone of commit 41b4504) from the base revision's routed
+block, with `abstract.tcl` for the abstract LEF
 and `timing_view.tcl` for the SS, TT and FF Liberty models, one corner a
 session. They are committed unchanged, and the base revision's sign-off
 configuration holds them equal to the views that every later
