@@ -4,16 +4,15 @@ README.md : hand-off views of both revisions
 
 # Hand-off views
 
-The files in `base/` are generated files. `make views` wrote them in flow
-run 17c (`make signoff` of commit 497b136, resumed on the build folder of
-run 17, a clean clone of commit 41b4504) from the base revision's routed
-block, with `abstract.tcl` for the abstract LEF
-and `timing_view.tcl` for the SS, TT and FF Liberty models, one corner a
-session. They are committed unchanged, and the base revision's sign-off
-configuration holds them equal to the views that every later
-`make signoff` builds (LEF exactly, Liberty within 1% or 0.5 ps). Rebuild
-them with `make views`, and copy
-them here only from a clean `make signoff`.
+The files in `base/` and `final/` are generated files. `make views` wrote
+them in flow run 17c (`make signoff` of commit 497b136, resumed on the build
+folder of run 17, a clean clone of commit 41b4504) from each revision's
+routed block, with `abstract.tcl` for the abstract LEF and `timing_view.tcl`
+for the SS, TT and FF Liberty models, one corner a session. They are
+committed unchanged, and each revision's sign-off configuration holds them
+equal to the views that every later `make signoff` builds (LEF exactly,
+Liberty within 1% or 0.5 ps). Rebuild them with `make views` and `make views
+VIEWS_REVISION=final`, and copy them here only from a `make signoff` run.
 
 The GDS, netlist, SPEF and SDC views are built under `build/views/` and
 are not committed. The Slider-IOAT integration notes, section 8, describe
