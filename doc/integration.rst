@@ -21,12 +21,12 @@ The behaviour at the ports is given in the Slider-IOAT interface document
 and the design behind it in the Slider-IOAT specification. This document
 gives what the hub needs to place, connect, time and test the four copies.
 
-The figures come from flow run 14 of the base revision (``make signoff``
-from a clean clone of commit 387d6d6), from the sign-off run and the
-project's own checks on that block, and from the views that ``make views``
-wrote from a copy of its database (section 8). Each table names its
-source. No routed database of the final revision existed when the views
-were made, so no figure here belongs to it.
+The figures come from flow run 17c, which is ``make signoff`` of commit
+497b136 resumed on the build folder of run 17 (a clean clone of commit
+41b4504). It redid the post-route ECO and every later step of both
+revisions: the routed blocks, their views (section 8), sign-off and the
+project's own checks. Each table names its source, and where the two
+revisions differ it gives both.
 
 2. Outline
 ==========
@@ -68,7 +68,7 @@ The block has 563 signal pins and two supply pins. ``flow/pin_order.txt``
 lists the signal pins in their order along each edge, from south to north on
 the west edge and from west to east on the others, with the layer of each.
 The abstract LEF gives the rectangle of every pin. The edges are given in the
-table below (``make views`` on flow run 14).
+table below (abstract LEFs of run 17c, the same in both revisions).
 
 ====== ===== ====================== ====================== =================================================================
 Edge   Pins  Layers                 Span                   Groups in order
@@ -90,7 +90,7 @@ holds it there.
 ``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide,
 running north to south. The LEF pins also hold the M8 straps, nine of each,
 running east to west. The M9 straps are given in the table below (abstract
-LEF of flow run 14).
+LEFs of run 17c, the same in both revisions).
 
 ====== =================================================== ==================================
 Rail   x of the strap's west edge (um)                     Extent in y (um)
@@ -148,16 +148,20 @@ the register whose arrival lies nearest the mean over all registers of that
 clock, chosen again at each corner on the routed block. The hub's registers
 that talk to the block must be clocked at that mean arrival, so the hub
 balances its clock tree to the block's mean insertion delay (section 4.4).
-The reference registers are given in the table below (SDC views of flow run
-14, equal to those of its sign-off run).
+The reference registers differ between the revisions and are given in the
+table below (SDC views of run 17c, equal to those that each revision's
+sign-off run read).
 
-====== ================================================== ====================================
-Corner ``clk``                                            ``ring_clk``
-====== ================================================== ====================================
-SS     ``u_table_walker.g_engine[8].u_engine.sum_q[24]``  ``u_ring_node.stage_data_q[152]``
-TT     ``u_walk_cache.read_vaddr_q[30]``                  ``u_ring_node.stage_data_q[39]``
-FF     ``u_response_queue.g_entry[3].stored[30]``         ``u_ring_node.last_data[6]``
-====== ================================================== ====================================
+====== ======== ===================================================== ===================================
+Corner Revision ``clk``                                               ``ring_clk``
+====== ======== ===================================================== ===================================
+SS     base     ``u_lookup.a_tag[7]``                                 ``u_ring_node.stage_data_q[145]``
+SS     final    ``u_table_walker.wc_access_vaddr[63]``                ``u_ring_node.stage_data_q[119]``
+TT     base     ``u_response_queue.g_entry[2].stored[72]``            ``u_ring_node.stage_data_q[55]``
+TT     final    ``u_request_queue.g_entry[6].stored[7]``              ``u_ring_node.last_data[20]``
+FF     base     ``u_purge.wc_sweep_kind[0]``                          ``u_ring_node.stage_data_q[55]``
+FF     final    ``u_table_walker.g_engine[3].u_engine.offset_q[1]``   ``u_ring_node.in_data_q[29]``
+====== ======== ===================================================== ===================================
 
 4.3 Timing model
 ----------------
@@ -166,38 +170,55 @@ The Liberty views give every arc from the clock pin, with an ideal edge at
 ``clk`` or ``ring_clk`` and no driver on any input, so that the hub adds its
 own. The 5% and 10% on-chip variation of the SDC is included in each arc.
 The worst setup and hold at each input group are given in the table below
-(ps, Liberty views of flow run 14). A negative setup means that the data may
-arrive after the edge at the clock pin.
+for each revision (ps, Liberty views of run 17c). A negative setup means that
+the data may arrive after the edge at the clock pin.
 
-============================ ============ ======== ======== ======== ======= ======= =======
-Inputs                       Clock        Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
-============================ ============ ======== ======== ======== ======= ======= =======
-``ch_req_*`` (125 pins)      ``clk``      26.9     -13.7    -33.3    150.8   129.6   117.2
-``ch_rsp_ready``             ``clk``      158.1    120.6    105.1    113.2   98.4    91.4
-``mem_arready``              ``clk``      50.2     32.7     25.4     165.0   132.5   116.4
-``mem_r*`` (81 pins)         ``clk``      -62.4    -70.1    -69.0    159.5   127.6   111.5
-``qui_*`` (50 pins)          ``clk``      26.0     -15.0    -34.7    212.0   164.0   138.6
-``ring_in_*`` (37 pins)      ``ring_clk`` 16.0     0.0      -7.1     92.1    71.0    60.6
-``scan_in[14:0]``            ``clk``      -69.2    -59.3    -51.9    192.6   141.5   115.3
-``scan_in[15]``              ``ring_clk`` -39.9    -38.2    -34.9    79.4    64.6    57.8
-============================ ============ ======== ======== ======== ======= ======= =======
+============================ ============ ======== ======== ======== ======== ======= ======= =======
+Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
+============================ ============ ======== ======== ======== ======== ======= ======= =======
+``ch_req_*`` (125 pins)      ``clk``      base     48.7     -1.7     -25.2    164.1   135.2   118.9
+``ch_req_*`` (125 pins)      ``clk``      final    -13.4    -42.5    -55.4    206.3   167.3   148.9
+``ch_rsp_ready``             ``clk``      base     173.0    131.4    114.4    115.8   100.4   92.3
+``ch_rsp_ready``             ``clk``      final    88.2     54.1     39.4     204.2   163.8   141.9
+``mem_arready``              ``clk``      base     51.2     29.4     19.0     163.2   131.0   115.3
+``mem_arready``              ``clk``      final    -10.1    -21.5    -22.6    191.5   156.0   137.9
+``mem_r*`` (81 pins)         ``clk``      base     -61.5    -68.9    -68.4    156.5   126.0   109.5
+``mem_r*`` (81 pins)         ``clk``      final    -81.9    -82.2    -82.8    187.2   151.5   130.0
+``qui_*`` (50 pins)          ``clk``      base     56.1     -2.8     -28.7    191.8   145.5   121.3
+``qui_*`` (50 pins)          ``clk``      final    29.1     -15.5    -37.4    178.5   152.5   136.0
+``ring_in_*`` (37 pins)      ``ring_clk`` base     33.8     12.9     2.7      88.0    68.3    58.4
+``ring_in_*`` (37 pins)      ``ring_clk`` final    6.7      -9.1     -15.5    82.4    64.8    54.8
+``scan_in[14:0]``            ``clk``      base     -89.1    -72.5    -61.9    207.0   155.7   127.4
+``scan_in[14:0]``            ``clk``      final    -108.9   -90.4    -76.4    250.8   188.4   151.9
+``scan_in[15]``              ``ring_clk`` base     -39.0    -37.9    -35.0    78.3    64.2    57.8
+``scan_in[15]``              ``ring_clk`` final    -21.6    -26.1    -26.4    58.9    51.8    49.0
+============================ ============ ======== ======== ======== ======== ======= ======= =======
 
 The latest clock-to-output that the models give at each output group, at a
-load of 10 fF, is given in the table below (ps, Liberty views of flow run
-14). Section 4.5 gives the outputs at which the routed block is slower.
+load of 10 fF, is given in the table below for each revision (ps, Liberty
+views of run 17c). Section 4.5 gives the outputs at which the routed block is
+slower.
 
-================================== ============ ====== ====== ======
-Outputs                            Clock        SS     TT     FF
-================================== ============ ====== ====== ======
-``ch_req_ready``                   ``clk``      694.0  522.5  425.0
-``ch_rsp_*`` (74 timed pins)       ``clk``      709.0  533.3  433.1
-``mem_ar*`` (62 timed pins)        ``clk``      622.8  469.7  382.1
-``mem_rready``                     ``clk``      614.4  469.0  386.7
-``qui_ack``, ``qui_purge_*``       ``clk``      717.6  546.2  448.9
-``ring_out_*`` (37 pins)           ``ring_clk`` 578.7  412.6  318.5
-``scan_out[14:0]``                 ``clk``      618.6  458.3  401.0
-``scan_out[15]``                   ``ring_clk`` 522.2  378.5  298.2
-================================== ============ ====== ====== ======
+================================== ============ ======== ====== ====== ======
+Outputs                            Clock        Revision SS     TT     FF
+================================== ============ ======== ====== ====== ======
+``ch_req_ready``                   ``clk``      base     693.7  533.0  440.7
+``ch_req_ready``                   ``clk``      final    705.4  531.8  433.1
+``ch_rsp_*`` (74 timed pins)       ``clk``      base     709.2  543.8  448.6
+``ch_rsp_*`` (74 timed pins)       ``clk``      final    719.5  547.3  446.9
+``mem_ar*`` (62 timed pins)        ``clk``      base     649.0  493.0  403.2
+``mem_ar*`` (62 timed pins)        ``clk``      final    661.4  497.3  403.3
+``mem_rready``                     ``clk``      base     605.2  473.2  398.0
+``mem_rready``                     ``clk``      final    654.1  505.1  419.0
+``qui_ack``, ``qui_purge_*``       ``clk``      base     709.9  545.4  451.1
+``qui_ack``, ``qui_purge_*``       ``clk``      final    727.4  551.5  452.2
+``ring_out_*`` (37 pins)           ``ring_clk`` base     574.0  408.3  314.6
+``ring_out_*`` (37 pins)           ``ring_clk`` final    602.3  430.3  332.1
+``scan_out[14:0]``                 ``clk``      base     609.5  439.3  356.8
+``scan_out[14:0]``                 ``clk``      final    664.8  484.5  396.4
+``scan_out[15]``                   ``ring_clk`` base     527.2  383.0  302.5
+``scan_out[15]``                   ``ring_clk`` final    548.1  391.5  304.6
+================================== ============ ======== ====== ====== ======
 
 The models are written in functional mode, with ``scan_en`` and
 ``test_mode`` held at 0, so these two pins have no arc. Outputs that the
@@ -214,43 +235,69 @@ and need no timed relation at the hub.
 The spread of the clock insertion delay is given in the table below, from
 the clock pin with an ideal edge to the registers' clock pins, as the
 Liberty views carry it: the earliest early arrival and the latest late
-arrival, without the on-chip variation (ps, Liberty views of flow run 14).
+arrival, without the on-chip variation (ps, Liberty views of run 17c).
 
-============ ====== ====== ====== ====== ====== ======
-Clock        SS min SS max TT min TT max FF min FF max
-============ ====== ====== ====== ====== ====== ======
-``clk``      222.1  327.6  170.5  256.2  139.8  215.6
-``ring_clk`` 160.7  217.8  119.9  170.6  96.7   142.7
-============ ====== ====== ====== ====== ====== ======
+============ ======== ====== ====== ====== ====== ====== ======
+Clock        Revision SS min SS max TT min TT max FF min FF max
+============ ======== ====== ====== ====== ====== ====== ======
+``clk``      base     232.9  324.0  179.7  256.0  149.1  218.5
+``clk``      final    265.7  370.9  207.1  285.6  171.9  236.6
+``ring_clk`` base     162.4  203.1  121.5  156.1  98.3   128.6
+``ring_clk`` final    158.3  192.8  118.8  148.3  96.3   122.4
+============ ======== ====== ====== ====== ====== ====== ======
+
+Some ends of this spread are SRAM clock pins rather than registers, as read
+with OpenSTA on the routed blocks with the models' libraries, parasitics and
+SDC. The base revision's ``clk`` maximum at SS and TT and the final
+revision's ``clk`` minimum at SS and TT are SRAM clock pins. Every other end
+is a register.
 
 The mean arrival, from which the port budgets count, is given in the table
 below, midway between the early and the late arrival at each register and
 averaged over the registers of the clock, with an ideal edge at the clock
-pin (ps, ``make views`` on flow run 14).
+pin (ps, views of run 17c). The final revision's ``clk`` arrives 45.4 ps
+later at SS, so the hub balances its tree to the mean of the revision that
+it places.
 
-============ ====== ====== ======
-Clock        SS     TT     FF
-============ ====== ====== ======
-``clk``      272.2  208.2  171.2
-``ring_clk`` 172.4  130.0  106.1
-============ ====== ====== ======
+============ ======== ====== ====== ======
+Clock        Revision SS     TT     FF
+============ ======== ====== ====== ======
+``clk``      base     274.0  209.8  172.5
+``clk``      final    319.4  244.4  201.0
+``ring_clk`` base     173.0  130.5  106.5
+``ring_clk`` final    168.0  126.6  103.2
+============ ======== ====== ====== ======
 
 The sign-off SDC drives every input, the clock pins included, with a
 ``BUFx4_ASAP7_75t_L``, which makes the tree later. The late arrivals with
-that driver are given in the table below (ps, ``make clock-report`` on flow
-run 14's final block).
+that driver are given in the table below (ps, ``make clock-report`` on the
+final blocks of run 17c).
 
-========================================== ======================= =======================
-Figure                                     SS                      FF
-========================================== ======================= =======================
-``clk`` registers, min / mean / max        264.8 / 310.2 / 360.1   157.1 / 186.1 / 227.5
-``clk`` SRAM clock pins                    280.9 to 301.3          167.9 to 192.5
-``ring_clk`` registers, min / mean / max   194.7 / 203.4 / 243.9   110.5 / 118.6 / 152.6
-========================================== ======================= =======================
+========================================== ======== ======================= =======================
+Figure                                     Revision SS                      FF
+========================================== ======== ======================= =======================
+``clk`` registers, min / mean / max        base     276.6 / 312.1 / 351.0   167.6 / 187.6 / 230.4
+``clk`` registers, min / mean / max        final    321.9 / 355.2 / 400.4   189.6 / 215.2 / 247.7
+``clk`` SRAM clock pins                    base     278.8 to 356.7          166.1 to 228.0
+``clk`` SRAM clock pins                    final    301.3 to 329.8          186.5 to 212.0
+``ring_clk`` registers, min / mean / max   base     196.0 / 203.3 / 228.6   111.9 / 118.6 / 138.2
+``ring_clk`` registers, min / mean / max   final    189.2 / 195.7 / 216.0   109.0 / 114.4 / 131.1
+========================================== ======== ======================= =======================
 
-The ``clk`` skew of 95.3 ps at SS is above the project's own target of 60 ps
-and stands in ``signoff/pending``. Sign-off's own clock and port skew checks
-pass.
+The ``clk`` skew is above the project's own target of 60 ps at SS in both
+revisions (74.4 ps in the base and 78.5 ps in the final revision) and at FF
+in the base revision (62.8 ps). The final revision reads 58.1 ps at FF,
+and its mean insertion at SS, 355.2 ps, is within the project's limit of
+360 ps.
+
+The base revision's skew was 67.6 ps at SS and 61.6 ps at FF in run 17. In
+run 17c its ECO gave the clock leaf driver ``clkbuf_leaf_5_clk`` its SLVT
+twin for clock-pin slew. That driver feeds the clock gate of request queue
+entry 6, whose registers are the earliest (276.6 ps at SS, against 283.4 ps
+in run 17), so the skew grew. The base revision's misses are listed in
+``signoff/pending`` with the figures of earlier runs. Sign-off's port skew
+checks pass on both revisions, and its clock check fails on the final
+revision only, on the clock-pin slew (section 11).
 
 4.5 Model against the block
 ---------------------------
@@ -260,36 +307,46 @@ A Liberty timing model holds one clock-to-output table an arc, and
 writes ``slider_ioat_<corner>_outputs.txt`` beside each model, with the
 early and the late arrival at every clocked output as OpenSTA reports them on
 the routed block with the same libraries, SPEF and SDC. The two differ from
-the model as given in the table below (ps, 10 fF, ``make views`` on flow run
-14): the earliest early arrival of each group at FF, the most by which the
-model's clock-to-output exceeds a pin's early arrival at FF, and the most by
-which a pin's late arrival at SS exceeds the model.
+the model as given in the table below (ps, 10 fF, views of run 17c): the
+earliest early arrival of each group at FF, the most by which the model's
+faster clock-to-output edge exceeds a pin's early arrival at FF, and the
+most by which a pin's late arrival at SS exceeds the model.
 
-============================ ===================== =========================== ===========================
-Outputs                      Earliest at FF        Model over early, FF        Late over model, SS
-============================ ===================== =========================== ===========================
-``ch_req_ready``             243.3                 162.8                       7.4
-``ch_rsp_*``                 223.6 (``tag[0]``)    170.6 (``ch_rsp_valid``)    17.7 (``raddr[7]``)
-``mem_ar*``                  231.1 (``arpar[3]``)  132.1 (``mem_arvalid``)     58.9 (``araddr[6]``)
-``mem_rready``               235.5                 137.2                       22.2
-``qui_ack``, ``qui_purge_*`` 269.3 (``ready``)     161.3 (``qui_purge_ready``) 24.9 (``qui_ack``)
-``ring_out_*``               163.2 (``par[2]``)    119.0 (``ring_out_valid``)  17.0 (``data[25]``)
-``scan_out[14:0]``           225.4 (``[8]``)       39.3 (``[9]``)              81.1 (``[13]``)
-``scan_out[15]``             262.8                 33.6                        none
-============================ ===================== =========================== ===========================
+============================ ======== ====================== =========================== ===========================
+Outputs                      Revision Earliest at FF         Model over early, FF        Late over model, SS
+============================ ======== ====================== =========================== ===========================
+``ch_req_ready``             base     241.6                  185.1                       7.5
+``ch_req_ready``             final    294.5                  127.8                       8.2
+``ch_rsp_*``                 base     222.7 (``raddr[40]``)  193.5 (``ch_rsp_valid``)    20.6 (``par[6]``)
+``ch_rsp_*``                 final    246.9 (``raddr[12]``)  157.1 (``ch_rsp_valid``)    20.8 (``par[9]``)
+``mem_ar*``                  base     228.8 (``arpar[3]``)   149.3 (``mem_arvalid``)     64.2 (``araddr[4]``)
+``mem_ar*``                  final    246.7 (``araddr[10]``) 132.0 (``mem_arvalid``)     14.1 (``arvalid``)
+``mem_rready``               base     223.6                  165.2                       22.1
+``mem_rready``               final    254.7                  155.3                       16.8
+``qui_ack``, ``qui_purge_*`` base     253.8 (``ready``)      180.8 (``qui_purge_ready``) 25.8 (``qui_ack``)
+``qui_ack``, ``qui_purge_*`` final    269.5 (``done``)       148.1 (``qui_ack``)         25.3 (``qui_ack``)
+``ring_out_*``               base     165.0 (``data[29]``)   118.4 (``ring_out_valid``)  16.9 (``data[25]``)
+``ring_out_*``               final    159.1 (``par[2]``)     133.4 (``ring_out_valid``)  3.7 (``valid``)
+``scan_out[14:0]``           base     232.3 (``[5]``)        39.2 (``[9]``)              89.2 (``[2]``)
+``scan_out[14:0]``           final    270.5 (``[1]``)        40.7 (``[12]``)             86.9 (``[14]``)
+``scan_out[15]``             base     266.6                  33.1                        none
+``scan_out[15]``             final    267.7                  34.9                        0.7
+============================ ======== ====================== =========================== ===========================
 
 A hold check at the hub against the model alone is therefore optimistic by
-up to 170.6 ps, mostly on the ready and valid outputs, whose late path
-starts at a reset synchronizer.
-The hub must check hold at the block's outputs with the early arrivals of
-these files, or time the block flat from its netlist and SPEF.
+up to 193.5 ps in the base revision and 157.1 ps in the final revision,
+mostly on the ready and valid outputs, whose late path starts at a reset
+synchronizer. The hub must check hold at the block's outputs with the early
+arrivals of these files, or time the block flat from its netlist and SPEF.
 
-The late arrival also exceeds the model at SS, by up to 58.9 ps at
-``mem_araddr[6]`` and 81.1 ps at ``scan_out[13]``. Both pins have a long wire
-from their last cell (36.0 and 98.3 ps of wire delay at SS), and the gap is
-largest there, which points at the model's treatment of the output wire. It
-was not traced further. Until it is, the hub must take setup at the block's
-outputs from the late arrivals of these files where they exceed the model.
+The late arrival also exceeds the model at SS, by up to 64.2 ps at
+``mem_araddr[4]`` and 89.2 ps at ``scan_out[2]`` in the base revision and
+86.9 ps at ``scan_out[14]`` in the final revision. These pins have a long
+wire from their last cell (39.2, 106.4 and 152.4 ps of wire delay at SS, read
+with OpenSTA as above), and the gap is largest there, which points at the
+model's treatment of the output wire. It was not traced further. Until it
+is, the hub must take setup at the block's outputs from the late arrivals of
+these files where they exceed the model.
 
 5. Resets and power-on
 ======================
@@ -341,15 +398,16 @@ The block has full scan with muxed scan flip-flops in sixteen chains. No chain
 crosses a clock domain and none holds a synchronizer flip-flop. ``scan_en``
 drives the scan enable of every scan flip-flop and the test enable of every
 clock gate. ``test_mode`` routes each reset pin around its synchronizer. The
-chains are given in the table below (``make scan-shift`` on flow run 14's
-final block, which flushed every chain).
+chains are given in the table below (``make scan-shift`` on the final blocks
+of run 17c, which flushed every chain of both revisions). The ``clk`` chains
+of the final revision are longer by the flip-flops that it adds.
 
-============== ============== ============================================
-Chain          Clock          Flip-flops
-============== ============== ============================================
-0 to 14        ``clk``        632 (chains 0, 3, 6, 9, 12) or 633 (others)
-15             ``ring_clk``   434
-============== ============== ============================================
+============== ============== ============================================ ===================================================
+Chain          Clock          Base revision                                Final revision
+============== ============== ============================================ ===================================================
+0 to 14        ``clk``        632 (chains 0, 3, 6, 9, 12) or 633 (others)  696 (chains 0, 2, 4, 6, 8, 10, 12) or 697 (others)
+15             ``ring_clk``   434                                          434
+============== ============== ============================================ ===================================================
 
 A chain's pattern leaves ``scan_out[i]`` exactly its length in cycles after
 it enters ``scan_in[i]``, without inversion. To shift, the tester holds
@@ -364,22 +422,23 @@ The grid runs on M1 and M2 along the rows, with straps on M5 to M9, and the
 hub connects to the M9 straps of section 3.2 from above. Sign-off's static
 analysis fed each rail over its nine M9 straps as ideal sources, with the
 power of the testbench's workload run at TT in functional mode. Its results
-are given in the table below (sign-off of flow run 14). They are estimates,
+are given in the table below (sign-off runs of run 17c). They are estimates,
 because the SRAMs' share rests on their typical view (section 10).
 
-=========================== =========== ===========
-Figure                      VDD         VSS
-=========================== =========== ===========
-Worst static drop           6.9 mV      7.36 mV
-Of 0.7 V                    0.99%       1.05%
-Limit of the specification  3%          3%
-=========================== =========== ===========
+=========================== =========== =========== =========== ===========
+Figure                      Base VDD    Base VSS    Final VDD   Final VSS
+=========================== =========== =========== =========== ===========
+Worst static drop           6.89 mV     7.35 mV     6.87 mV     6.75 mV
+Of 0.7 V                    0.98%       1.05%       0.98%       0.96%
+Limit of the specification  3%          3%          3%          3%
+=========================== =========== =========== =========== ===========
 
-The block used 84.0 mW in that run, 68.3 mW of it in the SRAMs. The drop
-above is the block's own, from its M9 straps down. The hub's drop from its
-bumps to those straps adds to it, so within the specification's 3% per rail
-the hub's grid may drop at most 2.01% (14.1 mV) on VDD and 1.95% (13.65 mV)
-on VSS at each strap.
+The base revision used 84.1 mW in its sign-off run and the final revision
+85.3 mW, 68.3 mW of it in the SRAMs in both. The drop above is the block's
+own, from its M9 straps down. The hub's drop from its bumps to those
+straps adds to it, so within the specification's 3% per rail, and with the
+base revision's larger drop on both rails, the hub's grid may drop at most
+2.02% (14.11 mV) on VDD and 1.95% (13.65 mV) on VSS at each strap.
 
 8. Views
 ========
@@ -412,7 +471,8 @@ by OpenSTA after it has read the mode's SDC on the routed block, with its
 reference registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
-their ``area`` (21,748.6 um2) is the cells' and macros' area, not the L's.
+their ``area`` (21,764.7 um2 in the base revision and 22,348.9 um2 in the
+final revision, run 17c) is the cells' and macros' area, not the L's.
 The netlist has no supply ports, so the hub connects the supplies in the
 layout only.
 
@@ -422,14 +482,16 @@ layout only.
 ``make views`` builds the base revision's views, and
 ``make views VIEWS_REVISION=final`` those of the final revision once its
 database exists. ``make signoff`` builds each revision's views ahead of
-that revision's sign-off run. Each view is rebuilt only when the content of its inputs
-changes. ``VIEWS_RESULTS``, ``VIEWS_OUT`` and ``STAMP_DIR`` point the target
-at a database folder, a view folder and a stamp folder of another build.
+that revision's sign-off run. Each view is rebuilt only when the content of
+its inputs changes. ``VIEWS_RESULTS``, ``VIEWS_OUT`` and ``STAMP_DIR`` point
+the target at a database folder, a view folder and a stamp folder of another
+build.
 
 After the views are written, ``views/check_views.py`` checks that each was
 written whole, and ``make check-views`` runs the check alone. The items of
-the check and their results on flow run 14's views are given in the table
-below.
+the check and their results on the views of run 17c are given in the table
+below. Every view of both revisions passed, and the two revisions differ
+only in their counts of instances and nets.
 
 ============ ==========================================================================================
 View         Result
@@ -437,38 +499,51 @@ View         Result
 GDS          pass: top cell ``slider_ioat``, 199.8 x 199.8 um as the LEF, 10 SRAM macros, a label on every pin
 LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9
 Liberty      pass at SS, TT and FF: 565 pins, 823 arcs, an arc at each of the 508 timed ports, insertion delay on both clocks, both arrivals at 194 outputs
-Netlist      pass: 563 ports as in the pin order, 49,976 instances, 10 SRAM macros
-SPEF         pass at SS, TT and FF: 50,690 nets, each closed, every port listed
+Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,473 (final)
+SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,150 (final)
 SDC          pass in both modes at SS, TT and FF: both clocks, the mode's case analysis, a delay and a driver or load on every port
 Pin order    pass: equal to ``flow/pin_order.txt``
 ============ ==========================================================================================
 
 ``make test-views-check`` damages each view in turn in a copy of the set
-and requires the check to fail on that view. On flow run 14's views it
-rejected a GDS cut in half, a LEF without the ``mem_arvalid`` pin, a TT
-model without the arcs of ``ch_rsp_valid``, a netlist cut short, an FF SPEF
-cut short, a shift SDC without the output delay of ``ring_out_valid``, and a
-pin order with two pins swapped.
+and requires the check to fail on that view: a GDS cut in half, a LEF
+without the ``mem_arvalid`` pin, a TT model without the arcs of
+``ch_rsp_valid``, a netlist cut short, an FF SPEF cut short, a shift SDC
+without the output delay of ``ring_out_valid``, and a pin order with two
+pins swapped. ``make signoff`` does not run it, and it was not run on run
+17c's views. On flow run 14's views, the last that it ran on, it rejected
+every damaged view.
 
-The time that each view took is given in the table below (``make -j4 views``
-on a copy of flow run 14's database, on the shared 15-core machine).
+The time that each view took in run 17c is given in the table below, from
+the file times of the views and the times in their logs. The views ran
+inside ``make signoff`` on the 15-core machine beside other work. The base
+revision's ran one at a time beside the final revision's ECO route, and the
+final revision's two at a time after the base revision had finished. Run
+17c did not rewrite the pin order of either revision or the base revision's
+LEF and netlist, because their inputs were equal in content to those from
+which they had been written before it started.
 
-================================== ======================================
-View                               Time
-================================== ======================================
-GDS, netlist, SPEF, pin order      a few seconds each (copies)
-LEF                                21 s
-Liberty and output arrivals        192 to 209 s a corner
-SDC                                63 to 78 s a mode and corner
-Check                              36 s
-All, four at a time                354 s
-================================== ======================================
+================================== ============================= =============================
+View                               Base revision                 Final revision
+================================== ============================= =============================
+GDS, netlist, SPEF, pin order      under 2 s each (copies)       under 2 s each (copies)
+LEF                                13 s (not rewritten)          10 s
+Liberty and output arrivals        82 to 109 s a corner          99 to 106 s a corner
+SDC                                31 to 35 s a mode and corner  34 to 39 s a mode and corner
+Check                              at most 10 s                  at most 9 s
+All                                498 s, one at a time          287 s, two at a time
+================================== ============================= =============================
 
-The LEF and Liberty views will be committed under ``views/base/`` and
-``views/final/`` once a clean build has made them, and sign-off will then
-hold the committed files equal to the ones that each later run builds. That
-comparison needs the views built before the sign-off run.
-The GDS, netlist and SPEF are not committed.
+The LEF and Liberty views of both revisions are committed under
+``views/base/`` and ``views/final/`` from run 17c's build. Sign-off's
+rebuilt check holds the committed files equal to the ones that each later
+``make signoff`` builds, the LEF exactly and the Liberty figures within 1%
+or 0.5 ps, and ``make signoff`` builds each revision's views ahead of its
+sign-off run for that comparison. In run 17c itself the base revision's
+check failed on all four views, which were then still run 17's, because the
+ECO had changed the base block; once run 17c's views were committed, the
+check passed 4 of 4 in each revision on run 17c's build. The GDS, netlist
+and SPEF are not committed.
 
 9. Revisions
 ============
@@ -486,18 +561,29 @@ Resets, registers, port timing      as in sections 4 and 5                  the 
 ``IDENT`` bits 15:8                 1                                       2
 Segment entry with bit 10 set       translation exception (status 1)        translated as a 1 MB large frame
 Large-frame array                   none                                    eight entries in flip-flops in the lookup unit
-Logic, quick synthesis [1]_         36,750 cells                            39,722 cells, 8.1% more
-Utilization over the L              51.3% placed (flow run 14)              about 55%, an estimate until it is placed
-Views                               from flow run 14                        not built yet
+Cells after synthesis [1]_          42,083                                  44,101, 4.8% more
+Cells when routed [1]_              50,111                                  52,463, 4.7% more
+Utilization over the L [2]_         51.3% placed, 57.5% routed              55.2% placed, 61.6% routed
+Views                               from run 17c                            from run 17c
 =================================== ======================================= ==============================================
 
-.. [1] Yosys with ABC mapping at TT of the RTL of commit 85eafe1 and of the
-   base RTL, outside the flow (Slider-IOAT specification, section 13.8).
+.. [1] The statistics of the flow's Yosys synthesis, which run 17c took
+   over from run 17 and which count the ten SRAM macros, and the final
+   report of run 17c's routed block, which leaves out the tap cells.
+.. [2] The standard cells' area over the L core less the macros, from the
+   floorplan check. The placed figures come from run 17's placed blocks,
+   which run 17c took over unchanged. The base revision's was read by its
+   own checks in run 17c, and the final revision's by the check run alone
+   on its placed block, because the final revision's own checks read only
+   the routed block. The routed figures come from the own checks of run
+   17c and hold the tree and repair buffers. The project's targets for the
+   placed block are 51% for the base and about 55% for the final revision
+   (Slider-IOAT specification, section 10.2).
 
 The hub may place either revision in the same place with the same wiring.
 Firmware tells them apart by ``IDENT``. The final revision's timing models
-will differ from the base revision's, so the hub times each with its own
-views.
+differ from the base revision's (section 4), and its mean clock arrival is
+later, so the hub times each revision with its own views.
 
 10. SRAM model
 ==============
@@ -512,13 +598,18 @@ Figure                                               How it rests on the typical
 ==================================================== =================================================================
 Setup and hold inside the block at SS and FF         Every path into or out of an SRAM, such as the lookup's read of the eight ways (clock-to-output 218 ps typical, 240 ps derated)
 Hold at the SRAM inputs                              The view's 50 ps hold at every corner
-Power and static IR drop                             68.3 of the 84.0 mW come from the view and the limit of 4 mW a macro
+Power and static IR drop                             68.3 of the 84.1 mW (base) and 85.3 mW (final) come from the view and the limit of 4 mW a macro
 ==================================================== =================================================================
 
-The port timing of section 4 does not rest on it: ``make views`` on flow
-run 14 found no SRAM pin on any path from an input or to an output. The SRAMs' clock pins load the tree, but their
-arrivals lie inside the registers' spread (section 4.4), so the insertion
-delay figures do not rest on their timing either.
+The port timing of section 4 does not rest on the view's timing arcs. The
+views of run 17c found no SRAM pin on any path from an input or to an output
+in either revision. The SRAMs' clock pins load the tree, but their arrivals
+do not all lie inside the registers' spread. With the sign-off driver at
+SS, the base revision's lie from 278.8 to 356.7 ps against the registers'
+276.6 to 351.0 ps, and the final revision's from 301.3 to 329.8 ps against
+321.9 to 400.4 ps (section 4.4). Where an end of the models' insertion delay
+is an SRAM clock pin (section 4.4), that end rests on the view's clock pin
+load.
 
 11. Open items
 ==============
@@ -530,7 +621,24 @@ The items that remain open for the hub are:
   has been written or tried in a hub flow.
 - The timing models carry the late clock-to-output only, so hold at the
   block's outputs needs the early arrivals of section 4.5 or flat timing.
-- The ``clk`` skew of 95.3 ps misses the project's 60 ps (section 4.4).
-- The committed LEF and Liberty views wait for the next clean
-  ``make signoff``, and the final revision's views for its database.
+- The ``clk`` skew misses the project's 60 ps in both revisions: 74.4 ps at
+  SS and 62.8 ps at FF in the base revision, wider than run 17's 67.6 and
+  61.6 ps after the ECO's SLVT clock leaf driver, and 78.5 ps at SS in the
+  final revision (section 4.4).
+- SRAM clock pins miss the project's window of 0 to 40 ps ahead of the
+  flip-flops' mean. In the base revision, lookup ways 0, 2 and 3 arrive
+  after the mean at SS (by up to 44.6 ps, way 0), and ways 0 to 3 at FF (by
+  up to 40.4 ps). In the final revision, way 7 arrives 53.9 ps ahead at SS.
+- The base revision is signed off: its sign-off run in run 17c failed on
+  the rebuilt check alone, whose committed views were then run 17's, and
+  ``signoff run --release`` read SIGNOFF PASS once run 17c's views were
+  committed (section 8.2).
+- The final revision is not signed off. Its sign-off run failed on the clock
+  check alone, which read 61.4 ps of clock-pin slew at TT on 2 of 10,892
+  pins against 60 ps, the worst at
+  ``u_lookup.u_walker_table.g_entry[11].stored_victim[1]``. The ECO's SLVT
+  twin for clock leaf drivers over 65 ps at SS lowered it from 62.5 ps in
+  run 17 but not below the limit. The electrical check, which failed on slew
+  in run 17, passed with the ECO's two slew buffers.
+- ``make test-views-check`` has not run on run 17c's views (section 8.2).
 - No hub-level timing, placement or IR-drop run has used these views.

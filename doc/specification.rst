@@ -538,15 +538,15 @@ write-data paths into the macro lose what the read path gains. The mean
 insertion delay is the block's clock latency seen by the hub, and its
 spread between corners cannot be balanced by the hub's tree.
 
-=========================== =============== =====================================================
-Target                      Value           Run 16 (final block, SS / FF)
-=========================== =============== =====================================================
-clk skew, flip-flops        60 ps           67.6 / 61.6 ps (run 14: 95.3 / 70.4 ps)
-ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps
-clk mean insertion at SS    at most 360 ps  312.4 ps (187.7 ps at FF)
-SRAM clock lead on the mean 0 to 40 ps      -44.3 to 33.6 ps at SS, -40.3 to 21.5 ps at FF
-Clock-pin slew at TT        at most 60 ps   54.0 ps
-=========================== =============== =====================================================
+=========================== =============== ====================================== ======================================
+Target                      Value           Base, run 17c (final block, SS / FF)   Final, run 17c (final block, SS / FF)
+=========================== =============== ====================================== ======================================
+clk skew, flip-flops        60 ps           74.4 / 62.8 ps (run 16: 67.6 / 61.6)   78.5 / 58.1 ps
+ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                         26.9 / 22.2 ps
+clk mean insertion at SS    at most 360 ps  312.1 ps (187.6 ps at FF)              355.2 ps (215.2 ps at FF)
+SRAM clock lead on the mean 0 to 40 ps      -44.6 to 33.3 / -40.4 to 21.4 ps       25.4 to 53.9 / 3.2 to 28.7 ps
+Clock-pin slew at TT        at most 60 ps   54.0 ps                                61.4 ps
+=========================== =============== ====================================== ======================================
 
 10.6 Power grid
 ---------------
@@ -1009,8 +1009,10 @@ entry with a tree of its own, grew the mapped netlist by 11.6%, and the
 check of section 13.3 removed most of the difference. At 8.1%, the standard
 cells grow from the 7,265 um2 placed in flow run 12 to about 7,850 um2, or
 55.4% of the 14,187 um2 that the L core leaves beside the macros (sections
-10.2 and 14). These are estimates until the final revision is placed. The
-base outline and every pin position are kept.
+10.2 and 14). The flow measured more: 44,091 synthesized cells against the
+base's 42,073 (4.8%), 7,826 um2 placed, or 55.2% over the L core less the
+macros (run 17), and 52,463 cells routed (run 17c). The base outline and
+every pin position are kept.
 
 The array and its comparators are placed beside the stage S merge, in the
 north-east part of the south-west quadrant next to the inside corner, where

@@ -67,6 +67,8 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 16    b1d7f13      199.80    route     -4.8      -35.4     +10.2      0     50,111   57.5%    n/a   ``run16_closure.rst``
 16    b1d7f13      199.80    eco       +20.5     0         +10.2      0     50,111   57.5%    n/a   ``run16_closure.rst``
 16    b1d7f13      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run16_closure.rst``
+17    41b4504      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run17_release.rst``
+17c   497b136      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run17_release.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -75,6 +77,11 @@ F1b   daad3af      199.80    grt       +24.3     0         +14.1      0     52,5
 F2    b1d7f13      199.80    place     -25.5     n/a       n/a        n/a   45,160   n/a      6.6%  ``run_final01.rst``
 F2    b1d7f13      199.80    cts       +13.7     0         +14.1      n/a   52,025   61.3%    n/a   ``run_final01.rst``
 F2    b1d7f13      199.80    grt       +28.6     0         +12.2      0     52,461   61.6%    n/a   ``run_final01.rst``
+F3    41b4504      199.80    place     -25.5     -66.6     n/a        n/a   45,160   55.2%    6.6%  ``run17_release.rst``
+F3    41b4504      199.80    grt       +28.6     0         +12.2      0     52,461   61.6%    n/a   ``run17_release.rst``
+F3    41b4504      199.80    route     -17.0     -508.9    +3.0       0     52,461   61.6%    n/a   ``run17_release.rst``
+F3    41b4504      199.80    final     +21.2     0         +3.0       0     52,461   61.6%    6.7%  ``run17_release.rst``
+F3c   497b136      199.80    final     +18.2     0         +5.3       0     52,463   61.6%    6.7%  ``run17_release.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -96,6 +103,14 @@ F1b ran in a clean clone of 1fc6cfc with the final flow files of commit
 daad3af, which fix the array's entry flip-flops beside the inside corner.
 F2 ran in a clean clone of b1d7f13 (the final RTL patch against the
 restored base RTL, and the far flip-flop split), beside run 16.
+Run 17 is ``make signoff`` of both revisions from a clean clone of
+41b4504; its base rows repeat run 16's at every stage, and F3 is its final
+revision (the place row's utilization is the floorplan check on its
+placed block). Run 17c is ``make signoff`` of 497b136 resumed on run 17's
+build folder, which redid the ECO and later steps of both revisions; its
+final rows are sign-off's extracted timing (base SIGNOFF PASS once its
+views were committed; final failed on the clock-pin slew of two
+registers).
 
 2. Verification runs
 ====================
