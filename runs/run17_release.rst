@@ -125,7 +125,8 @@ implant changed the LEF, and the clk arcs of the models moved by up to
     SIGNOFF FAIL slider_ioat (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
 
 The views of run 17c were committed (a4f84c6), and ``signoff run --release``
-of that commit on run 17c's build read::
+of that commit, and of 0307685 again in the release clone, on run 17c's
+build read::
 
     SIGNOFF PASS slider_ioat: 30 passed; not applicable: frozen, antenna, levels, faults
 
