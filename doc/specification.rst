@@ -501,6 +501,13 @@ write data registers sit beside the ring ports on both the south and north
 edges, and in run 15 one leaf held five of them at the north edge and two
 89 um away, whose clock pins saw 85.3 ps of slew.
 
+In the final revision a flip-flop more than 20 um from its leaf buffer also
+moves to a split buffer of the same parent net that lies within 10 um of it,
+once every split is made. In run 17c two walker table registers 39 um from
+their leaf buffer, just inside the 40 um limit, sat 1 um from such a split
+buffer and saw 61.4 ps of slew at TT. The base revision's tree is built
+without this step, so that its database stays as signed off.
+
 The SRAM clock pins are taken off the tree before it is built. Each pin loads
 25 fF, so every macro then gets a BUFx12 of its own beside the pin. That buffer
 is fed from the tree net above the leaf of the nearest flip-flop, or from one

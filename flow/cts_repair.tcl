@@ -126,10 +126,65 @@ foreach net [$block getNets] {
     utl::info FLW 946 [format "%d flip-flops of %s more than 40 um from its buffer moved to %s" \
         [llength $far] [$net getName] [$split getName]]
 }
-if {$far_leaf_moves || $far_sink_splits} {
+
+# Flip-flops near a split buffer
+#
+# A flip-flop just inside the 40 um limit stays on its leaf even when a
+# split buffer fed from the same net as its leaf buffer sits beside it. In
+# the final revision's run 17c two walker table registers 39 um from their
+# leaf buffer, and 1 um from such a split buffer, read 61.4 ps of clock
+# slew at TT against 60 ps. Where CTS_SPLIT_JOIN is set, a flip-flop more
+# than half the limit from its own buffer moves to a split buffer of the
+# same parent net that lies within CTS_SPLIT_JOIN um of it and nearer than
+# its own, once every split is made; the first such split buffer in the
+# order of their creation takes it. The base revision leaves it unset, so that its tree is
+# built as before.
+set far_sink_joins 0
+if {[info exists ::env(CTS_SPLIT_JOIN)] && $::env(CTS_SPLIT_JOIN) ne ""} {
+    set join_limit [expr {round($::env(CTS_SPLIT_JOIN) * 1000)}]
+    set splits {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_split_* [$inst getName]]} { lappend splits $inst }
+    }
+    foreach split $splits {
+        set parent [[$split findITerm A] getNet]
+        set split_net [[$split findITerm Y] getNet]
+        lassign [$split getLocation] sx sy
+        foreach parent_iterm [$parent getITerms] {
+            if {[$parent_iterm isOutputSignal]} continue
+            set buffer [$parent_iterm getInst]
+            if {$buffer eq $split || ![string match clkbuf* [$buffer getName]]} continue
+            set output [$buffer findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            lassign [$buffer getLocation] bx by
+            set moved 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+                lassign [$inst getLocation] x y
+                set own [expr {abs($x - $bx) + abs($y - $by)}]
+                set near [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$own <= $far_leaf_limit / 2 || $near > $join_limit || $near >= $own} continue
+                $iterm disconnect
+                $iterm connect $split_net
+                incr moved
+            }
+            if {$moved} {
+                incr far_sink_joins $moved
+                utl::info FLW 947 [format "%d flip-flops of %s moved to %s beside them" \
+                    $moved [$net getName] [$split getName]]
+            }
+        }
+    }
+}
+
+if {$far_leaf_moves || $far_sink_splits || $far_sink_joins} {
     detailed_placement
 }
-utl::info FLW 945 "$far_leaf_moves far leaf buffers moved, $far_sink_splits far flip-flop groups split off"
+utl::info FLW 945 "$far_leaf_moves far leaf buffers moved, $far_sink_splits far flip-flop groups split off, $far_sink_joins flip-flops joined a split buffer"
 
 source [file join $::env(DESIGN_DIR) cts_balance.tcl]
 
