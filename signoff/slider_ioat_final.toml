@@ -128,10 +128,9 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # ------------------------------------------------------------------------
 
 # The LEF and the Liberty models in views/final/ were written by
-# `make views VIEWS_REVISION=final` in flow run 17c, `make signoff` of
-# commit 497b136 resumed on the build folder of run 17 (a clean clone of
-# 41b4504). The rebuilt check reads build/views/final/, which `make signoff`
-# writes ahead of the sign-off run.
+# `make views VIEWS_REVISION=final` in flow run 18, `make signoff` from a
+# clean clone of commit 464a8ac. The rebuilt check reads build/views/final/,
+# which `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]
 committed = "views/final/slider_ioat.lef"
