@@ -21,12 +21,17 @@ The behaviour at the ports is given in the Slider-IOAT interface document
 and the design behind it in the Slider-IOAT specification. This document
 gives what the hub needs to place, connect, time and test the four copies.
 
-The figures come from flow run 17c, which is ``make signoff`` of commit
-497b136 resumed on the build folder of run 17 (a clean clone of commit
-41b4504). It redid the post-route ECO and every later step of both
-revisions: the routed blocks, their views (section 8), sign-off and the
-project's own checks. Each table names its source, and where the two
-revisions differ it gives both.
+The figures come from flow run 18, which is ``make signoff THREADS=12``
+in a clean clone of commit 464a8ac. It built both revisions from synthesis
+to their views (section 8), sign-off and the project's own checks. Commit
+464a8ac differs from 497b136, the commit of run 17c, only in the final
+revision's clock tree. There a flip-flop more than 20 um from its leaf
+buffer joins a split buffer of the same parent net within 10 um of it
+(Slider-IOAT specification, section 10.5), which moved 44 flip-flops. Run
+18 rebuilt run 17c's base block exactly, with the same ECO and the same
+sign-off figures. The final revision has a new tree, route and set of
+views. Each table names its source, and where the two revisions differ it
+gives both.
 
 2. Outline
 ==========
@@ -68,7 +73,7 @@ The block has 563 signal pins and two supply pins. ``flow/pin_order.txt``
 lists the signal pins in their order along each edge, from south to north on
 the west edge and from west to east on the others, with the layer of each.
 The abstract LEF gives the rectangle of every pin. The edges are given in the
-table below (abstract LEFs of run 17c, the same in both revisions).
+table below (abstract LEFs of run 18, the same in both revisions).
 
 ====== ===== ====================== ====================== =================================================================
 Edge   Pins  Layers                 Span                   Groups in order
@@ -90,7 +95,7 @@ holds it there.
 ``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide,
 running north to south. The LEF pins also hold the M8 straps, nine of each,
 running east to west. The M9 straps are given in the table below (abstract
-LEFs of run 17c, the same in both revisions).
+LEFs of run 18, the same in both revisions).
 
 ====== =================================================== ==================================
 Rail   x of the strap's west edge (um)                     Extent in y (um)
@@ -149,18 +154,18 @@ clock, chosen again at each corner on the routed block. The hub's registers
 that talk to the block must be clocked at that mean arrival, so the hub
 balances its clock tree to the block's mean insertion delay (section 4.4).
 The reference registers differ between the revisions and are given in the
-table below (SDC views of run 17c, equal to those that each revision's
+table below (SDC views of run 18, equal to those that each revision's
 sign-off run read).
 
 ====== ======== ===================================================== ===================================
 Corner Revision ``clk``                                               ``ring_clk``
 ====== ======== ===================================================== ===================================
 SS     base     ``u_lookup.a_tag[7]``                                 ``u_ring_node.stage_data_q[145]``
-SS     final    ``u_table_walker.wc_access_vaddr[63]``                ``u_ring_node.stage_data_q[119]``
+SS     final    ``u_lookup.a_frame[7]``                               ``u_ring_node.ring_out_data[30]``
 TT     base     ``u_response_queue.g_entry[2].stored[72]``            ``u_ring_node.stage_data_q[55]``
-TT     final    ``u_request_queue.g_entry[6].stored[7]``              ``u_ring_node.last_data[20]``
+TT     final    ``u_lookup.r_cmp_frame[33]``                          ``u_ring_node.stage_valid_q[2]``
 FF     base     ``u_purge.wc_sweep_kind[0]``                          ``u_ring_node.stage_data_q[55]``
-FF     final    ``u_table_walker.g_engine[3].u_engine.offset_q[1]``   ``u_ring_node.in_data_q[29]``
+FF     final    ``u_table_walker.g_engine[10].u_engine.sum_q[17]``    ``u_ring_node.in_data_q[14]``
 ====== ======== ===================================================== ===================================
 
 4.3 Timing model
@@ -170,54 +175,54 @@ The Liberty views give every arc from the clock pin, with an ideal edge at
 ``clk`` or ``ring_clk`` and no driver on any input, so that the hub adds its
 own. The 5% and 10% on-chip variation of the SDC is included in each arc.
 The worst setup and hold at each input group are given in the table below
-for each revision (ps, Liberty views of run 17c). A negative setup means that
+for each revision (ps, Liberty views of run 18). A negative setup means that
 the data may arrive after the edge at the clock pin.
 
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 ``ch_req_*`` (125 pins)      ``clk``      base     48.7     -1.7     -25.2    164.1   135.2   118.9
-``ch_req_*`` (125 pins)      ``clk``      final    -13.4    -42.5    -55.4    206.3   167.3   148.9
+``ch_req_*`` (125 pins)      ``clk``      final    -28.5    -50.9    -64.2    201.7   163.3   144.0
 ``ch_rsp_ready``             ``clk``      base     173.0    131.4    114.4    115.8   100.4   92.3
-``ch_rsp_ready``             ``clk``      final    88.2     54.1     39.4     204.2   163.8   141.9
+``ch_rsp_ready``             ``clk``      final    83.6     49.5     45.6     207.9   166.8   144.4
 ``mem_arready``              ``clk``      base     51.2     29.4     19.0     163.2   131.0   115.3
-``mem_arready``              ``clk``      final    -10.1    -21.5    -22.6    191.5   156.0   137.9
+``mem_arready``              ``clk``      final    -15.5    -17.6    -14.3    188.7   153.5   135.5
 ``mem_r*`` (81 pins)         ``clk``      base     -61.5    -68.9    -68.4    156.5   126.0   109.5
-``mem_r*`` (81 pins)         ``clk``      final    -81.9    -82.2    -82.8    187.2   151.5   130.0
+``mem_r*`` (81 pins)         ``clk``      final    -82.9    -83.8    -84.5    187.3   151.4   130.1
 ``qui_*`` (50 pins)          ``clk``      base     56.1     -2.8     -28.7    191.8   145.5   121.3
-``qui_*`` (50 pins)          ``clk``      final    29.1     -15.5    -37.4    178.5   152.5   136.0
+``qui_*`` (50 pins)          ``clk``      final    15.5     -25.3    -44.8    184.8   156.8   138.9
 ``ring_in_*`` (37 pins)      ``ring_clk`` base     33.8     12.9     2.7      88.0    68.3    58.4
-``ring_in_*`` (37 pins)      ``ring_clk`` final    6.7      -9.1     -15.5    82.4    64.8    54.8
+``ring_in_*`` (37 pins)      ``ring_clk`` final    3.3      -11.2    -16.5    79.7    63.9    55.4
 ``scan_in[14:0]``            ``clk``      base     -89.1    -72.5    -61.9    207.0   155.7   127.4
-``scan_in[14:0]``            ``clk``      final    -108.9   -90.4    -76.4    250.8   188.4   151.9
+``scan_in[14:0]``            ``clk``      final    -103.8   -77.4    -60.1    262.3   190.6   154.1
 ``scan_in[15]``              ``ring_clk`` base     -39.0    -37.9    -35.0    78.3    64.2    57.8
-``scan_in[15]``              ``ring_clk`` final    -21.6    -26.1    -26.4    58.9    51.8    49.0
+``scan_in[15]``              ``ring_clk`` final    -28.3    -30.9    -29.2    66.3    56.4    52.1
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 
 The latest clock-to-output that the models give at each output group, at a
 load of 10 fF, is given in the table below for each revision (ps, Liberty
-views of run 17c). Section 4.5 gives the outputs at which the routed block is
+views of run 18). Section 4.5 gives the outputs at which the routed block is
 slower.
 
 ================================== ============ ======== ====== ====== ======
 Outputs                            Clock        Revision SS     TT     FF
 ================================== ============ ======== ====== ====== ======
 ``ch_req_ready``                   ``clk``      base     693.7  533.0  440.7
-``ch_req_ready``                   ``clk``      final    705.4  531.8  433.1
+``ch_req_ready``                   ``clk``      final    734.1  548.8  443.0
 ``ch_rsp_*`` (74 timed pins)       ``clk``      base     709.2  543.8  448.6
-``ch_rsp_*`` (74 timed pins)       ``clk``      final    719.5  547.3  446.9
+``ch_rsp_*`` (74 timed pins)       ``clk``      final    748.7  565.5  458.9
 ``mem_ar*`` (62 timed pins)        ``clk``      base     649.0  493.0  403.2
-``mem_ar*`` (62 timed pins)        ``clk``      final    661.4  497.3  403.3
+``mem_ar*`` (62 timed pins)        ``clk``      final    642.3  484.5  391.9
 ``mem_rready``                     ``clk``      base     605.2  473.2  398.0
-``mem_rready``                     ``clk``      final    654.1  505.1  419.0
+``mem_rready``                     ``clk``      final    717.9  547.2  448.0
 ``qui_ack``, ``qui_purge_*``       ``clk``      base     709.9  545.4  451.1
-``qui_ack``, ``qui_purge_*``       ``clk``      final    727.4  551.5  452.2
+``qui_ack``, ``qui_purge_*``       ``clk``      final    736.1  553.5  448.8
 ``ring_out_*`` (37 pins)           ``ring_clk`` base     574.0  408.3  314.6
-``ring_out_*`` (37 pins)           ``ring_clk`` final    602.3  430.3  332.1
+``ring_out_*`` (37 pins)           ``ring_clk`` final    606.4  432.3  333.4
 ``scan_out[14:0]``                 ``clk``      base     609.5  439.3  356.8
-``scan_out[14:0]``                 ``clk``      final    664.8  484.5  396.4
+``scan_out[14:0]``                 ``clk``      final    697.4  507.6  402.5
 ``scan_out[15]``                   ``ring_clk`` base     527.2  383.0  302.5
-``scan_out[15]``                   ``ring_clk`` final    548.1  391.5  304.6
+``scan_out[15]``                   ``ring_clk`` final    553.0  396.4  309.2
 ================================== ============ ======== ====== ====== ======
 
 The models are written in functional mode, with ``scan_en`` and
@@ -235,15 +240,15 @@ and need no timed relation at the hub.
 The spread of the clock insertion delay is given in the table below, from
 the clock pin with an ideal edge to the registers' clock pins, as the
 Liberty views carry it: the earliest early arrival and the latest late
-arrival, without the on-chip variation (ps, Liberty views of run 17c).
+arrival, without the on-chip variation (ps, Liberty views of run 18).
 
 ============ ======== ====== ====== ====== ====== ====== ======
 Clock        Revision SS min SS max TT min TT max FF min FF max
 ============ ======== ====== ====== ====== ====== ====== ======
 ``clk``      base     232.9  324.0  179.7  256.0  149.1  218.5
-``clk``      final    265.7  370.9  207.1  285.6  171.9  236.6
+``clk``      final    263.6  359.4  205.3  275.3  169.9  229.9
 ``ring_clk`` base     162.4  203.1  121.5  156.1  98.3   128.6
-``ring_clk`` final    158.3  192.8  118.8  148.3  96.3   122.4
+``ring_clk`` final    158.3  195.1  118.8  150.7  96.4   124.6
 ============ ======== ====== ====== ====== ====== ====== ======
 
 Some ends of this spread are SRAM clock pins rather than registers, as read
@@ -255,7 +260,7 @@ is a register.
 The mean arrival, from which the port budgets count, is given in the table
 below, midway between the early and the late arrival at each register and
 averaged over the registers of the clock, with an ideal edge at the clock
-pin (ps, views of run 17c). The final revision's ``clk`` arrives 45.4 ps
+pin (ps, views of run 18). The final revision's ``clk`` arrives 43.2 ps
 later at SS, so the hub balances its tree to the mean of the revision that
 it places.
 
@@ -263,41 +268,42 @@ it places.
 Clock        Revision SS     TT     FF
 ============ ======== ====== ====== ======
 ``clk``      base     274.0  209.8  172.5
-``clk``      final    319.4  244.4  201.0
+``clk``      final    317.2  242.5  199.4
 ``ring_clk`` base     173.0  130.5  106.5
-``ring_clk`` final    168.0  126.6  103.2
+``ring_clk`` final    167.8  126.6  103.3
 ============ ======== ====== ====== ======
 
 The sign-off SDC drives every input, the clock pins included, with a
 ``BUFx4_ASAP7_75t_L``, which makes the tree later. The late arrivals with
 that driver are given in the table below (ps, ``make clock-report`` on the
-final blocks of run 17c).
+final blocks of run 18).
 
 ========================================== ======== ======================= =======================
 Figure                                     Revision SS                      FF
 ========================================== ======== ======================= =======================
 ``clk`` registers, min / mean / max        base     276.6 / 312.1 / 351.0   167.6 / 187.6 / 230.4
-``clk`` registers, min / mean / max        final    321.9 / 355.2 / 400.4   189.6 / 215.2 / 247.7
+``clk`` registers, min / mean / max        final    318.1 / 354.3 / 390.3   188.1 / 214.0 / 240.9
 ``clk`` SRAM clock pins                    base     278.8 to 356.7          166.1 to 228.0
-``clk`` SRAM clock pins                    final    301.3 to 329.8          186.5 to 212.0
+``clk`` SRAM clock pins                    final    300.6 to 332.5          185.3 to 213.3
 ``ring_clk`` registers, min / mean / max   base     196.0 / 203.3 / 228.6   111.9 / 118.6 / 138.2
-``ring_clk`` registers, min / mean / max   final    189.2 / 195.7 / 216.0   109.0 / 114.4 / 131.1
+``ring_clk`` registers, min / mean / max   final    190.2 / 196.6 / 219.4   109.5 / 114.8 / 133.6
 ========================================== ======== ======================= =======================
 
 The ``clk`` skew is above the project's own target of 60 ps at SS in both
-revisions (74.4 ps in the base and 78.5 ps in the final revision) and at FF
-in the base revision (62.8 ps). The final revision reads 58.1 ps at FF,
-and its mean insertion at SS, 355.2 ps, is within the project's limit of
+revisions (74.4 ps in the base and 72.1 ps in the final revision) and at FF
+in the base revision (62.8 ps). The final revision reads 52.8 ps at FF, and
+its mean insertion at SS, 354.3 ps, is within the project's limit of
 360 ps.
 
 The base revision's skew was 67.6 ps at SS and 61.6 ps at FF in run 17. In
-run 17c its ECO gave the clock leaf driver ``clkbuf_leaf_5_clk`` its SLVT
-twin for clock-pin slew. That driver feeds the clock gate of request queue
-entry 6, whose registers are the earliest (276.6 ps at SS, against 283.4 ps
-in run 17), so the skew grew. The base revision's misses are listed in
-``signoff/pending`` with the figures of earlier runs. Sign-off's port skew
-checks pass on both revisions, and its clock check fails on the final
-revision only, on the clock-pin slew (section 11).
+run 17c, and again in run 18, its ECO gave the clock leaf driver
+``clkbuf_leaf_5_clk`` its SLVT twin for clock-pin slew. That driver feeds
+the clock gate of request queue entry 6, whose registers are the earliest
+(276.6 ps at SS, against 283.4 ps in run 17), so the skew grew. The misses
+of both revisions are listed in ``signoff/pending``. Sign-off's port skew
+and clock-pin slew checks pass on both revisions. The final revision's
+worst clock-pin slew is 54.9 ps at TT, at
+``u_lookup.u_replay_buffer.g_slot[6].stored[49]``, against 60 ps.
 
 4.5 Model against the block
 ---------------------------
@@ -307,7 +313,7 @@ A Liberty timing model holds one clock-to-output table an arc, and
 writes ``slider_ioat_<corner>_outputs.txt`` beside each model, with the
 early and the late arrival at every clocked output as OpenSTA reports them on
 the routed block with the same libraries, SPEF and SDC. The two differ from
-the model as given in the table below (ps, 10 fF, views of run 17c): the
+the model as given in the table below (ps, 10 fF, views of run 18): the
 earliest early arrival of each group at FF, the most by which the model's
 faster clock-to-output edge exceeds a pin's early arrival at FF, and the
 most by which a pin's late arrival at SS exceeds the model.
@@ -316,33 +322,33 @@ most by which a pin's late arrival at SS exceeds the model.
 Outputs                      Revision Earliest at FF         Model over early, FF        Late over model, SS
 ============================ ======== ====================== =========================== ===========================
 ``ch_req_ready``             base     241.6                  185.1                       7.5
-``ch_req_ready``             final    294.5                  127.8                       8.2
+``ch_req_ready``             final    292.6                  140.6                       9.8
 ``ch_rsp_*``                 base     222.7 (``raddr[40]``)  193.5 (``ch_rsp_valid``)    20.6 (``par[6]``)
-``ch_rsp_*``                 final    246.9 (``raddr[12]``)  157.1 (``ch_rsp_valid``)    20.8 (``par[9]``)
+``ch_rsp_*``                 final    247.2 (``raddr[12]``)  167.4 (``ch_rsp_valid``)    23.4 (``par[3]``)
 ``mem_ar*``                  base     228.8 (``arpar[3]``)   149.3 (``mem_arvalid``)     64.2 (``araddr[4]``)
-``mem_ar*``                  final    246.7 (``araddr[10]``) 132.0 (``mem_arvalid``)     14.1 (``arvalid``)
+``mem_ar*``                  final    247.6 (``arpar[6]``)   123.3 (``mem_arvalid``)     12.9 (``araddr[13]``)
 ``mem_rready``               base     223.6                  165.2                       22.1
-``mem_rready``               final    254.7                  155.3                       16.8
+``mem_rready``               final    262.2                  176.9                       8.2
 ``qui_ack``, ``qui_purge_*`` base     253.8 (``ready``)      180.8 (``qui_purge_ready``) 25.8 (``qui_ack``)
-``qui_ack``, ``qui_purge_*`` final    269.5 (``done``)       148.1 (``qui_ack``)         25.3 (``qui_ack``)
+``qui_ack``, ``qui_purge_*`` final    271.7 (``done``)       155.2 (``qui_ack``)         26.1 (``qui_ack``)
 ``ring_out_*``               base     165.0 (``data[29]``)   118.4 (``ring_out_valid``)  16.9 (``data[25]``)
-``ring_out_*``               final    159.1 (``par[2]``)     133.4 (``ring_out_valid``)  3.7 (``valid``)
+``ring_out_*``               final    158.2 (``par[2]``)     131.9 (``ring_out_valid``)  3.9 (``valid``)
 ``scan_out[14:0]``           base     232.3 (``[5]``)        39.2 (``[9]``)              89.2 (``[2]``)
-``scan_out[14:0]``           final    270.5 (``[1]``)        40.7 (``[12]``)             86.9 (``[14]``)
+``scan_out[14:0]``           final    269.0 (``[1]``)        40.9 (``[4]``)              91.0 (``[13]``)
 ``scan_out[15]``             base     266.6                  33.1                        none
-``scan_out[15]``             final    267.7                  34.9                        0.7
+``scan_out[15]``             final    271.4                  35.2                        0.5
 ============================ ======== ====================== =========================== ===========================
 
 A hold check at the hub against the model alone is therefore optimistic by
-up to 193.5 ps in the base revision and 157.1 ps in the final revision,
+up to 193.5 ps in the base revision and 176.9 ps in the final revision,
 mostly on the ready and valid outputs, whose late path starts at a reset
 synchronizer. The hub must check hold at the block's outputs with the early
 arrivals of these files, or time the block flat from its netlist and SPEF.
 
 The late arrival also exceeds the model at SS, by up to 64.2 ps at
 ``mem_araddr[4]`` and 89.2 ps at ``scan_out[2]`` in the base revision and
-86.9 ps at ``scan_out[14]`` in the final revision. These pins have a long
-wire from their last cell (39.2, 106.4 and 152.4 ps of wire delay at SS, read
+91.0 ps at ``scan_out[13]`` in the final revision. These pins have a long
+wire from their last cell (39.2, 106.4 and 112.3 ps of wire delay at SS, read
 with OpenSTA as above), and the gap is largest there, which points at the
 model's treatment of the output wire. It was not traced further. Until it
 is, the hub must take setup at the block's outputs from the late arrivals of
@@ -399,7 +405,7 @@ crosses a clock domain and none holds a synchronizer flip-flop. ``scan_en``
 drives the scan enable of every scan flip-flop and the test enable of every
 clock gate. ``test_mode`` routes each reset pin around its synchronizer. The
 chains are given in the table below (``make scan-shift`` on the final blocks
-of run 17c, which flushed every chain of both revisions). The ``clk`` chains
+of run 18, which flushed every chain of both revisions). The ``clk`` chains
 of the final revision are longer by the flip-flops that it adds.
 
 ============== ============== ============================================ ===================================================
@@ -422,14 +428,14 @@ The grid runs on M1 and M2 along the rows, with straps on M5 to M9, and the
 hub connects to the M9 straps of section 3.2 from above. Sign-off's static
 analysis fed each rail over its nine M9 straps as ideal sources, with the
 power of the testbench's workload run at TT in functional mode. Its results
-are given in the table below (sign-off runs of run 17c). They are estimates,
+are given in the table below (sign-off runs of run 18). They are estimates,
 because the SRAMs' share rests on their typical view (section 10).
 
 =========================== =========== =========== =========== ===========
 Figure                      Base VDD    Base VSS    Final VDD   Final VSS
 =========================== =========== =========== =========== ===========
-Worst static drop           6.89 mV     7.35 mV     6.87 mV     6.75 mV
-Of 0.7 V                    0.98%       1.05%       0.98%       0.96%
+Worst static drop           6.89 mV     7.35 mV     6.87 mV     7.04 mV
+Of 0.7 V                    0.98%       1.05%       0.98%       1.01%
 Limit of the specification  3%          3%          3%          3%
 =========================== =========== =========== =========== ===========
 
@@ -471,8 +477,8 @@ by OpenSTA after it has read the mode's SDC on the routed block, with its
 reference registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
-their ``area`` (21,764.7 um2 in the base revision and 22,348.9 um2 in the
-final revision, run 17c) is the cells' and macros' area, not the L's.
+their ``area`` (21,764.7 um2 in the base revision and 22,345.3 um2 in the
+final revision, run 18) is the cells' and macros' area, not the L's.
 The netlist has no supply ports, so the hub connects the supplies in the
 layout only.
 
@@ -489,7 +495,7 @@ build.
 
 After the views are written, ``views/check_views.py`` checks that each was
 written whole, and ``make check-views`` runs the check alone. The items of
-the check and their results on the views of run 17c are given in the table
+the check and their results on the views of run 18 are given in the table
 below. Every view of both revisions passed, and the two revisions differ
 only in their counts of instances and nets.
 
@@ -499,8 +505,8 @@ View         Result
 GDS          pass: top cell ``slider_ioat``, 199.8 x 199.8 um as the LEF, 10 SRAM macros, a label on every pin
 LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9
 Liberty      pass at SS, TT and FF: 565 pins, 823 arcs, an arc at each of the 508 timed ports, insertion delay on both clocks, both arrivals at 194 outputs
-Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,473 (final)
-SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,150 (final)
+Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,448 (final)
+SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,125 (final)
 SDC          pass in both modes at SS, TT and FF: both clocks, the mode's case analysis, a delay and a driver or load on every port
 Pin order    pass: equal to ``flow/pin_order.txt``
 ============ ==========================================================================================
@@ -510,40 +516,41 @@ and requires the check to fail on that view: a GDS cut in half, a LEF
 without the ``mem_arvalid`` pin, a TT model without the arcs of
 ``ch_rsp_valid``, a netlist cut short, an FF SPEF cut short, a shift SDC
 without the output delay of ``ring_out_valid``, and a pin order with two
-pins swapped. ``make signoff`` does not run it, and it was not run on run
-17c's views. On flow run 14's views, the last that it ran on, it rejected
-every damaged view.
+pins swapped. ``make signoff`` does not run it. Run after run 18 on that
+run's views of both revisions (``make test-views-check`` and ``make
+test-views-check VIEWS_REVISION=final``), it rejected every damaged view.
 
-The time that each view took in run 17c is given in the table below, from
+The time that each view took in run 18 is given in the table below, from
 the file times of the views and the times in their logs. The views ran
 inside ``make signoff`` on the 15-core machine beside other work. The base
-revision's ran one at a time beside the final revision's ECO route, and the
-final revision's two at a time after the base revision had finished. Run
-17c did not rewrite the pin order of either revision or the base revision's
-LEF and netlist, because their inputs were equal in content to those from
-which they had been written before it started.
+revision's ran one at a time beside the final revision's detailed route,
+and the final revision's two at a time after the base revision had
+finished. Run 18 started from a clean clone, so it wrote every view of both
+revisions.
 
 ================================== ============================= =============================
 View                               Base revision                 Final revision
 ================================== ============================= =============================
 GDS, netlist, SPEF, pin order      under 2 s each (copies)       under 2 s each (copies)
-LEF                                13 s (not rewritten)          10 s
-Liberty and output arrivals        82 to 109 s a corner          99 to 106 s a corner
-SDC                                31 to 35 s a mode and corner  34 to 39 s a mode and corner
-Check                              at most 10 s                  at most 9 s
-All                                498 s, one at a time          287 s, two at a time
+LEF                                12 s                          12 s
+Liberty and output arrivals        92 to 95 s a corner           112 to 116 s a corner
+SDC                                31 to 37 s a mode and corner  37 to 43 s a mode and corner
+Check                              at most 9 s                   at most 10 s
+All                                504 s, one at a time          317 s, two at a time
 ================================== ============================= =============================
 
 The LEF and Liberty views of both revisions are committed under
-``views/base/`` and ``views/final/`` from run 17c's build. Sign-off's
-rebuilt check holds the committed files equal to the ones that each later
-``make signoff`` builds, the LEF exactly and the Liberty figures within 1%
-or 0.5 ps, and ``make signoff`` builds each revision's views ahead of its
-sign-off run for that comparison. In run 17c itself the base revision's
-check failed on all four views, which were then still run 17's, because the
-ECO had changed the base block; once run 17c's views were committed, the
-check passed 4 of 4 in each revision on run 17c's build. The GDS, netlist
-and SPEF are not committed.
+``views/base/`` and ``views/final/``. The base revision's come from run
+17c and are equal to the four that run 18 rebuilt. The final revision's
+come from run 18. Sign-off's rebuilt check holds the committed files equal
+to the ones that each later ``make signoff`` builds, the LEF exactly and
+the Liberty figures within 1% or 0.5 ps, and ``make signoff`` builds each
+revision's views ahead of its sign-off run for that comparison. In run 18
+the check passed 4 of 4 on the base revision. On the final revision it
+failed on all four views, which were then still run 17c's, because the new
+tree and route had changed the block. Once run 18's final views were
+committed, the rebuilt check of ``signoff run --release`` passed 4 of 4 in
+each revision. The GDS, netlist and SPEF are not committed.
 
 9. Revisions
 ============
@@ -562,23 +569,22 @@ Resets, registers, port timing      as in sections 4 and 5                  the 
 Segment entry with bit 10 set       translation exception (status 1)        translated as a 1 MB large frame
 Large-frame array                   none                                    eight entries in flip-flops in the lookup unit
 Cells after synthesis [1]_          42,083                                  44,101, 4.8% more
-Cells when routed [1]_              50,111                                  52,463, 4.7% more
+Cells when routed [1]_              50,111                                  52,438, 4.6% more
 Utilization over the L [2]_         51.3% placed, 57.5% routed              55.2% placed, 61.6% routed
-Views                               from run 17c                            from run 17c
+Views                               from run 18                             from run 18
 =================================== ======================================= ==============================================
 
-.. [1] The statistics of the flow's Yosys synthesis, which run 17c took
-   over from run 17 and which count the ten SRAM macros, and the final
-   report of run 17c's routed block, which leaves out the tap cells.
+.. [1] The statistics of the flow's Yosys synthesis in run 18, which count
+   the ten SRAM macros, and the final report of run 18's routed block, less
+   its fill and tap cells and its macros.
 .. [2] The standard cells' area over the L core less the macros, from the
-   floorplan check. The placed figures come from run 17's placed blocks,
-   which run 17c took over unchanged. The base revision's was read by its
-   own checks in run 17c, and the final revision's by the check run alone
-   on its placed block, because the final revision's own checks read only
-   the routed block. The routed figures come from the own checks of run
-   17c and hold the tree and repair buffers. The project's targets for the
-   placed block are 51% for the base and about 55% for the final revision
-   (Slider-IOAT specification, section 10.2).
+   floorplan check. The figures come from run 18's blocks. The base
+   revision's placed figure was read by its own checks, and the final
+   revision's by the check run alone on its placed block, because the final
+   revision's own checks read only the routed block. The routed figures
+   come from the own checks and hold the tree and repair buffers. The
+   project's targets for the placed block are 51% for the base and about
+   55% for the final revision (Slider-IOAT specification, section 10.2).
 
 The hub may place either revision in the same place with the same wiring.
 Firmware tells them apart by ``IDENT``. The final revision's timing models
@@ -602,12 +608,12 @@ Power and static IR drop                             68.3 of the 84.1 mW (base) 
 ==================================================== =================================================================
 
 The port timing of section 4 does not rest on the view's timing arcs. The
-views of run 17c found no SRAM pin on any path from an input or to an output
+views of run 18 found no SRAM pin on any path from an input or to an output
 in either revision. The SRAMs' clock pins load the tree, but their arrivals
 do not all lie inside the registers' spread. With the sign-off driver at
 SS, the base revision's lie from 278.8 to 356.7 ps against the registers'
-276.6 to 351.0 ps, and the final revision's from 301.3 to 329.8 ps against
-321.9 to 400.4 ps (section 4.4). Where an end of the models' insertion delay
+276.6 to 351.0 ps, and the final revision's from 300.6 to 332.5 ps against
+318.1 to 390.3 ps (section 4.4). Where an end of the models' insertion delay
 is an SRAM clock pin (section 4.4), that end rests on the view's clock pin
 load.
 
@@ -623,22 +629,19 @@ The items that remain open for the hub are:
   block's outputs needs the early arrivals of section 4.5 or flat timing.
 - The ``clk`` skew misses the project's 60 ps in both revisions: 74.4 ps at
   SS and 62.8 ps at FF in the base revision, wider than run 17's 67.6 and
-  61.6 ps after the ECO's SLVT clock leaf driver, and 78.5 ps at SS in the
+  61.6 ps after the ECO's SLVT clock leaf driver, and 72.1 ps at SS in the
   final revision (section 4.4).
 - SRAM clock pins miss the project's window of 0 to 40 ps ahead of the
   flip-flops' mean. In the base revision, lookup ways 0, 2 and 3 arrive
   after the mean at SS (by up to 44.6 ps, way 0), and ways 0 to 3 at FF (by
-  up to 40.4 ps). In the final revision, way 7 arrives 53.9 ps ahead at SS.
-- The base revision is signed off: its sign-off run in run 17c failed on
-  the rebuilt check alone, whose committed views were then run 17's, and
-  ``signoff run --release`` read SIGNOFF PASS once run 17c's views were
-  committed (section 8.2).
-- The final revision is not signed off. Its sign-off run failed on the clock
-  check alone, which read 61.4 ps of clock-pin slew at TT on 2 of 10,892
-  pins against 60 ps, the worst at
-  ``u_lookup.u_walker_table.g_entry[11].stored_victim[1]``. The ECO's SLVT
-  twin for clock leaf drivers over 65 ps at SS lowered it from 62.5 ps in
-  run 17 but not below the limit. The electrical check, which failed on slew
-  in run 17, passed with the ECO's two slew buffers.
-- ``make test-views-check`` has not run on run 17c's views (section 8.2).
+  up to 40.4 ps). In the final revision, way 7 arrives 53.7 ps ahead at SS.
+- Both revisions are signed off on run 18's build. The base revision's
+  sign-off run passed, and ``signoff run --release`` read SIGNOFF PASS with
+  30 checks passed. The final revision's sign-off run failed on two checks,
+  because files committed before run 18 no longer matched it. The rebuilt
+  check failed on the final views, which were then still run 17c's, and the
+  clock check on its pending row for clock-pin slew, under which nothing
+  failed any more (54.9 ps at TT against 60 ps). Once run 18's final views
+  were committed and the row removed, ``signoff run --release`` read
+  SIGNOFF PASS with 31 checks passed (section 8.2).
 - No hub-level timing, placement or IR-drop run has used these views.

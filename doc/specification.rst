@@ -505,8 +505,10 @@ In the final revision a flip-flop more than 20 um from its leaf buffer also
 moves to a split buffer of the same parent net that lies within 10 um of it,
 once every split is made. In run 17c two walker table registers 39 um from
 their leaf buffer, just inside the 40 um limit, sat 1 um from such a split
-buffer and saw 61.4 ps of slew at TT. The base revision's tree is built
-without this step, so that its database stays as signed off.
+buffer and saw 61.4 ps of slew at TT. In run 18 the step moved 44
+flip-flops, and the worst register clock pin read 54.9 ps at TT. The base
+revision's tree is built without this step, so that its database stays as
+signed off.
 
 The SRAM clock pins are taken off the tree before it is built. Each pin loads
 25 fF, so every macro then gets a BUFx12 of its own beside the pin. That buffer
@@ -546,14 +548,16 @@ insertion delay is the block's clock latency seen by the hub, and its
 spread between corners cannot be balanced by the hub's tree.
 
 =========================== =============== ====================================== ======================================
-Target                      Value           Base, run 17c (final block, SS / FF)   Final, run 17c (final block, SS / FF)
+Target                      Value           Base, run 18 (final block, SS / FF)    Final, run 18 (final block, SS / FF)
 =========================== =============== ====================================== ======================================
-clk skew, flip-flops        60 ps           74.4 / 62.8 ps (run 16: 67.6 / 61.6)   78.5 / 58.1 ps
-ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                         26.9 / 22.2 ps
-clk mean insertion at SS    at most 360 ps  312.1 ps (187.6 ps at FF)              355.2 ps (215.2 ps at FF)
-SRAM clock lead on the mean 0 to 40 ps      -44.6 to 33.3 / -40.4 to 21.4 ps       25.4 to 53.9 / 3.2 to 28.7 ps
-Clock-pin slew at TT        at most 60 ps   54.0 ps                                61.4 ps
+clk skew, flip-flops        60 ps           74.4 / 62.8 ps (run 16: 67.6 / 61.6)   72.1 / 52.8 ps (run 17c: 78.5 / 58.1)
+ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                         29.1 / 24.2 ps
+clk mean insertion at SS    at most 360 ps  312.1 ps (187.6 ps at FF)              354.3 ps (214.0 ps at FF)
+SRAM clock lead on the mean 0 to 40 ps      -44.6 to 33.3 / -40.4 to 21.4 ps       21.8 to 53.7 / 0.7 to 28.7 ps
+Clock-pin slew at TT        at most 60 ps   54.0 ps                                54.9 ps (run 17c: 61.4)
 =========================== =============== ====================================== ======================================
+
+The base revision's block of run 18 is run 17c's, rebuilt exactly.
 
 10.6 Power grid
 ---------------
@@ -1018,7 +1022,7 @@ cells grow from the 7,265 um2 placed in flow run 12 to about 7,850 um2, or
 55.4% of the 14,187 um2 that the L core leaves beside the macros (sections
 10.2 and 14). The flow measured more: 44,091 synthesized cells against the
 base's 42,073 (4.8%), 7,826 um2 placed, or 55.2% over the L core less the
-macros (run 17), and 52,463 cells routed (run 17c). The base outline and
+macros (runs 17 and 18), and 52,438 cells routed (run 18). The base outline and
 every pin position are kept.
 
 The array and its comparators are placed beside the stage S merge, in the

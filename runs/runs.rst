@@ -69,6 +69,7 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 16    b1d7f13      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run16_closure.rst``
 17    41b4504      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run17_release.rst``
 17c   497b136      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run17_release.rst``
+18    464a8ac      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run18_release.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -82,6 +83,11 @@ F3    41b4504      199.80    grt       +28.6     0         +12.2      0     52,4
 F3    41b4504      199.80    route     -17.0     -508.9    +3.0       0     52,461   61.6%    n/a   ``run17_release.rst``
 F3    41b4504      199.80    final     +21.2     0         +3.0       0     52,461   61.6%    6.7%  ``run17_release.rst``
 F3c   497b136      199.80    final     +18.2     0         +5.3       0     52,463   61.6%    6.7%  ``run17_release.rst``
+F4    464a8ac      199.80    place     -25.5     -66.6     n/a        n/a   45,160   55.2%    6.6%  ``run18_release.rst``
+F4    464a8ac      199.80    cts       +15.9     0         +13.6      n/a   52,009   61.3%    n/a   ``run18_release.rst``
+F4    464a8ac      199.80    grt       +25.6     0         +13.7      0     52,437   61.6%    n/a   ``run18_release.rst``
+F4    464a8ac      199.80    route     -6.9      -238.4    +4.0       0     52,437   61.6%    n/a   ``run18_release.rst``
+F4    464a8ac      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run18_release.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -110,7 +116,11 @@ placed block). Run 17c is ``make signoff`` of 497b136 resumed on run 17's
 build folder, which redid the ECO and later steps of both revisions; its
 final rows are sign-off's extracted timing (base SIGNOFF PASS once its
 views were committed; final failed on the clock-pin slew of two
-registers).
+registers). Run 18 is ``make signoff`` of both revisions from a clean clone
+of 464a8ac, the release run; its base rows repeat run 17c's, and F4 is its
+final revision, whose tree joins far flip-flops to a split buffer beside
+them (the route row is the ECO's extraction before the threshold swap, the
+final row sign-off's extracted timing).
 
 2. Verification runs
 ====================

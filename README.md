@@ -22,75 +22,80 @@ merge stage near the inside corner (specification section 13). Its RTL and
 testbench are patches in `eco/` on the frozen base, and its flow starts from
 the base's floorplan database.
 
-![Routed final revision of flow run 17c](doc/layout_final.png)
+![Routed final revision of flow run 18](doc/layout_final.png)
 
-Routed final revision of flow run 17c (below), drawn by `make picture` from
+Routed final revision of flow run 18 (below), drawn by `make picture` from
 its `6_final.odb`: SRAM macros in grey as facing pairs in both arms,
 flip-flops dark blue, clock cells orange, other cells light blue, signal
 pins red. The north-east quarter belongs to the interrupt router. The base
-revision of the same run is drawn in `doc/layout.png`.
+revision, the same block in runs 17c and 18, is drawn in `doc/layout.png`.
 
 ## Release 1.0
 
-Release 1.0 is the commit that records flow run 17c. **The base revision
-is signed off. The final revision is not**: its sign-off misses the 60 ps
-clock-pin slew on two registers, listed in `signoff/pending`.
+Release 1.0 is commit 464a8ac, built by flow run 18. **Both revisions are
+signed off.** Run 18 was `make signoff THREADS=12` from a clean clone, both
+revisions from RTL to GDS with their views, sign-off and the project's own
+checks, started once and not stopped (4 h 39 min). Later commits add only its views, records and documents.
 
-- Run 17 was `make signoff THREADS=12` from a clean clone of commit
-  41b4504, both revisions, started once and not stopped (3 h 40 min). Its
-  base revision read SIGNOFF PASS in the run, with the lock check, and
-  rebuilt run 16's database exactly. Its final revision reached GDS and
-  failed sign-off on slew (one BUFx6f net of 98 loads) and clock-pin slew.
-- Three ECO fixes followed (commits 4928624, 8cf0222 and 497b136), and run
-  17c resumed `make signoff` of 497b136 on run 17's build folder. It redid
-  the post-route ECO and every later step of both revisions (1 h 39 min).
-  One uninterrupted `make signoff` from a clean clone of the release commit
-  has therefore not been run.
-- Base: SIGNOFF PASS. In run 17c the ECO's new clock-slew swap changed one
-  leaf, so the views committed from run 17 no longer matched. The views of
-  run 17c were committed, and `signoff run --release` then read SIGNOFF PASS
-  (30 groups, rebuilt and record included).
-- Final: SIGNOFF OPEN (29 groups pass; clocks open on the pending
-  clock-pin slew row), and `signoff run --release` reads SIGNOFF FAIL on
-  that item alone (30 groups pass, rebuilt and frozen included). Run 17's
-  slew and Vt misses were fixed by the ECO. The clock-pin slew of two
-  walker table registers (61.4 ps at TT against 60) remains after two
-  attempts.
-- The project's own checks pass except the clock report in both revisions
-  (clk skew, SRAM clock lead), listed in `signoff/pending`.
+- Base: **SIGNOFF PASS** in the run (29 groups, lock and rebuilt
+  included); run 18 rebuilt run 17c's block exactly. `signoff run
+  --release` reads SIGNOFF PASS (30 groups).
+- Final: **SIGNOFF PASS** with `signoff run --release` (31 groups, frozen,
+  rebuilt and record included). In the run its sign-off failed only on the
+  views committed from run 17c's tree and on the pending row of the
+  clock-pin slew that run 18's tree cleared (61.4 ps in run 17c, 54.9 ps
+  now). Its views were then committed and the row removed.
+- The project's own checks pass except the clock report in both revisions,
+  whose misses stay open in `signoff/pending`.
 
-The records are `runs/run17_release.rst`, the rows of `runs/runs.rst` and
-`runs/signoff.csv`.
+Still open after release 1.0:
+
+- The clk skew misses the project's 60 ps in both revisions (74.4 ps base
+  and 72.1 ps final at SS). The latest final registers are far flip-flops
+  under the gated replay buffer slot clocks, which the tree stage's
+  balancing does not move.
+- The SRAM clock lead misses its window of 0 to 40 ps ahead of the
+  flip-flops' mean: base ways 0 to 3 arrive late, and final way 7 arrives
+  53.7 ps early at SS.
+- The ECO gives the SLVT twin to the driver of any clock pin over 65 ps at
+  SS. That guard is loose: in the base revision it swapped a leaf that met
+  60 ps at TT and added 6.8 ps of skew. It was kept so that the base
+  revision rebuilds its signed-off block.
+- The final revision's hold margin is small (+4.2 ps at SS, +4.3 ps at FF).
+
+The records are `runs/run18_release.rst` (stage times, verdicts, figures),
+`runs/run17_release.rst` (the runs before it), the rows of `runs/runs.rst`
+and `runs/signoff.csv`.
 
 ## Targets and results
 
-The table below gives run 17c's figures unless a row names another run.
-The final revision's stages before the ECO are those of run 17.
+The table below gives run 18's figures. Its base revision's block is run
+17c's.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps (-4.8 before the ECO, 6 swaps) | +18.2 ps (-17.0 before the ECO, 80 swaps) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +23.5, +17.2, +10.2 ps | +16.6, +12.9, +5.3 ps | sign-off |
-| Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over (two slew buffers added by the ECO; 25 pins over before) | sign-off |
-| Clock-pin slew at TT | 60 ps | 54.0 ps | **61.4 ps on two pins, missed** (62.5 ps before the ECO's SLVT leaf) | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps (-4.8 before the ECO, 6 swaps) | +13.7 ps (-6.9 before the ECO, 68 swaps) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +23.5, +17.2, +10.2 ps | +4.2, +10.9, +4.3 ps | sign-off |
+| Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over (one slew buffer added by the ECO) | sign-off |
+| Clock-pin slew at TT | 60 ps | 54.0 ps | 54.9 ps (run 17c: 61.4 ps, before the split join) | sign-off |
 | Hit throughput and latency | 1,000 Mtps, at most 5 cycles | 1,000 Mtps, 5 cycles | 1,000 Mtps, 5 cycles; large-frame hits 1,000 Mtps, 5 cycles | bench, sign-off |
-| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed (run 17), 61.6% routed | `make check-floorplan` |
-| Cells | 110,000 at most (final) | 42,073 synthesized, 50,111 placed | 44,091 synthesized, 52,463 placed | sign-off |
-| SLVT share of cells | at most 28% | 4.2% placed, 4.6% routed | 6.6% placed, 6.7% routed | `make check-floorplan` |
+| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed, 61.6% routed | `make check-floorplan` |
+| Cells | 110,000 at most (final) | 42,073 synthesized, 50,111 placed | 44,091 synthesized, 52,438 placed | sign-off |
+| SLVT share of cells | at most 28% | 4.2% placed, 4.6% routed | 6.6% placed, 6.6% routed | `make check-floorplan` |
 | Outline, pins, macros, supply | the base's | 199.80 x 199.80 um L | the base's, compared shape by shape; sign-off's frozen check passes | `make final-floorplan-check`, sign-off |
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434, all flushed | 16 chains of 696, 697 and 434, all flushed | `make scan-shift` |
 | Reset | no control output unknown after reset | 26 of 26 | 26 of 26 | `make reset-sim` |
-| Clock skew over flip-flops (specification 10.5) | 60 ps | **missed**: 74.4 ps SS, 62.8 ps FF (run 16: 67.6, 61.6) | **missed**: 78.5 ps SS, 58.1 ps FF | `make clock-report` |
-| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | **missed**: -44.6 to 33.3 ps SS (ways 0 to 3 late) | **missed**: 25.4 to 53.9 ps SS (way 7 early) | `make clock-report` |
-| Mean clock insertion at SS | at most 360 ps | 312.1 ps | 355.2 ps | `make clock-report` |
-| Line and branch coverage | 90% | 99.37%, 98.53% | 99.41%, 98.59% | sign-off |
-| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off |
+| Clock skew over flip-flops (specification 10.5) | 60 ps | **missed**: 74.4 ps SS, 62.8 ps FF | **missed**: 72.1 ps SS, 52.8 ps FF (run 17c: 78.5 ps SS) | `make clock-report` |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | **missed**: -44.6 to 33.3 ps SS (ways 0 to 3 late) | **missed**: 21.8 to 53.7 ps SS (way 7 early) | `make clock-report` |
+| Mean clock insertion at SS | at most 360 ps | 312.1 ps | 354.3 ps | `make clock-report` |
+| Line and branch coverage | 90% | 99.37%, 98.53% | 99.41%, 98.60% | sign-off |
+| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 27 of 30 (2 proved equivalent), 18 of 20 | sign-off |
 | Global route overflow | 0 | 0 | 0 | flow |
-| Detailed route | no violation | 0 after 10 iterations, 1 h 3 min on 12 threads (run 17) | 0 after 6 iterations, 59 min 37 s on 12 threads, 23.6 GB (the ECO's route) | flow |
+| Detailed route | no violation | 0 after 10 iterations, 1 h 3 min on 12 threads | 0 after the ECO's route from global route, 8 iterations, 1 h 12 min on 12 threads, 23.9 GB | flow |
 | Routing, DRC, LVS | sign-off | pass | pass | sign-off |
-| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | VDD 0.98%, VSS 0.96% | sign-off |
+| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | VDD 0.98%, VSS 1.01% | sign-off |
 | Power | n/a | 84.1 mW | 85.3 mW | sign-off |
-| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 | pass, 4 of 4 | sign-off |
+| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 | pass, 4 of 4 (after the views of run 18 were committed) | sign-off |
 | CI time (`make -j 8 -k test`) | 20 minutes | 7 min 20 s (0df810d), 10 min 28 s (41b4504) | | CI script in a clean clone |
 
 ## Using the repository
