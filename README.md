@@ -96,7 +96,7 @@ The table below gives run 18's figures. Its base revision's block is run
 | IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | VDD 0.98%, VSS 1.01% | sign-off |
 | Power | n/a | 84.1 mW | 85.3 mW | sign-off |
 | Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 | pass, 4 of 4 (after the views of run 18 were committed) | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 7 min 20 s (0df810d), 10 min 28 s (41b4504) | | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 9 min 29 s (3717426), 7 min 20 s (0df810d) | | CI script in a clean clone |
 
 ## Using the repository
 
