@@ -160,6 +160,16 @@ proc slowest_swappable {path} {
 }
 
 set db [ord::get_db]
+
+# The final revision balances its clock on the extracted block first
+# (eco_clock.tcl), so that the repair below sees the tree as it will be.
+# The base revision leaves ECO_CLOCK_SKEW unset.
+set clock_buffers {}
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
+    source [file join $::env(DESIGN_DIR) eco_clock.tcl]
+    eco_summary "clock balanced" 5_4_eco_clock
+}
+
 set setup_swaps 0
 for {set round 1} {$round <= 100} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count 1000 \
@@ -270,8 +280,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # ------------------------------------------------------------------------
 
 set swaps [dict create]
+set clock_buffer_names [lmap entry $clock_buffers { lindex $entry 3 }]
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {$name in $clock_buffer_names} continue
     if {![dict exists $before $name]} {
         utl::error FLW 986 "The threshold swap added $name"
     }
@@ -410,8 +422,11 @@ foreach entry $delays {
 foreach entry $slew_buffers {
     puts $plan [list slew {*}$entry]
 }
+foreach entry $clock_buffers {
+    puts $plan [list clock {*}[lrange $entry 0 2]]
+}
 close $plan
-utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps, [llength $delays] delay cells and [llength $slew_buffers] slew buffers written to the plan"
+utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps, [llength $delays] delay cells, [llength $slew_buffers] slew buffers and [llength $clock_buffers] SRAM clock buffers written to the plan"
 
 # The final report counts port budgets from the same reference register
 write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]

@@ -17,6 +17,7 @@
 set swaps  {}
 set delays {}
 set slews  {}
+set clocks {}
 set plan [open [file join $::env(RESULTS_DIR) 5_4_eco_plan.tcl]]
 foreach line [split [read $plan] "\n"] {
     if {$line eq ""} continue
@@ -24,11 +25,12 @@ foreach line [split [read $plan] "\n"] {
         swap    { lappend swaps  [lrange $line 1 end] }
         delay   { lappend delays [lrange $line 1 end] }
         slew    { lappend slews  [lrange $line 1 end] }
+        clock   { lappend clocks [lrange $line 1 end] }
         default { utl::error FLW 1001 "Unknown plan line: $line" }
     }
 }
 close $plan
-set new_cells [expr {[llength $delays] + [llength $slews]}]
+set new_cells [expr {[llength $delays] + [llength $slews] + [llength $clocks]}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$new_cells} {
@@ -153,6 +155,49 @@ foreach entry $slews {
     }
     incr index
 }
+# An SRAM clock buffer (eco_clock.tcl, final revision) sits on its driver,
+# takes the loads of the driver's net as it did when eco.tcl timed it, and
+# its net is a clock net
+set index 0
+foreach entry $clocks {
+    lassign $entry name mterm cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 1031 "Plan names no such clock driver: $name" }
+    set net [[$inst findITerm $mterm] getNet]
+    set loads {}
+    foreach net_pin [$net getITerms] {
+        if {[$net_pin isOutputSignal]} continue
+        set pin_name "[[$net_pin getInst] getName]/[[$net_pin getMTerm] getName]"
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        }
+        if {[llength $pin] != 1} {
+            utl::error FLW 1032 "ECO: the clock load $pin_name matches [llength $pin] pins"
+        }
+        lappend loads $pin
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins $loads -buffer_cell $cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkbuf_eco_$index -net_name clknet_eco_$index
+    set buffer ""
+    foreach net_pin [$net getITerms] {
+        if {[$net_pin getInst] ne $inst && [[$net_pin getInst] getMaster] eq [$db findMaster $cell]} {
+            set buffer [$net_pin getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 1033 "ECO: no $cell hangs on $name/$mterm after insert_buffer"
+    }
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne "NULL"} {
+            [$buffer_pin getNet] setSigType CLOCK
+            lappend touched [$buffer_pin getNet]
+        }
+    }
+    incr index
+}
 detailed_placement
 
 foreach inst [$block getInsts] {
@@ -192,5 +237,5 @@ foreach net [$block getNets] {
 if {[llength $unwired]} {
     utl::error FLW 994 "ECO: [llength $unwired] nets without wires after the route, first [lindex $unwired 0]"
 }
-utl::info FLW 1005 "ECO: [llength $delays] delay cells and [llength $slews] slew buffers placed, the block routed again, [wired_nets $block] nets with wires"
+utl::info FLW 1005 "ECO: [llength $delays] delay cells, [llength $slews] slew buffers and [llength $clocks] SRAM clock buffers placed, the block routed again, [wired_nets $block] nets with wires"
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]

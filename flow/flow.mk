@@ -161,7 +161,7 @@ $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 # in place of the stock fill step, which the kit's lack of metal fill makes
 # a copy. The final report and GDS come from the repaired block. The
 # database is written last, so its presence means both scripts ended.
-$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_route.tcl flow/stage_summary.tcl \
+$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/stage_summary.tcl \
 		$(FLOW_SDC),$(FLOW_VARIABLES))
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -1,0 +1,254 @@
+# ------------------------------------------------------------------------
+# eco_clock.tcl : clk skew and SRAM clock lead on the extracted block
+# ------------------------------------------------------------------------
+
+# Sourced by eco.tcl where ECO_CLOCK_SKEW is set (the final revision). The
+# tree stage balances the tree on placement estimates, which differ from
+# the extracted block's arrivals by 7 ps (one standard deviation) and by up
+# to 34 ps on one register. The final revision's run 18 read 72.1 ps of
+# clk skew at SS on its routed block: the large-frame array's gated
+# branches, sitting in the crowded south-west corner, came out about 15 ps
+# later against the other branches than the tree stage had estimated.
+# Here the arrivals are those of the extracted block, and the detailed
+# route of the whole block from its global route, which follows when the
+# plan adds cells, moved run 18's register arrivals by 0.9 ps (one
+# standard deviation) and at most 7 ps.
+#
+# - Late registers: while the flip-flops' arrivals spread over more than
+#   ECO_CLOCK_SKEW ps at SS, the latest flip-flop's clock path gets an SLVT
+#   twin for one buffer, the one nearest the register first. A swap is
+#   kept only if it makes that register earlier and leaves no register
+#   earlier than the earliest was. The swap keeps every wire.
+# - Early SRAM clocks: an SRAM clock pin more than 35 ps ahead of the
+#   flip-flops' mean at SS gets a buffer beside its driver, the one of
+#   eco_sram_cells that lands it nearest ECO_SRAM_LEAD ps ahead while the
+#   paths from the macro keep the setup margin. The buffer is routed with
+#   the delay cells.
+# - Late SRAM clocks: the SRAM leads run about 20 ps shorter at FF than at
+#   SS (run 18: ways 0 to 3 21.8 to 26.0 ps ahead at SS, 0.7 to 4.6 ps at
+#   FF), and the swaps above make the mean a few picoseconds earlier. The
+#   driver of an SRAM clock pin less than 25 ps ahead at SS gets its SLVT
+#   twin, which keeps its wires.
+#
+# Arrivals are taken as the clock report takes them: the late rising edge,
+# without the SDC's derating.
+
+set eco_clock_skew  $::env(ECO_CLOCK_SKEW)
+set eco_sram_lead   $::env(ECO_SRAM_LEAD)
+set eco_sram_cells  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Flip-flop clock pins of clk as {arrival pin} pairs, and the SRAM clock
+# pins apart
+proc eco_clock_arrivals {} {
+    set flops {}
+    set srams {}
+    foreach pin [all_registers -clock_pins -clock clk] {
+        set arrival [sta::pin_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            utl::error FLW 1020 "ECO clock: [get_full_name $pin] has no clock arrival"
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend srams [list $arrival $pin]
+        } else {
+            lappend flops [list $arrival $pin]
+        }
+    }
+    return [list [lsort -real -index 0 $flops] $srams]
+}
+
+proc eco_clock_mean {flops} {
+    set sum 0.0
+    foreach entry $flops { set sum [expr {$sum + [lindex $entry 0]}] }
+    return [expr {$sum / [llength $flops]}]
+}
+
+# Buffers and inverters on a register's clock path, nearest the register
+# first, through clock gates (which keep LVT) up to the clock port
+proc eco_clock_path_buffers {pin} {
+    set buffers {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend buffers $driver
+            set input [$driver findITerm A]
+        } elseif {[string match ICG* $master]} {
+            set input [$driver findITerm CLK]
+        } else {
+            break
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $buffers
+}
+
+unset_timing_derate
+
+# ------------------------------------------------------------------------
+# Late registers
+# ------------------------------------------------------------------------
+
+lassign [eco_clock_arrivals] flops srams
+set first_min [lindex $flops 0 0]
+set first_max [lindex $flops end 0]
+utl::info FLW 1021 [format "ECO clock: clk %.1f to %.1f ps at SS, skew %.1f ps, target %.1f ps" \
+    $first_min $first_max [expr {$first_max - $first_min}] $eco_clock_skew]
+
+set clock_swaps 0
+set rejected [dict create]
+for {set round 0} {$round < 400} {incr round} {
+    set minimum [lindex $flops 0 0]
+    lassign [lindex $flops end] maximum latest
+    if {$maximum - $minimum <= $eco_clock_skew} break
+    set swapped 0
+    foreach buffer [eco_clock_path_buffers $latest] {
+        set name [$buffer getName]
+        if {[dict exists $rejected $name]} continue
+        set original [[$buffer getMaster] getName]
+        set twin [flavor_twin $original]
+        if {$twin eq ""} continue
+        $buffer swapMaster [$db findMaster $twin]
+        lassign [eco_clock_arrivals] trial trial_srams
+        set new_min [lindex $trial 0 0]
+        set new_latest [sta::pin_property $latest arrival_max_rise]
+        if {$new_min >= $minimum - 0.5 && $new_latest < $maximum - 0.5} {
+            set flops $trial
+            set srams $trial_srams
+            incr clock_swaps
+            set swapped 1
+            utl::info FLW 1022 [format "ECO clock: %s to %s, %s %.1f to %.1f ps" $name $twin \
+                [get_full_name $latest] $maximum $new_latest]
+            break
+        }
+        $buffer swapMaster [$db findMaster $original]
+        dict set rejected $name 1
+    }
+    if {!$swapped} {
+        utl::warn FLW 1023 [format "ECO clock: no swap makes %s (%.1f ps) earlier without an earlier register" \
+            [get_full_name $latest] $maximum]
+        break
+    }
+}
+set minimum [lindex $flops 0 0]
+set maximum [lindex $flops end 0]
+set clock_mean [eco_clock_mean $flops]
+utl::info FLW 1024 [format "ECO clock: %d clock buffers swapped to SLVT, clk %.1f to %.1f ps at SS, skew %.1f ps, mean %.1f ps" \
+    $clock_swaps $minimum $maximum [expr {$maximum - $minimum}] $clock_mean]
+
+# ------------------------------------------------------------------------
+# Early SRAM clocks
+# ------------------------------------------------------------------------
+
+# The trial buffer's two short nets go unannotated, which the extraction of
+# the rerouted block then settles
+proc eco_clock_macro_setup {macro} {
+    set paths [find_timing_paths -path_delay max -from [get_cells $macro] -group_path_count 1]
+    if {![llength $paths]} { return 1e6 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# A trial buffer is taken out by hand, as eco.tcl's delay cells are:
+# remove_buffers with a name it cannot match strips every buffer in the
+# block
+proc eco_clock_remove_buffer {iterm original_net} {
+    set trial_net [$iterm getNet]
+    set trial ""
+    foreach net_pin [$trial_net getITerms] {
+        if {[$net_pin isOutputSignal]} { set trial [$net_pin getInst] }
+    }
+    $iterm disconnect
+    $iterm connect $original_net
+    odb::dbInst_destroy $trial
+    odb::dbNet_destroy $trial_net
+}
+
+# An SRAM clock pin is acted on more than 35 ps ahead, 5 ps inside the
+# window's 40, which leaves room for the route, or less than 25 ps ahead
+set eco_sram_lead_limit 35
+set eco_sram_lead_low   25
+set clock_buffers {}
+set sram_swaps 0
+foreach entry $srams {
+    lassign $entry arrival pin
+    set lead [expr {$clock_mean - $arrival}]
+    if {$lead > $eco_sram_lead_low && $lead <= $eco_sram_lead_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set macro [[$iterm getInst] getName]
+    set net [$iterm getNet]
+    set driver ""
+    foreach net_pin [$net getITerms] {
+        if {[$net_pin isOutputSignal]} { set driver $net_pin }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 1025 "ECO clock: the clock net of $macro has no driving cell"
+    }
+    set driver_inst [$driver getInst]
+    if {$lead <= $eco_sram_lead_low} {
+        set original [[$driver_inst getMaster] getName]
+        set twin [flavor_twin $original]
+        if {$twin eq ""} continue
+        $driver_inst swapMaster [$db findMaster $twin]
+        incr sram_swaps
+        utl::info FLW 1029 [format "ECO clock: %s %.1f ps ahead, its driver %s to %s, now %.1f ps ahead" \
+            $macro $lead [$driver_inst getName] $twin \
+            [expr {$clock_mean - [sta::pin_property $pin arrival_max_rise]}]]
+        continue
+    }
+    lassign [$driver_inst getLocation] x y
+    set best ""
+    set best_error 0.0
+    foreach cell $eco_sram_cells {
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clkbuf_eco_trial -net_name clknet_eco_trial
+        set trial_lead [expr {$clock_mean - [sta::pin_property $pin arrival_max_rise]}]
+        set setup [eco_clock_macro_setup $macro]
+        utl::info FLW 1026 [format "ECO clock: %s with %s: %.1f ps ahead (was %.1f), setup from it %.1f ps" \
+            $macro $cell $trial_lead $lead $setup]
+
+        eco_clock_remove_buffer $iterm $net
+
+        set error [expr {abs($trial_lead - $eco_sram_lead)}]
+        if {$setup < $setup_margin || $trial_lead < 0} continue
+        if {$best eq "" || $error < $best_error} {
+            set best $cell
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 1027 [format "ECO clock: no buffer brings %s (%.1f ps ahead) nearer with setup kept" $macro $lead]
+        continue
+    }
+
+    # The chosen buffer stays, so that the repair that follows times it
+    set index [llength $clock_buffers]
+    insert_buffer -load_pins [list $pin] -buffer_cell $best \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkbuf_eco_$index -net_name clknet_eco_$index
+    set buffer ""
+    foreach net_pin [[$iterm getNet] getITerms] {
+        if {[$net_pin isOutputSignal]} { set buffer [$net_pin getInst] }
+    }
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne "NULL"} {
+            [$buffer_pin getNet] setSigType CLOCK
+        }
+    }
+    lappend clock_buffers [list [$driver_inst getName] [[$driver getMTerm] getName] $best [$buffer getName]]
+    utl::info FLW 1028 [format "ECO clock: %s gets %s (%s) beside %s, %.1f ps ahead" $macro $best \
+        [$buffer getName] [$driver_inst getName] \
+        [expr {$clock_mean - [sta::pin_property $pin arrival_max_rise]}]]
+}
+
+utl::info FLW 1030 "ECO clock: [llength $clock_buffers] SRAM clock buffers added, $sram_swaps SRAM clock drivers swapped to SLVT"
+
+# The SDC's derating comes back for the repair that follows
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
