@@ -86,6 +86,39 @@ proc wired_nets {block} {
     return $wired
 }
 
+# A cell ahead of one load pin, made in the database, with the load on its
+# new net. insert_buffer stops with EST-0104 (inconsistent parasitics
+# state) once the extraction is read.
+proc eco_insert_cell {iterm cell x y name} {
+    set block  [ord::get_db_block]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    if {$inst eq "NULL"} { utl::error FLW 1034 "ECO: cannot make $cell $name" }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block net_$name]
+    set original [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm A] connect $original
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+# The cell ahead of a load pin taken out again, the pin back on its net.
+# remove_buffers with a name it cannot match strips every buffer in the
+# block.
+proc eco_remove_cell {iterm original} {
+    set trial_net [$iterm getNet]
+    set trial ""
+    foreach net_pin [$trial_net getITerms] {
+        if {[$net_pin isOutputSignal]} { set trial [$net_pin getInst] }
+    }
+    $iterm disconnect
+    $iterm connect $original
+    odb::dbInst_destroy $trial
+    odb::dbNet_destroy $trial_net
+}
+
 extracted_parasitics [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
 
 # 5_route.sdc holds the port budgets' reference register as the tree stage
@@ -161,9 +194,9 @@ proc slowest_swappable {path} {
 
 set db [ord::get_db]
 
-# The final revision balances its clock on the extracted block first
-# (eco_clock.tcl), so that the repair below sees the tree as it will be.
-# The base revision leaves ECO_CLOCK_SKEW unset.
+# The clock is balanced on the extracted block first (eco_clock.tcl, where
+# ECO_CLOCK_SKEW is set), so that the repair below sees the tree as it
+# will be
 set clock_buffers {}
 if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
     source [file join $::env(DESIGN_DIR) eco_clock.tcl]
@@ -374,9 +407,7 @@ foreach pin $short_endpoints {
     set fixed 0
     foreach cell $delay_cells {
         set index [llength $delays]
-        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name hold_eco_$index -net_name net_hold_eco_$index
+        eco_insert_cell $iterm $cell $x $y hold_eco_$index
         set hold  [pin_slack $pin min]
         set setup [pin_slack $pin max]
         utl::info FLW 995 [format "ECO: %s with %s: hold %.1f ps (was %.1f), setup %.1f ps" \
@@ -387,17 +418,7 @@ foreach pin $short_endpoints {
             break
         }
 
-        # Undone by hand: remove_buffers with a name it cannot match strips
-        # every buffer in the block
-        set trial_net [$iterm getNet]
-        set trial ""
-        foreach net_pin [$trial_net getITerms] {
-            if {[$net_pin isOutputSignal]} { set trial [$net_pin getInst] }
-        }
-        $iterm disconnect
-        $iterm connect $original_net
-        odb::dbInst_destroy $trial
-        odb::dbNet_destroy $trial_net
+        eco_remove_cell $iterm $original_net
         if {$setup < $setup_margin} break
     }
     if {!$fixed} {

@@ -2,17 +2,18 @@
 # eco_clock.tcl : clk skew and SRAM clock lead on the extracted block
 # ------------------------------------------------------------------------
 
-# Sourced by eco.tcl where ECO_CLOCK_SKEW is set (the final revision). The
-# tree stage balances the tree on placement estimates, which differ from
-# the extracted block's arrivals by 7 ps (one standard deviation) and by up
-# to 34 ps on one register. The final revision's run 18 read 72.1 ps of
-# clk skew at SS on its routed block: the large-frame array's gated
-# branches, sitting in the crowded south-west corner, came out about 15 ps
-# later against the other branches than the tree stage had estimated.
-# Here the arrivals are those of the extracted block, and the detailed
-# route of the whole block from its global route, which follows when the
-# plan adds cells, moved run 18's register arrivals by 0.9 ps (one
-# standard deviation) and at most 7 ps.
+# Sourced by eco.tcl where ECO_CLOCK_SKEW is set (flow.mk sets it for both
+# revisions). The tree stage balances the tree on placement estimates,
+# which differ from the extracted block's arrivals by 7 ps (one standard
+# deviation) and by up to 34 ps on one register. Run 18 read 74.4 ps of clk
+# skew at SS on the base's routed block and 72.1 ps on the final
+# revision's: there the large-frame array's gated branches, in the crowded
+# south-west corner, came out about 15 ps later against the other branches
+# than the tree stage had estimated. Here the arrivals are those of the
+# extracted block. A plan of swaps alone keeps every wire; one that adds
+# cells routes the whole block again from its global route, which moved
+# the final revision's register arrivals in run 18 by 0.9 ps (one standard
+# deviation) and at most 7 ps.
 #
 # - Late registers: while the flip-flops' arrivals spread over more than
 #   ECO_CLOCK_SKEW ps at SS, the latest flip-flop's clock path gets an SLVT
@@ -146,27 +147,13 @@ utl::info FLW 1024 [format "ECO clock: %d clock buffers swapped to SLVT, clk %.1
 # Early SRAM clocks
 # ------------------------------------------------------------------------
 
-# The trial buffer's two short nets go unannotated, which the extraction of
-# the rerouted block then settles
+# The trial buffer (eco_insert_cell in eco.tcl) sits on the driver. Its
+# two nets go unannotated, which the extraction of the rerouted block then
+# settles.
 proc eco_clock_macro_setup {macro} {
     set paths [find_timing_paths -path_delay max -from [get_cells $macro] -group_path_count 1]
     if {![llength $paths]} { return 1e6 }
     return [get_property [lindex $paths 0] slack]
-}
-
-# A trial buffer is taken out by hand, as eco.tcl's delay cells are:
-# remove_buffers with a name it cannot match strips every buffer in the
-# block
-proc eco_clock_remove_buffer {iterm original_net} {
-    set trial_net [$iterm getNet]
-    set trial ""
-    foreach net_pin [$trial_net getITerms] {
-        if {[$net_pin isOutputSignal]} { set trial [$net_pin getInst] }
-    }
-    $iterm disconnect
-    $iterm connect $original_net
-    odb::dbInst_destroy $trial
-    odb::dbNet_destroy $trial_net
 }
 
 # An SRAM clock pin is acted on more than 35 ps ahead, 5 ps inside the
@@ -202,19 +189,21 @@ foreach entry $srams {
         continue
     }
     lassign [$driver_inst getLocation] x y
+
+    # One buffer is made and each cell tried on it by a master swap: the
+    # timer crashed (signal 11 in Search::findTag) on the third of a series
+    # of buffers made and taken out again on a macro clock pin
+    set index [llength $clock_buffers]
+    set buffer [eco_insert_cell $iterm [lindex $eco_sram_cells end] $x $y clkbuf_eco_$index]
+    [$iterm getNet] setSigType CLOCK
     set best ""
     set best_error 0.0
     foreach cell $eco_sram_cells {
-        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name clkbuf_eco_trial -net_name clknet_eco_trial
+        $buffer swapMaster [$db findMaster $cell]
         set trial_lead [expr {$clock_mean - [sta::pin_property $pin arrival_max_rise]}]
         set setup [eco_clock_macro_setup $macro]
         utl::info FLW 1026 [format "ECO clock: %s with %s: %.1f ps ahead (was %.1f), setup from it %.1f ps" \
             $macro $cell $trial_lead $lead $setup]
-
-        eco_clock_remove_buffer $iterm $net
-
         set error [expr {abs($trial_lead - $eco_sram_lead)}]
         if {$setup < $setup_margin || $trial_lead < 0} continue
         if {$best eq "" || $error < $best_error} {
@@ -223,24 +212,13 @@ foreach entry $srams {
         }
     }
     if {$best eq ""} {
+        eco_remove_cell $iterm $net
         utl::warn FLW 1027 [format "ECO clock: no buffer brings %s (%.1f ps ahead) nearer with setup kept" $macro $lead]
         continue
     }
 
     # The chosen buffer stays, so that the repair that follows times it
-    set index [llength $clock_buffers]
-    insert_buffer -load_pins [list $pin] -buffer_cell $best \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name clkbuf_eco_$index -net_name clknet_eco_$index
-    set buffer ""
-    foreach net_pin [[$iterm getNet] getITerms] {
-        if {[$net_pin isOutputSignal]} { set buffer [$net_pin getInst] }
-    }
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne "NULL"} {
-            [$buffer_pin getNet] setSigType CLOCK
-        }
-    }
+    $buffer swapMaster [$db findMaster $best]
     lappend clock_buffers [list [$driver_inst getName] [[$driver getMTerm] getName] $best [$buffer getName]]
     utl::info FLW 1028 [format "ECO clock: %s gets %s (%s) beside %s, %.1f ps ahead" $macro $best \
         [$buffer getName] [$driver_inst getName] \

@@ -103,25 +103,13 @@ $(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINA
 $(FINAL_FLOW_ROUTE): | $(ECO_ODB)
 
 # The base's post-route repair, plan and then its application to a fresh
-# copy of the routed block. The database is written last.
-#
-# The final revision's ECO balances the clock again on the extracted block
-# first (eco_clock.tcl): SLVT twins for buffers on the latest flip-flops'
-# clock paths until clk spreads over at most ECO_CLOCK_SKEW ps at SS, a
-# buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops'
-# mean, landing it nearest ECO_SRAM_LEAD ps ahead, and the SLVT twin for
-# the driver of one less than 25 ps ahead. Run 18 read 72.1 ps of clk skew
-# at SS against 60 ps (specification 10.5), and way 7 53.7 ps ahead
-# against a window of 0 to 40 ps. The target leaves 10 ps for the route,
-# which moved run 18's register arrivals by at most 7 ps. The base leaves
-# both unset. They are set here rather than in the configuration, whose
-# content the earlier stages are stamped with.
-FINAL_ECO_ARGS := ECO_CLOCK_SKEW=50 ECO_SRAM_LEAD=20
+# copy of the routed block, with the base's clock settings (ECO_CLOCK_ARGS
+# in flow.mk). The database is written last.
 $(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_clock.tcl \
 		flow/eco_route.tcl flow/stage_summary.tcl $(FLOW_SDC) $(FINAL_FLOW_CONFIG),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES \
-		FINAL_ECO_ARGS)
+		ECO_CLOCK_ARGS)
 	rm -f $@
-	$(ORFS_FINAL) $(FINAL_ECO_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_FINAL) $(ECO_CLOCK_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 

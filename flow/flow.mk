@@ -161,10 +161,23 @@ $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 # in place of the stock fill step, which the kit's lack of metal fill makes
 # a copy. The final report and GDS come from the repaired block. The
 # database is written last, so its presence means both scripts ended.
+#
+# The ECO first balances the clock again on the extracted block
+# (eco_clock.tcl): SLVT twins for buffers on the latest flip-flops' clock
+# paths until clk spreads over at most ECO_CLOCK_SKEW ps at SS, a buffer for
+# an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, landing
+# it nearest ECO_SRAM_LEAD ps ahead, and the SLVT twin for the driver of
+# one less than 25 ps ahead. Run 18 read 74.4 ps of clk skew at SS in the
+# base and 72.1 ps in the final revision, against 60 ps (specification
+# 10.5); the tree stage balances on placement estimates, which missed the
+# extracted arrivals by 7 ps (one standard deviation) and up to 34 ps. The
+# target leaves 10 ps for a route again from global route, which moved the
+# final revision's register arrivals in run 18 by at most 7 ps.
+ECO_CLOCK_ARGS := ECO_CLOCK_SKEW=50 ECO_SRAM_LEAD=20
 $(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/stage_summary.tcl \
-		$(FLOW_SDC),$(FLOW_VARIABLES))
+		$(FLOW_SDC),$(FLOW_VARIABLES) ECO_CLOCK_ARGS)
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) $(ECO_CLOCK_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 
