@@ -103,13 +103,20 @@ $(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINA
 $(FINAL_FLOW_ROUTE): | $(ECO_ODB)
 
 # The base's post-route repair, plan and then its application to a fresh
-# copy of the routed block, with the base's clock settings (ECO_CLOCK_ARGS
-# in flow.mk). The database is written last.
+# copy of the routed block. The database is written last.
+#
+# The final revision's ECO leaves the clock balance of flow.mk out. In run 20
+# it took the final block's clk skew from 71.3 to 51.0 ps at SS and every
+# SRAM into its window, but the route again from global route that its
+# clock buffer and slew buffer need left net8933 (a BUFx10 driving 122
+# loads) at 328.2 ps of slew at FF against 320, where the ECO's extraction
+# before that route had read 289 ps. The final block is to rebuild run 18's.
+FINAL_ECO_ARGS :=
 $(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_clock.tcl \
 		flow/eco_route.tcl flow/stage_summary.tcl $(FLOW_SDC) $(FINAL_FLOW_CONFIG),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES \
-		ECO_CLOCK_ARGS)
+		FINAL_ECO_ARGS)
 	rm -f $@
-	$(ORFS_FINAL) $(ECO_CLOCK_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_FINAL) $(FINAL_ECO_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 
