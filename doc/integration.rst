@@ -21,17 +21,34 @@ The behaviour at the ports is given in the Slider-IOAT interface document
 and the design behind it in the Slider-IOAT specification. This document
 gives what the hub needs to place, connect, time and test the four copies.
 
-The figures come from flow run 18, which is ``make signoff THREADS=12``
-in a clean clone of commit 464a8ac. It built both revisions from synthesis
-to their views (section 8), sign-off and the project's own checks. Commit
-464a8ac differs from 497b136, the commit of run 17c, only in the final
-revision's clock tree. There a flip-flop more than 20 um from its leaf
-buffer joins a split buffer of the same parent net within 10 um of it
-(Slider-IOAT specification, section 10.5), which moved 44 flip-flops. Run
-18 rebuilt run 17c's base block exactly, with the same ECO and the same
-sign-off figures. The final revision has a new tree, route and set of
-views. Each table names its source, and where the two revisions differ it
-gives both.
+The base revision's figures come from flow run 20, which is ``make signoff
+THREADS=12`` in a clean clone of commit 8ea0c29. It built both revisions
+from synthesis to their views (section 8), sign-off and the project's own
+checks. Commit 8ea0c29 adds a clock balance to the post-route ECO
+(Slider-IOAT specification, section 10.5). On the extracted routed block at
+SS, without derating, the balance gives the clock buffers on the clock
+paths of the latest flip-flops their SLVT twins until ``clk`` spreads over
+at most 50 ps. It gives the driver of an SRAM clock pin that arrives less
+than 25 ps ahead of the flip-flops' mean its SLVT twin, and adds a buffer
+for an SRAM clock pin more than 35 ps ahead. Every step before the ECO is
+unchanged from run 18, which built commit 464a8ac. In the base revision the
+ECO swapped 55 clock buffers and the drivers of lookup ways 0 to 3 to SLVT,
+66 threshold swaps in all with no new cell, so its placement, clock tree
+and routed wires are those of run 18.
+
+The final revision's figures come from run 18, whose final block was signed
+off for release 1.0. The final revision's ECO runs without the clock balance
+and keeps run 18's behaviour (Slider-IOAT specification, section 10.5), so
+run 18's final block is the one that the repository builds. In run 20 the
+final revision still took the balance. That block met every clock target,
+with a ``clk`` skew of 51.0 ps at SS and 45.2 ps at FF and every SRAM clock
+pin in its window, but it failed sign-off on slew at FF (section 11) and is
+not the block handed to the hub.
+
+Each table names the run that each revision's figures come from. Where the
+text compares the two revisions, it compares the base revision of run 20
+with the final revision of run 18. Other figures of run 18 appear only where
+the text compares the base revision of the two runs.
 
 2. Outline
 ==========
@@ -73,7 +90,8 @@ The block has 563 signal pins and two supply pins. ``flow/pin_order.txt``
 lists the signal pins in their order along each edge, from south to north on
 the west edge and from west to east on the others, with the layer of each.
 The abstract LEF gives the rectangle of every pin. The edges are given in the
-table below (abstract LEFs of run 18, the same in both revisions).
+table below (abstract LEFs of run 20 for the base revision and of run 18
+for the final revision, the same in both).
 
 ====== ===== ====================== ====================== =================================================================
 Edge   Pins  Layers                 Span                   Groups in order
@@ -95,7 +113,8 @@ holds it there.
 ``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide,
 running north to south. The LEF pins also hold the M8 straps, nine of each,
 running east to west. The M9 straps are given in the table below (abstract
-LEFs of run 18, the same in both revisions).
+LEFs of run 20 for the base revision and of run 18 for the final revision,
+the same in both).
 
 ====== =================================================== ==================================
 Rail   x of the strap's west edge (um)                     Extent in y (um)
@@ -154,17 +173,18 @@ clock, chosen again at each corner on the routed block. The hub's registers
 that talk to the block must be clocked at that mean arrival, so the hub
 balances its clock tree to the block's mean insertion delay (section 4.4).
 The reference registers differ between the revisions and are given in the
-table below (SDC views of run 18, equal to those that each revision's
-sign-off run read).
+table below (SDC views of run 20 for the base revision and of run 18 for
+the final revision, equal to those that each revision's sign-off run
+read).
 
 ====== ======== ===================================================== ===================================
 Corner Revision ``clk``                                               ``ring_clk``
 ====== ======== ===================================================== ===================================
-SS     base     ``u_lookup.a_tag[7]``                                 ``u_ring_node.stage_data_q[145]``
+SS     base     ``u_request_queue.g_entry[3].stored[102]``            ``u_ring_node.stage_data_q[145]``
 SS     final    ``u_lookup.a_frame[7]``                               ``u_ring_node.ring_out_data[30]``
-TT     base     ``u_response_queue.g_entry[2].stored[72]``            ``u_ring_node.stage_data_q[55]``
+TT     base     ``u_request_queue.g_entry[0].stored[42]``             ``u_ring_node.stage_data_q[55]``
 TT     final    ``u_lookup.r_cmp_frame[33]``                          ``u_ring_node.stage_valid_q[2]``
-FF     base     ``u_purge.wc_sweep_kind[0]``                          ``u_ring_node.stage_data_q[55]``
+FF     base     ``u_lookup.r_tag[7]``                                 ``u_ring_node.stage_data_q[55]``
 FF     final    ``u_table_walker.g_engine[10].u_engine.sum_q[17]``    ``u_ring_node.in_data_q[14]``
 ====== ======== ===================================================== ===================================
 
@@ -175,21 +195,22 @@ The Liberty views give every arc from the clock pin, with an ideal edge at
 ``clk`` or ``ring_clk`` and no driver on any input, so that the hub adds its
 own. The 5% and 10% on-chip variation of the SDC is included in each arc.
 The worst setup and hold at each input group are given in the table below
-for each revision (ps, Liberty views of run 18). A negative setup means that
-the data may arrive after the edge at the clock pin.
+for each revision (ps, Liberty views of run 20 for the base revision and
+of run 18 for the final revision). A negative setup means that the data may
+arrive after the edge at the clock pin.
 
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
-``ch_req_*`` (125 pins)      ``clk``      base     48.7     -1.7     -25.2    164.1   135.2   118.9
+``ch_req_*`` (125 pins)      ``clk``      base     65.3     8.6      -19.8    164.1   135.2   118.9
 ``ch_req_*`` (125 pins)      ``clk``      final    -28.5    -50.9    -64.2    201.7   163.3   144.0
-``ch_rsp_ready``             ``clk``      base     173.0    131.4    114.4    115.8   100.4   92.3
+``ch_rsp_ready``             ``clk``      base     183.7    137.3    117.0    115.8   100.4   92.3
 ``ch_rsp_ready``             ``clk``      final    83.6     49.5     45.6     207.9   166.8   144.4
 ``mem_arready``              ``clk``      base     51.2     29.4     19.0     163.2   131.0   115.3
 ``mem_arready``              ``clk``      final    -15.5    -17.6    -14.3    188.7   153.5   135.5
 ``mem_r*`` (81 pins)         ``clk``      base     -61.5    -68.9    -68.4    156.5   126.0   109.5
 ``mem_r*`` (81 pins)         ``clk``      final    -82.9    -83.8    -84.5    187.3   151.4   130.1
-``qui_*`` (50 pins)          ``clk``      base     56.1     -2.8     -28.7    191.8   145.5   121.3
+``qui_*`` (50 pins)          ``clk``      base     71.9     7.1      -23.7    191.8   145.5   121.3
 ``qui_*`` (50 pins)          ``clk``      final    15.5     -25.3    -44.8    184.8   156.8   138.9
 ``ring_in_*`` (37 pins)      ``ring_clk`` base     33.8     12.9     2.7      88.0    68.3    58.4
 ``ring_in_*`` (37 pins)      ``ring_clk`` final    3.3      -11.2    -16.5    79.7    63.9    55.4
@@ -201,25 +222,26 @@ Inputs                       Clock        Revision Setup SS Setup TT Setup FF Ho
 
 The latest clock-to-output that the models give at each output group, at a
 load of 10 fF, is given in the table below for each revision (ps, Liberty
-views of run 18). Section 4.5 gives the outputs at which the routed block is
+views of run 20 for the base revision and of run 18 for the final
+revision). Section 4.5 gives the outputs at which the routed block is
 slower.
 
 ================================== ============ ======== ====== ====== ======
 Outputs                            Clock        Revision SS     TT     FF
 ================================== ============ ======== ====== ====== ======
-``ch_req_ready``                   ``clk``      base     693.7  533.0  440.7
+``ch_req_ready``                   ``clk``      base     676.8  522.3  435.0
 ``ch_req_ready``                   ``clk``      final    734.1  548.8  443.0
-``ch_rsp_*`` (74 timed pins)       ``clk``      base     709.2  543.8  448.6
+``ch_rsp_*`` (74 timed pins)       ``clk``      base     692.3  533.1  442.9
 ``ch_rsp_*`` (74 timed pins)       ``clk``      final    748.7  565.5  458.9
-``mem_ar*`` (62 timed pins)        ``clk``      base     649.0  493.0  403.2
+``mem_ar*`` (62 timed pins)        ``clk``      base     632.1  482.2  397.4
 ``mem_ar*`` (62 timed pins)        ``clk``      final    642.3  484.5  391.9
-``mem_rready``                     ``clk``      base     605.2  473.2  398.0
+``mem_rready``                     ``clk``      base     588.3  462.4  392.3
 ``mem_rready``                     ``clk``      final    717.9  547.2  448.0
-``qui_ack``, ``qui_purge_*``       ``clk``      base     709.9  545.4  451.1
+``qui_ack``, ``qui_purge_*``       ``clk``      base     693.0  534.6  445.4
 ``qui_ack``, ``qui_purge_*``       ``clk``      final    736.1  553.5  448.8
 ``ring_out_*`` (37 pins)           ``ring_clk`` base     574.0  408.3  314.6
 ``ring_out_*`` (37 pins)           ``ring_clk`` final    606.4  432.3  333.4
-``scan_out[14:0]``                 ``clk``      base     609.5  439.3  356.8
+``scan_out[14:0]``                 ``clk``      base     609.5  439.3  354.6
 ``scan_out[14:0]``                 ``clk``      final    697.4  507.6  402.5
 ``scan_out[15]``                   ``ring_clk`` base     527.2  383.0  302.5
 ``scan_out[15]``                   ``ring_clk`` final    553.0  396.4  309.2
@@ -240,12 +262,13 @@ and need no timed relation at the hub.
 The spread of the clock insertion delay is given in the table below, from
 the clock pin with an ideal edge to the registers' clock pins, as the
 Liberty views carry it: the earliest early arrival and the latest late
-arrival, without the on-chip variation (ps, Liberty views of run 18).
+arrival, without the on-chip variation (ps, Liberty views of run 20 for
+the base revision and of run 18 for the final revision).
 
 ============ ======== ====== ====== ====== ====== ====== ======
 Clock        Revision SS min SS max TT min TT max FF min FF max
 ============ ======== ====== ====== ====== ====== ====== ======
-``clk``      base     232.9  324.0  179.7  256.0  149.1  218.5
+``clk``      base     232.9  304.1  179.7  244.1  149.1  212.6
 ``clk``      final    263.6  359.4  205.3  275.3  169.9  229.9
 ``ring_clk`` base     162.4  203.1  121.5  156.1  98.3   128.6
 ``ring_clk`` final    158.3  195.1  118.8  150.7  96.4   124.6
@@ -253,21 +276,22 @@ Clock        Revision SS min SS max TT min TT max FF min FF max
 
 Some ends of this spread are SRAM clock pins rather than registers, as read
 with OpenSTA on the routed blocks with the models' libraries, parasitics and
-SDC. The base revision's ``clk`` maximum at SS and TT and the final
-revision's ``clk`` minimum at SS and TT are SRAM clock pins. Every other end
-is a register.
+SDC. The base revision's ``clk`` maximum at SS (run 20) and the final
+revision's ``clk`` minimum at SS and TT (run 18) are SRAM clock pins. Every
+other end is a register.
 
 The mean arrival, from which the port budgets count, is given in the table
 below, midway between the early and the late arrival at each register and
 averaged over the registers of the clock, with an ideal edge at the clock
-pin (ps, views of run 18). The final revision's ``clk`` arrives 43.2 ps
-later at SS, so the hub balances its tree to the mean of the revision that
-it places.
+pin (ps, views of run 20 for the base revision and of run 18 for the
+final revision). The final revision's ``clk`` of run 18 arrives 43.9 ps
+later at SS than the base revision's of run 20, so the hub balances its
+tree to the mean of the revision that it places.
 
 ============ ======== ====== ====== ======
 Clock        Revision SS     TT     FF
 ============ ======== ====== ====== ======
-``clk``      base     274.0  209.8  172.5
+``clk``      base     273.3  209.3  172.3
 ``clk``      final    317.2  242.5  199.4
 ``ring_clk`` base     173.0  130.5  106.5
 ``ring_clk`` final    167.8  126.6  103.3
@@ -276,34 +300,48 @@ Clock        Revision SS     TT     FF
 The sign-off SDC drives every input, the clock pins included, with a
 ``BUFx4_ASAP7_75t_L``, which makes the tree later. The late arrivals with
 that driver are given in the table below (ps, ``make clock-report`` on the
-final blocks of run 18).
+base revision's final block of run 20 and the final revision's of run 18).
 
 ========================================== ======== ======================= =======================
 Figure                                     Revision SS                      FF
 ========================================== ======== ======================= =======================
-``clk`` registers, min / mean / max        base     276.6 / 312.1 / 351.0   167.6 / 187.6 / 230.4
+``clk`` registers, min / mean / max        base     276.6 / 311.4 / 333.2   167.6 / 187.3 / 224.4
 ``clk`` registers, min / mean / max        final    318.1 / 354.3 / 390.3   188.1 / 214.0 / 240.9
-``clk`` SRAM clock pins                    base     278.8 to 356.7          166.1 to 228.0
+``clk`` SRAM clock pins                    base     278.8 to 336.8          166.1 to 221.1
 ``clk`` SRAM clock pins                    final    300.6 to 332.5          185.3 to 213.3
 ``ring_clk`` registers, min / mean / max   base     196.0 / 203.3 / 228.6   111.9 / 118.6 / 138.2
 ``ring_clk`` registers, min / mean / max   final    190.2 / 196.6 / 219.4   109.5 / 114.8 / 133.6
 ========================================== ======== ======================= =======================
 
-The ``clk`` skew is above the project's own target of 60 ps at SS in both
-revisions (74.4 ps in the base and 72.1 ps in the final revision) and at FF
-in the base revision (62.8 ps). The final revision reads 52.8 ps at FF, and
-its mean insertion at SS, 354.3 ps, is within the project's limit of
-360 ps.
+The base revision's ``clk`` skew (run 20) is within the project's own
+target of 60 ps, at 56.6 ps at SS and 56.9 ps at FF. The final revision's
+(run 18) is 72.1 ps at SS, above the target, and 52.8 ps at FF. Its mean
+insertion at SS, 354.3 ps, is within the project's limit of 360 ps.
 
-The base revision's skew was 67.6 ps at SS and 61.6 ps at FF in run 17. In
-run 17c, and again in run 18, its ECO gave the clock leaf driver
-``clkbuf_leaf_5_clk`` its SLVT twin for clock-pin slew. That driver feeds
-the clock gate of request queue entry 6, whose registers are the earliest
-(276.6 ps at SS, against 283.4 ps in run 17), so the skew grew. The misses
-of both revisions are listed in ``signoff/pending``. Sign-off's port skew
-and clock-pin slew checks pass on both revisions. The final revision's
-worst clock-pin slew is 54.9 ps at TT, at
-``u_lookup.u_replay_buffer.g_slot[6].stored[49]``, against 60 ps.
+In run 18 the base revision read 74.4 ps at SS and 62.8 ps at FF. Its ECO
+had given the clock leaf driver ``clkbuf_leaf_5_clk`` its SLVT twin for
+clock-pin slew, and that driver feeds the clock gate of request queue entry
+6, whose registers are the earliest (276.6 ps at SS). In run 20 the ECO's
+clock balance, which runs ahead of that swap, gave 55 clock buffers on the
+paths of the latest registers their SLVT twins, and the latest register
+moved from 351.0 to 333.2 ps at SS. The balance measured 283.4 to 333.2 ps
+(49.8 ps) before entry 6's driver was swapped, so the routed block reads
+56.6 ps. The balance also gave the drivers of lookup ways 0 to 3 their SLVT
+twins, which brought ways 1 to 3 into the SRAM window at SS, while way 0
+still arrives after the flip-flops' mean (section 11).
+
+The final revision's block of run 18 has no clock balance in its ECO. Its
+earliest register arrives at 318.1 ps at SS and its latest, in a gated slot
+of the replay buffer, at 390.3 ps. The SRAM clock pin of lookup way 7
+arrives 53.7 ps ahead of the flip-flops' mean at SS, outside the window,
+and every SRAM clock pin lies inside the window at FF. The misses of both
+revisions are listed in ``signoff/pending``.
+
+Sign-off's port skew and clock-pin slew checks pass on both revisions. The
+worst clock-pin slew at TT is 54.0 ps in the base revision (run 20), at
+``u_table_walker.g_engine[9].u_engine.request_tag[0]``, and 54.9 ps in the
+final revision (run 18), at ``u_lookup.u_replay_buffer.g_slot[6].stored[49]``,
+against 60 ps.
 
 4.5 Model against the block
 ---------------------------
@@ -313,7 +351,8 @@ A Liberty timing model holds one clock-to-output table an arc, and
 writes ``slider_ioat_<corner>_outputs.txt`` beside each model, with the
 early and the late arrival at every clocked output as OpenSTA reports them on
 the routed block with the same libraries, SPEF and SDC. The two differ from
-the model as given in the table below (ps, 10 fF, views of run 18): the
+the model as given in the table below (ps, 10 fF, views of run 20 for the
+base revision and of run 18 for the final revision): the
 earliest early arrival of each group at FF, the most by which the model's
 faster clock-to-output edge exceeds a pin's early arrival at FF, and the
 most by which a pin's late arrival at SS exceeds the model.
@@ -321,15 +360,15 @@ most by which a pin's late arrival at SS exceeds the model.
 ============================ ======== ====================== =========================== ===========================
 Outputs                      Revision Earliest at FF         Model over early, FF        Late over model, SS
 ============================ ======== ====================== =========================== ===========================
-``ch_req_ready``             base     241.6                  185.1                       7.5
+``ch_req_ready``             base     241.6                  179.4                       6.6
 ``ch_req_ready``             final    292.6                  140.6                       9.8
-``ch_rsp_*``                 base     222.7 (``raddr[40]``)  193.5 (``ch_rsp_valid``)    20.6 (``par[6]``)
+``ch_rsp_*``                 base     222.7 (``raddr[40]``)  187.7 (``ch_rsp_valid``)    19.5 (``par[6]``)
 ``ch_rsp_*``                 final    247.2 (``raddr[12]``)  167.4 (``ch_rsp_valid``)    23.4 (``par[3]``)
-``mem_ar*``                  base     228.8 (``arpar[3]``)   149.3 (``mem_arvalid``)     64.2 (``araddr[4]``)
+``mem_ar*``                  base     228.8 (``arpar[3]``)   143.5 (``mem_arvalid``)     63.9 (``araddr[4]``)
 ``mem_ar*``                  final    247.6 (``arpar[6]``)   123.3 (``mem_arvalid``)     12.9 (``araddr[13]``)
-``mem_rready``               base     223.6                  165.2                       22.1
+``mem_rready``               base     223.6                  159.4                       21.2
 ``mem_rready``               final    262.2                  176.9                       8.2
-``qui_ack``, ``qui_purge_*`` base     253.8 (``ready``)      180.8 (``qui_purge_ready``) 25.8 (``qui_ack``)
+``qui_ack``, ``qui_purge_*`` base     253.8 (``ready``)      175.1 (``qui_purge_ready``) 25.0 (``qui_ack``)
 ``qui_ack``, ``qui_purge_*`` final    271.7 (``done``)       155.2 (``qui_ack``)         26.1 (``qui_ack``)
 ``ring_out_*``               base     165.0 (``data[29]``)   118.4 (``ring_out_valid``)  16.9 (``data[25]``)
 ``ring_out_*``               final    158.2 (``par[2]``)     131.9 (``ring_out_valid``)  3.9 (``valid``)
@@ -340,19 +379,20 @@ Outputs                      Revision Earliest at FF         Model over early, F
 ============================ ======== ====================== =========================== ===========================
 
 A hold check at the hub against the model alone is therefore optimistic by
-up to 193.5 ps in the base revision and 176.9 ps in the final revision,
+up to 187.7 ps in the base revision (run 20) and 176.9 ps in the final
+revision (run 18),
 mostly on the ready and valid outputs, whose late path starts at a reset
 synchronizer. The hub must check hold at the block's outputs with the early
 arrivals of these files, or time the block flat from its netlist and SPEF.
 
-The late arrival also exceeds the model at SS, by up to 64.2 ps at
-``mem_araddr[4]`` and 89.2 ps at ``scan_out[2]`` in the base revision and
-91.0 ps at ``scan_out[13]`` in the final revision. These pins have a long
-wire from their last cell (39.2, 106.4 and 112.3 ps of wire delay at SS, read
-with OpenSTA as above), and the gap is largest there, which points at the
-model's treatment of the output wire. It was not traced further. Until it
-is, the hub must take setup at the block's outputs from the late arrivals of
-these files where they exceed the model.
+The late arrival also exceeds the model at SS, by up to 63.9 ps at
+``mem_araddr[4]`` and 89.2 ps at ``scan_out[2]`` in the base revision (run
+20) and 91.0 ps at ``scan_out[13]`` in the final revision (run 18). These
+pins have a long wire from their last cell (39.2, 106.4 and 112.3 ps of wire
+delay at SS, read with OpenSTA as above), and the gap is largest there,
+which points at the model's treatment of the output wire. It was not traced
+further. Until it is, the hub must take setup at the block's outputs from
+the late arrivals of these files where they exceed the model.
 
 5. Resets and power-on
 ======================
@@ -400,13 +440,14 @@ these cases in full.
 6. Scan and test
 ================
 
-The block has full scan with muxed scan flip-flops in sixteen chains. No chain
-crosses a clock domain and none holds a synchronizer flip-flop. ``scan_en``
-drives the scan enable of every scan flip-flop and the test enable of every
-clock gate. ``test_mode`` routes each reset pin around its synchronizer. The
-chains are given in the table below (``make scan-shift`` on the final blocks
-of run 18, which flushed every chain of both revisions). The ``clk`` chains
-of the final revision are longer by the flip-flops that it adds.
+The block has full scan with muxed scan flip-flops in sixteen chains. No
+chain crosses a clock domain and none holds a synchronizer flip-flop.
+``scan_en`` drives the scan enable of every scan flip-flop and the test
+enable of every clock gate. ``test_mode`` routes each reset pin around its
+synchronizer. The chains are given in the table below (``make scan-shift``
+on the base revision's final block of run 20 and the final revision's of run
+18, which flushed every chain of both). The ``clk`` chains of the final
+revision are longer by the flip-flops that it adds.
 
 ============== ============== ============================================ ===================================================
 Chain          Clock          Base revision                                Final revision
@@ -428,7 +469,8 @@ The grid runs on M1 and M2 along the rows, with straps on M5 to M9, and the
 hub connects to the M9 straps of section 3.2 from above. Sign-off's static
 analysis fed each rail over its nine M9 straps as ideal sources, with the
 power of the testbench's workload run at TT in functional mode. Its results
-are given in the table below (sign-off runs of run 18). They are estimates,
+are given in the table below (sign-off runs of run 20 for the base
+revision and of run 18 for the final revision). They are estimates,
 because the SRAMs' share rests on their typical view (section 10).
 
 =========================== =========== =========== =========== ===========
@@ -439,12 +481,13 @@ Of 0.7 V                    0.98%       1.05%       0.98%       1.01%
 Limit of the specification  3%          3%          3%          3%
 =========================== =========== =========== =========== ===========
 
-The base revision used 84.1 mW in its sign-off run and the final revision
-85.3 mW, 68.3 mW of it in the SRAMs in both. The drop above is the block's
-own, from its M9 straps down. The hub's drop from its bumps to those
-straps adds to it, so within the specification's 3% per rail, and with the
-base revision's larger drop on both rails, the hub's grid may drop at most
-2.02% (14.11 mV) on VDD and 1.95% (13.65 mV) on VSS at each strap.
+The base revision used 84.2 mW in the sign-off of run 20 and the final
+revision 85.3 mW in that of run 18, 68.3 mW of it in the SRAMs in both. The
+drop above is the block's own, from its M9 straps down. The hub's drop from
+its bumps to those straps adds to it. The base revision of run 20 has the
+larger drop on both rails against the final revision of run 18, so within
+the specification's 3% per rail the hub's grid may drop at most 2.02%
+(14.11 mV) on VDD and 1.95% (13.65 mV) on VSS at each strap.
 
 8. Views
 ========
@@ -477,10 +520,10 @@ by OpenSTA after it has read the mode's SDC on the routed block, with its
 reference registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
-their ``area`` (21,764.7 um2 in the base revision and 22,345.3 um2 in the
-final revision, run 18) is the cells' and macros' area, not the L's.
-The netlist has no supply ports, so the hub connects the supplies in the
-layout only.
+their ``area`` (21,764.7 um2 in the base revision of run 20 and
+22,345.3 um2 in the final revision of run 18) is the cells' and macros'
+area, not the L's. The netlist has no supply ports, so the hub connects the
+supplies in the layout only.
 
 8.2 Building and checking
 -------------------------
@@ -495,9 +538,9 @@ build.
 
 After the views are written, ``views/check_views.py`` checks that each was
 written whole, and ``make check-views`` runs the check alone. The items of
-the check and their results on the views of run 18 are given in the table
-below. Every view of both revisions passed, and the two revisions differ
-only in their counts of instances and nets.
+the check and their results on the base views of run 20 and the final views
+of run 18 are given in the table below. Every view of both revisions passed,
+and the two revisions differ only in their counts of instances and nets.
 
 ============ ==========================================================================================
 View         Result
@@ -519,45 +562,59 @@ without the output delay of ``ring_out_valid``, and a pin order with two
 pins swapped. ``make signoff`` does not run it. Run after run 18 on that
 run's views of both revisions (``make test-views-check`` and ``make
 test-views-check VIEWS_REVISION=final``), it rejected every damaged view.
+It has not been run on the base views of run 20.
 
-The time that each view took in run 18 is given in the table below, from
-the file times of the views and the times in their logs. The views ran
-inside ``make signoff`` on the 15-core machine beside other work. The base
-revision's ran one at a time beside the final revision's detailed route,
-and the final revision's two at a time after the base revision had
-finished. Run 18 started from a clean clone, so it wrote every view of both
-revisions.
+The time that each view took is given in the table below, for the base
+revision in run 20 and for the final revision in run 18, from the file
+times of the views and the times in their logs. The views ran inside
+``make signoff`` on the 15-core machine beside other work. In both runs the
+base revision's views ran one at a time beside the final revision's
+detailed route, and the final revision's two at a time after the base
+revision had finished. Both runs started from a clean clone, so every view
+was written anew.
 
 ================================== ============================= =============================
 View                               Base revision                 Final revision
 ================================== ============================= =============================
 GDS, netlist, SPEF, pin order      under 2 s each (copies)       under 2 s each (copies)
-LEF                                12 s                          12 s
-Liberty and output arrivals        92 to 95 s a corner           112 to 116 s a corner
-SDC                                31 to 37 s a mode and corner  37 to 43 s a mode and corner
-Check                              at most 9 s                   at most 10 s
-All                                504 s, one at a time          317 s, two at a time
+LEF                                11 s                          12 s
+Liberty and output arrivals        92 to 99 s a corner           112 to 116 s a corner
+SDC                                31 to 42 s a mode and corner  37 to 43 s a mode and corner
+Check                              at most 10 s                  at most 10 s
+All                                512 s, one at a time          317 s, two at a time
 ================================== ============================= =============================
 
 The LEF and Liberty views of both revisions are committed under
-``views/base/`` and ``views/final/``. The base revision's come from run
-17c and are equal to the four that run 18 rebuilt. The final revision's
-come from run 18. Sign-off's rebuilt check holds the committed files equal
-to the ones that each later ``make signoff`` builds, the LEF exactly and
-the Liberty figures within 1% or 0.5 ps, and ``make signoff`` builds each
-revision's views ahead of its sign-off run for that comparison. In run 18
-the check passed 4 of 4 on the base revision. On the final revision it
-failed on all four views, which were then still run 17c's, because the new
-tree and route had changed the block. Once run 18's final views were
-committed, the rebuilt check of ``signoff run --release`` passed 4 of 4 in
-each revision. The GDS, netlist and SPEF are not committed.
+``views/base/`` and ``views/final/``, the base revision's from run 20 and
+the final revision's from run 18, unchanged since release 1.0. Sign-off's
+rebuilt check holds the committed files equal to the ones that each later
+``make signoff`` builds, the LEF exactly and the Liberty figures within 1%
+or 0.5 ps, and ``make signoff`` builds each revision's views ahead of its
+sign-off run for that comparison. The GDS, netlist and SPEF are not
+committed.
+
+In run 20 the check failed on all four base views, because the ECO's clock
+balance had changed the block. The LEF differed from the committed one only
+in its obstructions on the threshold implant layers (LVTN, LVTP, SLVTN and
+SLVTP), and the Liberty models in 828 entries at SS, 826 at TT and 772 at
+FF. Once run 20's base views were committed, ``signoff run --release`` on
+the base revision of run 20's build read SIGNOFF PASS with 30 checks
+passed, the rebuilt check 4 of 4.
+
+For the final revision, ``signoff run --release`` on run 18's build read
+SIGNOFF PASS with 31 checks passed at release 1.0. The final revision is
+being rebuilt without the clock balance on run 20's build (run 21,
+``make signoff-final``). That run had not finished when these notes were
+written, so the rebuilt block and its views have not been judged yet, and
+the rebuilt check has not yet compared them with run 18's committed views.
 
 9. Revisions
 ============
 
 The final revision adds large frames of 1 MB to the base revision, and
 everything else that the hub sees is unchanged. The differences are given in
-the table below (Slider-IOAT specification, section 13).
+the table below (Slider-IOAT specification, section 13), for the base
+revision of run 20 and the final revision of run 18.
 
 =================================== ======================================= ==============================================
 Item                                Base revision                           Final revision
@@ -571,20 +628,23 @@ Large-frame array                   none                                    eigh
 Cells after synthesis [1]_          42,083                                  44,101, 4.8% more
 Cells when routed [1]_              50,111                                  52,438, 4.6% more
 Utilization over the L [2]_         51.3% placed, 57.5% routed              55.2% placed, 61.6% routed
-Views                               from run 18                             from run 18
+Views                               from run 20, committed                  from run 18, committed
 =================================== ======================================= ==============================================
 
-.. [1] The statistics of the flow's Yosys synthesis in run 18, which count
-   the ten SRAM macros, and the final report of run 18's routed block, less
-   its fill and tap cells and its macros.
+.. [1] The statistics of the flow's Yosys synthesis, which count the ten
+   SRAM macros, and the final report of the routed block, less its fill
+   and tap cells and its macros. The base revision's figures come from run
+   20 and the final revision's from run 18, and the percentages compare
+   the two.
 .. [2] The standard cells' area over the L core less the macros, from the
-   floorplan check. The figures come from run 18's blocks. The base
-   revision's placed figure was read by its own checks, and the final
-   revision's by the check run alone on its placed block, because the final
-   revision's own checks read only the routed block. The routed figures
-   come from the own checks and hold the tree and repair buffers. The
-   project's targets for the placed block are 51% for the base and about
-   55% for the final revision (Slider-IOAT specification, section 10.2).
+   floorplan check. The base revision's figures come from run 20's block and
+   the final revision's from run 18's. The base revision's placed figure was
+   read by its own checks, and the final revision's by the check run alone
+   on its placed block, because the final revision's own checks read only
+   the routed block. The routed figures come from the own checks and hold
+   the tree and repair buffers. The project's targets for the placed block
+   are 51% for the base and about 55% for the final revision (Slider-IOAT
+   specification, section 10.2).
 
 The hub may place either revision in the same place with the same wiring.
 Firmware tells them apart by ``IDENT``. The final revision's timing models
@@ -604,18 +664,18 @@ Figure                                               How it rests on the typical
 ==================================================== =================================================================
 Setup and hold inside the block at SS and FF         Every path into or out of an SRAM, such as the lookup's read of the eight ways (clock-to-output 218 ps typical, 240 ps derated)
 Hold at the SRAM inputs                              The view's 50 ps hold at every corner
-Power and static IR drop                             68.3 of the 84.1 mW (base) and 85.3 mW (final) come from the view and the limit of 4 mW a macro
+Power and static IR drop                             68.3 of the 84.2 mW (base) and 85.3 mW (final) come from the view and the limit of 4 mW a macro
 ==================================================== =================================================================
 
 The port timing of section 4 does not rest on the view's timing arcs. The
-views of run 18 found no SRAM pin on any path from an input or to an output
-in either revision. The SRAMs' clock pins load the tree, but their arrivals
-do not all lie inside the registers' spread. With the sign-off driver at
-SS, the base revision's lie from 278.8 to 356.7 ps against the registers'
-276.6 to 351.0 ps, and the final revision's from 300.6 to 332.5 ps against
-318.1 to 390.3 ps (section 4.4). Where an end of the models' insertion delay
-is an SRAM clock pin (section 4.4), that end rests on the view's clock pin
-load.
+views of run 20 (base revision) and run 18 (final revision) found no SRAM
+pin on any path from an input or to an output. The SRAMs' clock pins load
+the tree, but their arrivals do not all lie inside the registers' spread.
+With the sign-off driver at SS, the base revision's lie from 278.8 to
+336.8 ps against the registers' 276.6 to 333.2 ps (run 20), and the final
+revision's from 300.6 to 332.5 ps against 318.1 to 390.3 ps (run 18), as
+section 4.4 gives them. Where an end of the models' insertion delay is an
+SRAM clock pin, that end rests on the view's clock pin load.
 
 11. Open items
 ==============
@@ -627,21 +687,23 @@ The items that remain open for the hub are:
   has been written or tried in a hub flow.
 - The timing models carry the late clock-to-output only, so hold at the
   block's outputs needs the early arrivals of section 4.5 or flat timing.
-- The ``clk`` skew misses the project's 60 ps in both revisions: 74.4 ps at
-  SS and 62.8 ps at FF in the base revision, wider than run 17's 67.6 and
-  61.6 ps after the ECO's SLVT clock leaf driver, and 72.1 ps at SS in the
-  final revision (section 4.4).
-- SRAM clock pins miss the project's window of 0 to 40 ps ahead of the
-  flip-flops' mean. In the base revision, lookup ways 0, 2 and 3 arrive
-  after the mean at SS (by up to 44.6 ps, way 0), and ways 0 to 3 at FF (by
-  up to 40.4 ps). In the final revision, way 7 arrives 53.7 ps ahead at SS.
-- Both revisions are signed off on run 18's build. The base revision's
-  sign-off run passed, and ``signoff run --release`` read SIGNOFF PASS with
-  30 checks passed. The final revision's sign-off run failed on two checks,
-  because files committed before run 18 no longer matched it. The rebuilt
-  check failed on the final views, which were then still run 17c's, and the
-  clock check on its pending row for clock-pin slew, under which nothing
-  failed any more (54.9 ps at TT against 60 ps). Once run 18's final views
-  were committed and the row removed, ``signoff run --release`` read
-  SIGNOFF PASS with 31 checks passed (section 8.2).
+- The base revision's SRAM clock pins (run 20) miss the project's window
+  of 0 to 40 ps ahead of the flip-flops' mean. Lookup way 0 arrives 25.4 ps
+  after the mean at SS, and ways 0 to 3 arrive 9.7 to 33.7 ps after it at
+  FF (section 4.4).
+- The final revision's ``clk`` skew is 72.1 ps at SS against 60 ps, and
+  lookup way 7's SRAM clock pin arrives 53.7 ps ahead of the mean at SS
+  (run 18). The ECO's clock balance met both in run 20, but the final
+  block was then routed again from its global route, and sign-off failed
+  on slew at FF. Fourteen pins exceeded 320 ps, the worst (``_69437_/A``)
+  at 328.2 ps, all loads of net8933, which the ``BUFx10_ASAP7_75t_L``
+  ``place8934`` drives to 122 loads. The ECO's extraction before that route
+  read 289 ps on the same pin, so the ECO did not flag the net. The balance
+  stays out of the final revision until that net is held under 320 ps
+  after the route again.
+- The final revision's hold margin is small, +4.2 ps at SS and +4.3 ps at
+  FF (run 18).
+- The final revision's rebuild without the clock balance (run 21) had not
+  finished when these notes were written and has not been judged yet
+  (section 8.2).
 - No hub-level timing, placement or IR-drop run has used these views.

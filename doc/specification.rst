@@ -528,6 +528,40 @@ arrived 30 to 45 ps early in run 14. The SDC is read again once the tree is
 built, so that the port budgets count from the mean clock arrival, and
 timing is repaired at both corners.
 
+The tree stage balances on placement estimates, with the clock wires on M5.
+On run 18's final block these missed the extracted arrivals by 7 ps (one
+standard deviation) and by up to 34 ps on one register, and not evenly: the
+large-frame entries' gated branches, in the crowded south-west corner, came
+out about 15 ps later against the other gated branches than estimated. The
+base revision therefore balances the clock again in the post-route ECO, on
+the extracted block at SS and without the SDC's derating, as the clock
+report measures it. While the flip-flops' arrivals spread over more than 50 ps, the
+latest flip-flop's clock path gets the SLVT twin of one of its buffers, the
+one nearest the register first; a swap is kept only if that register gets
+earlier and no register becomes earlier than the earliest was. Clock gates
+keep LVT. An SRAM clock pin more than 35 ps ahead of the mean then gets a
+buffer beside its driver, of the five sizes from BUFx2 to BUFx12 the one that
+lands it nearest 20 ps ahead while the paths from the macro keep 20 ps of
+setup. The driver of an SRAM clock pin less than 25 ps ahead gets its SLVT
+twin, since the leads run about 20 ps shorter at FF than at SS (run 18's
+final ways 0 to 3: 21.8 to 26.0 ps ahead at SS, 0.7 to 4.6 ps at FF). A
+swap keeps every wire. A plan that adds a cell is routed again from the
+global route, which moved run 18's final register arrivals by 0.9 ps (one
+standard deviation) and at most 7 ps, so the target of 50 ps leaves 10 ps
+for it. On run 20's base block the ECO swapped 55 clock buffers and the
+drivers of ways 0 to 3, and the plan kept every wire.
+
+The final revision's ECO leaves the balance out. In run 20 it swapped 194
+clock buffers and the drivers of ways 0 to 6, gave way 7 a BUFx6f, and met
+every clock target (clk skew 51.0 ps at SS and 45.2 ps at FF, every SRAM
+4.3 to 34.1 ps ahead of the mean). The route again from global route that
+its new cells need left net8933, which a BUFx10 drives to 122 gates, at
+328.2 ps of slew at FF against 320 ps, where the ECO's extraction had read
+289 ps, and sign-off failed. A larger driver leaves that wire-bound slew
+over 320 ps. The net must be split near its loads, or the slew checked
+after the route again, before the final revision takes the balance, and
+until then its block is run 18's.
+
 The tree is built to the targets in the table below, which
 ``make clock-report`` checks on the final block at SS and FF. The skew is
 the spread of the late arrivals over the clock's flip-flops. Sign-off keeps
@@ -548,16 +582,23 @@ insertion delay is the block's clock latency seen by the hub, and its
 spread between corners cannot be balanced by the hub's tree.
 
 =========================== =============== ====================================== ======================================
-Target                      Value           Base, run 18 (final block, SS / FF)    Final, run 18 (final block, SS / FF)
+Target                      Value           Base, run 20 (final block, SS / FF)    Final, run 18 (final block, SS / FF)
 =========================== =============== ====================================== ======================================
-clk skew, flip-flops        60 ps           74.4 / 62.8 ps (run 16: 67.6 / 61.6)   72.1 / 52.8 ps (run 17c: 78.5 / 58.1)
+clk skew, flip-flops        60 ps           56.6 / 56.9 ps (run 18: 74.4 / 62.8)   72.1 / 52.8 ps (run 17c: 78.5 / 58.1)
 ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                         29.1 / 24.2 ps
-clk mean insertion at SS    at most 360 ps  312.1 ps (187.6 ps at FF)              354.3 ps (214.0 ps at FF)
-SRAM clock lead on the mean 0 to 40 ps      -44.6 to 33.3 / -40.4 to 21.4 ps       21.8 to 53.7 / 0.7 to 28.7 ps
+clk mean insertion at SS    at most 360 ps  311.4 ps (187.3 ps at FF)              354.3 ps (214.0 ps at FF)
+SRAM clock lead on the mean 0 to 40 ps      -25.4 to 32.6 / -33.7 to 21.2 ps       21.8 to 53.7 / 0.7 to 28.7 ps
 Clock-pin slew at TT        at most 60 ps   54.0 ps                                54.9 ps (run 17c: 61.4)
 =========================== =============== ====================================== ======================================
 
-The base revision's block of run 18 is run 17c's, rebuilt exactly.
+The base revision's ways 0 to 3 are fed over 72 um of unbuffered wire from
+``clkbuf_3_7_0_clk_regs`` to the branch buffer ``clkbuf_branch_1_clk_regs``
+(34.7 ps at SS, 34.2 ps at FF). That delay does not shrink at FF as the
+register paths' cells do, so the ways fall behind the mean most at FF, and
+the SLVT twin of their drivers brought only ways 1 to 3 into the window,
+and only at SS. The ECO's swap for clock-pin slew, which runs after the
+balance, made the base's earliest leaf 6.8 ps earlier again, so its routed
+skew is 56.6 ps rather than the 49.8 ps that the balance left.
 
 10.6 Power grid
 ---------------
@@ -618,7 +659,9 @@ Slew       25% under the kit's 320 ps              extracted slew up to 25% over
 
 After routing, the ECO extracts the block as sign-off does and reads the
 flow's SDC again, so that the port budgets count from the register nearest
-the mean clock arrival on the extracted block. Every endpoint still under
+the mean clock arrival on the extracted block. It then balances the clock
+as section 10.5 describes, so that the repair sees the tree as it will be,
+and swaps cells to SLVT for setup and slew. Every endpoint still under
 1 ps of hold at either corner then gets one delay cell (HB1xp67 to HB4xp67,
 the smallest that lifts it to 1 ps while its setup keeps 20 ps), legalized
 alone. The same 1 ps holds for port paths and register paths, and covers

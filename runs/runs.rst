@@ -70,6 +70,7 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 17    41b4504      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run17_release.rst``
 17c   497b136      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run17_release.rst``
 18    464a8ac      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run18_release.rst``
+20    8ea0c29      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.7%  ``run20_release.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -88,6 +89,7 @@ F4    464a8ac      199.80    cts       +15.9     0         +13.6      n/a   52,0
 F4    464a8ac      199.80    grt       +25.6     0         +13.7      0     52,437   61.6%    n/a   ``run18_release.rst``
 F4    464a8ac      199.80    route     -6.9      -238.4    +4.0       0     52,437   61.6%    n/a   ``run18_release.rst``
 F4    464a8ac      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run18_release.rst``
+F5    8ea0c29      199.80    final     +16.0     0         +4.7       0     52,439   61.6%    7.0%  ``run20_release.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -121,6 +123,12 @@ of 464a8ac, the release run; its base rows repeat run 17c's, and F4 is its
 final revision, whose tree joins far flip-flops to a split buffer beside
 them (the route row is the ECO's extraction before the threshold swap, the
 final row sign-off's extracted timing).
+Run 20 is ``make signoff`` of both revisions from a clean clone of 8ea0c29,
+whose ECO balances the clock again on the extracted block; its rows before
+the ECO repeat run 18's. Its base row is signed off. F5 is its final
+revision, which met every clock target and failed sign-off on slew at FF
+(net8933, 328.2 ps against 320), so a2162ce takes the balance out of the
+final revision's ECO again.
 
 2. Verification runs
 ====================

@@ -9,7 +9,7 @@ slider_ioat,exceptions,8
 slider_ioat,hold_slack_ns,0.010157
 slider_ioat,max_delays_ns,1
 slider_ioat,period_ns,1
-slider_ioat,power_mw,84.066
+slider_ioat,power_mw,84.2221
 slider_ioat,setup_slack_ns,0.020532
 slider_ioat,synth_cells,42073
 slider_ioat,timed_endpoints,42822

@@ -28,74 +28,88 @@ Routed final revision of flow run 18 (below), drawn by `make picture` from
 its `6_final.odb`: SRAM macros in grey as facing pairs in both arms,
 flip-flops dark blue, clock cells orange, other cells light blue, signal
 pins red. The north-east quarter belongs to the interrupt router. The base
-revision, the same block in runs 17c and 18, is drawn in `doc/layout.png`.
+revision's placed block, the same in runs 17c to 20, is drawn in
+`doc/layout.png`.
 
-## Release 1.0
+## Release 1.0 and later runs
 
-Release 1.0 is commit 464a8ac, built by flow run 18. **Both revisions are
-signed off.** Run 18 was `make signoff THREADS=12` from a clean clone, both
-revisions from RTL to GDS with their views, sign-off and the project's own
-checks, started once and not stopped (4 h 39 min). Later commits add only its views, records and documents.
+Release 1.0 is commit 464a8ac, built by flow run 18: `make signoff
+THREADS=12` from a clean clone, both revisions from RTL to GDS with their
+views, sign-off and the project's own checks, started once and not stopped
+(4 h 39 min). `signoff run --release` read **SIGNOFF PASS** for both
+revisions (base 30 groups, final 31). Its record is `runs/run18_release.rst`.
 
-- Base: **SIGNOFF PASS** in the run (29 groups, lock and rebuilt
-  included); run 18 rebuilt run 17c's block exactly. `signoff run
-  --release` reads SIGNOFF PASS (30 groups).
-- Final: **SIGNOFF PASS** with `signoff run --release` (31 groups, frozen,
-  rebuilt and record included). In the run its sign-off failed only on the
-  views committed from run 17c's tree and on the pending row of the
-  clock-pin slew that run 18's tree cleared (61.4 ps in run 17c, 54.9 ps
-  now). Its views were then committed and the row removed.
-- The project's own checks pass except the clock report in both revisions,
-  whose misses stay open in `signoff/pending`.
+Flow run 20 was the same command from a clean clone of commit 8ea0c29,
+whose post-route ECO balances the clock again on the extracted block in
+both revisions (specification section 10.5). It ran 4 h 10 min without a
+stop (`runs/run20_release.rst`).
 
-Still open after release 1.0:
+- Base: the clk skew fell from 74.4 to 56.6 ps at SS and from 62.8 to
+  56.9 ps at FF, against 60 ps. In the run, sign-off failed only on its
+  views, committed from run 18 before the balance changed the timing
+  models. Run 20's base views were then committed, and `signoff run
+  --release` on run 20's build reads **SIGNOFF PASS** (30 groups). The
+  base revision's hand-off block is run 20's.
+- Final: the balance met every clock target (clk skew 51.0 ps at SS and
+  45.2 ps at FF, every SRAM clock pin 4.3 to 34.1 ps ahead of the mean),
+  and every own check passed. Sign-off failed on slew at FF: the route
+  again from global route, which the ECO's two new cells need, left the
+  122-load net8933 at 328.2 ps against 320 (289 ps in the ECO's extraction
+  before that route). Commit a2162ce takes the balance out of the final
+  revision's ECO, so that its block rebuilds run 18's, which release 1.0
+  signed off. Its hand-off views stay those of run 18. No run has yet
+  recorded that rebuild.
 
-- The clk skew misses the project's 60 ps in both revisions (74.4 ps base
-  and 72.1 ps final at SS). The latest final registers are far flip-flops
-  under the gated replay buffer slot clocks, which the tree stage's
-  balancing does not move.
-- The SRAM clock lead misses its window of 0 to 40 ps ahead of the
-  flip-flops' mean: base ways 0 to 3 arrive late, and final way 7 arrives
-  53.7 ps early at SS.
+Still open:
+
+- No single clean `make signoff` has yet built the present commit, whose
+  base differs from release 1.0 by the balance.
+- The base revision's SRAM clock lead misses its window of 0 to 40 ps ahead
+  of the flip-flops' mean: way 0 arrives 25.4 ps after it at SS, and ways 0
+  to 3 9.7 to 33.7 ps after it at FF. Their feed crosses 72 um of
+  unbuffered wire, whose 34 ps does not shrink at FF as the register
+  paths' cells do.
+- The final revision's block is run 18's, so its clock report still fails:
+  clk skew 72.1 ps at SS, and way 7 53.7 ps early at SS. The ECO's balance
+  meets both; it needs net8933 split near its loads, or a slew check after
+  the route again, before the final revision can take it.
 - The ECO gives the SLVT twin to the driver of any clock pin over 65 ps at
-  SS. That guard is loose: in the base revision it swapped a leaf that met
-  60 ps at TT and added 6.8 ps of skew. It was kept so that the base
-  revision rebuilds its signed-off block.
+  SS, after the balance. That guard is loose: in the base revision it sped
+  up a leaf that met 60 ps at TT and added 6.8 ps of skew.
 - The final revision's hold margin is small (+4.2 ps at SS, +4.3 ps at FF).
 
-The records are `runs/run18_release.rst` (stage times, verdicts, figures),
-`runs/run17_release.rst` (the runs before it), the rows of `runs/runs.rst`
-and `runs/signoff.csv`.
+The records are `runs/run20_release.rst`, `runs/run18_release.rst`, the rows
+of `runs/runs.rst` and `runs/signoff.csv`.
 
 ## Targets and results
 
-The table below gives run 18's figures. Its base revision's block is run
-17c's.
+The table below gives the figures of the blocks that the present commit
+builds: the base revision's from run 20, the final revision's from run 18.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps (-4.8 before the ECO, 6 swaps) | +13.7 ps (-6.9 before the ECO, 68 swaps) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +23.5, +17.2, +10.2 ps | +4.2, +10.9, +4.3 ps | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps (-4.8 before the ECO; 66 swaps, 59 of them clock buffers) | +13.7 ps (-6.9 before the ECO, 68 swaps) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +20.2, +16.7, +10.2 ps | +4.2, +10.9, +4.3 ps | sign-off |
 | Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over (one slew buffer added by the ECO) | sign-off |
 | Clock-pin slew at TT | 60 ps | 54.0 ps | 54.9 ps (run 17c: 61.4 ps, before the split join) | sign-off |
 | Hit throughput and latency | 1,000 Mtps, at most 5 cycles | 1,000 Mtps, 5 cycles | 1,000 Mtps, 5 cycles; large-frame hits 1,000 Mtps, 5 cycles | bench, sign-off |
 | Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed, 61.6% routed | `make check-floorplan` |
 | Cells | 110,000 at most (final) | 42,073 synthesized, 50,111 placed | 44,091 synthesized, 52,438 placed | sign-off |
-| SLVT share of cells | at most 28% | 4.2% placed, 4.6% routed | 6.6% placed, 6.6% routed | `make check-floorplan` |
+| SLVT share of cells | at most 28% | 4.2% placed, 4.7% routed | 6.6% placed, 6.6% routed | `make check-floorplan` |
 | Outline, pins, macros, supply | the base's | 199.80 x 199.80 um L | the base's, compared shape by shape; sign-off's frozen check passes | `make final-floorplan-check`, sign-off |
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434, all flushed | 16 chains of 696, 697 and 434, all flushed | `make scan-shift` |
 | Reset | no control output unknown after reset | 26 of 26 | 26 of 26 | `make reset-sim` |
-| Clock skew over flip-flops (specification 10.5) | 60 ps | **missed**: 74.4 ps SS, 62.8 ps FF | **missed**: 72.1 ps SS, 52.8 ps FF (run 17c: 78.5 ps SS) | `make clock-report` |
-| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | **missed**: -44.6 to 33.3 ps SS (ways 0 to 3 late) | **missed**: 21.8 to 53.7 ps SS (way 7 early) | `make clock-report` |
-| Mean clock insertion at SS | at most 360 ps | 312.1 ps | 354.3 ps | `make clock-report` |
+| Clock skew over flip-flops (specification 10.5) | 60 ps | 56.6 ps SS, 56.9 ps FF (run 18: 74.4, 62.8) | **missed**: 72.1 ps SS, 52.8 ps FF (run 20 with the balance: 51.0, 45.2) | `make clock-report` |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | **missed**: -25.4 to 32.6 ps SS (way 0 late), -33.7 to 21.2 ps FF (ways 0 to 3 late) | **missed**: 21.8 to 53.7 ps SS (way 7 early; run 20 with the balance: 24.7 to 34.1) | `make clock-report` |
+| Mean clock insertion at SS | at most 360 ps | 311.4 ps | 354.3 ps | `make clock-report` |
 | Line and branch coverage | 90% | 99.37%, 98.53% | 99.41%, 98.60% | sign-off |
 | Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 27 of 30 (2 proved equivalent), 18 of 20 | sign-off |
 | Global route overflow | 0 | 0 | 0 | flow |
-| Detailed route | no violation | 0 after 10 iterations, 1 h 3 min on 12 threads | 0 after the ECO's route from global route, 8 iterations, 1 h 12 min on 12 threads, 23.9 GB | flow |
+| Detailed route | no violation | 0, 58 min on 12 threads, 24.0 GB | 0 after the ECO's route from global route, 8 iterations, 1 h 12 min on 12 threads, 23.9 GB | flow |
 | Routing, DRC, LVS | sign-off | pass | pass | sign-off |
 | IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | VDD 0.98%, VSS 1.01% | sign-off |
-| Power | n/a | 84.1 mW | 85.3 mW | sign-off |
-| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 | pass, 4 of 4 (after the views of run 18 were committed) | sign-off |
+| Power | n/a | 84.2 mW | 85.3 mW | sign-off |
+| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (after run 20's views were committed) | pass, 4 of 4 (views of run 18) | sign-off |
 | CI time (`make -j 8 -k test`) | 20 minutes | 9 min 29 s (3717426), 7 min 20 s (0df810d) | | CI script in a clean clone |
 
 ## Using the repository
@@ -118,7 +132,7 @@ brought beside a fresh checkout is used as it stands.
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
-| `make eco` | The post-route ECO on the extracted block: threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 65 ps at SS, a delay cell on any endpoint under 1 ps of hold and a BUFx12f beside the driver of a net still over its slew limit. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
+| `make eco` | The post-route ECO on the extracted block: in the base revision the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, the SLVT twin for the driver of one less than 25 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 65 ps at SS, a delay cell on any endpoint under 1 ps of hold and a BUFx12f beside the driver of a net still over its slew limit. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
 | `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. The final revision's detailed route starts only once the base's route and ECO route have ended, so that two routes of about 23 GB never run together. Each run's figures go to `runs/signoff.csv` under its configuration's name |
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |

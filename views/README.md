@@ -5,16 +5,16 @@ README.md : hand-off views of both revisions
 # Hand-off views
 
 The files in `base/` and `final/` are generated files. `make views` wrote
-those in `base/` in flow run 17c (`make signoff` of commit 497b136, resumed
-on the build folder of run 17, a clean clone of commit 41b4504), and flow
-run 18 (`make signoff` from a clean clone of commit 464a8ac) wrote the same
-files again. It wrote those in `final/` in run 18. Each comes from its
-revision's routed block, with `abstract.tcl` for the abstract LEF and `timing_view.tcl`
-for the SS, TT and FF Liberty models, one corner a session. They are
-committed unchanged, and each revision's sign-off configuration holds them
-equal to the views that every later `make signoff` builds (LEF exactly,
-Liberty within 1% or 0.5 ps). Rebuild them with `make views` and `make views
-VIEWS_REVISION=final`, and copy them here only from a `make signoff` run.
+those in `base/` in flow run 20 (`make signoff` from a clean clone of commit
+8ea0c29, whose ECO balances the base revision's clock again), and those in
+`final/` in flow run 18 (`make signoff` from a clean clone of commit
+464a8ac, release 1.0). Each comes from its revision's routed block, with
+`abstract.tcl` for the abstract LEF and `timing_view.tcl` for the SS, TT and
+FF Liberty models, one corner a session. They are committed unchanged, and
+each revision's sign-off configuration holds them equal to the views that
+every later `make signoff` builds (LEF exactly, Liberty within 1% or 0.5
+ps). Rebuild them with `make views` and `make views VIEWS_REVISION=final`,
+and copy them here only from a `make signoff` run.
 
 The GDS, netlist, SPEF and SDC views are built under `build/views/` and
 are not committed. The Slider-IOAT integration notes, section 8, describe
