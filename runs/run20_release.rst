@@ -207,8 +207,8 @@ runs 17c and 18, so the routed skew is 56.6 ps rather than the balance's
 - The ECO's clock-pin slew swap still runs after the balance and undid
   6.8 ps of it in the base.
 - The final revision of run 20 is not the hand-off block: it failed
-  sign-off on slew at FF (section 4). Its rebuild without the balance, on
-  run 20's build, is recorded in ``runs/runs.rst`` as run 21.
+  sign-off on slew at FF (section 4). Its rebuild without the balance is
+  run 21 (section 8).
 - ``make test-views-check`` did not run on run 20's views.
 - The final revision's mutant run caught 28 of 30 in run 20 (3 proved
   equivalent), as in run 17c, against 27 of 30 in run 18 on the same RTL
@@ -216,3 +216,25 @@ runs 17c and 18, so the routed skew is 56.6 ps rather than the balance's
   (``ioat_walk_engine.sv`` line 316, ``level_q == LEVEL_FRAME`` stuck at 1)
   left an empty log under sign-off's 20-second CPU limit, so it counted as
   survived; in run 17c it was proved equivalent. The bench was not changed.
+
+8. Run 21
+=========
+
+Run 21 is ``make signoff-final THREADS=12`` of commit a2162ce on run 20's
+build, started at 11:08:37. The stamps redid the final revision's ECO alone
+and what follows it. The ECO planned the same 70 threshold swaps and one
+slew buffer as run 18, the route again from global route read 23,715
+markers after its first iteration as run 18 did and 0 after the last, and
+every figure that sign-off records in ``runs/signoff.csv`` came out as in
+run 18. The rebuilt check found the four committed final views equal to
+the rebuilt ones. Sign-off in the run read::
+
+    SIGNOFF PASS slider_ioat_final: 30 passed; not applicable: antenna, levels, faults, record
+
+``signoff run --release`` of the final configuration on that build, from
+the same clone, was started after run 21 and was cut off when the machine
+stopped. It gave no verdict, and the build went with the machine.
+
+The own checks of the final revision read as in run 18: the clock report
+fails on clk skew (72.1 ps at SS) and on way 7's SRAM lead (53.7 ps ahead
+at SS), both listed in ``signoff/pending``, and the rest pass.

@@ -90,6 +90,7 @@ F4    464a8ac      199.80    grt       +25.6     0         +13.7      0     52,4
 F4    464a8ac      199.80    route     -6.9      -238.4    +4.0       0     52,437   61.6%    n/a   ``run18_release.rst``
 F4    464a8ac      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run18_release.rst``
 F5    8ea0c29      199.80    final     +16.0     0         +4.7       0     52,439   61.6%    7.0%  ``run20_release.rst``
+F6    a2162ce      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run20_release.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -128,7 +129,9 @@ whose ECO balances the clock again on the extracted block; its rows before
 the ECO repeat run 18's. Its base row is signed off. F5 is its final
 revision, which met every clock target and failed sign-off on slew at FF
 (net8933, 328.2 ps against 320), so a2162ce takes the balance out of the
-final revision's ECO again.
+final revision's ECO again. F6 (run 21) is ``make signoff-final`` of
+a2162ce on run 20's build, which redid the final revision's ECO without the
+balance and rebuilt run 18's final block (F4) exactly.
 
 2. Verification runs
 ====================

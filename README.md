@@ -57,8 +57,12 @@ stop (`runs/run20_release.rst`).
   122-load net8933 at 328.2 ps against 320 (289 ps in the ECO's extraction
   before that route). Commit a2162ce takes the balance out of the final
   revision's ECO, so that its block rebuilds run 18's, which release 1.0
-  signed off. Its hand-off views stay those of run 18. No run has yet
-  recorded that rebuild.
+  signed off. Run 21, `make signoff-final` of a2162ce on run 20's build,
+  rebuilt it: every figure that sign-off records equalled run 18's, its
+  four views equalled the committed ones, and sign-off read **SIGNOFF
+  PASS** in the run (30 groups). Its `signoff run --release` was cut off
+  when the machine stopped, and gave no verdict.
+  Its hand-off views stay those of run 18.
 
 Still open:
 
@@ -110,7 +114,7 @@ builds: the base revision's from run 20, the final revision's from run 18.
 | IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | VDD 0.98%, VSS 1.01% | sign-off |
 | Power | n/a | 84.2 mW | 85.3 mW | sign-off |
 | Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (after run 20's views were committed) | pass, 4 of 4 (views of run 18) | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 9 min 29 s (3717426), 7 min 20 s (0df810d) | | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 10 min 56 s (a4b09e6, beside a detailed route), 9 min 29 s (3717426) | | CI script in a clean clone |
 
 ## Using the repository
 
