@@ -609,6 +609,12 @@ found the four committed final views equal to the rebuilt ones, and
 ``signoff run --release`` on its build was cut off when the machine
 stopped and gave no verdict.
 
+Release 1.1 is run 22, ``make signoff`` of commit fe54c4c from a clean
+clone. It rebuilt both blocks with every sign-off figure equal to those
+above, its rebuilt check found the committed views of both revisions
+equal to the rebuilt ones, and ``signoff run --release`` on its build read
+SIGNOFF PASS for both revisions (base 30 checks passed, final 31).
+
 9. Revisions
 ============
 

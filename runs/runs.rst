@@ -71,6 +71,7 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 17c   497b136      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run17_release.rst``
 18    464a8ac      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run18_release.rst``
 20    8ea0c29      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.7%  ``run20_release.rst``
+22    fe54c4c      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.7%  ``run22_release.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -91,6 +92,7 @@ F4    464a8ac      199.80    route     -6.9      -238.4    +4.0       0     52,4
 F4    464a8ac      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run18_release.rst``
 F5    8ea0c29      199.80    final     +16.0     0         +4.7       0     52,439   61.6%    7.0%  ``run20_release.rst``
 F6    a2162ce      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run20_release.rst``
+F7    fe54c4c      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run22_release.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -132,6 +134,10 @@ revision, which met every clock target and failed sign-off on slew at FF
 final revision's ECO again. F6 (run 21) is ``make signoff-final`` of
 a2162ce on run 20's build, which redid the final revision's ECO without the
 balance and rebuilt run 18's final block (F4) exactly.
+Run 22 is ``make signoff`` of both revisions from a clean clone of
+fe54c4c, release 1.1, on a machine that had not built the project before.
+Its base row repeats run 20's and its final row (F7) run 18's (F4), every
+sign-off figure equal.
 
 2. Verification runs
 ====================

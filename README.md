@@ -31,64 +31,56 @@ pins red. The north-east quarter belongs to the interrupt router. The base
 revision's placed block, the same in runs 17c to 20, is drawn in
 `doc/layout.png`.
 
-## Release 1.0 and later runs
+## Release 1.1
 
-Release 1.0 is commit 464a8ac, built by flow run 18: `make signoff
-THREADS=12` from a clean clone, both revisions from RTL to GDS with their
-views, sign-off and the project's own checks, started once and not stopped
-(4 h 39 min). `signoff run --release` read **SIGNOFF PASS** for both
-revisions (base 30 groups, final 31). Its record is `runs/run18_release.rst`.
+Release 1.1 is commit fe54c4c, built by flow run 22: `make signoff
+THREADS=12` from a clean clone on a machine that had not built the project
+before, both revisions from RTL to GDS with their views, sign-off and the
+project's own checks, started once and not stopped (4 h 6 min, exit status
+2 from the own clock report). Sign-off read **SIGNOFF PASS** for both
+revisions in the run (base 29 groups, final 30), and `signoff run
+--release` on its build read **SIGNOFF PASS** for both
+(base 30 groups, final 31). Every figure that sign-off
+records equalled the committed `runs/signoff.csv`, and the rebuilt check
+found the committed views of both revisions equal to the rebuilt ones. Its
+record is `runs/run22_release.rst`.
 
-Flow run 20 was the same command from a clean clone of commit 8ea0c29,
-whose post-route ECO balances the clock again on the extracted block in
-both revisions (specification section 10.5). It ran 4 h 10 min without a
-stop (`runs/run20_release.rst`).
+- Base: the post-route ECO balances the clock again on the extracted block
+  (specification section 10.5), so clk skew is 56.6 ps at SS and 56.9 ps
+  at FF against 60 ps (release 1.0: 74.4 and 62.8 ps).
+- Final: the ECO leaves the balance out, and the block is release 1.0's
+  (run 18's) again, figure for figure.
 
-- Base: the clk skew fell from 74.4 to 56.6 ps at SS and from 62.8 to
-  56.9 ps at FF, against 60 ps. In the run, sign-off failed only on its
-  views, committed from run 18 before the balance changed the timing
-  models. Run 20's base views were then committed, and `signoff run
-  --release` on run 20's build reads **SIGNOFF PASS** (30 groups). The
-  base revision's hand-off block is run 20's.
-- Final: the balance met every clock target (clk skew 51.0 ps at SS and
-  45.2 ps at FF, every SRAM clock pin 4.3 to 34.1 ps ahead of the mean),
-  and every own check passed. Sign-off failed on slew at FF: the route
-  again from global route, which the ECO's two new cells need, left the
-  122-load net8933 at 328.2 ps against 320 (289 ps in the ECO's extraction
-  before that route). Commit a2162ce takes the balance out of the final
-  revision's ECO, so that its block rebuilds run 18's, which release 1.0
-  signed off. Run 21, `make signoff-final` of a2162ce on run 20's build,
-  rebuilt it: every figure that sign-off records equalled run 18's, its
-  four views equalled the committed ones, and sign-off read **SIGNOFF
-  PASS** in the run (30 groups). Its `signoff run --release` was cut off
-  when the machine stopped, and gave no verdict.
-  Its hand-off views stay those of run 18.
+Release 1.0 was commit 464a8ac, built by flow run 18 in 4 h 39 min, with
+`signoff run --release` reading SIGNOFF PASS for both revisions
+(`runs/run18_release.rst`). Runs 20 and 21 built release 1.1's blocks in
+two steps (`runs/run20_release.rst`).
 
-Still open:
+Still open in release 1.1:
 
-- No single clean `make signoff` has yet built the present commit, whose
-  base differs from release 1.0 by the balance.
 - The base revision's SRAM clock lead misses its window of 0 to 40 ps ahead
   of the flip-flops' mean: way 0 arrives 25.4 ps after it at SS, and ways 0
-  to 3 9.7 to 33.7 ps after it at FF. Their feed crosses 72 um of
-  unbuffered wire, whose 34 ps does not shrink at FF as the register
-  paths' cells do.
-- The final revision's block is run 18's, so its clock report still fails:
-  clk skew 72.1 ps at SS, and way 7 53.7 ps early at SS. The ECO's balance
-  meets both; it needs net8933 split near its loads, or a slew check after
-  the route again, before the final revision can take it.
+  to 3 9.7 to 33.7 ps after it at FF. Their feed net carries 197 um of wire
+  to eight loads, and way 0 hangs 72 um further on behind a branch buffer;
+  that wire's delay does not shrink at FF as the register paths' cells do.
+  Two attempts.
+- The final revision's clk skew is 72.1 ps at SS, and way 7 arrives 53.7 ps
+  ahead of the mean at SS. The ECO's balance meets both (run 20), but the
+  route again that its new cells need left the 122-load net8933 over its
+  slew limit at FF.
 - The ECO gives the SLVT twin to the driver of any clock pin over 65 ps at
   SS, after the balance. That guard is loose: in the base revision it sped
   up a leaf that met 60 ps at TT and added 6.8 ps of skew.
 - The final revision's hold margin is small (+4.2 ps at SS, +4.3 ps at FF).
 
-The records are `runs/run20_release.rst`, `runs/run18_release.rst`, the rows
-of `runs/runs.rst` and `runs/signoff.csv`.
+The records are `runs/run22_release.rst`, `runs/run20_release.rst`,
+`runs/run18_release.rst`, the rows of `runs/runs.rst` and
+`runs/signoff.csv`.
 
 ## Targets and results
 
-The table below gives the figures of the blocks that the present commit
-builds: the base revision's from run 20, the final revision's from run 18.
+The table below gives the figures of release 1.1 (run 22). Its base block
+equals run 20's and its final block run 18's, figure for figure.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
