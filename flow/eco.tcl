@@ -427,6 +427,13 @@ foreach pin $short_endpoints {
     }
 }
 utl::info FLW 997 "ECO: [llength $delays] delay cells planned for hold"
+
+# Wide nets near their slew limit are split near their loads
+# (eco_split.tcl, where ECO_SLEW_SPLIT is set)
+set splits {}
+if {[info exists ::env(ECO_SLEW_SPLIT)] && $::env(ECO_SLEW_SPLIT) ne ""} {
+    source [file join $::env(DESIGN_DIR) eco_split.tcl]
+}
 eco_summary "planned" 5_4_eco_plan
 
 # ------------------------------------------------------------------------
@@ -446,8 +453,11 @@ foreach entry $slew_buffers {
 foreach entry $clock_buffers {
     puts $plan [list clock {*}[lrange $entry 0 2]]
 }
+foreach entry $splits {
+    puts $plan [list split {*}$entry]
+}
 close $plan
-utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps, [llength $delays] delay cells, [llength $slew_buffers] slew buffers and [llength $clock_buffers] SRAM clock buffers written to the plan"
+utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps, [llength $delays] delay cells, [llength $slew_buffers] slew buffers, [llength $clock_buffers] SRAM clock buffers and [llength $splits] split nets written to the plan"
 
 # The final report counts port budgets from the same reference register
 write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]

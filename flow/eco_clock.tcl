@@ -2,8 +2,8 @@
 # eco_clock.tcl : clk skew and SRAM clock lead on the extracted block
 # ------------------------------------------------------------------------
 
-# Sourced by eco.tcl where ECO_CLOCK_SKEW is set (flow.mk sets it for the
-# base revision only). The tree stage balances the tree on placement estimates,
+# Sourced by eco.tcl where ECO_CLOCK_SKEW is set (ECO_CLOCK_ARGS of
+# flow.mk, for both revisions). The tree stage balances the tree on placement estimates,
 # which differ from the extracted block's arrivals by 7 ps (one standard
 # deviation) and by up to 34 ps on one register. Run 18 read 74.4 ps of clk
 # skew at SS on the base's routed block and 72.1 ps on the final

@@ -18,6 +18,7 @@ set swaps  {}
 set delays {}
 set slews  {}
 set clocks {}
+set splits {}
 set plan [open [file join $::env(RESULTS_DIR) 5_4_eco_plan.tcl]]
 foreach line [split [read $plan] "\n"] {
     if {$line eq ""} continue
@@ -26,11 +27,12 @@ foreach line [split [read $plan] "\n"] {
         delay   { lappend delays [lrange $line 1 end] }
         slew    { lappend slews  [lrange $line 1 end] }
         clock   { lappend clocks [lrange $line 1 end] }
+        split   { lappend splits [lrange $line 1 end] }
         default { utl::error FLW 1001 "Unknown plan line: $line" }
     }
 }
 close $plan
-set new_cells [expr {[llength $delays] + [llength $slews] + [llength $clocks]}]
+set new_cells [expr {[llength $delays] + [llength $slews] + [llength $clocks] + [llength $splits]}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$new_cells} {
@@ -198,6 +200,47 @@ foreach entry $clocks {
     }
     incr index
 }
+# A split net's loads go in groups to a buffer at each group's centre
+# (eco_split.tcl)
+set index 0
+foreach entry $splits {
+    lassign $entry name mterm cell groups
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 1035 "Plan names no such split driver: $name" }
+    set net [[$inst findITerm $mterm] getNet]
+    foreach group $groups {
+        lassign $group x y pin_names
+        set loads {}
+        foreach pin_name $pin_names {
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin] != 1} {
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+            }
+            if {[llength $pin] != 1} {
+                utl::error FLW 1036 "ECO: the split load $pin_name matches [llength $pin] pins"
+            }
+            if {[[sta::sta_to_db_pin $pin] getNet] ne $net} {
+                utl::error FLW 1037 "ECO: the split load $pin_name is no longer on [$net getName]"
+            }
+            lappend loads $pin
+        }
+        insert_buffer -load_pins $loads -buffer_cell $cell \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name split_eco_$index -net_name net_split_eco_$index
+        set buffer ""
+        set load_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        foreach net_pin [$load_net getITerms] {
+            if {[$net_pin isOutputSignal]} { set buffer [$net_pin getInst] }
+        }
+        if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
+            utl::error FLW 1038 "ECO: no $cell drives the split loads of [$net getName] after insert_buffer"
+        }
+        foreach buffer_pin [$buffer getITerms] {
+            if {[$buffer_pin getSigType] eq "SIGNAL" && [$buffer_pin getNet] ne "NULL"} { lappend touched [$buffer_pin getNet] }
+        }
+        incr index
+    }
+}
 detailed_placement
 
 foreach inst [$block getInsts] {
@@ -237,5 +280,5 @@ foreach net [$block getNets] {
 if {[llength $unwired]} {
     utl::error FLW 994 "ECO: [llength $unwired] nets without wires after the route, first [lindex $unwired 0]"
 }
-utl::info FLW 1005 "ECO: [llength $delays] delay cells, [llength $slews] slew buffers and [llength $clocks] SRAM clock buffers placed, the block routed again, [wired_nets $block] nets with wires"
+utl::info FLW 1005 "ECO: [llength $delays] delay cells, [llength $slews] slew buffers, [llength $clocks] SRAM clock buffers and the buffers of [llength $splits] split nets placed, the block routed again, [wired_nets $block] nets with wires"
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]

@@ -105,14 +105,17 @@ $(FINAL_FLOW_ROUTE): | $(ECO_ODB)
 # The base's post-route repair, plan and then its application to a fresh
 # copy of the routed block. The database is written last.
 #
-# The final revision's ECO leaves the clock balance of flow.mk out. In run 20
-# it took the final block's clk skew from 71.3 to 51.0 ps at SS and every
-# SRAM into its window, but the route again from global route that its
-# clock buffer and slew buffer need left net8933 (a BUFx10 driving 122
+# The final revision's ECO balances the clock as the base's does
+# (ECO_CLOCK_ARGS of flow.mk), and splits every net of 16 loads or more
+# whose slew exceeds 85% of the limit (eco_split.tcl). In run 20 the
+# balance took the final block's clk skew from 71.3 to 51.0 ps at SS and
+# every SRAM into its window, but the route again from global route that
+# its clock buffer and slew buffer need left net8933 (a BUFx10 driving 122
 # loads) at 328.2 ps of slew at FF against 320, where the ECO's extraction
-# before that route had read 289 ps. The final block is to rebuild run 18's.
-FINAL_ECO_ARGS :=
-$(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_clock.tcl \
+# before that route had read 289 ps (+13%; run 18: 312.1 ps after the
+# same route). 85% of 320 ps is 272 ps, below 289.
+FINAL_ECO_ARGS := $(ECO_CLOCK_ARGS) ECO_SLEW_SPLIT=0.85 ECO_SPLIT_FANOUT=16
+$(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_clock.tcl flow/eco_split.tcl \
 		flow/eco_route.tcl flow/stage_summary.tcl $(FLOW_SDC) $(FINAL_FLOW_CONFIG),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES \
 		FINAL_ECO_ARGS)
 	rm -f $@

@@ -173,9 +173,11 @@ $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 # extracted arrivals by 7 ps (one standard deviation) and up to 34 ps. The
 # target leaves 10 ps for a route again from global route, which moved the
 # final revision's register arrivals in run 18 by at most 7 ps. The final
-# revision leaves the balance out (final.mk).
+# revision's ECO adds a split of wide nets near their slew limit
+# (final.mk).
 ECO_CLOCK_ARGS := ECO_CLOCK_SKEW=50 ECO_SRAM_LEAD=20
-$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/stage_summary.tcl \
+$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.tcl flow/eco_split.tcl flow/eco_route.tcl \
+		flow/stage_summary.tcl \
 		$(FLOW_SDC),$(FLOW_VARIABLES) ECO_CLOCK_ARGS)
 	rm -f $@
 	$(ORFS) $(ECO_CLOCK_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
