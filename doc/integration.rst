@@ -36,14 +36,20 @@ ECO swapped 55 clock buffers and the drivers of lookup ways 0 to 3 to SLVT,
 66 threshold swaps in all with no new cell, so its placement, clock tree
 and routed wires are those of run 18.
 
-The final revision's figures come from run 18, whose final block was signed
-off for release 1.0. The final revision's ECO runs without the clock balance
-and keeps run 18's behaviour (Slider-IOAT specification, section 10.5), so
-run 18's final block is the one that the repository builds. In run 20 the
-final revision still took the balance. That block met every clock target,
-with a ``clk`` skew of 51.0 ps at SS and 45.2 ps at FF and every SRAM clock
-pin in its window, but it failed sign-off on slew at FF (section 11) and is
-not the block handed to the hub.
+The final revision's hand-off block and its committed LEF and Liberty
+views come from run 23 (``make signoff-final`` of commit bee72ec on run
+22's build). Its ECO balances the clock as the base's does and splits five
+wide nets near their slew limit (Slider-IOAT specification, sections 10.5
+and 11); every step before the ECO is run 18's, which release 1.1 (run 22)
+rebuilt. Run 23's block met every clock target, with a ``clk`` skew of
+50.5 ps at SS and 44.8 ps at FF and every SRAM clock pin 4.5 to 34.5 ps
+ahead of the mean, and ``signoff run --release`` on it read
+SIGNOFF PASS with 31 checks passed, the rebuilt check 4 of 4 once its views were committed. Its ECO cost setup and hold margin: +9.1 ps of setup at SS,
+and hold +9.7, +9.7 and +3.2 ps at SS, TT and FF, against run 18's
++13.7 ps and +4.2, +10.9 and +4.3 ps. The clock tables of section 4.4
+give run 23's figures. The other final-revision figures in these notes
+name run 18, whose block differs from run 23's only in the ECO, and were
+not measured again on run 23's block.
 
 Each table names the run that each revision's figures come from. Where the
 text compares the two revisions, it compares the base revision of run 20
@@ -300,23 +306,23 @@ Clock        Revision SS     TT     FF
 The sign-off SDC drives every input, the clock pins included, with a
 ``BUFx4_ASAP7_75t_L``, which makes the tree later. The late arrivals with
 that driver are given in the table below (ps, ``make clock-report`` on the
-base revision's final block of run 20 and the final revision's of run 18).
+base revision's final block of run 20 and the final revision's of run 23).
 
 ========================================== ======== ======================= =======================
 Figure                                     Revision SS                      FF
 ========================================== ======== ======================= =======================
 ``clk`` registers, min / mean / max        base     276.6 / 311.4 / 333.2   167.6 / 187.3 / 224.4
-``clk`` registers, min / mean / max        final    318.1 / 354.3 / 390.3   188.1 / 214.0 / 240.9
+``clk`` registers, min / mean / max        final    317.8 / 350.5 / 368.3   187.8 / 212.6 / 232.6
 ``clk`` SRAM clock pins                    base     278.8 to 336.8          166.1 to 221.1
-``clk`` SRAM clock pins                    final    300.6 to 332.5          185.3 to 213.3
+``clk`` SRAM clock pins                    final    315.9 to 325.1          193.4 to 208.1
 ``ring_clk`` registers, min / mean / max   base     196.0 / 203.3 / 228.6   111.9 / 118.6 / 138.2
-``ring_clk`` registers, min / mean / max   final    190.2 / 196.6 / 219.4   109.5 / 114.8 / 133.6
+``ring_clk`` registers, min / mean / max   final    190.2 / 196.5 / 219.2   109.5 / 114.8 / 133.6
 ========================================== ======== ======================= =======================
 
 The base revision's ``clk`` skew (run 20) is within the project's own
 target of 60 ps, at 56.6 ps at SS and 56.9 ps at FF. The final revision's
-(run 18) is 72.1 ps at SS, above the target, and 52.8 ps at FF. Its mean
-insertion at SS, 354.3 ps, is within the project's limit of 360 ps.
+(run 23) is 50.5 ps at SS and 44.8 ps at FF (run 18: 72.1 and 52.8 ps). Its
+mean insertion at SS, 350.5 ps, is within the project's limit of 360 ps.
 
 In run 18 the base revision read 74.4 ps at SS and 62.8 ps at FF. Its ECO
 had given the clock leaf driver ``clkbuf_leaf_5_clk`` its SLVT twin for
@@ -330,18 +336,18 @@ moved from 351.0 to 333.2 ps at SS. The balance measured 283.4 to 333.2 ps
 twins, which brought ways 1 to 3 into the SRAM window at SS, while way 0
 still arrives after the flip-flops' mean (section 11).
 
-The final revision's block of run 18 has no clock balance in its ECO. Its
-earliest register arrives at 318.1 ps at SS and its latest, in a gated slot
-of the replay buffer, at 390.3 ps. The SRAM clock pin of lookup way 7
-arrives 53.7 ps ahead of the flip-flops' mean at SS, outside the window,
-and every SRAM clock pin lies inside the window at FF. The misses of both
-revisions are listed in ``signoff/pending``.
+The final revision's block of run 18 had no clock balance in its ECO: its
+latest register, in a gated slot of the replay buffer, arrived at 390.3 ps
+at SS, and the SRAM clock pin of lookup way 7 53.7 ps ahead of the mean.
+In run 23 the ECO gave 194 clock buffers and the drivers of ways 0 to 6
+their SLVT twins and way 7 a BUFx6f beside its driver, and every SRAM
+clock pin of the final revision lies inside the window at SS and FF. The
+base revision's miss is listed in ``signoff/pending``.
 
 Sign-off's port skew and clock-pin slew checks pass on both revisions. The
 worst clock-pin slew at TT is 54.0 ps in the base revision (run 20), at
-``u_table_walker.g_engine[9].u_engine.request_tag[0]``, and 54.9 ps in the
-final revision (run 18), at ``u_lookup.u_replay_buffer.g_slot[6].stored[49]``,
-against 60 ps.
+``u_table_walker.g_engine[9].u_engine.request_tag[0]``, and 59.7 ps in the
+final revision (run 23; run 18: 54.9 ps), against 60 ps.
 
 4.5 Model against the block
 ---------------------------
@@ -698,16 +704,8 @@ The items that remain open for the hub are:
   of 0 to 40 ps ahead of the flip-flops' mean. Lookup way 0 arrives 25.4 ps
   after the mean at SS, and ways 0 to 3 arrive 9.7 to 33.7 ps after it at
   FF (section 4.4).
-- The final revision's ``clk`` skew is 72.1 ps at SS against 60 ps, and
-  lookup way 7's SRAM clock pin arrives 53.7 ps ahead of the mean at SS
-  (run 18). The ECO's clock balance met both in run 20, but the final
-  block was then routed again from its global route, and sign-off failed
-  on slew at FF. Fourteen pins exceeded 320 ps, the worst (``_69437_/A``)
-  at 328.2 ps, all loads of net8933, which the ``BUFx10_ASAP7_75t_L``
-  ``place8934`` drives to 122 loads. The ECO's extraction before that route
-  read 289 ps on the same pin, so the ECO did not flag the net. The balance
-  stays out of the final revision until that net is held under 320 ps
-  after the route again.
-- The final revision's hold margin is small, +4.2 ps at SS and +4.3 ps at
-  FF (run 18).
+- The final revision's hold margin is small, +3.2 ps at FF (run 23), and
+  its worst clock-pin slew at TT, 59.7 ps, lies 0.3 ps under the limit.
+- The final revision's block of run 23 has not been built by a single
+  clean ``make signoff``; release 1.1 holds run 18's final block.
 - No hub-level timing, placement or IR-drop run has used these views.

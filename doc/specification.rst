@@ -551,16 +551,17 @@ standard deviation) and at most 7 ps, so the target of 50 ps leaves 10 ps
 for it. On run 20's base block the ECO swapped 55 clock buffers and the
 drivers of ways 0 to 3, and the plan kept every wire.
 
-The final revision's ECO leaves the balance out. In run 20 it swapped 194
-clock buffers and the drivers of ways 0 to 6, gave way 7 a BUFx6f, and met
-every clock target (clk skew 51.0 ps at SS and 45.2 ps at FF, every SRAM
-4.3 to 34.1 ps ahead of the mean). The route again from global route that
-its new cells need left net8933, which a BUFx10 drives to 122 gates, at
-328.2 ps of slew at FF against 320 ps, where the ECO's extraction had read
-289 ps, and sign-off failed. A larger driver leaves that wire-bound slew
-over 320 ps. The net must be split near its loads, or the slew checked
-after the route again, before the final revision takes the balance, and
-until then its block is run 18's.
+The final revision's ECO balances the clock in the same way, and splits
+the wide nets that a route again could push over their slew limit (section
+11). In run 20, without the split, the balance swapped 194 clock buffers
+and the drivers of ways 0 to 6, gave way 7 a BUFx6f, and met every clock
+target, but the route again from global route that its new cells need
+left net8933, which a BUFx10 drives to 122 gates, at 328.2 ps of slew at
+FF against 320 ps, where the ECO's extraction had read 289 ps, and
+sign-off failed. In run 23 the same balance with the split met every
+clock target on the routed block (clk skew 50.5 ps at SS and 44.8 ps at
+FF, every SRAM clock pin 4.5 to 34.5 ps ahead of the mean) and passed
+sign-off's slew checks.
 
 The tree is built to the targets in the table below, which
 ``make clock-report`` checks on the final block at SS and FF. The skew is
@@ -582,13 +583,13 @@ insertion delay is the block's clock latency seen by the hub, and its
 spread between corners cannot be balanced by the hub's tree.
 
 =========================== =============== ====================================== ======================================
-Target                      Value           Base, run 20 (final block, SS / FF)    Final, run 18 (final block, SS / FF)
+Target                      Value           Base, run 20 (final block, SS / FF)    Final, run 23 (final block, SS / FF)
 =========================== =============== ====================================== ======================================
-clk skew, flip-flops        60 ps           56.6 / 56.9 ps (run 18: 74.4 / 62.8)   72.1 / 52.8 ps (run 17c: 78.5 / 58.1)
-ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                         29.1 / 24.2 ps
-clk mean insertion at SS    at most 360 ps  311.4 ps (187.3 ps at FF)              354.3 ps (214.0 ps at FF)
-SRAM clock lead on the mean 0 to 40 ps      -25.4 to 32.6 / -33.7 to 21.2 ps       21.8 to 53.7 / 0.7 to 28.7 ps
-Clock-pin slew at TT        at most 60 ps   54.0 ps                                54.9 ps (run 17c: 61.4)
+clk skew, flip-flops        60 ps           56.6 / 56.9 ps (run 18: 74.4 / 62.8)   50.5 / 44.8 ps (run 18: 72.1 / 52.8)
+ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                         29.0 / 24.1 ps
+clk mean insertion at SS    at most 360 ps  311.4 ps (187.3 ps at FF)              350.5 ps (212.6 ps at FF)
+SRAM clock lead on the mean 0 to 40 ps      -25.4 to 32.6 / -33.7 to 21.2 ps       25.4 to 34.5 / 4.5 to 19.2 ps
+Clock-pin slew at TT        at most 60 ps   54.0 ps                                59.7 ps (run 18: 54.9)
 =========================== =============== ====================================== ======================================
 
 The base revision's ways 0 to 3 are fed over 72 um of unbuffered wire from
@@ -676,7 +677,16 @@ Slew is repaired before routing with the margin in the table above. A net
 still over the kit's 320 ps after the threshold swap, whose driver has no
 faster twin, gets a BUFx12f beside its driver that takes every load. The
 final revision's run 17 left two: a BUFx6f driving 98 gates over 35 um
-(337 ps at FF) and a scan flip-flop driving 58 um of wire. Flip-flops,
+(337 ps at FF) and a scan flip-flop driving 58 um of wire. In the final
+revision every signal net of 16 loads or more whose slew in the ECO's
+extraction exceeds 85% of the limit (272 ps) is also split: its loads,
+sorted along the longer side of their bounding box, go in two or more
+groups of at most 32 to a BUFx6f at each group's centre, which the
+legalizer moves into the nearest gap. The route again from global route
+lengthened net8933 from 289 to 328 ps in run 20, by 13%, and 85% of the
+limit lies below that. A split that leaves a path through the net under
+the 20 ps setup margin is taken out again. In run 23 five nets were split
+(net8933 into four groups), and the block met every slew limit. Flip-flops,
 latches and clock gates keep LVT in every swap. The driver of any register
 clock pin over 65 ps at SS also gets its SLVT twin, because the flow times
 SS and FF only and sign-off holds clock pins to 60 ps at TT; the walker

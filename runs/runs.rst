@@ -93,6 +93,7 @@ F4    464a8ac      199.80    final     +13.7     0         +4.2       0     52,4
 F5    8ea0c29      199.80    final     +16.0     0         +4.7       0     52,439   61.6%    7.0%  ``run20_release.rst``
 F6    a2162ce      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run20_release.rst``
 F7    fe54c4c      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run22_release.rst``
+F8    bee72ec      199.80    final     +9.1      0         +3.2       0     52,455   61.6%    7.0%  ``run23_final_balance.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -138,6 +139,9 @@ Run 22 is ``make signoff`` of both revisions from a clean clone of
 fe54c4c, release 1.1, on a machine that had not built the project before.
 Its base row repeats run 20's and its final row (F7) run 18's (F4), every
 sign-off figure equal.
+F8 (run 23) is ``make signoff-final`` of bee72ec on a copy of run 22's
+build, whose final ECO takes the clock balance again and splits wide nets
+near their slew limit; its row is sign-off's extracted timing.
 
 2. Verification runs
 ====================

@@ -67,46 +67,64 @@ Still open in release 1.1:
 - The final revision's clk skew is 72.1 ps at SS, and way 7 arrives 53.7 ps
   ahead of the mean at SS. The ECO's balance meets both (run 20), but the
   route again that its new cells need left the 122-load net8933 over its
-  slew limit at FF.
+  slew limit at FF. Run 23 closes both after the release (below).
 - The ECO gives the SLVT twin to the driver of any clock pin over 65 ps at
   SS, after the balance. That guard is loose: in the base revision it sped
   up a leaf that met 60 ps at TT and added 6.8 ps of skew.
 - The final revision's hold margin is small (+4.2 ps at SS, +4.3 ps at FF).
 
-The records are `runs/run22_release.rst`, `runs/run20_release.rst`,
+### After release 1.1: run 23
+
+Run 23 is `make signoff-final THREADS=12` of commit bee72ec on a copy of
+run 22's build (1 h 58 min). Its ECO balances the final revision's clock as
+the base's does, and splits every net of 16 loads or more whose slew
+exceeds 85% of the 320 ps limit into groups of at most 32 loads, each
+behind a BUFx6f at its centre (`flow/eco_split.tcl`, specification section
+11). Five nets were split, net8933 into four groups. Every own check of the
+final revision passed: clk skew 50.5 ps at SS and 44.8 ps at FF, every SRAM
+clock pin 4.5 to 34.5 ps ahead of the mean. Sign-off failed in the run only
+on its rebuilt check, against run 18's committed views. Run 23's final
+views were committed, and `signoff run --release` on its build read
+**SIGNOFF PASS** (31 groups). The present commit's final block is run 23's; no single clean
+`make signoff` has built it yet. Its margins are smaller than release
+1.1's: setup +9.1 ps, hold +3.2 ps at FF, clock-pin slew 59.7 ps at TT
+against 60. Its record is `runs/run23_final_balance.rst`.
+
+The records are `runs/run23_final_balance.rst`, `runs/run22_release.rst`, `runs/run20_release.rst`,
 `runs/run18_release.rst`, the rows of `runs/runs.rst` and
 `runs/signoff.csv`.
 
 ## Targets and results
 
-The table below gives the figures of release 1.1 (run 22). Its base block
-equals run 20's and its final block run 18's, figure for figure.
+The table below gives the figures of the blocks that the present commit
+builds: the base revision's from release 1.1 (run 22, equal to run 20's),
+the final revision's from run 23.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps (-4.8 before the ECO; 66 swaps, 59 of them clock buffers) | +13.7 ps (-6.9 before the ECO, 68 swaps) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +20.2, +16.7, +10.2 ps | +4.2, +10.9, +4.3 ps | sign-off |
-| Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over (one slew buffer added by the ECO) | sign-off |
-| Clock-pin slew at TT | 60 ps | 54.0 ps | 54.9 ps (run 17c: 61.4 ps, before the split join) | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps (-4.8 before the ECO; 66 swaps, 59 of them clock buffers) | +9.1 ps (-6.9 before the ECO; 250 swaps, 194 of them clock buffers; release 1.1: +13.7) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +20.2, +16.7, +10.2 ps | +9.7, +9.7, +3.2 ps (release 1.1: +4.2, +10.9, +4.3) | sign-off |
+| Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over (one slew buffer and five split nets added by the ECO) | sign-off |
+| Clock-pin slew at TT | 60 ps | 54.0 ps | 59.7 ps (release 1.1: 54.9 ps) | sign-off |
 | Hit throughput and latency | 1,000 Mtps, at most 5 cycles | 1,000 Mtps, 5 cycles | 1,000 Mtps, 5 cycles; large-frame hits 1,000 Mtps, 5 cycles | bench, sign-off |
-| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed, 61.6% routed | `make check-floorplan` |
-| Cells | 110,000 at most (final) | 42,073 synthesized, 50,111 placed | 44,091 synthesized, 52,438 placed | sign-off |
-| SLVT share of cells | at most 28% | 4.2% placed, 4.7% routed | 6.6% placed, 6.6% routed | `make check-floorplan` |
+| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed (run 18), 61.6% routed | `make check-floorplan` |
+| Cells | 110,000 at most (final) | 42,073 synthesized, 50,111 placed | 44,091 synthesized, 52,455 placed | sign-off |
+| SLVT share of cells | at most 28% | 4.2% placed, 4.7% routed | 6.6% placed (run 18), 7.0% routed | `make check-floorplan` |
 | Outline, pins, macros, supply | the base's | 199.80 x 199.80 um L | the base's, compared shape by shape; sign-off's frozen check passes | `make final-floorplan-check`, sign-off |
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434, all flushed | 16 chains of 696, 697 and 434, all flushed | `make scan-shift` |
 | Reset | no control output unknown after reset | 26 of 26 | 26 of 26 | `make reset-sim` |
-| Clock skew over flip-flops (specification 10.5) | 60 ps | 56.6 ps SS, 56.9 ps FF (run 18: 74.4, 62.8) | **missed**: 72.1 ps SS, 52.8 ps FF (run 20 with the balance: 51.0, 45.2) | `make clock-report` |
-| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | **missed**: -25.4 to 32.6 ps SS (way 0 late), -33.7 to 21.2 ps FF (ways 0 to 3 late) | **missed**: 21.8 to 53.7 ps SS (way 7 early; run 20 with the balance: 24.7 to 34.1) | `make clock-report` |
-| Mean clock insertion at SS | at most 360 ps | 311.4 ps | 354.3 ps | `make clock-report` |
-| Line and branch coverage | 90% | 99.37%, 98.53% | 99.41%, 98.60% | sign-off |
-| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 27 of 30 (2 proved equivalent), 18 of 20 | sign-off |
+| Clock skew over flip-flops (specification 10.5) | 60 ps | 56.6 ps SS, 56.9 ps FF (run 18: 74.4, 62.8) | 50.5 ps SS, 44.8 ps FF (release 1.1: 72.1, 52.8) | `make clock-report` |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | **missed**: -25.4 to 32.6 ps SS (way 0 late), -33.7 to 21.2 ps FF (ways 0 to 3 late) | 25.4 to 34.5 ps SS, 4.5 to 19.2 ps FF (release 1.1: way 7 53.7 ps early) | `make clock-report` |
+| Mean clock insertion at SS | at most 360 ps | 311.4 ps | 350.5 ps | `make clock-report` |
+| Line and branch coverage | 90% | 99.37%, 98.53% | 99.41%, 98.59% | sign-off |
+| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off |
 | Global route overflow | 0 | 0 | 0 | flow |
-| Detailed route | no violation | 0, 58 min on 12 threads, 24.0 GB | 0 after the ECO's route from global route, 8 iterations, 1 h 12 min on 12 threads, 23.9 GB | flow |
+| Detailed route | no violation | 0, 58 min on 12 threads, 24.0 GB | 0 after the ECO's route from global route, 1 h 12 min on 12 threads (run 23) | flow |
 | Routing, DRC, LVS | sign-off | pass | pass | sign-off |
-| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | VDD 0.98%, VSS 1.01% | sign-off |
-| Power | n/a | 84.2 mW | 85.3 mW | sign-off |
-| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (after run 20's views were committed) | pass, 4 of 4 (views of run 18) | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 10 min 56 s (a4b09e6, beside a detailed route), 9 min 29 s (3717426) | | CI script in a clean clone |
+| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | worst rail 1.00% (7.02 mV) | sign-off |
+| Power | n/a | 84.2 mW | 85.4 mW | sign-off |
+| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (after run 20's views were committed) | pass, 4 of 4 (views of run 23, committed after it) | sign-off |
+| CI time (`make -j 8 -k test`) | 20 minutes | 8 min 14 s (996b548), 10 min 56 s (a4b09e6, beside a detailed route) | | CI script in a clean clone |
 
 ## Using the repository
 
@@ -128,7 +146,7 @@ brought beside a fresh checkout is used as it stands.
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
-| `make eco` | The post-route ECO on the extracted block: in the base revision the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, the SLVT twin for the driver of one less than 25 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 65 ps at SS, a delay cell on any endpoint under 1 ps of hold and a BUFx12f beside the driver of a net still over its slew limit. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
+| `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, the SLVT twin for the driver of one less than 25 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 65 ps at SS, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
 | `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. The final revision's detailed route starts only once the base's route and ECO route have ended, so that two routes of about 23 GB never run together. Each run's figures go to `runs/signoff.csv` under its configuration's name |
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |

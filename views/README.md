@@ -6,9 +6,10 @@ README.md : hand-off views of both revisions
 
 The files in `base/` and `final/` are generated files. `make views` wrote
 those in `base/` in flow run 20 (`make signoff` from a clean clone of commit
-8ea0c29, whose ECO balances the base revision's clock again), and those in
-`final/` in flow run 18 (`make signoff` from a clean clone of commit
-464a8ac, release 1.0). Each comes from its revision's routed block, with
+8ea0c29, whose ECO balances the base revision's clock again; run 22,
+release 1.1, rebuilt them equal), and those in `final/` in flow run 23
+(`make signoff-final` of commit bee72ec on run 22's build, whose ECO
+balances the final revision's clock and splits its wide nets). Each comes from its revision's routed block, with
 `abstract.tcl` for the abstract LEF and `timing_view.tcl` for the SS, TT and
 FF Liberty models, one corner a session. They are committed unchanged, and
 each revision's sign-off configuration holds them equal to the views that
