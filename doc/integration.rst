@@ -96,7 +96,7 @@ The block has 563 signal pins and two supply pins. ``flow/pin_order.txt``
 lists the signal pins in their order along each edge, from south to north on
 the west edge and from west to east on the others, with the layer of each.
 The abstract LEF gives the rectangle of every pin. The edges are given in the
-table below (abstract LEFs of run 20 for the base revision and of run 18
+table below (abstract LEFs of run 20 for the base revision and of run 23
 for the final revision, the same in both).
 
 ====== ===== ====================== ====================== =================================================================
@@ -119,7 +119,7 @@ holds it there.
 ``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide,
 running north to south. The LEF pins also hold the M8 straps, nine of each,
 running east to west. The M9 straps are given in the table below (abstract
-LEFs of run 20 for the base revision and of run 18 for the final revision,
+LEFs of run 20 for the base revision and of run 23 for the final revision,
 the same in both).
 
 ====== =================================================== ==================================
@@ -179,20 +179,20 @@ clock, chosen again at each corner on the routed block. The hub's registers
 that talk to the block must be clocked at that mean arrival, so the hub
 balances its clock tree to the block's mean insertion delay (section 4.4).
 The reference registers differ between the revisions and are given in the
-table below (SDC views of run 20 for the base revision and of run 18 for
+table below (SDC views of run 20 for the base revision and of run 23 for
 the final revision, equal to those that each revision's sign-off run
 read).
 
-====== ======== ===================================================== ===================================
-Corner Revision ``clk``                                               ``ring_clk``
-====== ======== ===================================================== ===================================
-SS     base     ``u_request_queue.g_entry[3].stored[102]``            ``u_ring_node.stage_data_q[145]``
-SS     final    ``u_lookup.a_frame[7]``                               ``u_ring_node.ring_out_data[30]``
-TT     base     ``u_request_queue.g_entry[0].stored[42]``             ``u_ring_node.stage_data_q[55]``
-TT     final    ``u_lookup.r_cmp_frame[33]``                          ``u_ring_node.stage_valid_q[2]``
-FF     base     ``u_lookup.r_tag[7]``                                 ``u_ring_node.stage_data_q[55]``
-FF     final    ``u_table_walker.g_engine[10].u_engine.sum_q[17]``    ``u_ring_node.in_data_q[14]``
-====== ======== ===================================================== ===================================
+====== ======== ========================================================= ===================================
+Corner Revision ``clk``                                                   ``ring_clk``
+====== ======== ========================================================= ===================================
+SS     base     ``u_request_queue.g_entry[3].stored[102]``                ``u_ring_node.stage_data_q[145]``
+SS     final    ``u_table_walker.g_engine[8].u_engine.request_vaddr[45]`` ``u_ring_node.stage_valid_q[2]``
+TT     base     ``u_request_queue.g_entry[0].stored[42]``                 ``u_ring_node.stage_data_q[55]``
+TT     final    ``u_lookup.u_walker_table.g_entry[9].stored_token[5]``    ``u_ring_node.stage_valid_q[2]``
+FF     base     ``u_lookup.r_tag[7]``                                     ``u_ring_node.stage_data_q[55]``
+FF     final    ``u_table_walker.g_engine[4].u_engine.request_vaddr[41]`` ``u_ring_node.in_data_q[12]``
+====== ======== ========================================================= ===================================
 
 4.3 Timing model
 ----------------
@@ -202,33 +202,33 @@ The Liberty views give every arc from the clock pin, with an ideal edge at
 own. The 5% and 10% on-chip variation of the SDC is included in each arc.
 The worst setup and hold at each input group are given in the table below
 for each revision (ps, Liberty views of run 20 for the base revision and
-of run 18 for the final revision). A negative setup means that the data may
+of run 23 for the final revision). A negative setup means that the data may
 arrive after the edge at the clock pin.
 
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 ``ch_req_*`` (125 pins)      ``clk``      base     65.3     8.6      -19.8    164.1   135.2   118.9
-``ch_req_*`` (125 pins)      ``clk``      final    -28.5    -50.9    -64.2    201.7   163.3   144.0
+``ch_req_*`` (125 pins)      ``clk``      final    -27.2    -50.1    -63.5    200.5   162.6   143.4
 ``ch_rsp_ready``             ``clk``      base     183.7    137.3    117.0    115.8   100.4   92.3
-``ch_rsp_ready``             ``clk``      final    83.6     49.5     45.6     207.9   166.8   144.4
+``ch_rsp_ready``             ``clk``      final    95.9     56.2     40.9     207.7   166.7   144.3
 ``mem_arready``              ``clk``      base     51.2     29.4     19.0     163.2   131.0   115.3
-``mem_arready``              ``clk``      final    -15.5    -17.6    -14.3    188.7   153.5   135.5
+``mem_arready``              ``clk``      final    -21.4    -24.5    -21.8    187.7   153.1   135.3
 ``mem_r*`` (81 pins)         ``clk``      base     -61.5    -68.9    -68.4    156.5   126.0   109.5
-``mem_r*`` (81 pins)         ``clk``      final    -82.9    -83.8    -84.5    187.3   151.4   130.1
+``mem_r*`` (81 pins)         ``clk``      final    -81.9    -83.0    -83.6    187.0   151.1   129.0
 ``qui_*`` (50 pins)          ``clk``      base     71.9     7.1      -23.7    191.8   145.5   121.3
-``qui_*`` (50 pins)          ``clk``      final    15.5     -25.3    -44.8    184.8   156.8   138.9
+``qui_*`` (50 pins)          ``clk``      final    14.0     -26.4    -45.6    184.0   156.2   138.4
 ``ring_in_*`` (37 pins)      ``ring_clk`` base     33.8     12.9     2.7      88.0    68.3    58.4
-``ring_in_*`` (37 pins)      ``ring_clk`` final    3.3      -11.2    -16.5    79.7    63.9    55.4
+``ring_in_*`` (37 pins)      ``ring_clk`` final    1.9      -12.4    -17.7    80.1    64.2    55.6
 ``scan_in[14:0]``            ``clk``      base     -89.1    -72.5    -61.9    207.0   155.7   127.4
-``scan_in[14:0]``            ``clk``      final    -103.8   -77.4    -60.1    262.3   190.6   154.1
+``scan_in[14:0]``            ``clk``      final    -79.1    -64.0    -53.5    249.4   187.6   153.8
 ``scan_in[15]``              ``ring_clk`` base     -39.0    -37.9    -35.0    78.3    64.2    57.8
-``scan_in[15]``              ``ring_clk`` final    -28.3    -30.9    -29.2    66.3    56.4    52.1
+``scan_in[15]``              ``ring_clk`` final    -28.7    -31.0    -29.3    66.7    56.5    52.1
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 
 The latest clock-to-output that the models give at each output group, at a
 load of 10 fF, is given in the table below for each revision (ps, Liberty
-views of run 20 for the base revision and of run 18 for the final
+views of run 20 for the base revision and of run 23 for the final
 revision). Section 4.5 gives the outputs at which the routed block is
 slower.
 
@@ -236,21 +236,21 @@ slower.
 Outputs                            Clock        Revision SS     TT     FF
 ================================== ============ ======== ====== ====== ======
 ``ch_req_ready``                   ``clk``      base     676.8  522.3  435.0
-``ch_req_ready``                   ``clk``      final    734.1  548.8  443.0
+``ch_req_ready``                   ``clk``      final    732.8  547.6  441.4
 ``ch_rsp_*`` (74 timed pins)       ``clk``      base     692.3  533.1  442.9
-``ch_rsp_*`` (74 timed pins)       ``clk``      final    748.7  565.5  458.9
+``ch_rsp_*`` (74 timed pins)       ``clk``      final    748.3  564.5  457.4
 ``mem_ar*`` (62 timed pins)        ``clk``      base     632.1  482.2  397.4
-``mem_ar*`` (62 timed pins)        ``clk``      final    642.3  484.5  391.9
+``mem_ar*`` (62 timed pins)        ``clk``      final    640.1  482.9  390.6
 ``mem_rready``                     ``clk``      base     588.3  462.4  392.3
-``mem_rready``                     ``clk``      final    717.9  547.2  448.0
+``mem_rready``                     ``clk``      final    716.8  545.8  446.4
 ``qui_ack``, ``qui_purge_*``       ``clk``      base     693.0  534.6  445.4
-``qui_ack``, ``qui_purge_*``       ``clk``      final    736.1  553.5  448.8
+``qui_ack``, ``qui_purge_*``       ``clk``      final    734.1  551.8  446.9
 ``ring_out_*`` (37 pins)           ``ring_clk`` base     574.0  408.3  314.6
-``ring_out_*`` (37 pins)           ``ring_clk`` final    606.4  432.3  333.4
+``ring_out_*`` (37 pins)           ``ring_clk`` final    607.4  432.9  333.7
 ``scan_out[14:0]``                 ``clk``      base     609.5  439.3  354.6
-``scan_out[14:0]``                 ``clk``      final    697.4  507.6  402.5
+``scan_out[14:0]``                 ``clk``      final    694.7  506.2  402.2
 ``scan_out[15]``                   ``ring_clk`` base     527.2  383.0  302.5
-``scan_out[15]``                   ``ring_clk`` final    553.0  396.4  309.2
+``scan_out[15]``                   ``ring_clk`` final    552.9  396.4  309.3
 ================================== ============ ======== ====== ====== ======
 
 The models are written in functional mode, with ``scan_en`` and
