@@ -269,28 +269,28 @@ The spread of the clock insertion delay is given in the table below, from
 the clock pin with an ideal edge to the registers' clock pins, as the
 Liberty views carry it: the earliest early arrival and the latest late
 arrival, without the on-chip variation (ps, Liberty views of run 20 for
-the base revision and of run 18 for the final revision).
+the base revision and of run 23 for the final revision).
 
 ============ ======== ====== ====== ====== ====== ====== ======
 Clock        Revision SS min SS max TT min TT max FF min FF max
 ============ ======== ====== ====== ====== ====== ====== ======
 ``clk``      base     232.9  304.1  179.7  244.1  149.1  212.6
-``clk``      final    263.6  359.4  205.3  275.3  169.9  229.9
+``clk``      final    274.1  337.3  207.9  262.6  169.7  221.6
 ``ring_clk`` base     162.4  203.1  121.5  156.1  98.3   128.6
-``ring_clk`` final    158.3  195.1  118.8  150.7  96.4   124.6
+``ring_clk`` final    158.3  195.0  118.9  150.6  96.4   124.5
 ============ ======== ====== ====== ====== ====== ====== ======
 
-Some ends of this spread are SRAM clock pins rather than registers, as read
-with OpenSTA on the routed blocks with the models' libraries, parasitics and
-SDC. The base revision's ``clk`` maximum at SS (run 20) and the final
-revision's ``clk`` minimum at SS and TT (run 18) are SRAM clock pins. Every
-other end is a register.
+The base revision's ``clk`` maximum at SS (run 20) is an SRAM clock pin
+rather than a register, as read with OpenSTA on the routed blocks with the
+models' libraries, parasitics and SDC. Every other end of both revisions is
+a register. In run 18 the final revision's ``clk`` minimum at SS and TT was
+also an SRAM clock pin, that of lookup way 7.
 
 The mean arrival, from which the port budgets count, is given in the table
 below, midway between the early and the late arrival at each register and
 averaged over the registers of the clock, with an ideal edge at the clock
-pin (ps, views of run 20 for the base revision and of run 18 for the
-final revision). The final revision's ``clk`` of run 18 arrives 43.9 ps
+pin (ps, views of run 20 for the base revision and of run 23 for the
+final revision). The final revision's ``clk`` of run 23 arrives 40.3 ps
 later at SS than the base revision's of run 20, so the hub balances its
 tree to the mean of the revision that it places.
 
@@ -298,7 +298,7 @@ tree to the mean of the revision that it places.
 Clock        Revision SS     TT     FF
 ============ ======== ====== ====== ======
 ``clk``      base     273.3  209.3  172.3
-``clk``      final    317.2  242.5  199.4
+``clk``      final    313.6  240.3  198.1
 ``ring_clk`` base     173.0  130.5  106.5
 ``ring_clk`` final    167.8  126.6  103.3
 ============ ======== ====== ====== ======
@@ -347,7 +347,8 @@ base revision's miss is listed in ``signoff/pending``.
 Sign-off's port skew and clock-pin slew checks pass on both revisions. The
 worst clock-pin slew at TT is 54.0 ps in the base revision (run 20), at
 ``u_table_walker.g_engine[9].u_engine.request_tag[0]``, and 59.7 ps in the
-final revision (run 23; run 18: 54.9 ps), against 60 ps.
+final revision (run 23), at ``u_lookup.u_replay_buffer.g_slot[2].stored[51]``,
+against 60 ps. The final revision's block of run 18 read 54.9 ps.
 
 4.5 Model against the block
 ---------------------------
@@ -358,7 +359,7 @@ writes ``slider_ioat_<corner>_outputs.txt`` beside each model, with the
 early and the late arrival at every clocked output as OpenSTA reports them on
 the routed block with the same libraries, SPEF and SDC. The two differ from
 the model as given in the table below (ps, 10 fF, views of run 20 for the
-base revision and of run 18 for the final revision): the
+base revision and of run 23 for the final revision): the
 earliest early arrival of each group at FF, the most by which the model's
 faster clock-to-output edge exceeds a pin's early arrival at FF, and the
 most by which a pin's late arrival at SS exceeds the model.
@@ -367,34 +368,34 @@ most by which a pin's late arrival at SS exceeds the model.
 Outputs                      Revision Earliest at FF         Model over early, FF        Late over model, SS
 ============================ ======== ====================== =========================== ===========================
 ``ch_req_ready``             base     241.6                  179.4                       6.6
-``ch_req_ready``             final    292.6                  140.6                       9.8
+``ch_req_ready``             final    294.0                  137.7                       9.8
 ``ch_rsp_*``                 base     222.7 (``raddr[40]``)  187.7 (``ch_rsp_valid``)    19.5 (``par[6]``)
-``ch_rsp_*``                 final    247.2 (``raddr[12]``)  167.4 (``ch_rsp_valid``)    23.4 (``par[3]``)
+``ch_rsp_*``                 final    246.3 (``raddr[12]``)  166.2 (``ch_rsp_valid``)    24.0 (``status[3]``)
 ``mem_ar*``                  base     228.8 (``arpar[3]``)   143.5 (``mem_arvalid``)     63.9 (``araddr[4]``)
-``mem_ar*``                  final    247.6 (``arpar[6]``)   123.3 (``mem_arvalid``)     12.9 (``araddr[13]``)
+``mem_ar*``                  final    247.2 (``arpar[6]``)   122.6 (``mem_arvalid``)     12.7 (``araddr[13]``)
 ``mem_rready``               base     223.6                  159.4                       21.2
-``mem_rready``               final    262.2                  176.9                       8.2
+``mem_rready``               final    261.3                  176.4                       8.1
 ``qui_ack``, ``qui_purge_*`` base     253.8 (``ready``)      175.1 (``qui_purge_ready``) 25.0 (``qui_ack``)
-``qui_ack``, ``qui_purge_*`` final    271.7 (``done``)       155.2 (``qui_ack``)         26.1 (``qui_ack``)
+``qui_ack``, ``qui_purge_*`` final    264.7 (``done``)       154.1 (``qui_ack``)         26.0 (``qui_ack``)
 ``ring_out_*``               base     165.0 (``data[29]``)   118.4 (``ring_out_valid``)  16.9 (``data[25]``)
-``ring_out_*``               final    158.2 (``par[2]``)     131.9 (``ring_out_valid``)  3.9 (``valid``)
+``ring_out_*``               final    158.4 (``data[16]``)   132.1 (``ring_out_valid``)  4.2 (``valid``)
 ``scan_out[14:0]``           base     232.3 (``[5]``)        39.2 (``[9]``)              89.2 (``[2]``)
-``scan_out[14:0]``           final    269.0 (``[1]``)        40.9 (``[4]``)              91.0 (``[13]``)
+``scan_out[14:0]``           final    267.9 (``[1]``)        40.8 (``[12]``)             90.9 (``[13]``)
 ``scan_out[15]``             base     266.6                  33.1                        none
-``scan_out[15]``             final    271.4                  35.2                        0.5
+``scan_out[15]``             final    271.5                  35.2                        0.7
 ============================ ======== ====================== =========================== ===========================
 
 A hold check at the hub against the model alone is therefore optimistic by
-up to 187.7 ps in the base revision (run 20) and 176.9 ps in the final
-revision (run 18),
-mostly on the ready and valid outputs, whose late path starts at a reset
-synchronizer. The hub must check hold at the block's outputs with the early
-arrivals of these files, or time the block flat from its netlist and SPEF.
+up to 187.7 ps in the base revision (run 20) and 176.4 ps in the final
+revision (run 23), mostly on the ready and valid outputs, whose late path
+starts at a reset synchronizer. The hub must check hold at the block's
+outputs with the early arrivals of these files, or time the block flat from
+its netlist and SPEF.
 
 The late arrival also exceeds the model at SS, by up to 63.9 ps at
 ``mem_araddr[4]`` and 89.2 ps at ``scan_out[2]`` in the base revision (run
-20) and 91.0 ps at ``scan_out[13]`` in the final revision (run 18). These
-pins have a long wire from their last cell (39.2, 106.4 and 112.3 ps of wire
+20) and 90.9 ps at ``scan_out[13]`` in the final revision (run 23). These
+pins have a long wire from their last cell (39.2, 106.4 and 110.3 ps of wire
 delay at SS, read with OpenSTA as above), and the gap is largest there,
 which points at the model's treatment of the output wire. It was not traced
 further. Until it is, the hub must take setup at the block's outputs from
