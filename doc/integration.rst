@@ -453,7 +453,7 @@ chain crosses a clock domain and none holds a synchronizer flip-flop.
 enable of every clock gate. ``test_mode`` routes each reset pin around its
 synchronizer. The chains are given in the table below (``make scan-shift``
 on the base revision's final block of run 20 and the final revision's of run
-18, which flushed every chain of both). The ``clk`` chains of the final
+23, which flushed every chain of both). The ``clk`` chains of the final
 revision are longer by the flip-flops that it adds.
 
 ============== ============== ============================================ ===================================================
@@ -477,22 +477,22 @@ hub connects to the M9 straps of section 3.2 from above. Sign-off's static
 analysis fed each rail over its nine M9 straps as ideal sources, with the
 power of the testbench's workload run at TT in functional mode. Its results
 are given in the table below (sign-off runs of run 20 for the base
-revision and of run 18 for the final revision). They are estimates,
+revision and of run 23 for the final revision). They are estimates,
 because the SRAMs' share rests on their typical view (section 10).
 
 =========================== =========== =========== =========== ===========
 Figure                      Base VDD    Base VSS    Final VDD   Final VSS
 =========================== =========== =========== =========== ===========
-Worst static drop           6.89 mV     7.35 mV     6.87 mV     7.04 mV
-Of 0.7 V                    0.98%       1.05%       0.98%       1.01%
+Worst static drop           6.89 mV     7.35 mV     6.82 mV     7.02 mV
+Of 0.7 V                    0.98%       1.05%       0.97%       1.00%
 Limit of the specification  3%          3%          3%          3%
 =========================== =========== =========== =========== ===========
 
 The base revision used 84.2 mW in the sign-off of run 20 and the final
-revision 85.3 mW in that of run 18, 68.3 mW of it in the SRAMs in both. The
+revision 85.4 mW in that of run 23, 68.3 mW of it in the SRAMs in both. The
 drop above is the block's own, from its M9 straps down. The hub's drop from
 its bumps to those straps adds to it. The base revision of run 20 has the
-larger drop on both rails against the final revision of run 18, so within
+larger drop on both rails against the final revision of run 23, so within
 the specification's 3% per rail the hub's grid may drop at most 2.02%
 (14.11 mV) on VDD and 1.95% (13.65 mV) on VSS at each strap.
 
