@@ -528,7 +528,7 @@ reference registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
 their ``area`` (21,764.7 um2 in the base revision of run 20 and
-22,345.3 um2 in the final revision of run 18) is the cells' and macros'
+22,347.8 um2 in the final revision of run 23) is the cells' and macros'
 area, not the L's. The netlist has no supply ports, so the hub connects the
 supplies in the layout only.
 
@@ -546,7 +546,7 @@ build.
 After the views are written, ``views/check_views.py`` checks that each was
 written whole, and ``make check-views`` runs the check alone. The items of
 the check and their results on the base views of run 20 and the final views
-of run 18 are given in the table below. Every view of both revisions passed,
+of run 23 are given in the table below. Every view of both revisions passed,
 and the two revisions differ only in their counts of instances and nets.
 
 ============ ==========================================================================================
@@ -555,8 +555,8 @@ View         Result
 GDS          pass: top cell ``slider_ioat``, 199.8 x 199.8 um as the LEF, 10 SRAM macros, a label on every pin
 LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9
 Liberty      pass at SS, TT and FF: 565 pins, 823 arcs, an arc at each of the 508 timed ports, insertion delay on both clocks, both arrivals at 194 outputs
-Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,448 (final)
-SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,125 (final)
+Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,465 (final)
+SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,142 (final)
 SDC          pass in both modes at SS, TT and FF: both clocks, the mode's case analysis, a delay and a driver or load on every port
 Pin order    pass: equal to ``flow/pin_order.txt``
 ============ ==========================================================================================
@@ -566,39 +566,39 @@ and requires the check to fail on that view: a GDS cut in half, a LEF
 without the ``mem_arvalid`` pin, a TT model without the arcs of
 ``ch_rsp_valid``, a netlist cut short, an FF SPEF cut short, a shift SDC
 without the output delay of ``ring_out_valid``, and a pin order with two
-pins swapped. ``make signoff`` does not run it. Run after run 18 on that
-run's views of both revisions (``make test-views-check`` and ``make
-test-views-check VIEWS_REVISION=final``), it rejected every damaged view.
-It has not been run on the base views of run 20.
+pins swapped. ``make signoff`` does not run it. It was run after run 18 on
+that run's views of both revisions (``make test-views-check`` and ``make
+test-views-check VIEWS_REVISION=final``) and after run 23 on that run's
+final views, and it rejected every damaged view. It has not been run on the
+base views of run 20.
 
 The time that each view took is given in the table below, for the base
-revision in run 20 and for the final revision in run 18, from the file
-times of the views and the times in their logs. The views ran inside
-``make signoff`` on the 15-core machine beside other work. In both runs the
-base revision's views ran one at a time beside the final revision's
-detailed route, and the final revision's two at a time after the base
-revision had finished. Both runs started from a clean clone, so every view
-was written anew.
+revision in run 20 and for the final revision in run 23, from the file
+times of the views and the times in their logs. The views ran on the
+15-core machine. In run 20, ``make signoff`` from a clean clone, the base
+revision's views ran one at a time beside the final revision's detailed
+route. In run 23, ``make signoff-final`` on a copy of run 22's build, the
+final revision's views ran one at a time after its route. Both runs wrote
+every view of their revision anew.
 
 ================================== ============================= =============================
 View                               Base revision                 Final revision
 ================================== ============================= =============================
 GDS, netlist, SPEF, pin order      under 2 s each (copies)       under 2 s each (copies)
-LEF                                11 s                          12 s
-Liberty and output arrivals        92 to 99 s a corner           112 to 116 s a corner
-SDC                                31 to 42 s a mode and corner  37 to 43 s a mode and corner
-Check                              at most 10 s                  at most 10 s
-All                                512 s, one at a time          317 s, two at a time
+LEF                                11 s                          11 s
+Liberty and output arrivals        92 to 99 s a corner           90 to 104 s a corner
+SDC                                31 to 42 s a mode and corner  29 to 40 s a mode and corner
+Check                              at most 10 s                  at most 8 s
+All                                512 s, one at a time          512 s, one at a time
 ================================== ============================= =============================
 
 The LEF and Liberty views of both revisions are committed under
 ``views/base/`` and ``views/final/``, the base revision's from run 20 and
-the final revision's from run 18, unchanged since release 1.0. Sign-off's
-rebuilt check holds the committed files equal to the ones that each later
-``make signoff`` builds, the LEF exactly and the Liberty figures within 1%
-or 0.5 ps, and ``make signoff`` builds each revision's views ahead of its
-sign-off run for that comparison. The GDS, netlist and SPEF are not
-committed.
+the final revision's from run 23. Sign-off's rebuilt check holds the
+committed files equal to the ones that each later ``make signoff`` builds,
+the LEF exactly and the Liberty figures within 1% or 0.5 ps, and ``make
+signoff`` builds each revision's views ahead of its sign-off run for that
+comparison. The GDS, netlist and SPEF are not committed.
 
 In run 20 the check failed on all four base views, because the ECO's clock
 balance had changed the block. The LEF differed from the committed one only
@@ -621,6 +621,15 @@ clone. It rebuilt both blocks with every sign-off figure equal to those
 above, its rebuilt check found the committed views of both revisions
 equal to the rebuilt ones, and ``signoff run --release`` on its build read
 SIGNOFF PASS for both revisions (base 30 checks passed, final 31).
+
+In run 23 the check failed on all four final views, because the ECO's
+clock balance and split nets had changed the block and the committed views
+were still run 18's. The LEF kept every pin and differed in its
+obstructions on M2 to M7 and on the threshold implant layers, and the
+Liberty models differed in 916 entries at SS, 808 at TT and 737 at FF. Once
+run 23's final views were committed, ``signoff run --release`` on the final
+revision of run 23's build read SIGNOFF PASS with 31 checks passed, the
+rebuilt check 4 of 4.
 
 9. Revisions
 ============

@@ -173,6 +173,30 @@ def print_lef(build):
               f"{sum(1 for layer, _ in pins[rail]['shapes'] if layer == 'M8')} on M8")
 
 
+def lef_obstructions(text):
+    body = re.search(r"^  OBS\n(.*?)^  END$", text, re.M | re.S).group(1)
+    layers = {}
+    for line in body.splitlines():
+        line = line.strip()
+        if line.startswith("LAYER "):
+            layer = layers.setdefault(line.split()[1], [])
+        elif line.startswith("RECT "):
+            layer.append(line)
+    return layers
+
+
+def print_lef_against(build, other):
+    title(f"8.2 Abstract LEF against {other}")
+    ours, theirs = read(build.view(f"{DESIGN}.lef")), read(other)
+    other_pins = lef_pins(theirs)
+    pins = [name for name, pin in lef_pins(ours).items() if other_pins.get(name) != pin]
+    print(f"{len(pins)} pins differ{': ' + ', '.join(pins[:5]) if pins else ''}")
+    obstructions = lef_obstructions(ours), lef_obstructions(theirs)
+    layers = [layer for layer in sorted(set(obstructions[0]) | set(obstructions[1]))
+              if obstructions[0].get(layer) != obstructions[1].get(layer)]
+    print(f"obstructions differ on {', '.join(layers) or 'no layer'}")
+
+
 # ------------------------------------------------------------------------
 # SDC views
 # ------------------------------------------------------------------------
@@ -457,14 +481,16 @@ def print_view_check(build):
     title("8.2 View check")
     order = check_views.pin_order(os.path.join(REPOSITORY, "flow", "pin_order.txt"))
     context = {"work": build.views_work, "pin_order": os.path.join(REPOSITORY, "flow", "pin_order.txt")}
-    checks = [("lef", check_views.check_lef), ("liberty", check_views.check_liberty),
+    checks = [("gds", check_views.check_gds), ("lef", check_views.check_lef), ("liberty", check_views.check_liberty),
               ("netlist", check_views.check_netlist), ("spef", check_views.check_spef),
-              ("sdc", check_views.check_sdc)]
+              ("sdc", check_views.check_sdc), ("pin_order", check_views.check_pin_order)]
     for view, check in checks:
         try:
             result = check(build.views, order, context)
         except check_views.Failure as failure:
             result = [("", False, str(failure))]
+        except ImportError as error:
+            result = [("", False, f"not checked: {error}")]
         if isinstance(result, str):
             result = [("", True, result)]
         for item, passed, text in result:
@@ -526,6 +552,7 @@ def main():
     parser = argparse.ArgumentParser(description="Print the figures of the integration notes' tables from a build.")
     parser.add_argument("revision", choices=["base", "final"])
     parser.add_argument("build", help="build folder of a flow run")
+    parser.add_argument("--lef-against", help="another abstract LEF to compare pins and obstructions with")
     parser.add_argument("--no-sessions", action="store_true",
                         help="leave out the OpenSTA and database figures, which take a few minutes")
     arguments = parser.parse_args()
@@ -546,6 +573,8 @@ def main():
     print_scan(build)
     print_signoff(build, report)
     print_view_check(build)
+    if arguments.lef_against:
+        print_lef_against(build, arguments.lef_against)
     print_damaged_views(build)
     print_view_times(build)
     print_sram_paths(outputs)
