@@ -637,7 +637,7 @@ rebuilt check 4 of 4.
 The final revision adds large frames of 1 MB to the base revision, and
 everything else that the hub sees is unchanged. The differences are given in
 the table below (Slider-IOAT specification, section 13), for the base
-revision of run 20 and the final revision of run 18.
+revision of run 20 and the final revision of run 23.
 
 =================================== ======================================= ==============================================
 Item                                Base revision                           Final revision
@@ -649,23 +649,24 @@ Resets, registers, port timing      as in sections 4 and 5                  the 
 Segment entry with bit 10 set       translation exception (status 1)        translated as a 1 MB large frame
 Large-frame array                   none                                    eight entries in flip-flops in the lookup unit
 Cells after synthesis [1]_          42,083                                  44,101, 4.8% more
-Cells when routed [1]_              50,111                                  52,438, 4.6% more
+Cells when routed [1]_              50,111                                  52,455, 4.7% more
 Utilization over the L [2]_         51.3% placed, 57.5% routed              55.2% placed, 61.6% routed
-Views                               from run 20, committed                  from run 18, committed
+Views                               from run 20, committed                  from run 23, committed
 =================================== ======================================= ==============================================
 
 .. [1] The statistics of the flow's Yosys synthesis, which count the ten
    SRAM macros, and the final report of the routed block, less its fill
    and tap cells and its macros. The base revision's figures come from run
-   20 and the final revision's from run 18, and the percentages compare
-   the two.
+   20 and the final revision's from run 23, whose synthesis is run 18's,
+   and the percentages compare the two.
 .. [2] The standard cells' area over the L core less the macros, from the
    floorplan check. The base revision's figures come from run 20's block and
-   the final revision's from run 18's. The base revision's placed figure was
-   read by its own checks, and the final revision's by the check run alone
-   on its placed block, because the final revision's own checks read only
-   the routed block. The routed figures come from the own checks and hold
-   the tree and repair buffers. The project's targets for the placed block
+   the final revision's from run 23's, whose placement is run 18's. The base
+   revision's placed figure was read by its own checks, and the final
+   revision's by the check's measure taken alone on its placed block,
+   because the final revision's own checks read only the routed block. The
+   routed figures come from the own checks and hold the tree and repair
+   buffers. The project's targets for the placed block
    are 51% for the base and about 55% for the final revision (Slider-IOAT
    specification, section 10.2).
 
@@ -687,16 +688,16 @@ Figure                                               How it rests on the typical
 ==================================================== =================================================================
 Setup and hold inside the block at SS and FF         Every path into or out of an SRAM, such as the lookup's read of the eight ways (clock-to-output 218 ps typical, 240 ps derated)
 Hold at the SRAM inputs                              The view's 50 ps hold at every corner
-Power and static IR drop                             68.3 of the 84.2 mW (base) and 85.3 mW (final) come from the view and the limit of 4 mW a macro
+Power and static IR drop                             68.3 of the 84.2 mW (base) and 85.4 mW (final) come from the view and the limit of 4 mW a macro
 ==================================================== =================================================================
 
 The port timing of section 4 does not rest on the view's timing arcs. The
-views of run 20 (base revision) and run 18 (final revision) found no SRAM
+views of run 20 (base revision) and run 23 (final revision) found no SRAM
 pin on any path from an input or to an output. The SRAMs' clock pins load
 the tree, but their arrivals do not all lie inside the registers' spread.
 With the sign-off driver at SS, the base revision's lie from 278.8 to
 336.8 ps against the registers' 276.6 to 333.2 ps (run 20), and the final
-revision's from 300.6 to 332.5 ps against 318.1 to 390.3 ps (run 18), as
+revision's from 315.9 to 325.1 ps against 317.8 to 368.3 ps (run 23), as
 section 4.4 gives them. Where an end of the models' insertion delay is an
 SRAM clock pin, that end rests on the view's clock pin load.
 
