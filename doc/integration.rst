@@ -631,6 +631,16 @@ run 23's final views were committed, ``signoff run --release`` on the final
 revision of run 23's build read SIGNOFF PASS with 31 checks passed, the
 rebuilt check 4 of 4.
 
+``scripts/integration_figures.py`` prints the figures of the tables in these
+notes for one revision of a build folder (for example ``python3
+scripts/integration_figures.py final build``). It reads the views, the
+sign-off report and the logs of the own checks, and it times the routed
+block with OpenSTA for the ends of the insertion delay and the output wires
+and reads its database for the utilization. On run 22's build it reproduces
+the base revision's figures of run 20 and the final revision's of run 18,
+which run 22 rebuilt, in every table of these notes except that of the view
+times, which are those of the run that it reads.
+
 9. Revisions
 ============
 

@@ -265,6 +265,7 @@ def at_load(table, load=LOAD_FF):
     raise ValueError(f"load {load} outside {index}")
 
 
+# The worst of a group is its largest requirement, over rise and fall
 def constraint(pin, kind):
     values = [at_load(table) for arc in pin["arcs"] if arc["kind"] == kind
               for name, table in arc["tables"].items() if name.endswith("_constraint")]
@@ -352,6 +353,8 @@ def print_arrivals(build, models, outputs):
     for label, names in grouped(pins, OUTPUT_GROUPS, "output"):
         timed = [name for name in names if name in outputs["FF"][2]]
         earliest = min((outputs["FF"][2][name][0], name) for name in timed)
+
+        # Hold at the hub sees the model's faster edge, setup its slower one
         faster = max((clock_to_output(models["FF"][0][name], min) - outputs["FF"][2][name][0], name)
                      for name in timed)
         slower = max((outputs["SS"][2][name][1] - clock_to_output(models["SS"][0][name]), name) for name in timed)
