@@ -96,7 +96,7 @@ The block has 563 signal pins and two supply pins. ``flow/pin_order.txt``
 lists the signal pins in their order along each edge, from south to north on
 the west edge and from west to east on the others, with the layer of each.
 The abstract LEF gives the rectangle of every pin. The edges are given in the
-table below (abstract LEFs of run 20 for the base revision and of run 18
+table below (abstract LEFs of run 20 for the base revision and of run 23
 for the final revision, the same in both).
 
 ====== ===== ====================== ====================== =================================================================
@@ -119,7 +119,7 @@ holds it there.
 ``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide,
 running north to south. The LEF pins also hold the M8 straps, nine of each,
 running east to west. The M9 straps are given in the table below (abstract
-LEFs of run 20 for the base revision and of run 18 for the final revision,
+LEFs of run 20 for the base revision and of run 23 for the final revision,
 the same in both).
 
 ====== =================================================== ==================================
@@ -179,20 +179,20 @@ clock, chosen again at each corner on the routed block. The hub's registers
 that talk to the block must be clocked at that mean arrival, so the hub
 balances its clock tree to the block's mean insertion delay (section 4.4).
 The reference registers differ between the revisions and are given in the
-table below (SDC views of run 20 for the base revision and of run 18 for
+table below (SDC views of run 20 for the base revision and of run 23 for
 the final revision, equal to those that each revision's sign-off run
 read).
 
-====== ======== ===================================================== ===================================
-Corner Revision ``clk``                                               ``ring_clk``
-====== ======== ===================================================== ===================================
-SS     base     ``u_request_queue.g_entry[3].stored[102]``            ``u_ring_node.stage_data_q[145]``
-SS     final    ``u_lookup.a_frame[7]``                               ``u_ring_node.ring_out_data[30]``
-TT     base     ``u_request_queue.g_entry[0].stored[42]``             ``u_ring_node.stage_data_q[55]``
-TT     final    ``u_lookup.r_cmp_frame[33]``                          ``u_ring_node.stage_valid_q[2]``
-FF     base     ``u_lookup.r_tag[7]``                                 ``u_ring_node.stage_data_q[55]``
-FF     final    ``u_table_walker.g_engine[10].u_engine.sum_q[17]``    ``u_ring_node.in_data_q[14]``
-====== ======== ===================================================== ===================================
+====== ======== ========================================================= ===================================
+Corner Revision ``clk``                                                   ``ring_clk``
+====== ======== ========================================================= ===================================
+SS     base     ``u_request_queue.g_entry[3].stored[102]``                ``u_ring_node.stage_data_q[145]``
+SS     final    ``u_table_walker.g_engine[8].u_engine.request_vaddr[45]`` ``u_ring_node.stage_valid_q[2]``
+TT     base     ``u_request_queue.g_entry[0].stored[42]``                 ``u_ring_node.stage_data_q[55]``
+TT     final    ``u_lookup.u_walker_table.g_entry[9].stored_token[5]``    ``u_ring_node.stage_valid_q[2]``
+FF     base     ``u_lookup.r_tag[7]``                                     ``u_ring_node.stage_data_q[55]``
+FF     final    ``u_table_walker.g_engine[4].u_engine.request_vaddr[41]`` ``u_ring_node.in_data_q[12]``
+====== ======== ========================================================= ===================================
 
 4.3 Timing model
 ----------------
@@ -202,33 +202,33 @@ The Liberty views give every arc from the clock pin, with an ideal edge at
 own. The 5% and 10% on-chip variation of the SDC is included in each arc.
 The worst setup and hold at each input group are given in the table below
 for each revision (ps, Liberty views of run 20 for the base revision and
-of run 18 for the final revision). A negative setup means that the data may
+of run 23 for the final revision). A negative setup means that the data may
 arrive after the edge at the clock pin.
 
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 ``ch_req_*`` (125 pins)      ``clk``      base     65.3     8.6      -19.8    164.1   135.2   118.9
-``ch_req_*`` (125 pins)      ``clk``      final    -28.5    -50.9    -64.2    201.7   163.3   144.0
+``ch_req_*`` (125 pins)      ``clk``      final    -27.2    -50.1    -63.5    200.5   162.6   143.4
 ``ch_rsp_ready``             ``clk``      base     183.7    137.3    117.0    115.8   100.4   92.3
-``ch_rsp_ready``             ``clk``      final    83.6     49.5     45.6     207.9   166.8   144.4
+``ch_rsp_ready``             ``clk``      final    95.9     56.2     40.9     207.7   166.7   144.3
 ``mem_arready``              ``clk``      base     51.2     29.4     19.0     163.2   131.0   115.3
-``mem_arready``              ``clk``      final    -15.5    -17.6    -14.3    188.7   153.5   135.5
+``mem_arready``              ``clk``      final    -21.4    -24.5    -21.8    187.7   153.1   135.3
 ``mem_r*`` (81 pins)         ``clk``      base     -61.5    -68.9    -68.4    156.5   126.0   109.5
-``mem_r*`` (81 pins)         ``clk``      final    -82.9    -83.8    -84.5    187.3   151.4   130.1
+``mem_r*`` (81 pins)         ``clk``      final    -81.9    -83.0    -83.6    187.0   151.1   129.0
 ``qui_*`` (50 pins)          ``clk``      base     71.9     7.1      -23.7    191.8   145.5   121.3
-``qui_*`` (50 pins)          ``clk``      final    15.5     -25.3    -44.8    184.8   156.8   138.9
+``qui_*`` (50 pins)          ``clk``      final    14.0     -26.4    -45.6    184.0   156.2   138.4
 ``ring_in_*`` (37 pins)      ``ring_clk`` base     33.8     12.9     2.7      88.0    68.3    58.4
-``ring_in_*`` (37 pins)      ``ring_clk`` final    3.3      -11.2    -16.5    79.7    63.9    55.4
+``ring_in_*`` (37 pins)      ``ring_clk`` final    1.9      -12.4    -17.7    80.1    64.2    55.6
 ``scan_in[14:0]``            ``clk``      base     -89.1    -72.5    -61.9    207.0   155.7   127.4
-``scan_in[14:0]``            ``clk``      final    -103.8   -77.4    -60.1    262.3   190.6   154.1
+``scan_in[14:0]``            ``clk``      final    -79.1    -64.0    -53.5    249.4   187.6   153.8
 ``scan_in[15]``              ``ring_clk`` base     -39.0    -37.9    -35.0    78.3    64.2    57.8
-``scan_in[15]``              ``ring_clk`` final    -28.3    -30.9    -29.2    66.3    56.4    52.1
+``scan_in[15]``              ``ring_clk`` final    -28.7    -31.0    -29.3    66.7    56.5    52.1
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 
 The latest clock-to-output that the models give at each output group, at a
 load of 10 fF, is given in the table below for each revision (ps, Liberty
-views of run 20 for the base revision and of run 18 for the final
+views of run 20 for the base revision and of run 23 for the final
 revision). Section 4.5 gives the outputs at which the routed block is
 slower.
 
@@ -236,21 +236,21 @@ slower.
 Outputs                            Clock        Revision SS     TT     FF
 ================================== ============ ======== ====== ====== ======
 ``ch_req_ready``                   ``clk``      base     676.8  522.3  435.0
-``ch_req_ready``                   ``clk``      final    734.1  548.8  443.0
+``ch_req_ready``                   ``clk``      final    732.8  547.6  441.4
 ``ch_rsp_*`` (74 timed pins)       ``clk``      base     692.3  533.1  442.9
-``ch_rsp_*`` (74 timed pins)       ``clk``      final    748.7  565.5  458.9
+``ch_rsp_*`` (74 timed pins)       ``clk``      final    748.3  564.5  457.4
 ``mem_ar*`` (62 timed pins)        ``clk``      base     632.1  482.2  397.4
-``mem_ar*`` (62 timed pins)        ``clk``      final    642.3  484.5  391.9
+``mem_ar*`` (62 timed pins)        ``clk``      final    640.1  482.9  390.6
 ``mem_rready``                     ``clk``      base     588.3  462.4  392.3
-``mem_rready``                     ``clk``      final    717.9  547.2  448.0
+``mem_rready``                     ``clk``      final    716.8  545.8  446.4
 ``qui_ack``, ``qui_purge_*``       ``clk``      base     693.0  534.6  445.4
-``qui_ack``, ``qui_purge_*``       ``clk``      final    736.1  553.5  448.8
+``qui_ack``, ``qui_purge_*``       ``clk``      final    734.1  551.8  446.9
 ``ring_out_*`` (37 pins)           ``ring_clk`` base     574.0  408.3  314.6
-``ring_out_*`` (37 pins)           ``ring_clk`` final    606.4  432.3  333.4
+``ring_out_*`` (37 pins)           ``ring_clk`` final    607.4  432.9  333.7
 ``scan_out[14:0]``                 ``clk``      base     609.5  439.3  354.6
-``scan_out[14:0]``                 ``clk``      final    697.4  507.6  402.5
+``scan_out[14:0]``                 ``clk``      final    694.7  506.2  402.2
 ``scan_out[15]``                   ``ring_clk`` base     527.2  383.0  302.5
-``scan_out[15]``                   ``ring_clk`` final    553.0  396.4  309.2
+``scan_out[15]``                   ``ring_clk`` final    552.9  396.4  309.3
 ================================== ============ ======== ====== ====== ======
 
 The models are written in functional mode, with ``scan_en`` and
@@ -269,28 +269,28 @@ The spread of the clock insertion delay is given in the table below, from
 the clock pin with an ideal edge to the registers' clock pins, as the
 Liberty views carry it: the earliest early arrival and the latest late
 arrival, without the on-chip variation (ps, Liberty views of run 20 for
-the base revision and of run 18 for the final revision).
+the base revision and of run 23 for the final revision).
 
 ============ ======== ====== ====== ====== ====== ====== ======
 Clock        Revision SS min SS max TT min TT max FF min FF max
 ============ ======== ====== ====== ====== ====== ====== ======
 ``clk``      base     232.9  304.1  179.7  244.1  149.1  212.6
-``clk``      final    263.6  359.4  205.3  275.3  169.9  229.9
+``clk``      final    274.1  337.3  207.9  262.6  169.7  221.6
 ``ring_clk`` base     162.4  203.1  121.5  156.1  98.3   128.6
-``ring_clk`` final    158.3  195.1  118.8  150.7  96.4   124.6
+``ring_clk`` final    158.3  195.0  118.9  150.6  96.4   124.5
 ============ ======== ====== ====== ====== ====== ====== ======
 
-Some ends of this spread are SRAM clock pins rather than registers, as read
-with OpenSTA on the routed blocks with the models' libraries, parasitics and
-SDC. The base revision's ``clk`` maximum at SS (run 20) and the final
-revision's ``clk`` minimum at SS and TT (run 18) are SRAM clock pins. Every
-other end is a register.
+The base revision's ``clk`` maximum at SS (run 20) is an SRAM clock pin
+rather than a register, as read with OpenSTA on the routed blocks with the
+models' libraries, parasitics and SDC. Every other end of both revisions is
+a register. In run 18 the final revision's ``clk`` minimum at SS and TT was
+also an SRAM clock pin, that of lookup way 7.
 
 The mean arrival, from which the port budgets count, is given in the table
 below, midway between the early and the late arrival at each register and
 averaged over the registers of the clock, with an ideal edge at the clock
-pin (ps, views of run 20 for the base revision and of run 18 for the
-final revision). The final revision's ``clk`` of run 18 arrives 43.9 ps
+pin (ps, views of run 20 for the base revision and of run 23 for the
+final revision). The final revision's ``clk`` of run 23 arrives 40.3 ps
 later at SS than the base revision's of run 20, so the hub balances its
 tree to the mean of the revision that it places.
 
@@ -298,7 +298,7 @@ tree to the mean of the revision that it places.
 Clock        Revision SS     TT     FF
 ============ ======== ====== ====== ======
 ``clk``      base     273.3  209.3  172.3
-``clk``      final    317.2  242.5  199.4
+``clk``      final    313.6  240.3  198.1
 ``ring_clk`` base     173.0  130.5  106.5
 ``ring_clk`` final    167.8  126.6  103.3
 ============ ======== ====== ====== ======
@@ -347,7 +347,8 @@ base revision's miss is listed in ``signoff/pending``.
 Sign-off's port skew and clock-pin slew checks pass on both revisions. The
 worst clock-pin slew at TT is 54.0 ps in the base revision (run 20), at
 ``u_table_walker.g_engine[9].u_engine.request_tag[0]``, and 59.7 ps in the
-final revision (run 23; run 18: 54.9 ps), against 60 ps.
+final revision (run 23), at ``u_lookup.u_replay_buffer.g_slot[2].stored[51]``,
+against 60 ps. The final revision's block of run 18 read 54.9 ps.
 
 4.5 Model against the block
 ---------------------------
@@ -358,7 +359,7 @@ writes ``slider_ioat_<corner>_outputs.txt`` beside each model, with the
 early and the late arrival at every clocked output as OpenSTA reports them on
 the routed block with the same libraries, SPEF and SDC. The two differ from
 the model as given in the table below (ps, 10 fF, views of run 20 for the
-base revision and of run 18 for the final revision): the
+base revision and of run 23 for the final revision): the
 earliest early arrival of each group at FF, the most by which the model's
 faster clock-to-output edge exceeds a pin's early arrival at FF, and the
 most by which a pin's late arrival at SS exceeds the model.
@@ -367,34 +368,34 @@ most by which a pin's late arrival at SS exceeds the model.
 Outputs                      Revision Earliest at FF         Model over early, FF        Late over model, SS
 ============================ ======== ====================== =========================== ===========================
 ``ch_req_ready``             base     241.6                  179.4                       6.6
-``ch_req_ready``             final    292.6                  140.6                       9.8
+``ch_req_ready``             final    294.0                  137.7                       9.8
 ``ch_rsp_*``                 base     222.7 (``raddr[40]``)  187.7 (``ch_rsp_valid``)    19.5 (``par[6]``)
-``ch_rsp_*``                 final    247.2 (``raddr[12]``)  167.4 (``ch_rsp_valid``)    23.4 (``par[3]``)
+``ch_rsp_*``                 final    246.3 (``raddr[12]``)  166.2 (``ch_rsp_valid``)    24.0 (``status[3]``)
 ``mem_ar*``                  base     228.8 (``arpar[3]``)   143.5 (``mem_arvalid``)     63.9 (``araddr[4]``)
-``mem_ar*``                  final    247.6 (``arpar[6]``)   123.3 (``mem_arvalid``)     12.9 (``araddr[13]``)
+``mem_ar*``                  final    247.2 (``arpar[6]``)   122.6 (``mem_arvalid``)     12.7 (``araddr[13]``)
 ``mem_rready``               base     223.6                  159.4                       21.2
-``mem_rready``               final    262.2                  176.9                       8.2
+``mem_rready``               final    261.3                  176.4                       8.1
 ``qui_ack``, ``qui_purge_*`` base     253.8 (``ready``)      175.1 (``qui_purge_ready``) 25.0 (``qui_ack``)
-``qui_ack``, ``qui_purge_*`` final    271.7 (``done``)       155.2 (``qui_ack``)         26.1 (``qui_ack``)
+``qui_ack``, ``qui_purge_*`` final    264.7 (``done``)       154.1 (``qui_ack``)         26.0 (``qui_ack``)
 ``ring_out_*``               base     165.0 (``data[29]``)   118.4 (``ring_out_valid``)  16.9 (``data[25]``)
-``ring_out_*``               final    158.2 (``par[2]``)     131.9 (``ring_out_valid``)  3.9 (``valid``)
+``ring_out_*``               final    158.4 (``data[16]``)   132.1 (``ring_out_valid``)  4.2 (``valid``)
 ``scan_out[14:0]``           base     232.3 (``[5]``)        39.2 (``[9]``)              89.2 (``[2]``)
-``scan_out[14:0]``           final    269.0 (``[1]``)        40.9 (``[4]``)              91.0 (``[13]``)
+``scan_out[14:0]``           final    267.9 (``[1]``)        40.8 (``[12]``)             90.9 (``[13]``)
 ``scan_out[15]``             base     266.6                  33.1                        none
-``scan_out[15]``             final    271.4                  35.2                        0.5
+``scan_out[15]``             final    271.5                  35.2                        0.7
 ============================ ======== ====================== =========================== ===========================
 
 A hold check at the hub against the model alone is therefore optimistic by
-up to 187.7 ps in the base revision (run 20) and 176.9 ps in the final
-revision (run 18),
-mostly on the ready and valid outputs, whose late path starts at a reset
-synchronizer. The hub must check hold at the block's outputs with the early
-arrivals of these files, or time the block flat from its netlist and SPEF.
+up to 187.7 ps in the base revision (run 20) and 176.4 ps in the final
+revision (run 23), mostly on the ready and valid outputs, whose late path
+starts at a reset synchronizer. The hub must check hold at the block's
+outputs with the early arrivals of these files, or time the block flat from
+its netlist and SPEF.
 
 The late arrival also exceeds the model at SS, by up to 63.9 ps at
 ``mem_araddr[4]`` and 89.2 ps at ``scan_out[2]`` in the base revision (run
-20) and 91.0 ps at ``scan_out[13]`` in the final revision (run 18). These
-pins have a long wire from their last cell (39.2, 106.4 and 112.3 ps of wire
+20) and 90.9 ps at ``scan_out[13]`` in the final revision (run 23). These
+pins have a long wire from their last cell (39.2, 106.4 and 110.3 ps of wire
 delay at SS, read with OpenSTA as above), and the gap is largest there,
 which points at the model's treatment of the output wire. It was not traced
 further. Until it is, the hub must take setup at the block's outputs from
@@ -452,7 +453,7 @@ chain crosses a clock domain and none holds a synchronizer flip-flop.
 enable of every clock gate. ``test_mode`` routes each reset pin around its
 synchronizer. The chains are given in the table below (``make scan-shift``
 on the base revision's final block of run 20 and the final revision's of run
-18, which flushed every chain of both). The ``clk`` chains of the final
+23, which flushed every chain of both). The ``clk`` chains of the final
 revision are longer by the flip-flops that it adds.
 
 ============== ============== ============================================ ===================================================
@@ -476,22 +477,22 @@ hub connects to the M9 straps of section 3.2 from above. Sign-off's static
 analysis fed each rail over its nine M9 straps as ideal sources, with the
 power of the testbench's workload run at TT in functional mode. Its results
 are given in the table below (sign-off runs of run 20 for the base
-revision and of run 18 for the final revision). They are estimates,
+revision and of run 23 for the final revision). They are estimates,
 because the SRAMs' share rests on their typical view (section 10).
 
 =========================== =========== =========== =========== ===========
 Figure                      Base VDD    Base VSS    Final VDD   Final VSS
 =========================== =========== =========== =========== ===========
-Worst static drop           6.89 mV     7.35 mV     6.87 mV     7.04 mV
-Of 0.7 V                    0.98%       1.05%       0.98%       1.01%
+Worst static drop           6.89 mV     7.35 mV     6.82 mV     7.02 mV
+Of 0.7 V                    0.98%       1.05%       0.97%       1.00%
 Limit of the specification  3%          3%          3%          3%
 =========================== =========== =========== =========== ===========
 
 The base revision used 84.2 mW in the sign-off of run 20 and the final
-revision 85.3 mW in that of run 18, 68.3 mW of it in the SRAMs in both. The
+revision 85.4 mW in that of run 23, 68.3 mW of it in the SRAMs in both. The
 drop above is the block's own, from its M9 straps down. The hub's drop from
 its bumps to those straps adds to it. The base revision of run 20 has the
-larger drop on both rails against the final revision of run 18, so within
+larger drop on both rails against the final revision of run 23, so within
 the specification's 3% per rail the hub's grid may drop at most 2.02%
 (14.11 mV) on VDD and 1.95% (13.65 mV) on VSS at each strap.
 
@@ -527,7 +528,7 @@ reference registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
 their ``area`` (21,764.7 um2 in the base revision of run 20 and
-22,345.3 um2 in the final revision of run 18) is the cells' and macros'
+22,347.8 um2 in the final revision of run 23) is the cells' and macros'
 area, not the L's. The netlist has no supply ports, so the hub connects the
 supplies in the layout only.
 
@@ -545,7 +546,7 @@ build.
 After the views are written, ``views/check_views.py`` checks that each was
 written whole, and ``make check-views`` runs the check alone. The items of
 the check and their results on the base views of run 20 and the final views
-of run 18 are given in the table below. Every view of both revisions passed,
+of run 23 are given in the table below. Every view of both revisions passed,
 and the two revisions differ only in their counts of instances and nets.
 
 ============ ==========================================================================================
@@ -554,8 +555,8 @@ View         Result
 GDS          pass: top cell ``slider_ioat``, 199.8 x 199.8 um as the LEF, 10 SRAM macros, a label on every pin
 LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9
 Liberty      pass at SS, TT and FF: 565 pins, 823 arcs, an arc at each of the 508 timed ports, insertion delay on both clocks, both arrivals at 194 outputs
-Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,448 (final)
-SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,125 (final)
+Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,465 (final)
+SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,142 (final)
 SDC          pass in both modes at SS, TT and FF: both clocks, the mode's case analysis, a delay and a driver or load on every port
 Pin order    pass: equal to ``flow/pin_order.txt``
 ============ ==========================================================================================
@@ -565,39 +566,39 @@ and requires the check to fail on that view: a GDS cut in half, a LEF
 without the ``mem_arvalid`` pin, a TT model without the arcs of
 ``ch_rsp_valid``, a netlist cut short, an FF SPEF cut short, a shift SDC
 without the output delay of ``ring_out_valid``, and a pin order with two
-pins swapped. ``make signoff`` does not run it. Run after run 18 on that
-run's views of both revisions (``make test-views-check`` and ``make
-test-views-check VIEWS_REVISION=final``), it rejected every damaged view.
-It has not been run on the base views of run 20.
+pins swapped. ``make signoff`` does not run it. It was run after run 18 on
+that run's views of both revisions (``make test-views-check`` and ``make
+test-views-check VIEWS_REVISION=final``) and after run 23 on that run's
+final views, and it rejected every damaged view. It has not been run on the
+base views of run 20.
 
 The time that each view took is given in the table below, for the base
-revision in run 20 and for the final revision in run 18, from the file
-times of the views and the times in their logs. The views ran inside
-``make signoff`` on the 15-core machine beside other work. In both runs the
-base revision's views ran one at a time beside the final revision's
-detailed route, and the final revision's two at a time after the base
-revision had finished. Both runs started from a clean clone, so every view
-was written anew.
+revision in run 20 and for the final revision in run 23, from the file
+times of the views and the times in their logs. The views ran on the
+15-core machine. In run 20, ``make signoff`` from a clean clone, the base
+revision's views ran one at a time beside the final revision's detailed
+route. In run 23, ``make signoff-final`` on a copy of run 22's build, the
+final revision's views ran one at a time after its route. Both runs wrote
+every view of their revision anew.
 
 ================================== ============================= =============================
 View                               Base revision                 Final revision
 ================================== ============================= =============================
 GDS, netlist, SPEF, pin order      under 2 s each (copies)       under 2 s each (copies)
-LEF                                11 s                          12 s
-Liberty and output arrivals        92 to 99 s a corner           112 to 116 s a corner
-SDC                                31 to 42 s a mode and corner  37 to 43 s a mode and corner
-Check                              at most 10 s                  at most 10 s
-All                                512 s, one at a time          317 s, two at a time
+LEF                                11 s                          11 s
+Liberty and output arrivals        92 to 99 s a corner           90 to 104 s a corner
+SDC                                31 to 42 s a mode and corner  29 to 40 s a mode and corner
+Check                              at most 10 s                  at most 8 s
+All                                512 s, one at a time          512 s, one at a time
 ================================== ============================= =============================
 
 The LEF and Liberty views of both revisions are committed under
 ``views/base/`` and ``views/final/``, the base revision's from run 20 and
-the final revision's from run 18, unchanged since release 1.0. Sign-off's
-rebuilt check holds the committed files equal to the ones that each later
-``make signoff`` builds, the LEF exactly and the Liberty figures within 1%
-or 0.5 ps, and ``make signoff`` builds each revision's views ahead of its
-sign-off run for that comparison. The GDS, netlist and SPEF are not
-committed.
+the final revision's from run 23. Sign-off's rebuilt check holds the
+committed files equal to the ones that each later ``make signoff`` builds,
+the LEF exactly and the Liberty figures within 1% or 0.5 ps, and ``make
+signoff`` builds each revision's views ahead of its sign-off run for that
+comparison. The GDS, netlist and SPEF are not committed.
 
 In run 20 the check failed on all four base views, because the ECO's clock
 balance had changed the block. The LEF differed from the committed one only
@@ -621,13 +622,32 @@ above, its rebuilt check found the committed views of both revisions
 equal to the rebuilt ones, and ``signoff run --release`` on its build read
 SIGNOFF PASS for both revisions (base 30 checks passed, final 31).
 
+In run 23 the check failed on all four final views, because the ECO's
+clock balance and split nets had changed the block and the committed views
+were still run 18's. The LEF kept every pin and differed in its
+obstructions on M2 to M7 and on the threshold implant layers, and the
+Liberty models differed in 916 entries at SS, 808 at TT and 737 at FF. Once
+run 23's final views were committed, ``signoff run --release`` on the final
+revision of run 23's build read SIGNOFF PASS with 31 checks passed, the
+rebuilt check 4 of 4.
+
+``scripts/integration_figures.py`` prints the figures of the tables in these
+notes for one revision of a build folder (for example ``python3
+scripts/integration_figures.py final build``). It reads the views, the
+sign-off report and the logs of the own checks, and it times the routed
+block with OpenSTA for the ends of the insertion delay and the output wires
+and reads its database for the utilization. On run 22's build it reproduces
+the base revision's figures of run 20 and the final revision's of run 18,
+which run 22 rebuilt, in every table of these notes except that of the view
+times, which are those of the run that it reads.
+
 9. Revisions
 ============
 
 The final revision adds large frames of 1 MB to the base revision, and
 everything else that the hub sees is unchanged. The differences are given in
 the table below (Slider-IOAT specification, section 13), for the base
-revision of run 20 and the final revision of run 18.
+revision of run 20 and the final revision of run 23.
 
 =================================== ======================================= ==============================================
 Item                                Base revision                           Final revision
@@ -639,23 +659,24 @@ Resets, registers, port timing      as in sections 4 and 5                  the 
 Segment entry with bit 10 set       translation exception (status 1)        translated as a 1 MB large frame
 Large-frame array                   none                                    eight entries in flip-flops in the lookup unit
 Cells after synthesis [1]_          42,083                                  44,101, 4.8% more
-Cells when routed [1]_              50,111                                  52,438, 4.6% more
+Cells when routed [1]_              50,111                                  52,455, 4.7% more
 Utilization over the L [2]_         51.3% placed, 57.5% routed              55.2% placed, 61.6% routed
-Views                               from run 20, committed                  from run 18, committed
+Views                               from run 20, committed                  from run 23, committed
 =================================== ======================================= ==============================================
 
 .. [1] The statistics of the flow's Yosys synthesis, which count the ten
    SRAM macros, and the final report of the routed block, less its fill
    and tap cells and its macros. The base revision's figures come from run
-   20 and the final revision's from run 18, and the percentages compare
-   the two.
+   20 and the final revision's from run 23, whose synthesis is run 18's,
+   and the percentages compare the two.
 .. [2] The standard cells' area over the L core less the macros, from the
    floorplan check. The base revision's figures come from run 20's block and
-   the final revision's from run 18's. The base revision's placed figure was
-   read by its own checks, and the final revision's by the check run alone
-   on its placed block, because the final revision's own checks read only
-   the routed block. The routed figures come from the own checks and hold
-   the tree and repair buffers. The project's targets for the placed block
+   the final revision's from run 23's, whose placement is run 18's. The base
+   revision's placed figure was read by its own checks, and the final
+   revision's by the check's measure taken alone on its placed block,
+   because the final revision's own checks read only the routed block. The
+   routed figures come from the own checks and hold the tree and repair
+   buffers. The project's targets for the placed block
    are 51% for the base and about 55% for the final revision (Slider-IOAT
    specification, section 10.2).
 
@@ -677,16 +698,16 @@ Figure                                               How it rests on the typical
 ==================================================== =================================================================
 Setup and hold inside the block at SS and FF         Every path into or out of an SRAM, such as the lookup's read of the eight ways (clock-to-output 218 ps typical, 240 ps derated)
 Hold at the SRAM inputs                              The view's 50 ps hold at every corner
-Power and static IR drop                             68.3 of the 84.2 mW (base) and 85.3 mW (final) come from the view and the limit of 4 mW a macro
+Power and static IR drop                             68.3 of the 84.2 mW (base) and 85.4 mW (final) come from the view and the limit of 4 mW a macro
 ==================================================== =================================================================
 
 The port timing of section 4 does not rest on the view's timing arcs. The
-views of run 20 (base revision) and run 18 (final revision) found no SRAM
+views of run 20 (base revision) and run 23 (final revision) found no SRAM
 pin on any path from an input or to an output. The SRAMs' clock pins load
 the tree, but their arrivals do not all lie inside the registers' spread.
 With the sign-off driver at SS, the base revision's lie from 278.8 to
 336.8 ps against the registers' 276.6 to 333.2 ps (run 20), and the final
-revision's from 300.6 to 332.5 ps against 318.1 to 390.3 ps (run 18), as
+revision's from 315.9 to 325.1 ps against 317.8 to 368.3 ps (run 23), as
 section 4.4 gives them. Where an end of the models' insertion delay is an
 SRAM clock pin, that end rests on the view's clock pin load.
 
