@@ -21,40 +21,38 @@ The behaviour at the ports is given in the Slider-IOAT interface document
 and the design behind it in the Slider-IOAT specification. This document
 gives what the hub needs to place, connect, time and test the four copies.
 
-The base revision's figures come from flow run 20, which is ``make signoff
-THREADS=12`` in a clean clone of commit 8ea0c29. It built both revisions
-from synthesis to their views (section 8), sign-off and the project's own
-checks. Commit 8ea0c29 adds a clock balance to the post-route ECO
-(Slider-IOAT specification, section 10.5). On the extracted routed block at
-SS, without derating, the balance gives the clock buffers on the clock
-paths of the latest flip-flops their SLVT twins until ``clk`` spreads over
-at most 50 ps. It gives the driver of an SRAM clock pin that arrives less
-than 25 ps ahead of the flip-flops' mean its SLVT twin, and adds a buffer
-for an SRAM clock pin more than 35 ps ahead. Every step before the ECO is
-unchanged from run 18, which built commit 464a8ac. In the base revision the
-ECO swapped 55 clock buffers and the drivers of lookup ways 0 to 3 to SLVT,
-66 threshold swaps in all with no new cell, so its placement, clock tree
-and routed wires are those of run 18.
+Both revisions' hand-off blocks are those of release 1.2, flow run 24,
+which is ``make signoff THREADS=12`` in a clean clone of commit 728ea44. It
+built both revisions from synthesis to their views (section 8), sign-off
+and the project's own checks, and sign-off read SIGNOFF PASS for both.
+Every figure that sign-off records came out as in the runs that built the
+same blocks before, and the committed views of both revisions equalled
+the rebuilt ones. The figures in these notes therefore come from those
+earlier runs, and each table names its run.
 
-The final revision's hand-off block and its committed LEF and Liberty
-views come from run 23 (``make signoff-final`` of commit bee72ec on run
-22's build). Its ECO balances the clock as the base's does and splits five
-wide nets near their slew limit (Slider-IOAT specification, sections 10.5
-and 11); every step before the ECO is run 18's, which release 1.1 (run 22)
-rebuilt. Run 23's block met every clock target, with a ``clk`` skew of
+The base revision's figures come from flow run 20 (commit 8ea0c29), whose
+block releases 1.1 (run 22) and 1.2 (run 24) rebuilt, run 24 byte for byte
+to the routed database. Its post-route ECO balances the clock on the
+extracted block at SS without derating (Slider-IOAT specification, section
+10.5). It gives the clock buffers on the clock paths of the latest
+flip-flops their SLVT twins until ``clk`` spreads over at most 50 ps, gives
+the driver of an SRAM clock pin that arrives less than 25 ps ahead of the
+flip-flops' mean its SLVT twin, and adds a buffer for an SRAM clock pin
+more than 35 ps ahead. In the base revision it swapped 55 clock buffers and
+the drivers of lookup ways 0 to 3 to SLVT, 66 threshold swaps in all with
+no new cell.
+
+The final revision's figures come from run 23 (``make signoff-final`` of
+commit bee72ec on run 22's build), whose block run 24 rebuilt with every
+sign-off figure equal. Its ECO balances the clock as the base's does and
+splits five wide nets near their slew limit (Slider-IOAT specification,
+sections 10.5 and 11). It met every clock target, with a ``clk`` skew of
 50.5 ps at SS and 44.8 ps at FF and every SRAM clock pin 4.5 to 34.5 ps
-ahead of the mean, and ``signoff run --release`` on it read
-SIGNOFF PASS with 31 checks passed, the rebuilt check 4 of 4 once its views were committed. Its ECO cost setup and hold margin: +9.1 ps of setup at SS,
-and hold +9.7, +9.7 and +3.2 ps at SS, TT and FF, against run 18's
-+13.7 ps and +4.2, +10.9 and +4.3 ps. The clock tables of section 4.4
-give run 23's figures. The other final-revision figures in these notes
-name run 18, whose block differs from run 23's only in the ECO, and were
-not measured again on run 23's block.
-
-Each table names the run that each revision's figures come from. Where the
-text compares the two revisions, it compares the base revision of run 20
-with the final revision of run 18. Other figures of run 18 appear only where
-the text compares the base revision of the two runs.
+ahead of the mean. Against run 18's block, which had no balance in its
+ECO, setup fell from +13.7 to +9.1 ps at SS and hold from +10.9 to
++9.7 ps at TT and from +4.3 to +3.2 ps at FF, while hold at SS rose from +4.2 to +9.7 ps. Where the text compares
+the two revisions, it compares the base revision of run 20 with the final
+revision of run 23. Figures of run 18 appear only as history beside them.
 
 2. Outline
 ==========
@@ -569,8 +567,9 @@ without the output delay of ``ring_out_valid``, and a pin order with two
 pins swapped. ``make signoff`` does not run it. It was run after run 18 on
 that run's views of both revisions (``make test-views-check`` and ``make
 test-views-check VIEWS_REVISION=final``) and after run 23 on that run's
-final views, and it rejected every damaged view. It has not been run on the
-base views of run 20.
+final views, and after runs 22 and 24 on their views of both revisions,
+which equal those of runs 20 and 23. It rejected every damaged view each
+time.
 
 The time that each view took is given in the table below, for the base
 revision in run 20 and for the final revision in run 23, from the file
