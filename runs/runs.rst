@@ -72,6 +72,9 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 18    464a8ac      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.6%  ``run18_release.rst``
 20    8ea0c29      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.7%  ``run20_release.rst``
 22    fe54c4c      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.7%  ``run22_release.rst``
+24    728ea44      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.7%  ``run24_release.rst``
+25    417530a      199.80    cts       +29.5     0         +14.2      n/a   49,543   57.1%    n/a   ``run25_sram_feed.rst``
+25    417530a      199.80    grt       +31.0     0         +15.0      0     49,841   57.3%    n/a   ``run25_sram_feed.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -94,6 +97,7 @@ F5    8ea0c29      199.80    final     +16.0     0         +4.7       0     52,4
 F6    a2162ce      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run20_release.rst``
 F7    fe54c4c      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run22_release.rst``
 F8    bee72ec      199.80    final     +9.1      0         +3.2       0     52,455   61.6%    7.0%  ``run23_final_balance.rst``
+F9    728ea44      199.80    final     +9.1      0         +3.2       0     52,455   61.6%    7.0%  ``run24_release.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -142,6 +146,11 @@ sign-off figure equal.
 F8 (run 23) is ``make signoff-final`` of bee72ec on a copy of run 22's
 build, whose final ECO takes the clock balance again and splits wide nets
 near their slew limit; its row is sign-off's extracted timing.
+Run 24 is ``make signoff`` of both revisions from a clean clone of
+728ea44, release 1.2. Its base row repeats run 22's and its final row (F9)
+run 23's (F8), every sign-off figure equal. Run 25 is the base revision
+with a feed buffer for each late SRAM clock buffer (branch ``sram-feed``),
+built from run 22's placement.
 
 2. Verification runs
 ====================

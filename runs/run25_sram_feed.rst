@@ -1,0 +1,132 @@
+.. ----------------------------------------------------------------------------
+.. run25_sram_feed.rst : base SRAM clock feed buffers, run 25
+.. ----------------------------------------------------------------------------
+
+==========================================
+Run 25: feed buffers for the base's SRAMs
+==========================================
+
+Run 25 is the third attempt at the base revision's SRAM clock lead
+(``sram_clock_lead`` in ``signoff/pending``). In release 1.1 (run 22) lookup
+way 0 was clocked 25.4 ps after the flip-flops' mean at SS and ways 0 to 3
+9.7 to 33.7 ps after it at FF, against a window of 0 to 40 ps ahead
+(Slider-IOAT specification, section 10.5).
+
+1. Cause
+========
+
+The tree stage hangs each SRAM clock buffer on the net above its partner
+flip-flop's leaf, or on one of the two nets above that, choosing the one
+that lands the macro nearest 30 ps ahead of the mean without delaying that
+net's other sinks by more than 10 ps. Run 22's tree stage chose as given in
+the table below (``4_1_cts.log``, placement estimates, target 326.3 ps).
+
+======== ===================== ============== ======================================
+Way      Net chosen            Arrival        Earlier nets refused
+======== ===================== ============== ======================================
+0        ``clknet_branch_1``   383.0 ps       ``clknet_3_7_0`` (+10.6 ps on others),
+                                              ``clknet_2_3_0`` (+13.1 ps)
+1        ``clknet_3_7_0``      347.4 ps       ``clknet_2_3_0`` (+11.6 ps)
+2        ``clknet_3_7_0``      356.4 ps       ``clknet_2_3_0`` (+12.6 ps)
+3        ``clknet_3_7_0``      361.3 ps       ``clknet_2_3_0`` (+13.8 ps)
+======== ===================== ============== ======================================
+
+The macros' clock buffers sit at the north ends of ways 0 to 3 (y 189 to
+191 um), 65 um and more from the drivers of ``clknet_3_7_0`` (35.8, 124.7)
+and ``clknet_2_3_0`` (49.8, 91.5). Hung directly on an earlier net, a
+buffer adds that wire to the net and delays its other sinks, so the limit
+refused every net that would have clocked the ways early enough. The
+routed block kept that order (way 0 25.4 ps late at SS, after the ECO's
+SLVT twin for its driver) and lost more at FF, where the wire does not
+speed up as the register paths' cells do.
+
+2. Change
+=========
+
+Commit 8a6def9 (branch ``sram-feed``) gives ``flow/cts_repair.tcl`` a feed
+buffer. Where no net up the partner's path lands a macro within
+``CTS_SRAM_FEED`` ps of its target, a buffer of its own is tried on each of
+those nets, placed beside the net's sink nearest the macro's buffer, so the
+net carries one more input and no long wire. Each of BUFx2, BUFx3, BUFx4,
+BUFx6f and BUFx12 is timed, and the size that lands the macro nearest the
+target, within the same 10 ps limit on the net's other sinks, is kept when
+it beats the best net without a feed. Commit 417530a sets
+``CTS_SRAM_FEED = 10`` for the base revision, and 6438f37 leaves it empty
+for the final revision, whose SRAM clocks met the window in run 23.
+
+3. Tree stage and global route
+==============================
+
+Run 25 ran ``make grt`` of 417530a in a clean clone whose ``build/`` held
+run 22's base synthesis, floorplan and placement (whose inputs the change
+leaves alone), adopted with ``make stamps``. The tree stage added five feed
+buffers (``4_1_cts.log``).
+
+======== ===================== ========== ============== =================
+Macro    Net                   Feed       Arrival        Others later by
+======== ===================== ========== ============== =================
+Way 0    ``clknet_2_3_0``      BUFx3      326.0 ps       0.7 ps
+Way 1    ``clknet_2_3_0``      BUFx4      323.7 ps       0.6 ps
+Way 2    ``clknet_2_3_0``      BUFx6f     322.9 ps       1.2 ps
+Way 3    ``clknet_2_3_0``      BUFx12     329.9 ps       1.2 ps
+Way 7    ``clknet_3_3_0``      BUFx6f     327.9 ps       1.3 ps
+======== ===================== ========== ============== =================
+
+Way 7's best net missed its target by 10.2 ps, just over the limit, so it
+took a feed too.
+
+``make clock-report`` on the tree stage's database (placement estimates,
+clock wires on M5) is given in the table below beside run 22's tree
+stage, read the same way.
+
+=============================== ================================ ================================
+Figure                          Run 22, tree stage               Run 25, tree stage
+=============================== ================================ ================================
+SRAM lead SS                    -39.8 to 30.8 ps (ways 0, 2, 3   23.9 to 31.2 ps
+                                miss)
+SRAM lead FF                    -34.7 to 18.8 ps (ways 0 to 3    9.2 to 16.9 ps
+                                miss)
+clk skew SS / FF                67.2 / 49.9 ps                   64.9 / 52.1 ps
+clk mean insertion SS           343.0 ps                         343.0 ps
+=============================== ================================ ================================
+
+The post-route ECO balances the clock skew again on the extracted block,
+as in run 22. The global route summaries are given in the table below.
+
+=================== ============== ==============
+Figure              Run 22         Run 25
+=================== ============== ==============
+Cells               50,111         49,841
+Hold buffers        4,998          4,724
+Setup SS            +30.6 ps       +31.0 ps
+Hold SS / FF        +29.3 / +14.1  +16.6 / +15.0
+Overflow            0              0
+=================== ============== ==============
+
+4. Detailed route
+=================
+
+``make signoff-base THREADS=6`` in the same clone started its detailed
+route at 23:01, once run 24's last detailed route had ended. At 23:49, in
+its second iteration, the kernel's out-of-memory handler killed it
+(``Killed process 1608 (openroad.bin) ... anon-rss:22158316kB``), since run
+24's two ``signoff run --release`` runs had been started beside it at
+23:37. No routed block, ECO or sign-off came out of run 25.
+
+5. Not run or not judged
+========================
+
+- The routed block. From ``make clock-report`` on run 22's tree stage to
+  the same report on its final block (after the ECO), the leads of ways 1
+  to 7 grew by 3 to 7 ps at SS, those of ways 4 to 7 by 3 to 5 ps at FF,
+  and those of ways 1 to 3 fell by 1 to 5 ps at FF. Moved by as much, run
+  25's leads would stay within 0 to 40 ps at both corners, with the top
+  of the window closest at SS. That is an expectation from run 22, not a
+  measurement.
+- Hold and the clock-pin slew of the feed nets after routing, and the
+  post-route ECO's clock balance on a block with feed buffers.
+- The change is on branch ``sram-feed`` and is not in release 1.2. It
+  changes the base revision's clock tree, so adopting it needs a clean
+  ``make signoff`` of both revisions.
+- Way 7 took a feed for an error of 10.2 ps against a limit of 10 ps,
+  although it met the window in release 1.2 without one.

@@ -22,83 +22,89 @@ merge stage near the inside corner (specification section 13). Its RTL and
 testbench are patches in `eco/` on the frozen base, and its flow starts from
 the base's floorplan database.
 
-![Routed final revision of flow run 18](doc/layout_final.png)
+![Routed final revision of flow run 24](doc/layout_final.png)
 
-Routed final revision of flow run 18 (below), drawn by `make picture` from
-its `6_final.odb`: SRAM macros in grey as facing pairs in both arms,
+Routed final revision of flow run 24 (release 1.2), drawn by `make picture`
+from its `6_final.odb`: SRAM macros in grey as facing pairs in both arms,
 flip-flops dark blue, clock cells orange, other cells light blue, signal
 pins red. The north-east quarter belongs to the interrupt router. The base
-revision's placed block, the same in runs 17c to 20, is drawn in
+revision's placed block, the same in runs 17c to 24, is drawn in
 `doc/layout.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit fe54c4c, built by flow run 22: `make signoff
-THREADS=12` from a clean clone on a machine that had not built the project
-before, both revisions from RTL to GDS with their views, sign-off and the
-project's own checks, started once and not stopped (4 h 6 min, exit status
-2 from the own clock report). Sign-off read **SIGNOFF PASS** for both
-revisions in the run (base 29 groups, final 30), and `signoff run
---release` on its build read **SIGNOFF PASS** for both
-(base 30 groups, final 31). Every figure that sign-off
-records equalled the committed `runs/signoff.csv`, and the rebuilt check
-found the committed views of both revisions equal to the rebuilt ones. Its
-record is `runs/run22_release.rst`.
+Release 1.2 is commit 728ea44, built by flow run 24: `make signoff
+THREADS=12` from a clean clone, both revisions from RTL to GDS with their
+views, sign-off and the project's own checks, started once and not stopped
+(4 h 10 min, exit status 2 from the base revision's own clock report).
+Sign-off read **SIGNOFF PASS** for both revisions in the run (base 29
+groups, final 30), and `signoff run --release` on its build read
+**SIGNOFF PASS** for both (base 30 groups, final 31). Every figure that sign-off records equalled the
+committed `runs/signoff.csv`, and the rebuilt check found the committed
+views of both revisions equal to the rebuilt ones. Its record is
+`runs/run24_release.rst`.
 
-- Base: the post-route ECO balances the clock again on the extracted block
-  (specification section 10.5), so clk skew is 56.6 ps at SS and 56.9 ps
-  at FF against 60 ps (release 1.0: 74.4 and 62.8 ps).
-- Final: the ECO leaves the balance out, and the block is release 1.0's
-  (run 18's) again, figure for figure.
+- Base: the block of release 1.1 (run 22), whose routed database run 24
+  rebuilt byte for byte.
+- Final: the block of run 23, whose ECO balances the clock again on the
+  extracted block and splits every net of 16 loads or more over 85% of the
+  320 ps slew limit into groups of at most 32 loads behind a BUFx6f
+  (`flow/eco_split.tcl`, specification section 11). Every own check of the
+  final revision passes: clk skew 50.5 ps at SS and 44.8 ps at FF, every
+  SRAM clock pin 4.5 to 34.5 ps ahead of the flip-flops' mean (release
+  1.1: 72.1 ps of skew, way 7 53.7 ps early).
 
-Release 1.0 was commit 464a8ac, built by flow run 18 in 4 h 39 min, with
-`signoff run --release` reading SIGNOFF PASS for both revisions
-(`runs/run18_release.rst`). Runs 20 and 21 built release 1.1's blocks in
-two steps (`runs/run20_release.rst`).
+Release 1.1 was commit fe54c4c, built by flow run 22 in 4 h 6 min
+(`runs/run22_release.rst`), with run 18's final block. Release 1.0 was
+commit 464a8ac, built by flow run 18 in 4 h 39 min
+(`runs/run18_release.rst`). Both read SIGNOFF PASS for both revisions
+with `signoff run --release`.
 
-Still open in release 1.1:
+Still open in release 1.2:
 
 - The base revision's SRAM clock lead misses its window of 0 to 40 ps ahead
   of the flip-flops' mean: way 0 arrives 25.4 ps after it at SS, and ways 0
-  to 3 9.7 to 33.7 ps after it at FF. Their feed net carries 197 um of wire
-  to eight loads, and way 0 hangs 72 um further on behind a branch buffer;
-  that wire's delay does not shrink at FF as the register paths' cells do.
-  Two attempts.
-- The final revision's clk skew is 72.1 ps at SS, and way 7 arrives 53.7 ps
-  ahead of the mean at SS. The ECO's balance meets both (run 20), but the
-  route again that its new cells need left the 122-load net8933 over its
-  slew limit at FF. Run 23 closes both after the release (below).
-- The ECO gives the SLVT twin to the driver of any clock pin over 65 ps at
-  SS, after the balance. That guard is loose: in the base revision it sped
-  up a leaf that met 60 ps at TT and added 6.8 ps of skew.
-- The final revision's hold margin is small (+4.2 ps at SS, +4.3 ps at FF).
+  to 3 9.7 to 33.7 ps after it at FF. The tree stage could not hang their
+  clock buffers on an earlier net without delaying its other sinks by more
+  than 10 ps through the 65 um of wire to the ways' north ends. The third
+  attempt, a feed buffer of its own beside the earlier net's nearest sink
+  for each such SRAM clock buffer, is run 25 (below). It is not part of
+  the release.
+- The final revision's margins are small: setup +9.1 ps, hold +3.2 ps at
+  FF, clock-pin slew 59.7 ps at TT against 60. The ECO's guard gives the
+  SLVT twin to the driver of a clock pin only over 65 ps at SS, and in the
+  base revision it added 6.8 ps of skew after the balance.
+- The ECO's split of wide nets checks setup on its new nets without
+  parasitics.
 
-### After release 1.1: run 23
+### After release 1.2: run 25
 
-Run 23 is `make signoff-final THREADS=12` of commit bee72ec on a copy of
-run 22's build (1 h 58 min). Its ECO balances the final revision's clock as
-the base's does, and splits every net of 16 loads or more whose slew
-exceeds 85% of the 320 ps limit into groups of at most 32 loads, each
-behind a BUFx6f at its centre (`flow/eco_split.tcl`, specification section
-11). Five nets were split, net8933 into four groups. Every own check of the
-final revision passed: clk skew 50.5 ps at SS and 44.8 ps at FF, every SRAM
-clock pin 4.5 to 34.5 ps ahead of the mean. Sign-off failed in the run only
-on its rebuilt check, against run 18's committed views. Run 23's final
-views were committed, and `signoff run --release` on its build read
-**SIGNOFF PASS** (31 groups). The present commit's final block is run 23's; no single clean
-`make signoff` has built it yet. Its margins are smaller than release
-1.1's: setup +9.1 ps, hold +3.2 ps at FF, clock-pin slew 59.7 ps at TT
-against 60. Its record is `runs/run23_final_balance.rst`.
+Run 25 is the third attempt at the base revision's SRAM clock lead, on
+branch `sram-feed` (commit 417530a, with 6438f37 keeping the final
+revision's tree as it is). Where no net up an SRAM clock buffer's path
+lands the macro within 10 ps of its 30 ps lead, `flow/cts_repair.tcl`
+gives that buffer a feed buffer of its own beside the earlier net's
+nearest sink, sized from BUFx2 to BUFx12, so that the earlier net carries
+one input more and no long wire. On run 22's placement the tree stage gave
+ways 0 to 3 and way 7 feed buffers and put every SRAM clock pin 23.9 to
+31.2 ps ahead of the mean at SS and 9.2 to 16.9 ps at FF (run 22's tree
+stage, read the same way: way 0 39.8 ps late at SS, ways 0 to 3 8.6 to
+34.7 ps late at FF). Global route had no overflow, with +31.0 ps of setup
+and 4,724 hold buffers (run 22: +30.6 ps, 4,998). Its detailed route was
+killed for memory beside release 1.2's `--release` runs, so no routed
+figure exists yet, and the change is not in release 1.2. Its record is
+`runs/run25_sram_feed.rst`.
 
-The records are `runs/run23_final_balance.rst`, `runs/run22_release.rst`, `runs/run20_release.rst`,
-`runs/run18_release.rst`, the rows of `runs/runs.rst` and
-`runs/signoff.csv`.
+The records are `runs/run25_sram_feed.rst`, `runs/run24_release.rst`,
+`runs/run23_final_balance.rst`, `runs/run22_release.rst`,
+`runs/run20_release.rst`, `runs/run18_release.rst`, the rows of
+`runs/runs.rst` and `runs/signoff.csv`.
 
 ## Targets and results
 
-The table below gives the figures of the blocks that the present commit
-builds: the base revision's from release 1.1 (run 22, equal to run 20's),
-the final revision's from run 23.
+The table below gives the figures of release 1.2 (run 24), the blocks that
+the present commit builds. They equal the base revision's of runs 20 and
+22 and the final revision's of run 23.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -107,9 +113,9 @@ the final revision's from run 23.
 | Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over (one slew buffer and five split nets added by the ECO) | sign-off |
 | Clock-pin slew at TT | 60 ps | 54.0 ps | 59.7 ps (release 1.1: 54.9 ps) | sign-off |
 | Hit throughput and latency | 1,000 Mtps, at most 5 cycles | 1,000 Mtps, 5 cycles | 1,000 Mtps, 5 cycles; large-frame hits 1,000 Mtps, 5 cycles | bench, sign-off |
-| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed (run 18), 61.6% routed | `make check-floorplan` |
+| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed (run 18; the placement of runs 22 and 24 is the same), 61.6% routed | `make check-floorplan` |
 | Cells | 110,000 at most (final) | 42,073 synthesized, 50,111 placed | 44,091 synthesized, 52,455 placed | sign-off |
-| SLVT share of cells | at most 28% | 4.2% placed, 4.7% routed | 6.6% placed (run 18), 7.0% routed | `make check-floorplan` |
+| SLVT share of cells | at most 28% | 4.2% placed, 4.7% routed | 6.6% placed (run 18, the same placement), 7.0% routed | `make check-floorplan` |
 | Outline, pins, macros, supply | the base's | 199.80 x 199.80 um L | the base's, compared shape by shape; sign-off's frozen check passes | `make final-floorplan-check`, sign-off |
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434, all flushed | 16 chains of 696, 697 and 434, all flushed | `make scan-shift` |
 | Reset | no control output unknown after reset | 26 of 26 | 26 of 26 | `make reset-sim` |
@@ -119,11 +125,11 @@ the final revision's from run 23.
 | Line and branch coverage | 90% | 99.37%, 98.53% | 99.41%, 98.59% | sign-off |
 | Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off |
 | Global route overflow | 0 | 0 | 0 | flow |
-| Detailed route | no violation | 0, 58 min on 12 threads, 24.0 GB | 0 after the ECO's route from global route, 1 h 12 min on 12 threads (run 23) | flow |
+| Detailed route | no violation | 0, 56 min on 12 threads, 22.5 GB (run 24) | 0, 1 h 4 min on 12 threads, 23.3 GB, and 0 after the ECO's route from global route, 1 h 0 min, 24.3 GB (run 24) | flow |
 | Routing, DRC, LVS | sign-off | pass | pass | sign-off |
 | IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | worst rail 1.00% (7.02 mV) | sign-off |
 | Power | n/a | 84.2 mW | 85.4 mW | sign-off |
-| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (after run 20's views were committed) | pass, 4 of 4 (views of run 23, committed after it) | sign-off |
+| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (views of run 20) | pass, 4 of 4 (views of run 23) | sign-off |
 | CI time (`make -j 8 -k test`) | 20 minutes | 8 min 14 s (996b548), 10 min 56 s (a4b09e6, beside a detailed route) | | CI script in a clean clone |
 
 ## Using the repository
