@@ -130,7 +130,7 @@ the present commit builds. They equal the base revision's of runs 20 and
 | IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | worst rail 1.00% (7.02 mV) | sign-off |
 | Power | n/a | 84.2 mW | 85.4 mW | sign-off |
 | Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (views of run 20) | pass, 4 of 4 (views of run 23) | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 8 min 14 s (996b548), 10 min 56 s (a4b09e6, beside a detailed route) | | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 8 min 43 s (50075f4, beside a detailed route), 8 min 14 s (996b548) | | CI script in a clean clone |
 
 ## Using the repository
 
