@@ -174,7 +174,7 @@ brought beside a fresh checkout is used as it stands.
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC by clock and interface for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS configuration and the floorplan, macro, pin, power grid, scan and clock tree scripts |
-| `scripts/` | The project's own checks and the picture |
+| `scripts/` | The project's own checks, the picture, and the printer of the integration notes' figures (`integration_figures.py`) |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and run records |
