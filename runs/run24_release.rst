@@ -149,6 +149,6 @@ views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order).
 - The ECO's split of wide nets checks setup on its new nets without
   parasitics, and the clock-slew guard after the balance added 6.8 ps of
   base skew in run 20. Neither was changed.
-- Run 25's detailed route of the base revision with feed buffers ran in
-  another clone during the ``--release`` runs and after run 24 had ended;
-  it used no file of run 24's build.
+- Run 25's detailed routes of the base revision with feed buffers ran in
+  another clone after run 24 had ended, beside the ``--release`` runs, and
+  used no file of run 24's build. The first was killed for memory.

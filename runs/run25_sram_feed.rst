@@ -111,22 +111,39 @@ route at 23:01, once run 24's last detailed route had ended. At 23:49, in
 its second iteration, the kernel's out-of-memory handler killed it
 (``Killed process 1608 (openroad.bin) ... anon-rss:22158316kB``), since run
 24's two ``signoff run --release`` runs had been started beside it at
-23:37. No routed block, ECO or sign-off came out of run 25.
+23:37. ``make final`` started it again at 00:01, and it ended at 01:01
+(1 h 0 min at 12 threads, beside the ``--release`` runs and a CI run).
 
+The ECO's extraction of the routed block at SS, without derating, read the
+SRAM clock leads given in the table below (``5_4_eco.log``). Pins that the
+ECO leaves alone, 25 to 35 ps ahead, are not listed by it.
+
+======== =========================== ==================================================
+Macro    Lead before the ECO         ECO action
+======== =========================== ==================================================
+Way 0    15.1 ps                     driver to SLVT, 26.2 ps
+Way 2    20.6 ps                     driver to SLVT, 31.6 ps
+Way 7    36.5 ps                     a BUFx12 ahead of its buffer, 15.6 ps
+Others   25 to 35 ps                 none
+======== =========================== ==================================================
+
+Every SRAM clock pin of the routed block was therefore 15.1 to 36.5 ps
+ahead of the mean at SS, inside the window, where run 22's way 0 was 25.4
+ps late. The balance swapped 32 clock buffers for a skew of 50.0 ps (run
+24: 55 for 49.8 ps). Way 7's 36.5 ps exceeds the ECO's 35 ps action limit,
+so the ECO placed a buffer for it, which needs the block routed again from
+global route. Run 25 was stopped there at 01:05, so the FF corner, sign-off
+and the own checks of the routed block were not run.
 5. Not run or not judged
 ========================
 
-- The routed block. From ``make clock-report`` on run 22's tree stage to
-  the same report on its final block (after the ECO), the leads of ways 1
-  to 7 grew by 3 to 7 ps at SS, those of ways 4 to 7 by 3 to 5 ps at FF,
-  and those of ways 1 to 3 fell by 1 to 5 ps at FF. Moved by as much, run
-  25's leads would stay within 0 to 40 ps at both corners, with the top
-  of the window closest at SS. That is an expectation from run 22, not a
-  measurement.
+- The FF corner of the routed block, the route again that way 7's ECO
+  buffer needs, sign-off and the own checks. Way 7 took its feed for an
+  error of 10.2 ps against the limit of 10 ps and ended 36.5 ps ahead, so
+  a limit of 12 ps would keep its release 1.2 clock and avoid the route
+  again.
 - Hold and the clock-pin slew of the feed nets after routing, and the
   post-route ECO's clock balance on a block with feed buffers.
 - The change is on branch ``sram-feed`` and is not in release 1.2. It
   changes the base revision's clock tree, so adopting it needs a clean
   ``make signoff`` of both revisions.
-- Way 7 took a feed for an error of 10.2 ps against a limit of 10 ps,
-  although it met the window in release 1.2 without one.

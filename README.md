@@ -90,9 +90,13 @@ ways 0 to 3 and way 7 feed buffers and put every SRAM clock pin 23.9 to
 31.2 ps ahead of the mean at SS and 9.2 to 16.9 ps at FF (run 22's tree
 stage, read the same way: way 0 39.8 ps late at SS, ways 0 to 3 8.6 to
 34.7 ps late at FF). Global route had no overflow, with +31.0 ps of setup
-and 4,724 hold buffers (run 22: +30.6 ps, 4,998). Its detailed route was
-killed for memory beside release 1.2's `--release` runs, so no routed
-figure exists yet, and the change is not in release 1.2. Its record is
+and 4,724 hold buffers (run 22: +30.6 ps, 4,998). Routed again after
+a first route was killed for memory, the block's extraction at SS put
+every SRAM clock pin 15.1 to 36.5 ps ahead of the mean, inside the window
+(way 0 15.1 ps, against 25.4 ps late in release 1.2). Way 7's 36.5 ps is
+over the ECO's 35 ps action limit, so the ECO planned a buffer that needs
+the block routed again; the run was stopped there, and FF, sign-off and
+the own checks were not run. The change is not in release 1.2. Its record is
 `runs/run25_sram_feed.rst`.
 
 The records are `runs/run25_sram_feed.rst`, `runs/run24_release.rst`,
