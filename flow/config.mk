@@ -97,6 +97,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export CTS_LATE_MARGIN  = 20
 export CTS_EARLY_MARGIN = 20
 
+# An SRAM clock buffer whose best net misses its 30 ps lead by more than
+# this many ps gets a feed buffer of its own (cts_repair.tcl). Run 25, at
+# 10 ps, gave way 7 a feed for an error of 10.2 ps that the post-route ECO
+# could have corrected, and left it 36.5 ps ahead on the routed block, over
+# the ECO's 35 ps action limit.
+export CTS_SRAM_FEED = 12
+
 # Setup read 76 ps worse on the extracted layout than at global route in
 # run 10 (the walk-cache access registers), and 41 ps worse in run 13, so
 # repair after the tree and after global route keeps 30 ps in hand and the

@@ -28,3 +28,6 @@ export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/final_array_place.tcl
 # their leaf buffer and 1 um from such a split buffer. The base revision
 # leaves it unset.
 export CTS_SPLIT_JOIN = 10
+
+# Its SRAM clocks met the lead in run 23 without feed buffers
+export CTS_SRAM_FEED =

@@ -203,6 +203,45 @@ set sram_lead  30.0
 set sram_index 0
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# Where no net lands a macro within CTS_SRAM_FEED ps of its target, the
+# buffer is fed from a buffer of its own on each candidate net, placed
+# beside that net's sink nearest the macro's buffer, so the net takes one
+# input more and no long wire. In run 22 the ways' north ends lay 65 um
+# from every earlier net's driver, whose other sinks the wire delayed by
+# 10.6 to 13.8 ps. The final revision leaves it unset.
+set feed_limit ""
+if {[info exists ::env(CTS_SRAM_FEED)] && $::env(CTS_SRAM_FEED) ne ""} {
+    set feed_limit $::env(CTS_SRAM_FEED)
+}
+set feed_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set feed_count 0
+
+proc nearest_input {net x y} {
+    set nearest ""
+    set nearest_distance 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] ix iy
+        set d [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$nearest eq "" || $d < $nearest_distance} {
+            set nearest [$iterm getInst]
+            set nearest_distance $d
+        }
+    }
+    return $nearest
+}
+
+proc add_feed {block master name net x y} {
+    set feed [odb::dbInst_create $block $master $name]
+    $feed setLocation [expr {$x - [$master getWidth]}] $y
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    return [list $feed $feed_net]
+}
+
 foreach pair $::sram_clock_partners {
     lassign $pair macro partner
     set sram_pin [[$block findInst $macro] findITerm clk]
@@ -216,6 +255,7 @@ foreach pair $::sram_clock_partners {
     [$buffer findITerm Y] connect $sram_net
     $sram_pin connect $sram_net
     set buffer_input [$buffer findITerm A]
+    set feed_name clkbuf_sram_feed_${sram_index}
     incr sram_index
 
     set candidates {}
@@ -251,9 +291,60 @@ foreach pair $::sram_clock_partners {
         }
         $buffer_input disconnect
     }
-    $buffer_input connect $best
-    utl::info FLW 942 "$macro clocked from [$best getName]"
+
+    # Feed buffer
+    set feed_best ""
+    if {$feed_limit ne "" && $best_error > $feed_limit} {
+        set feed_error $best_error
+        lassign [$buffer getLocation] bx by
+        foreach net $candidates {
+            set anchor [nearest_input $net $bx $by]
+            lassign [$anchor getLocation] ax ay
+            set others [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+            set before [lmap pin $others { sta::pin_property $pin arrival_max_rise }]
+            foreach size $feed_sizes {
+                set master [[ord::get_db] findMaster $size]
+                lassign [add_feed $block $master $feed_name $net $ax $ay] feed feed_net
+                $buffer_input connect $feed_net
+                estimate_parasitics -placement
+                set sram_arrival [sta::pin_property [get_pins $macro/clk] arrival_max_rise]
+                set shift 0.0
+                foreach pin $others old $before {
+                    set shift [expr {max($shift, [sta::pin_property $pin arrival_max_rise] - $old)}]
+                }
+                set error [expr {abs($sram_arrival - $target)}]
+                if {$shift > 10.0} { set error [expr {$error + 1000.0}] }
+                utl::info FLW 952 [format "%s from %s through %s beside %s: %.1f ps, others later by %.1f ps" \
+                    $macro [$net getName] $size [$anchor getName] $sram_arrival $shift]
+                if {$error < $feed_error} {
+                    set feed_best [list $net $master $anchor]
+                    set feed_error $error
+                }
+                $buffer_input disconnect
+                odb::dbInst_destroy $feed
+                odb::dbNet_destroy $feed_net
+            }
+        }
+        if {$feed_best eq ""} {
+            utl::info FLW 954 [format "%s: no feed buffer beats %s (%.1f ps off its target)" \
+                $macro [$best getName] $best_error]
+        }
+    }
+
+    if {$feed_best ne ""} {
+        lassign $feed_best net master anchor
+        lassign [$anchor getLocation] ax ay
+        lassign [add_feed $block $master $feed_name $net $ax $ay] feed feed_net
+        $buffer_input connect $feed_net
+        estimate_parasitics -placement
+        incr feed_count
+        utl::info FLW 953 "$macro clocked from [$net getName] through $feed_name ([$master getName])"
+    } else {
+        $buffer_input connect $best
+        utl::info FLW 942 "$macro clocked from [$best getName]"
+    }
 }
+utl::info FLW 955 "$feed_count SRAM clock feed buffers"
 detailed_placement
 estimate_parasitics -placement
 
