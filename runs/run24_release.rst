@@ -51,7 +51,7 @@ ECO route              11 s, swaps      1 h 0 min 11 s   the final's new cells r
 Final report, GDS      5 min            5 min 51 s
 To GDS                 1 h 32 min       3 h 43 min
 Views, sign-off        23 min           22 min           both SIGNOFF PASS
-Own checks             5 min            5 min            the base's clock report fails (section 5)
+Own checks             5 min            5 min            the base's clock report fails (section 6)
 Whole run              4 h 10 min                        exit status 2
 ====================== ================ ================ =============================================
 
@@ -75,7 +75,7 @@ same clone after the run, read::
     SIGNOFF PASS slider_ioat_final: 31 passed; not applicable: antenna, levels, faults
 
 Both ran at three threads each, side by side, from 23:37 to 00:10:43
-(base) and 00:16:09 (final), beside run 25's detailed route (section 6). The final revision's equivalence check again notes
+(base) and 00:16:09 (final), beside run 25's detailed route (section 7). The final revision's equivalence check again notes
 that 443 of 34,309 compare points rest on 20,000 random cycles rather than
 a proof (SRAM write-data inputs).
 
@@ -102,7 +102,105 @@ Mutants              29 of 30, 19 of 20 in control           28 of 30, 18 of 20 
 Goals                hit 1,000 Mtps, 5 cycles                also large-frame hits 1,000 Mtps, 5 cycles
 ==================== ======================================= =======================================
 
-4. Own checks
+4. Worst paths
+==============
+
+Sign-off times the extracted block of each revision in func and shift mode
+at SS, TT and FF, and writes a setup and a hold report for each
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` under
+``build/signoff/full`` and ``build/signoff/final_full``). Each report gives
+the five worst paths of every path group (``clk``, ``ring_clk``, and
+``path delay`` for the reset and ring-crossing paths that the SDC bounds to
+1,000 ps), with the clock network expanded and the slew, load and fanout
+of each stage. The worst setup path of every mode and revision lies at SS
+and the worst hold path at FF. In both revisions the func and shift hold
+reports are equal byte for byte, so one hold path stands for both modes in
+the tables below. The base revision's twelve reports are equal byte for
+byte to run 22's.
+
+The reports list output pins only. The delay on a cell's line therefore
+includes the wire ahead of its input, and only the line of the endpoint's
+data pin or a clock pin gives a wire alone. The final revision's worst
+setup path, which ends on the enable of a replay-buffer clock gate, reads::
+
+     1    2.3030    0.0420    0.0314    0.4862 ^ _52627_/Y (INVx1_ASAP7_75t_L)
+     1    1.2677    0.0246    0.0196    0.5058 v _52630_/Y (AOI21x1_ASAP7_75t_L)
+     5   34.1028    0.0413    0.0362    0.5420 v place7660/Y (BUFx10_ASAP7_75t_L)
+     3   14.3446    0.0328    0.0840    0.6260 v place7659/Y (BUFx6f_ASAP7_75t_L)
+    14   35.6022    0.0834    0.0591    0.6851 v place7658/Y (BUFx4_ASAP7_75t_SL)
+    10   34.0944    0.0877    0.0960    0.7810 v place7656/Y (BUFx4_ASAP7_75t_SL)
+    28   44.8413    0.0864    0.0984    0.8794 v place7651/Y (BUFx5_ASAP7_75t_SL)
+    22   28.4022    0.0658    0.0958    0.9752 v place7648/Y (BUFx5_ASAP7_75t_L)
+     1   15.1060    0.1267    0.0911    1.0664 v _70717_/Y (AO21x1_ASAP7_75t_SL)
+                    0.1329    0.0159    1.0823 v u_lookup.u_replay_buffer.g_slot[1].u_gate_slot.u_icg/ENA (ICGx1_ASAP7_75t_L)
+    ...
+                    0.0246    0.0023    1.1797 ^ u_lookup.u_replay_buffer.g_slot[1].u_gate_slot.u_icg/CLK (ICGx1_ASAP7_75t_L)
+                             -0.0300    1.1497   clock uncertainty
+                              0.0000    1.1497   clock reconvergence pessimism
+                             -0.0583    1.0914   library setup time
+
+The worst paths are given in the table below.
+
+=========== =========== ======= ================================================================ ==================================================================== =========
+Revision    Check       Corner  Start point                                                      End point                                                            Slack
+=========== =========== ======= ================================================================ ==================================================================== =========
+Base        func setup  SS      ``u_config.limit_high[3]$_DFF_P_``                               ``u_table_walker.g_engine[7].u_engine.offset_q[22]$_SDFFCE_PN0P_/D`` +20.5 ps
+Base        shift setup SS      ``u_ring_node.ring_register[3]$_DFFE_PP_`` (``ring_clk``)        ``u_config.config_read_data[21]$_SDFFCE_PN0P_/D`` (bound)            +291.6 ps
+Base        hold        FF      ``u_lookup.g_way[4].u_way.hit_fetch_prot$_DFF_P_``               ``u_table_walker.g_engine[1].u_engine.cache_protect$_DFFE_PP_/SI``   +10.2 ps
+Final       func setup  SS      ``u_reset_sync_por.u_reset_sync_stages.data_out$_DFF_P_``        ``u_lookup.u_replay_buffer.g_slot[1].u_gate_slot.u_icg/ENA``         +9.1 ps
+Final       shift setup SS      ``por_n`` (port)                                                 ``u_lookup.g_way[4].u_way.parity_error$_SDFF_PP0_/D`` (bound)        +250.5 ps
+Final       hold        FF      ``u_table_walker.wc_access_walker[1]$_DFF_P_``                   ``u_walk_cache.access_walker_q[1]$_DFF_P_/D``                        +3.2 ps
+=========== =========== ======= ================================================================ ==================================================================== =========
+
+The stage delays of the same paths are given in the table below, in ps.
+The launch clock is the arrival at the launch register's clock pin, and
+the launch stage its clock-to-output (or, from a port, the port's own
+delay). Repeaters are buffers and HB delay cells, and gates every other
+cell, each with the wire ahead of it, with their count. The bounded paths
+ignore clock latency, so they have no clock arrival and no uncertainty,
+and their required time counts from the 1,000 ps bound. The parts add up
+to the arrival within 0.2 ps of rounding.
+
+================= ====== ====== ============= ============= ====== ======= ======== =========== ====== ======= ======== ======
+Path              Launch Launch Repeaters     Gates         Wire   Arrival Capture  Uncertainty CRPR   Library Required Slack
+                  clock  stage                              to pin         clock                        time
+================= ====== ====== ============= ============= ====== ======= ======== =========== ====== ======= ======== ======
+Base func setup   309.4  135.7  302.6 (4)     472.4 (11)    0.0    1,220.2 296.0    -30.0       0.0    -25.3   1,240.7  +20.5
+Base shift setup  none   68.5   274.1 (5)     345.0 (5)     0.1    687.6   none     none        none   -20.8   979.2    +291.6
+Base hold         175.8  42.1   none          none          2.5    220.4   205.3    +10.0       -9.5   +4.4    210.2    +10.2
+Final func setup  374.4  80.4   469.5 (6)     142.1 (3)     15.9   1,082.3 179.7    -30.0       0.0    -58.3   1,091.4  +9.1
+Final shift setup none   2.9    552.0 (8)     165.7 (4)     0.1    720.5   none     none        none   -28.9   971.1    +250.5
+Final hold        190.9  27.9   33.0 (1)      4.9 (1)       0.0    256.7   239.3    +10.0       0.0    +4.1    253.4    +3.2
+================= ====== ====== ============= ============= ====== ======= ======== =========== ====== ======= ======== ======
+
+The setup capture clock counts from the next edge at 1,000 ps. The base
+revision's worst setup path runs from a configuration register behind its
+clock gate through 15 stages into a walk engine's offset register, and its
+launch clock arrives 13.4 ps after the capture clock. Its repeater
+``place6119`` (BUFx2, seven loads) takes 121.2 ps. The final revision's
+worst setup path carries the synchronized power-on reset through six
+repeaters, four of them at 84 to 98 ps with their wires, to a clock gate's
+enable. The gate hangs high in the tree, so its clock arrives 194.7 ps
+before the reset synchronizer's, and the gate's setup time is 58.3 ps.
+
+In shift mode both clocks run at 100 MHz, so the worst setup path lies in
+the bounded group: the ring-to-core crossing in the base revision and, with
+the reset synchronizers bypassed, ``por_n`` to a way slice's parity
+register in the final revision. The worst clocked path in shift mode ends
+at ``scan_out[9]`` with +4,651.9 ps in the base revision and at
+``scan_out[10]`` with +4,602.6 ps in the final revision.
+
+The base revision's worst hold path is a scan shift path from a way slice's
+flip-flop straight into a walk engine's scan input over 2.5 ps of wire. Its
+capture clock arrives 29.5 ps after the launch clock, of which the 9.5 ps
+of clock reconvergence pessimism on the common path is given back. The
+final revision's worst hold path runs from the table walker into the walk
+cache through the delay cell ``hold10672`` (HB4xp67) and an inverter.
+Its capture flip-flop hangs on the split buffer ``clkbuf_split_30`` behind
+the walk cache's clock gate, 48.4 ps after the launch clock, and the two
+clock paths share only the clock port.
+
+5. Own checks
 =============
 
 The project's own checks of run 24 are given in the table below, from the
@@ -130,7 +228,7 @@ Figures in bold miss their target, the row ``sram_clock_lead`` of
 views, after the run, saw the views check reject each of the seven damaged
 views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order).
 
-5. Misses
+6. Misses
 =========
 
 - Base: the SRAM clock lead of ways 0 to 3, as in releases 1.0 and 1.1.
@@ -140,7 +238,7 @@ views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order).
   clock buffer, is run 25 (``runs/run25_sram_feed.rst``). It is not part
   of this release.
 
-6. Not run or not judged
+7. Not run or not judged
 ========================
 
 - The final revision's margins are run 23's: setup +9.1 ps, hold +3.2 ps
