@@ -119,10 +119,10 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # ------------------------------------------------------------------------
 
 # The LEF and the Liberty models in views/base/ were written by `make views`
-# in flow run 17c, `make signoff` of commit 497b136 resumed on the build
-# folder of run 17 (a clean clone of 41b4504). Flow run 18, a clean clone
-# of 464a8ac, wrote the same files. The rebuilt check reads
-# build/views/base/, which `make signoff` writes ahead of the sign-off run.
+# in flow run 20, `make signoff` from a clean clone of commit 8ea0c29.
+# Releases 1.1 and 1.2 (runs 22 and 24) rebuilt them equal. The rebuilt
+# check reads build/views/base/, which `make signoff` writes ahead of the
+# sign-off run.
 
 [[rebuilt]]
 committed = "views/base/slider_ioat.lef"

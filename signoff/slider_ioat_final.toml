@@ -128,9 +128,10 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # ------------------------------------------------------------------------
 
 # The LEF and the Liberty models in views/final/ were written by
-# `make views VIEWS_REVISION=final` in flow run 18, `make signoff` from a
-# clean clone of commit 464a8ac. The rebuilt check reads build/views/final/,
-# which `make signoff` writes ahead of the sign-off run.
+# `make views VIEWS_REVISION=final` in flow run 23, `make signoff-final` of
+# commit bee72ec on a copy of run 22's build. Release 1.2 (run 24) rebuilt
+# them equal. The rebuilt check reads build/views/final/, which
+# `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]
 committed = "views/final/slider_ioat.lef"
