@@ -726,6 +726,7 @@ The items that remain open for the hub are:
   FF (section 4.4).
 - The final revision's hold margin is small, +3.2 ps at FF (run 23), and
   its worst clock-pin slew at TT, 59.7 ps, lies 0.3 ps under the limit.
-- The final revision's block of run 23 has not been built by a single
-  clean ``make signoff``; release 1.1 holds run 18's final block.
+- The final revision's block of run 23 was built again by a single clean
+  ``make signoff`` in release 1.2 (run 24), with every sign-off figure
+  equal.
 - No hub-level timing, placement or IR-drop run has used these views.
