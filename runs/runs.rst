@@ -152,6 +152,9 @@ run 23's (F8), every sign-off figure equal. Run 25 is the base revision
 with a feed buffer for each late SRAM clock buffer (branch ``sram-feed``),
 built from run 22's placement.
 
+``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
+the timing margins through these runs.
+
 2. Verification runs
 ====================
 
