@@ -484,122 +484,130 @@ and the hold repair are in (49,834 in run 14's final block).
 10.5 Clock tree
 ---------------
 
-The clock enters on the north edge near the inside corner, and the tree is
-built of BUFx12 cells with its wires estimated on M5. The tree builder lays an
-H-tree over the whole bounding box of the L. Its branch points are placed
-without regard to the macros and then legalized, because the builder's own
-obstruction handling moves a branch point that falls on an upright macro to
-the macro's end, up to 100 um from the registers it serves, while the legalizer
-moves it at most 8 um into the channel beside the macro.
+The clock enters on the north edge near the inside corner. The tree is an
+H-tree of BUFx12 cells over the whole bounding box of the L, with its wires
+estimated on M5. Its branch points are placed without regard to the macros
+and then legalized, which moves a branch point that falls on an upright
+macro at most 8 um into the channel beside it. The builder's own
+obstruction handling would move it to the macro's end, up to 100 um from
+the registers it serves.
 
-The clock pins must see no more than 60 ps of slew at TT. A leaf buffer more
-than 40 um from the centroid of its registers, which happens where a branch
-point is legalized off a macro, is moved beside the register nearest that
-centroid. Flip-flops that still lie more than 40 um from their leaf buffer
-then move to a BUFx12 of their own on the same parent net. The ring node's
-write data registers sit beside the ring ports on both the south and north
-edges, and in run 15 one leaf held five of them at the north edge and two
-89 um away, whose clock pins saw 85.3 ps of slew.
+The clock pins must see no more than 60 ps of slew at TT, so two steps
+follow the builder. A leaf buffer more than 40 um from the centroid of its
+registers, which happens where a branch point is legalized off a macro, is
+moved beside the register nearest that centroid. Flip-flops that still lie
+more than 40 um from their leaf buffer then move to a BUFx12 of their own
+on the same parent net. This serves leaves that hold two groups of
+registers far apart, such as the ring node's write-data registers, which
+sit beside the ring ports on both the south and north edges. In the final
+revision, once every split is made, a flip-flop more than 20 um from its
+leaf buffer also moves to a split buffer of the same parent net that lies
+within 10 um of it and nearer than its own. The base revision's tree is
+built without this step, so that its database stays as signed off.
 
-In the final revision a flip-flop more than 20 um from its leaf buffer also
-moves to a split buffer of the same parent net that lies within 10 um of it,
-once every split is made. In run 17c two walker table registers 39 um from
-their leaf buffer, just inside the 40 um limit, sat 1 um from such a split
-buffer and saw 61.4 ps of slew at TT. In run 18 the step moved 44
-flip-flops, and the worst register clock pin read 54.9 ps at TT. The base
-revision's tree is built without this step, so that its database stays as
-signed off.
+The SRAM clock pins are taken off the tree before it is built. Each pin
+loads 25 fF, so every macro gets a BUFx12 of its own beside the pin. That
+buffer is fed from the tree net above the leaf of the nearest flip-flop, or
+from one of the two nets above that, whichever clocks the macro nearest
+30 ps ahead of the mean register arrival without delaying the net's other
+sinks by more than 10 ps. The early edge gives the macro's inputs their
+50 ps of hold and the read path some time.
 
-The SRAM clock pins are taken off the tree before it is built. Each pin loads
-25 fF, so every macro then gets a BUFx12 of its own beside the pin. That buffer
-is fed from the tree net above the leaf of the nearest flip-flop, or from one
-of the two nets above that, whichever clocks the macro nearest 30 ps ahead of
-the mean register arrival without delaying the net's other sinks by more than
-10 ps. The early edge gives the macro's inputs their 50 ps of hold and the read
-path some time.
+The built tree is balanced on placement estimates. Each leaf whose
+registers arrive more than 20 ps after the mean is moved, with the other
+late leaves on its net, to a branch buffer of its own, fed from whichever
+ancestor net brings the group nearest the mean. The builder hangs the clock
+gates high in the tree with only their own subtree below, so each gate
+whose registers arrive more than 20 ps before the mean gets a BUFx12 after
+it, up to three. The SDC is then read again, so that the port budgets count
+from the mean clock arrival, and timing is repaired at both corners.
 
-After the tree is built, each leaf whose registers arrive more than 20 ps
-after the mean is moved, with the other late leaves on its net, to a branch
-buffer of its own, fed from whichever ancestor net brings the group nearest
-the mean. Each clock gate whose registers arrive more than 20 ps before the
-mean gets a BUFx12 after it, up to three. The tree builder hangs the gates
-high in the tree with only their own subtree below, so their registers
-arrived 30 to 45 ps early in run 14. The SDC is read again once the tree is
-built, so that the port budgets count from the mean clock arrival, and
-timing is repaired at both corners.
+The placement estimates miss the extracted arrivals by about 7 ps (one
+standard deviation) and by up to 34 ps on one register, and not evenly
+over the tree (run 18's final block). Both revisions therefore balance the
+clock again in the post-route ECO (section 11.4), on the extracted block at
+SS and without the SDC's derating, as the clock report measures it. The
+steps are given in the table below, in their order.
 
-The tree stage balances on placement estimates, with the clock wires on M5.
-On run 18's final block these missed the extracted arrivals by 7 ps (one
-standard deviation) and by up to 34 ps on one register, and not evenly: the
-large-frame entries' gated branches, in the crowded south-west corner, came
-out about 15 ps later against the other gated branches than estimated. The
-base revision therefore balances the clock again in the post-route ECO, on
-the extracted block at SS and without the SDC's derating, as the clock
-report measures it. While the flip-flops' arrivals spread over more than 50 ps, the
-latest flip-flop's clock path gets the SLVT twin of one of its buffers, the
-one nearest the register first; a swap is kept only if that register gets
-earlier and no register becomes earlier than the earliest was. Clock gates
-keep LVT. An SRAM clock pin more than 35 ps ahead of the mean then gets a
-buffer beside its driver, of the five sizes from BUFx2 to BUFx12 the one that
-lands it nearest 20 ps ahead while the paths from the macro keep 20 ps of
-setup. The driver of an SRAM clock pin less than 25 ps ahead gets its SLVT
-twin, since the leads run about 20 ps shorter at FF than at SS (run 18's
-final ways 0 to 3: 21.8 to 26.0 ps ahead at SS, 0.7 to 4.6 ps at FF). A
-swap keeps every wire. A plan that adds a cell is routed again from the
-global route, which moved run 18's final register arrivals by 0.9 ps (one
-standard deviation) and at most 7 ps, so the target of 50 ps leaves 10 ps
-for it. On run 20's base block the ECO swapped 55 clock buffers and the
-drivers of ways 0 to 3, and the plan kept every wire.
+=================== ========================================= ==========================================================
+Step                Acts on                                   Action
+=================== ========================================= ==========================================================
+Late flip-flops     ``clk`` flip-flops spread over more       The SLVT twin for one buffer on the latest flip-flop's
+                    than 50 ps                                clock path, nearest the register first. A swap is kept
+                                                              only if that register gets earlier and no register
+                                                              becomes earlier than the earliest was. Clock gates keep
+                                                              LVT. Repeated until the spread is met or no swap helps
+Early SRAM clock    An SRAM clock pin more than 35 ps ahead   A buffer beside the pin's driver, of BUFx2, BUFx3, BUFx4,
+                    of the flip-flops' mean                   BUFx6f and BUFx12 the one that lands the pin nearest
+                                                              20 ps ahead while the paths from the macro keep 20 ps of
+                                                              setup
+Late SRAM clock     An SRAM clock pin less than 25 ps ahead   The SLVT twin for the pin's driver
+=================== ========================================= ==========================================================
 
-The final revision's ECO balances the clock in the same way, and splits
-the wide nets that a route again could push over their slew limit (section
-11). In run 20, without the split, the balance swapped 194 clock buffers
-and the drivers of ways 0 to 6, gave way 7 a BUFx6f, and met every clock
-target, but the route again from global route that its new cells need
-left net8933, which a BUFx10 drives to 122 gates, at 328.2 ps of slew at
-FF against 320 ps, where the ECO's extraction had read 289 ps, and
-sign-off failed. In run 23 the same balance with the split met every
-clock target on the routed block (clk skew 50.5 ps at SS and 44.8 ps at
-FF, every SRAM clock pin 4.5 to 34.5 ps ahead of the mean) and passed
-sign-off's slew checks.
+The limit of 35 ps lies 5 ps inside the window's 40 ps, which leaves room
+for the route. The limit of 25 ps allows for the leads, which run about
+20 ps shorter at FF than at SS (run 18's final ways 0 to 3: 21.8 to
+26.0 ps ahead at SS, 0.7 to 4.6 ps at FF). A swap keeps every wire. A plan
+that adds a cell is routed again from the global route, which moved run
+18's final register arrivals by 0.9 ps (one standard deviation) and at most
+7 ps, so the spread of 50 ps leaves 10 ps of the 60 ps target for it. The
+final revision's ECO also splits the wide nets that such a route could push
+over their slew limit (section 11.5).
 
-The tree is built to the targets in the table below, which
-``make clock-report`` checks on the final block at SS and FF. The skew is
-the spread of the late arrivals over the clock's flip-flops. Sign-off keeps
-every register on a port path within 30 ps of the mean at every corner, and
-every flip-flop can be on one, through scan if not otherwise, so the window
-of 30 ps either side of the mean applies to all of them. Skew also costs
-hold buffers: the scan chains are ordered by clock leaf, but a shift path
-between leaves that arrive apart by more than about 20 ps at FF (the scan
-flip-flop's clock-to-output less its hold time and the 10 ps of hold
-uncertainty) needs a delay cell. Run 14 had 4,722 hold buffers, 9.5% of its
-cells, but a tree with 67.2 ps of skew at SS in place of 96.6 ps, built from
-run 14's placement, needed 4,665, so most of them serve the SRAM inputs and
-short paths rather than skew. The SRAM clock pins are measured apart from the flip-flops. Each
-must arrive no later than the flip-flops' mean, since its inputs want about
-50 ps of hold, and no more than 40 ps before it, since the address and
-write-data paths into the macro lose what the read path gains. The mean
-insertion delay is the block's clock latency seen by the hub, and its
-spread between corners cannot be balanced by the hub's tree.
+The skew is the spread of the late arrivals over the clock's flip-flops.
+Sign-off keeps every register on a port path within 30 ps of the mean at
+every corner, and every flip-flop can be on one, through scan if not
+otherwise, so the window of 30 ps either side of the mean applies to all of
+them. Skew also costs hold buffers. The scan chains are ordered by clock
+leaf, but a shift path between leaves that arrive more than about 20 ps
+apart at FF (the scan flip-flop's clock-to-output less its hold time and
+the 10 ps of hold uncertainty) needs a delay cell. Most hold buffers serve
+the SRAM inputs and short paths rather than skew, since a tree with 67.2 ps
+of skew at SS in place of 96.6 ps, on run 14's placement, needed 4,665 of
+them against 4,722. The SRAM clock pins are measured apart from the
+flip-flops. Each must arrive no later than the flip-flops' mean, since its
+inputs want about 50 ps of hold, and no more than 40 ps before it, since
+the address and write-data paths into the macro lose what the read path
+gains. The mean insertion delay is the block's clock latency seen by the
+hub, and its spread between corners cannot be balanced by the hub's tree.
 
-=========================== =============== ====================================== ======================================
-Target                      Value           Base, run 20 (final block, SS / FF)    Final, run 23 (final block, SS / FF)
-=========================== =============== ====================================== ======================================
-clk skew, flip-flops        60 ps           56.6 / 56.9 ps (run 18: 74.4 / 62.8)   50.5 / 44.8 ps (run 18: 72.1 / 52.8)
-ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                         29.0 / 24.1 ps
-clk mean insertion at SS    at most 360 ps  311.4 ps (187.3 ps at FF)              350.5 ps (212.6 ps at FF)
-SRAM clock lead on the mean 0 to 40 ps      -25.4 to 32.6 / -33.7 to 21.2 ps       25.4 to 34.5 / 4.5 to 19.2 ps
-Clock-pin slew at TT        at most 60 ps   54.0 ps                                59.7 ps (run 18: 54.9)
-=========================== =============== ====================================== ======================================
+The targets and the figures of release 1.2 (run 24) are given in the table
+below. ``make clock-report`` checks the targets on the final block at SS
+and FF.
 
-The base revision's ways 0 to 3 are fed over 72 um of unbuffered wire from
-``clkbuf_3_7_0_clk_regs`` to the branch buffer ``clkbuf_branch_1_clk_regs``
-(34.7 ps at SS, 34.2 ps at FF). That delay does not shrink at FF as the
-register paths' cells do, so the ways fall behind the mean most at FF, and
-the SLVT twin of their drivers brought only ways 1 to 3 into the window,
-and only at SS. The ECO's swap for clock-pin slew, which runs after the
-balance, made the base's earliest leaf 6.8 ps earlier again, so its routed
-skew is 56.6 ps rather than the 49.8 ps that the balance left.
+=========================== =============== ========================================== ======================================
+Target                      Value           Base, SS / FF                              Final, SS / FF
+=========================== =============== ========================================== ======================================
+clk skew, flip-flops        60 ps           56.6 / 56.9 ps                             50.5 / 44.8 ps
+ring_clk skew, flip-flops   60 ps           32.6 / 26.4 ps                             29.0 / 24.1 ps
+clk mean insertion at SS    at most 360 ps  311.4 ps (187.3 ps at FF)                  350.5 ps (212.6 ps at FF)
+SRAM clock lead on the mean 0 to 40 ps      **-25.4** to 32.6 / **-33.7** to 21.2 ps   25.4 to 34.5 / 4.5 to 19.2 ps
+Clock-pin slew at TT        at most 60 ps   54.0 ps                                    59.7 ps
+=========================== =============== ========================================== ======================================
+
+Figures in bold miss their target. The base revision's lookup ways 0 to 3
+are fed over 72 um of unbuffered wire from ``clkbuf_3_7_0_clk_regs`` to
+the branch buffer ``clkbuf_branch_1_clk_regs`` (34.7 ps at SS, 34.2 ps at
+FF). That delay does not shrink at FF as the register paths' cells do, so
+the ways fall behind the mean most at FF, and the SLVT twin of their
+drivers brings only ways 1 to 3 into the window, and only at SS.
+
+The ECO's balance in release 1.2 (run 24) is given in the table below, at
+SS without derating, from the ECO's log.
+
+=============================== ========================= =========================
+Figure                          Base                      Final
+=============================== ========================= =========================
+clk before the balance          283.4 to 351.0 ps (67.6)  318.6 to 389.9 ps (71.3)
+Clock buffers swapped to SLVT   55                        194
+clk after the balance           283.4 to 333.2 ps (49.8)  318.6 to 368.2 ps (49.6)
+SRAM clock drivers to SLVT      ways 0 to 3               ways 0 to 6
+SRAM clock buffers              none                      way 7, BUFx6f, 26.6 ps ahead
+=============================== ========================= =========================
+
+The ECO's swap for clock-pin slew (section 11.5), which runs after the
+balance, makes the base's earliest leaf 6.8 ps earlier again, so its
+routed skew is 56.6 ps rather than the 49.8 ps that the balance leaves.
 
 10.6 Power grid
 ---------------
@@ -629,11 +637,19 @@ feeds the M9 straps from bumps adds its package and bump drop to it.
 11. Budgets
 ===========
 
-The cycle at the slow corner is 1,000 ps less 30 ps of setup uncertainty and
-about 50 ps of derate and setup time. The SRAM's clock-to-output is 218 ps, or
-240 ps with the 10% derate for its typical-only view, so stage R leaves about
-680 ps for the compare and parity trees. The port budgets are in the table
-below.
+11.1 Cycle
+----------
+
+The cycle at the slow corner is 1,000 ps less 30 ps of setup uncertainty
+and about 50 ps of derate and setup time. The SRAM's clock-to-output is
+218 ps, or 240 ps with the 10% derate for its typical-only view, so stage R
+leaves about 680 ps for the compare and parity trees.
+
+11.2 Ports
+----------
+
+The port budgets are in the table below. Each I/O delay counts from the
+clock arrival of the register nearest the mean (section 11.4).
 
 ================= ========== ================== ==========================================================
 Interface         I/O delay  Left for the block Longest path inside
@@ -644,9 +660,12 @@ Quiesce           450 ps     about 470 ps       Input register at the pins
 Ring              4 ns       about 5.9 ns       Input register at the pins
 ================= ========== ================== ==========================================================
 
+11.3 Repair margins
+-------------------
+
 The flow repairs timing with margins that cover the difference between its
-estimates and the extracted layout. They are set from flow run 13, the first
-routed run of the frozen RTL, and are given in the table below.
+estimates and the extracted layout. They are set from flow run 13, the
+first routed run of the frozen RTL, and are given in the table below.
 
 ========== ======================================= ==========================================================
 Margin     Value                                   Basis
@@ -658,51 +677,73 @@ Hold       1 ps after routing, every path          0.7 ps between the flow and s
 Slew       25% under the kit's 320 ps              extracted slew up to 25% over the estimate (401.7 ps)
 ========== ======================================= ==========================================================
 
+11.4 Post-route ECO
+-------------------
+
 After routing, the ECO extracts the block as sign-off does and reads the
 flow's SDC again, so that the port budgets count from the register nearest
-the mean clock arrival on the extracted block. It then balances the clock
-as section 10.5 describes, so that the repair sees the tree as it will be,
-and swaps cells to SLVT for setup and slew. Every endpoint still under
-1 ps of hold at either corner then gets one delay cell (HB1xp67 to HB4xp67,
-the smallest that lifts it to 1 ps while its setup keeps 20 ps), legalized
-alone. The same 1 ps holds for port paths and register paths, and covers
-the 0.7 ps by which sign-off read a port path below the flow in run 14.
-The margin is small because the router cannot route a few new nets
-alone: a plan with a new cell is applied to the global-route database, and
-the whole block is then routed again from scratch with the route stage's
-settings. The router stopped on a pin without an access point when the
-routed block itself was routed again with two new cells in it (run 17).
+the mean clock arrival on the extracted block. The flow chooses that
+register with both corners loaded and sign-off with one corner at a time,
+which can move a port path's hold by the 0.7 ps of section 11.3. The ECO
+then balances the clock as section 10.5 describes, so that the repair sees
+the tree as it will be, and swaps cells to their SLVT twins for setup, with
+20 ps in hand, and for slew (section 11.5). Cells on a hold path under
+15 ps at either corner are kept out of these swaps, and a swap that leaves
+a hold path under 1 ps is undone.
 
-Slew is repaired before routing with the margin in the table above. A net
-still over the kit's 320 ps after the threshold swap, whose driver has no
-faster twin, gets a BUFx12f beside its driver that takes every load. The
-final revision's run 17 left two: a BUFx6f driving 98 gates over 35 um
-(337 ps at FF) and a scan flip-flop driving 58 um of wire. In the final
-revision every signal net of 16 loads or more whose slew in the ECO's
-extraction exceeds 85% of the limit (272 ps) is also split: its loads,
-sorted along the longer side of their bounding box, go in two or more
-groups of at most 32 to a BUFx6f at each group's centre, which the
-legalizer moves into the nearest gap. The route again from global route
-lengthened net8933 from 289 to 328 ps in run 20, by 13%, and 85% of the
-limit lies below that. A split that leaves a path through the net under
-the 20 ps setup margin is taken out again. In run 23 five nets were split
-(net8933 into four groups), and the block met every slew limit. Flip-flops,
-latches and clock gates keep LVT in every swap. The driver of any register
-clock pin over 65 ps at SS also gets its SLVT twin, because the flow times
-SS and FF only and sign-off holds clock pins to 60 ps at TT; the walker
-table pins that run 17 failed read 62.5 ps at TT and 70.6 ps at SS.
+Every endpoint still under 1 ps of hold at either corner then gets one
+delay cell (HB1xp67 to HB4xp67, the smallest that lifts it to 1 ps while
+its setup keeps 20 ps), legalized alone. The same 1 ps holds for port paths
+and register paths. The target is low because a new cell costs a route
+of the whole block. The threshold flavors share one layout apart from their
+implant, so a plan of swaps alone goes onto the routed block and keeps
+every wire. The router cannot route a few new nets into the routed block,
+where it stops on a pin without an access point, so a plan with a new cell
+is applied to the global-route database and the whole block is then routed
+again from scratch with the route stage's settings.
 
 Hold is then reported in func and shift mode on the final block, and a
-negative slack at either corner stops the flow.
+negative slack at either corner stops the flow. The ECO of release 1.2
+(run 24) is given in the table below, from the ECO's log.
 
-The flow and sign-off differed on a port path in run 14 because the
-reference register of the port budgets is chosen when the SDC is read. The
-routed block kept the register chosen at the tree stage from placement
-estimates, whose extracted FF arrival sits below the mean, so
-``qui_purge_valid`` to ``u_purge.command_valid`` read -0.5 ps in the flow and
-+0.3 ps at sign-off. Read again on the extracted block, the flow gives
-+1.0 ps. The remaining 0.7 ps comes from choosing the register with both
-corners loaded, where sign-off loads one corner at a time.
+=============================== ========================================= =========================================
+Figure                          Base                                      Final
+=============================== ========================================= =========================================
+Setup at SS, extracted          -4.8 ps before, +20.5 ps after the swaps  -6.9 ps before, +20.3 ps after the swaps
+Threshold swaps                 66: 59 of the clock balance, 6 for        250: 201 of the clock balance, 47 for
+                                setup, 1 for clock-pin slew               setup, 1 for slew, 1 for clock-pin slew
+New cells                       none                                      1 SRAM clock buffer, 1 slew buffer,
+                                                                          16 split buffers in 5 nets
+Delay cells for hold            none                                      none
+Route again                     none                                      from global route, 0 violations
+Setup and hold at sign-off      +20.5 ps at SS, +10.2 ps at FF            +9.1 ps at SS, +3.2 ps at FF
+=============================== ========================================= =========================================
+
+11.5 Slew
+---------
+
+Slew is repaired before routing with the margin of section 11.3. A net
+still over the kit's limit of 320 ps after the ECO's threshold swap, whose
+driver has no faster twin, gets a BUFx12f beside its driver that takes
+every load.
+
+In the final revision every signal net of 16 loads or more whose slew in
+the ECO's extraction exceeds 85% of the limit (272 ps) is also split. Its
+loads, sorted along the longer side of their bounding box, go in two or
+more groups of at most 32 to a BUFx6f at each group's centre, which the
+legalizer moves into the nearest gap. A split that leaves a path through
+the net under the 20 ps setup margin is taken out again. The route again
+from global route lengthened the slew of a wide net by 13% (net8933 in run
+20, from 289 to 328 ps at FF), and a net at 85% of the limit that grows by
+as much reaches about 308 ps, under the limit. In release 1.2 (run 24) five
+nets were split, net8933 into four groups, and no pin of either revision
+exceeds its slew limit at sign-off.
+
+Flip-flops, latches and clock gates keep LVT in every swap. The driver of
+any register clock pin over 65 ps at SS also gets its SLVT twin, because
+the flow times SS and FF only and sign-off holds clock pins to 60 ps at TT.
+The walker table clock pins that failed sign-off in run 17 read 62.5 ps at
+TT and 70.6 ps at SS.
 
 12. Verification
 ================
