@@ -152,11 +152,14 @@ The stage delays of the same paths are given in the table below, in ps.
 The launch clock is the arrival at the launch register's clock pin, and
 the launch stage its clock-to-output. A port's launch clock is the arrival
 at the register from which its delay counts, and its launch stage the
-port's own delay. Repeaters are buffers and HB delay cells, and gates every
-other cell, each with the wire ahead of it, with their count. The bounded
-paths ignore clock latency, so they have no clock arrival and no
-uncertainty, and their required time counts from the 1,000 ps bound. The
-parts add up to the arrival within 0.2 ps of rounding.
+port's own delay. Repeaters are buffers and HB delay cells, and gates are
+every other cell. Each cell's delay includes the wire ahead of it, and the
+number of cells is given in parentheses. The capture clock is the
+insertion delay to the capture register's clock pin, and a setup check
+takes the next edge, at 1,000 ps. The bounded paths ignore clock latency,
+so they have no clock arrival and no uncertainty, and their required time
+counts from the 1,000 ps bound. The parts add up to the arrival within
+0.2 ps of rounding.
 
 ================= ====== ====== ============= ============= ====== ======= ======== =========== ====== ======= ======== ======
 Path              Launch Launch Repeaters     Gates         Wire   Arrival Capture  Uncertainty CRPR   Library Required Slack

@@ -155,11 +155,13 @@ Final       hold        FF      ``u_table_walker.wc_access_walker[1]$_DFF_P_``  
 The stage delays of the same paths are given in the table below, in ps.
 The launch clock is the arrival at the launch register's clock pin, and
 the launch stage its clock-to-output (or, from a port, the port's own
-delay). Repeaters are buffers and HB delay cells, and gates every other
-cell, each with the wire ahead of it, with their count. The bounded paths
-ignore clock latency, so they have no clock arrival and no uncertainty,
-and their required time counts from the 1,000 ps bound. The parts add up
-to the arrival within 0.2 ps of rounding.
+delay). Repeaters are buffers and HB delay cells, and gates are every
+other cell. Each cell's delay includes the wire ahead of it, and the number
+of cells is given in parentheses. The capture clock is the insertion delay
+to the capture register's clock pin, and a setup check takes the next edge,
+at 1,000 ps. The bounded paths ignore clock latency, so they have no clock
+arrival and no uncertainty, and their required time counts from the
+1,000 ps bound. The parts add up to the arrival within 0.2 ps of rounding.
 
 ================= ====== ====== ============= ============= ====== ======= ======== =========== ====== ======= ======== ======
 Path              Launch Launch Repeaters     Gates         Wire   Arrival Capture  Uncertainty CRPR   Library Required Slack
@@ -173,15 +175,14 @@ Final shift setup none   2.9    552.0 (8)     165.7 (4)     0.1    720.5   none 
 Final hold        190.9  27.9   33.0 (1)      4.9 (1)       0.0    256.7   239.3    +10.0       0.0    +4.1    253.4    +3.2
 ================= ====== ====== ============= ============= ====== ======= ======== =========== ====== ======= ======== ======
 
-The setup capture clock counts from the next edge at 1,000 ps. The base
-revision's worst setup path runs from a configuration register behind its
-clock gate through 15 stages into a walk engine's offset register, and its
-launch clock arrives 13.4 ps after the capture clock. Its repeater
-``place6119`` (BUFx2, seven loads) takes 121.2 ps. The final revision's
-worst setup path carries the synchronized power-on reset through six
-repeaters, four of them at 84 to 98 ps with their wires, to a clock gate's
-enable. The gate hangs high in the tree, so its clock arrives 194.7 ps
-before the reset synchronizer's, and the gate's setup time is 58.3 ps.
+The base revision's worst setup path runs from a configuration register
+behind its clock gate through 15 stages into a walk engine's offset
+register, and its launch clock arrives 13.4 ps after the capture clock. Its
+repeater ``place6119`` (BUFx2, seven loads) takes 121.2 ps. The final
+revision's worst setup path carries the synchronized power-on reset through
+six repeaters, four of them at 84 to 98 ps with their wires, to a clock
+gate's enable. The gate hangs high in the tree, so its clock arrives 194.7
+ps before the reset synchronizer's, and the gate's setup time is 58.3 ps.
 
 In shift mode both clocks run at 100 MHz, so the worst setup path lies in
 the bounded group: the ring-to-core crossing in the base revision and, with
@@ -192,13 +193,13 @@ at ``scan_out[9]`` with +4,651.9 ps in the base revision and at
 
 The base revision's worst hold path is a scan shift path from a way slice's
 flip-flop straight into a walk engine's scan input over 2.5 ps of wire. Its
-capture clock arrives 29.5 ps after the launch clock, of which the 9.5 ps
-of clock reconvergence pessimism on the common path is given back. The
+capture clock arrives 29.5 ps after the launch clock, and the 9.5 ps of
+clock reconvergence pessimism on their common path is credited back. The
 final revision's worst hold path runs from the table walker into the walk
-cache through the delay cell ``hold10672`` (HB4xp67) and an inverter.
-Its capture flip-flop hangs on the split buffer ``clkbuf_split_30`` behind
-the walk cache's clock gate, 48.4 ps after the launch clock, and the two
-clock paths share only the clock port.
+cache through the delay cell ``hold10672`` (HB4xp67) and an inverter. Its
+capture flip-flop hangs on the split buffer ``clkbuf_split_30`` behind the
+walk cache's clock gate, 48.4 ps after the launch clock, and the two clock
+paths share only the clock port.
 
 5. Own checks
 =============
