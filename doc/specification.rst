@@ -545,12 +545,12 @@ Late SRAM clock     An SRAM clock pin less than 25 ps ahead   The SLVT twin for 
 =================== ========================================= ==========================================================
 
 The limit of 35 ps lies 5 ps inside the window's 40 ps, which leaves room
-for the route. The limit of 25 ps allows for the leads, which run about
-20 ps shorter at FF than at SS (run 18's final ways 0 to 3: 21.8 to
-26.0 ps ahead at SS, 0.7 to 4.6 ps at FF). A swap keeps every wire. A plan
-that adds a cell is routed again from the global route, which moved run
-18's final register arrivals by 0.9 ps (one standard deviation) and at most
-7 ps, so the spread of 50 ps leaves 10 ps of the 60 ps target for it. The
+for the route. The limit of 25 ps allows for the leads, which run about 20
+ps shorter at FF than at SS (21.8 to 26.0 ps ahead at SS and 0.7 to 4.6 ps
+at FF for run 18's final ways 0 to 3). A swap keeps every wire. A plan that
+adds a cell is routed again from the global route, which moved run 18's
+final register arrivals by 0.9 ps (one standard deviation) and at most 7
+ps, so the spread of 50 ps leaves 10 ps of the 60 ps target for it. The
 final revision's ECO also splits the wide nets that such a route could push
 over their slew limit (section 11.5).
 
@@ -710,8 +710,9 @@ negative slack at either corner stops the flow. The ECO of release 1.2
 Figure                          Base                                      Final
 =============================== ========================================= =========================================
 Setup at SS, extracted          -4.8 ps before, +20.5 ps after the swaps  -6.9 ps before, +20.3 ps after the swaps
-Threshold swaps                 66: 59 of the clock balance, 6 for        250: 201 of the clock balance, 47 for
-                                setup, 1 for clock-pin slew               setup, 1 for slew, 1 for clock-pin slew
+Threshold swaps                 66, of which 59 for the clock balance,    250, of which 201 for the clock balance,
+                                6 for setup, 1 for clock-pin slew         47 for setup, 1 for slew, 1 for clock-pin
+                                                                          slew
 New cells                       none                                      1 SRAM clock buffer, 1 slew buffer,
                                                                           16 split buffers in 5 nets
 Delay cells for hold            none                                      none
