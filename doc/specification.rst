@@ -513,6 +513,16 @@ from one of the two nets above that, whichever clocks the macro nearest
 sinks by more than 10 ps. The early edge gives the macro's inputs their
 50 ps of hold and the read path some time.
 
+Where no such net lands the macro within 12 ps of that target, the buffer
+is fed through a feed buffer of its own instead, placed beside the sink of
+the candidate net nearest the macro's buffer, so that the net gains one
+input and no long wire. Each of BUFx2, BUFx3, BUFx4, BUFx6f and BUFx12 is
+timed on each candidate net, under the same 10 ps limit on the net's other
+sinks, and the one that lands the macro nearest its target is kept. In the
+base revision the north ends of lookup ways 0 to 3 lie 65 um and more from
+the drivers of the nets that could clock them early enough, so these ways
+take feed buffers. The final revision builds its tree without them.
+
 The built tree is balanced on placement estimates. Each leaf whose
 registers arrive more than 20 ps after the mean is moved, with the other
 late leaves on its net, to a branch buffer of its own, fed from whichever
