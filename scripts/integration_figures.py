@@ -483,7 +483,9 @@ def print_signoff(build, report):
 def print_view_check(build):
     title("8.2 View check")
     order = check_views.pin_order(os.path.join(REPOSITORY, "flow", "pin_order.txt"))
-    context = {"work": build.views_work, "pin_order": os.path.join(REPOSITORY, "flow", "pin_order.txt")}
+    context = {"work": build.views_work, "pin_order": os.path.join(REPOSITORY, "flow", "pin_order.txt"),
+               "odb": os.path.join(build.results, "6_final.odb"),
+               "tech_lef": "/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef"}
     checks = [("gds", check_views.check_gds), ("lef", check_views.check_lef), ("liberty", check_views.check_liberty),
               ("netlist", check_views.check_netlist), ("spef", check_views.check_spef),
               ("sdc", check_views.check_sdc), ("pin_order", check_views.check_pin_order)]
@@ -505,9 +507,9 @@ def print_damaged_views(build):
     folder = os.path.join(build.views_work, "damaged")
     logs = sorted(name for name in os.listdir(folder) if name.endswith(".log")) if os.path.isdir(folder) else []
     for name in logs:
-        view = name[:-4]
-        rejected = re.search(rf"^FAIL {view}\b.*$", read(os.path.join(folder, name)), re.M)
-        print(f"{view}: {'rejected, ' + rejected.group(0) if rejected else 'not rejected'}")
+        damage = name[:-4]
+        rejected = re.search(rf"^FAIL {damage.split('-')[0]}\b.*$", read(os.path.join(folder, name)), re.M)
+        print(f"{damage}: {'rejected, ' + rejected.group(0) if rejected else 'not rejected'}")
     if not logs:
         print("no damaged views in this build")
 

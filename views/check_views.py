@@ -98,7 +98,7 @@ def lef_pins(text):
     return pins
 
 
-def check_lef(views, order, context):
+def check_lef_pins(views, order, context):
     text = read(os.path.join(views, f"{DESIGN}.lef"))
     if not re.search(rf"^END {DESIGN}\s*\nEND LIBRARY", text, re.M):
         raise Failure("no END of the macro and library")
@@ -145,6 +145,176 @@ def check_lef(views, order, context):
     return (f"{len(order)} signal pins on their edges and layers in the pin order, "
             f"VDD and VSS with {shapes['VDD']} and {shapes['VSS']} M9 shapes, obstructions on M1 to M9, "
             f"{width} x {height} um")
+
+
+def corners(values):
+    # Corners of a closed or open polygon, without repeats or straight runs
+    points = list(zip(values[0::2], values[1::2]))
+    if len(points) > 1 and points[0] == points[-1]:
+        points.pop()
+    changed = True
+    while changed and len(points) > 3:
+        changed = False
+        for index in range(len(points)):
+            (ax, ay), (bx, by), (cx, cy) = points[index - 1], points[index], points[(index + 1) % len(points)]
+            if (bx - ax) * (cy - by) == (by - ay) * (cx - bx):
+                points.pop(index)
+                changed = True
+                break
+    return points
+
+
+def inside(points, x, y):
+    crossings = 0
+    for (ax, ay), (bx, by) in zip(points, points[1:] + points[:1]):
+        if ax == bx and min(ay, by) <= y < max(ay, by) and ax > x:
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def outside_boxes(points):
+    # The bounding box less the polygon, as one rectangle per band and span
+    xs = sorted({x for x, _ in points})
+    ys = sorted({y for _, y in points})
+    boxes = []
+    for bottom, top in zip(ys, ys[1:]):
+        for left, right in zip(xs, xs[1:]):
+            if not inside(points, (left + right) / 2, (bottom + top) / 2):
+                boxes.append((left, bottom, right, top))
+    return boxes
+
+
+def cells(boxes, polygons):
+    # Grid cells covered by boxes or polygons, on the grid of all their edges
+    xs = sorted({value for box in boxes for value in box[0::2]} | {x for points in polygons for x, _ in points})
+    ys = sorted({value for box in boxes for value in box[1::2]} | {y for points in polygons for _, y in points})
+    return xs, ys
+
+
+def covered(boxes, xs, ys):
+    return {(x, y) for x, x1 in zip(xs, xs[1:]) for y, y1 in zip(ys, ys[1:])
+            if any(box[0] <= x and x1 <= box[2] and box[1] <= y and y1 <= box[3] for box in boxes)}
+
+
+def enclosed(points, xs, ys):
+    return {(x, y) for x, x1 in zip(xs, xs[1:]) for y, y1 in zip(ys, ys[1:])
+            if inside(points, (x + x1) / 2, (y + y1) / 2)}
+
+
+def read_back(views, context):
+    import shutil
+    import subprocess
+
+    for key, what in (("odb", "routed database"), ("tech_lef", "technology LEF")):
+        if not context.get(key) or not os.path.isfile(context[key]):
+            raise Failure(f"no {what} to read the abstract against ({context.get(key)})")
+    if not shutil.which("openroad"):
+        raise Failure("no openroad to read the abstract back")
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_abstract.tcl")
+    environment = dict(os.environ, VIEWS_LEF=os.path.join(views, f"{DESIGN}.lef"), VIEWS_ODB=context["odb"],
+                       VIEWS_TECH_LEF=context["tech_lef"])
+    try:
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                             env=environment, capture_output=True, text=True, timeout=300)
+    except subprocess.TimeoutExpired:
+        raise Failure("the read-back session did not end in 300 s")
+    lines = run.stdout.splitlines()
+    errors = [line for line in lines + run.stderr.splitlines() if "ERROR" in line or line.startswith("FAIL")]
+    if run.returncode != 0 or errors or "readback end" not in lines:
+        last = (errors or lines or run.stderr.splitlines() or ["no output"])[-1]
+        raise Failure(f"read-back session ended with status {run.returncode}: {last[:100]}")
+
+    found = {"obstruction": [], "polygon": [], "pin": [], "die": [], "core": []}
+    for line in lines:
+        words = line.split()
+        if words[:1] != ["readback"] or words[1] == "end":
+            continue
+        kind, values = words[1], words[2:]
+        try:
+            if kind == "obstruction":
+                found[kind].append((values[0], [int(value) for value in values[1:5]]))
+            elif kind == "polygon":
+                found[kind].append((values[0], []))
+            elif kind == "corner" and found["polygon"]:
+                found["polygon"][-1][1].extend(int(value) for value in values[:2])
+            elif kind in ("die", "core"):
+                found[kind].extend(int(value) for value in values[:2])
+            elif kind == "pin":
+                found[kind].append((values[0], values[1], [int(value) for value in values[2:6]]))
+            elif kind in ("plain", "dbu", "routed_dbu", "size"):
+                found[kind] = [int(value) for value in values]
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise Failure(f"unparsed read-back line: {line[:80]}")
+    return found
+
+
+def check_lef_outline(views, context):
+    found = read_back(views, context)
+    if found["dbu"] != found["routed_dbu"]:
+        raise Failure(f"{found['dbu']} database units per micron in the abstract, {found['routed_dbu']} routed")
+    micron = found["dbu"][0]
+    die = corners(found["die"])
+    overlap = [box for layer, box in found["obstruction"] if layer == "OVERLAP"]
+    polygons = [corners(points) for layer, points in found["polygon"] if layer == "OVERLAP"]
+
+    problems = []
+    xs, ys = cells(overlap, [die])
+    if not overlap:
+        problems.append("no OVERLAP obstruction read back")
+    elif covered(overlap, xs, ys) != enclosed(die, xs, ys):
+        shapes = [f"{len(points)}-corner polygon" for points in polygons] or [f"{len(overlap)} rectangles"]
+        problems.append(f"the OVERLAP outline ({', '.join(shapes)}) is not the routed block's die polygon {die}")
+    box = (min(x for x, _ in die), min(y for _, y in die), max(x for x, _ in die), max(y for _, y in die))
+    if box[:2] != (0, 0) or found["size"] != [box[2], box[3]]:
+        problems.append(f"SIZE {found['size']} is not the die polygon's box {box}")
+    core = corners(found["core"])
+    xs, ys = cells([], [die, core])
+    if not enclosed(core, xs, ys) <= enclosed(die, xs, ys):
+        problems.append("the routed core polygon leaves the die polygon")
+
+    notch = outside_boxes(die)
+    entering = {}
+    shapes = [(f"obstruction on {layer}", shape) for layer, shape in found["obstruction"] if layer != "OVERLAP"]
+    shapes += [(f"{name} pin on {layer}", shape) for name, layer, shape in found["pin"]]
+    for what, (x0, y0, x1, y1) in shapes:
+        if any(x0 < right and left < x1 and y0 < top and bottom < y1 for left, bottom, right, top in notch):
+            entering[what] = entering.get(what, 0) + 1
+    if entering:
+        listed = ", ".join(f"{what} ({count})" for what, count in sorted(entering.items()))
+        problems.append(f"shapes in the notch: {listed}")
+    kept = len(found["obstruction"]) - len(overlap)
+    if found["plain"] != [kept]:
+        problems.append(f"a technology without OVERLAP keeps {found['plain'][0]} of the {kept} other obstructions")
+    if problems:
+        raise Failure("; ".join(problems))
+
+    layers = {}
+    for layer, _ in found["obstruction"]:
+        layers[layer] = layers.get(layer, 0) + 1
+    outline = " ".join(f"({x / micron:g}, {y / micron:g})" for x, y in (polygons[0] if polygons else die))
+    notch_text = ", ".join(f"x {left / micron:g} to {right / micron:g} by y {bottom / micron:g} to {top / micron:g}"
+                           for left, bottom, right, top in notch)
+    summary = (f"OVERLAP {outline} equal to the routed die polygon, SIZE its box, the core inside it; "
+               f"no obstruction or pin shape in the notch ({notch_text} um); "
+               f"all {kept} other obstructions kept without an OVERLAP layer")
+    listing = ", ".join(f"{layer} {count}" for layer, count in layers.items())
+    return summary, f"{len(found['pin'])} pin shapes, obstructions by layer: {listing}"
+
+
+def check_lef(views, order, context):
+    results = []
+    try:
+        results.append(("", True, check_lef_pins(views, order, context)))
+    except Failure as failure:
+        results.append(("", False, str(failure)))
+    try:
+        outline, listing = check_lef_outline(views, context)
+        results += [("outline", True, outline), ("read-back", True, listing)]
+    except Failure as failure:
+        results.append(("outline", False, str(failure)))
+    return results
 
 
 # ------------------------------------------------------------------------
@@ -405,6 +575,8 @@ def main():
     parser.add_argument("views")
     parser.add_argument("--work", required=True, help="folder of the timed-port lists")
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--odb", help="routed database, whose outline the abstract must have")
+    parser.add_argument("--tech-lef", help="technology LEF to read the abstract with")
     parser.add_argument("--only", nargs="*", choices=VIEWS, default=VIEWS)
     arguments = parser.parse_args()
 
@@ -413,7 +585,8 @@ def main():
     except (Failure, ValueError) as failure:
         print(f"FAIL setup: pin order {arguments.pin_order}: {failure}")
         return 2
-    context = {"work": arguments.work, "pin_order": arguments.pin_order}
+    context = {"work": arguments.work, "pin_order": arguments.pin_order, "odb": arguments.odb,
+               "tech_lef": arguments.tech_lef}
     checks = {"gds": check_gds, "lef": check_lef, "liberty": check_liberty, "netlist": check_netlist,
               "spef": check_spef, "sdc": check_sdc, "pin_order": check_pin_order}
 

@@ -167,3 +167,59 @@ test-views-check: $(VIEWS_FILES)
 		fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------
+# Abstract outline
+# ------------------------------------------------------------------------
+
+# The check reads the abstract back with the kit's technology LEF, to which
+# it adds the OVERLAP layer, and compares it with the routed die polygon
+VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_CHECK    += --odb $(VIEWS_ODB) --tech-lef $(VIEWS_TECH_LEF)
+
+# An abstract with the notch obstructed on M5, and one whose OVERLAP
+# outline is the bounding box, must each fail the outline check
+.PHONY: test-views-outline
+
+test-views-check: test-views-outline
+
+test-views-outline: $(VIEWS_LEF)
+	@status=0; \
+	for damage in lef-notch lef-box; do \
+		case $$damage in lef-notch) reason="in the notch";; lef-box) reason="not the routed block's die polygon";; esac; \
+		rm -rf $(VIEWS_DAMAGED)/$$damage; \
+		$(PYTHON_EXE) tests/cases/damage_views.py $$damage $(VIEWS_OUT) $(VIEWS_DAMAGED)/$$damage || { status=1; continue; }; \
+		if $(VIEWS_CHECK) $(VIEWS_DAMAGED)/$$damage --only lef > $(VIEWS_DAMAGED)/$$damage.log 2>&1; then \
+			echo "check_views passed the damaged abstract $$damage"; status=1; \
+		elif grep "^FAIL lef outline: .*$$reason" $(VIEWS_DAMAGED)/$$damage.log; then \
+			echo "check_views rejected the damaged abstract $$damage"; \
+		else \
+			echo "check_views failed on $$damage, but not for being $$reason"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------
+# Hub placement probe
+# ------------------------------------------------------------------------
+
+# Not a check of the block: it records what OpenROAD's detailed placement
+# makes of the OVERLAP outline in a small hub beside the router
+VIEWS_CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+NOTCH_WORK     := $(VIEWS_WORK)/notch_placement
+NOTCH_RUNS     := router:overlap shifted:overlap cell:overlap cell:plain arm:overlap
+
+.PHONY: notch-placement
+
+notch-placement: $(VIEWS_LEF)
+	@mkdir -p $(NOTCH_WORK); status=0; \
+	for run in $(NOTCH_RUNS); do \
+		scene=$${run%:*}; outline=$${run#*:}; log=$(NOTCH_WORK)/$${scene}_$$outline.log; \
+		NOTCH_SCENE=$$scene NOTCH_OUTLINE=$$outline NOTCH_ABSTRACT=$(VIEWS_LEF) NOTCH_WORK=$(NOTCH_WORK) \
+			NOTCH_TECH_LEF=$(VIEWS_TECH_LEF) NOTCH_CELL_LEF=$(VIEWS_CELL_LEF) \
+			$(VIEWS_OPENROAD) tests/cases/notch_placement.tcl > $$log 2>&1 || status=1; \
+		echo "$$scene, $$outline outline:"; \
+		grep -E '^PROBE|^\[(WARNING|ERROR) (DPL|ODB)|^ [a-z_]+( \(|$$)' $$log | sed 's/^/    /'; \
+		grep -q '^PROBE check_placement' $$log || { echo "    no placement check in $$log"; status=1; }; \
+	done; \
+	exit $$status

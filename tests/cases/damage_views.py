@@ -19,6 +19,18 @@ def drop_pin(text):
     return damaged if count == 1 else None
 
 
+def obstruct_notch(text):
+    # The notch obstructed again on M5, as the routed database marks it
+    damaged, count = re.subn(r"^(    LAYER M5 ;\n)", r"\1     RECT  99.9 99.9 199.8 199.8 ;\n", text, count=1, flags=re.M)
+    return damaged if count == 1 else None
+
+
+def square_outline(text):
+    # The outline written as the bounding box
+    damaged, count = re.subn(r"^     POLYGON  [^;]*;$", "     RECT  0 0 199.8 199.8 ;", text, flags=re.M)
+    return damaged if count == 1 else None
+
+
 def drop_arcs(text):
     # The clock-to-output arcs of one output, leaving the pin itself
     match = re.search(r'^    pin\("ch_rsp_valid"\) \{\n(.*?)^    \}\n', text, re.S | re.M)
@@ -45,6 +57,8 @@ def swap_pins(text):
 DAMAGES = {
     "gds":       (f"{DESIGN}.gds", lambda data: cut(data, 0.5), True),
     "lef":       (f"{DESIGN}.lef", drop_pin, False),
+    "lef-notch": (f"{DESIGN}.lef", obstruct_notch, False),
+    "lef-box":   (f"{DESIGN}.lef", square_outline, False),
     "liberty":   (f"{DESIGN}_TT.lib", drop_arcs, False),
     "netlist":   (f"{DESIGN}.v", lambda text: cut(text, 0.7), False),
     "spef":      (f"{DESIGN}_FF.spef", lambda text: cut(text, 0.9), False),
