@@ -259,13 +259,17 @@ def check_lef_outline(views, context):
     overlap = [box for layer, box in found["obstruction"] if layer == "OVERLAP"]
     polygons = [corners(points) for layer, points in found["polygon"] if layer == "OVERLAP"]
 
+    def text(points):
+        return " ".join(f"({x / micron:g}, {y / micron:g})" for x, y in points)
+
     problems = []
     xs, ys = cells(overlap, [die])
     if not overlap:
         problems.append("no OVERLAP obstruction read back")
     elif covered(overlap, xs, ys) != enclosed(die, xs, ys):
-        shapes = [f"{len(points)}-corner polygon" for points in polygons] or [f"{len(overlap)} rectangles"]
-        problems.append(f"the OVERLAP outline ({', '.join(shapes)}) is not the routed block's die polygon {die}")
+        shapes = [f"polygon {text(points)}" for points in polygons] or \
+                 [f"rectangle {text([box[:2], box[2:]])}" for box in overlap]
+        problems.append(f"the OVERLAP outline ({', '.join(shapes)}) is not the routed block's die polygon {text(die)}")
     box = (min(x for x, _ in die), min(y for _, y in die), max(x for x, _ in die), max(y for _, y in die))
     if box[:2] != (0, 0) or found["size"] != [box[2], box[3]]:
         problems.append(f"SIZE {found['size']} is not the die polygon's box {box}")
@@ -293,7 +297,7 @@ def check_lef_outline(views, context):
     layers = {}
     for layer, _ in found["obstruction"]:
         layers[layer] = layers.get(layer, 0) + 1
-    outline = " ".join(f"({x / micron:g}, {y / micron:g})" for x, y in (polygons[0] if polygons else die))
+    outline = text(polygons[0] if polygons else die)
     notch_text = ", ".join(f"x {left / micron:g} to {right / micron:g} by y {bottom / micron:g} to {top / micron:g}"
                            for left, bottom, right, top in notch)
     summary = (f"OVERLAP {outline} equal to the routed die polygon, SIZE its box, the core inside it; "
