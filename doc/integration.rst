@@ -77,12 +77,62 @@ No cell, wire, pin or strap of the block enters the notch. The notch edges and
 the east edge of the south arm carry no pins, so the interrupt router and the
 neighbouring blocks can abut them without a channel for the block's signals.
 
-The abstract LEF describes the bounding box. Its ``SIZE`` is 199.80 by
-199.80 um, and its obstructions cover the notch on every layer from the wells
-and implants to M9, as the routed database marks the part of the box outside
-the L. A hub flow that reads the abstract must therefore let the interrupt
-router overlap the block's box in the notch, or be given a LEF whose notch is
-open (section 11).
+The abstract LEF gives the L as an obstruction on layer ``OVERLAP``, a
+polygon equal to the routed block's die polygon, and keeps the notch open on
+every other layer. Its ``SIZE`` is the bounding box, 199.80 by 199.80 um,
+because LEF gives a macro's size as a rectangle. The obstructions are given
+by layer in the table below.
+
+============================================ ====================================================================
+Layers                                       Obstruction
+============================================ ====================================================================
+``OVERLAP``                                  Polygon (0, 0), (0, 199.80), (99.90, 199.80), (99.90, 99.90), (199.80, 99.90), (199.80, 0) um
+M1 to M9                                     The routed block's shapes, inside the L
+LVTN, LVTP, SLVTN, SLVTP                     The cells' threshold implants, inside the L
+nwell, pwell, Gate, Active, RVTN, RVTP, Pad  None
+============================================ ====================================================================
+
+``views/abstract.tcl`` writes the abstract with OpenROAD's
+``write_abstract_lef`` and then cuts every obstruction back to the routed
+database's die polygon. The database marks the notch as an obstruction on
+every layer, and the writer joins it to the block's own shapes. On run 24's
+routed blocks it dropped 20 rectangles that lay wholly in the notch and cut
+73 back in the base revision, and 21 and 95 in the final revision. Every pin
+shape already lay inside the L. The abstracts of
+release 1.2 were written without this step and obstruct the notch on all
+20 layers.
+
+A hub flow must read ``OVERLAP`` obstructions of non-rectangular blocks, so
+its technology LEF must define a layer ``OVERLAP`` of type ``OVERLAP``. The
+ASAP7 technology LEF has none (its definition is commented out). OpenROAD's
+LEF reader then warns ODB-0176 (undefined layer) and drops the ``OVERLAP``
+shape together with every later obstruction of the macro. The outline is
+therefore written last, so such a reader keeps every other obstruction, and
+its placer then takes the block as the full box. In OpenROAD the layer can be
+added to the technology before the abstract is read, with
+``odb::dbTechLayer_create`` and the type ``OVERLAP``, as the views check
+does.
+
+OpenROAD's detailed placement was tried on the base abstract of run 24's
+routed block in a small hub (``make notch-placement``). The block is placed
+at (2.16, 2.16) um, so its notch starts at x and y = 102.06 um. The results
+are given in the table below.
+
+=============================================== ========================================================== ==================================
+Case                                            ``check_placement``                                        ``detailed_placement``
+=============================================== ========================================================== ==================================
+A 99.90 um block filling the notch              passes                                                     not run
+The same block 1.08 um into the north arm       passes, so one block over another is not checked           not run
+A cell in the notch abutting the north arm      fails on padding only (DPL-0011 on the block, DPL-0033)    cell left in place
+The same without the ``OVERLAP`` layer          fails, block overlaps cell (DPL-0005), padding (DPL-0011)  cell moved to (102.114, 201.96) um
+A cell 0.108 um over the north arm              fails, block overlaps cell (DPL-0005), padding (DPL-0011)  cell moved to (102.006, 201.96) um
+=============================================== ========================================================== ==================================
+
+The placer's overlap check and legalizer therefore honour the L, and a
+standard cell in the notch is legal beside the block. Its padding check
+still uses the block's box and fails that cell. ``check_placement`` cannot
+show that the interrupt router fits the notch, because it does not compare
+blocks with each other (section 11).
 
 3. Pins
 =======
@@ -715,9 +765,13 @@ SRAM clock pin, that end rests on the view's clock pin load.
 
 The items that remain open for the hub are:
 
-- The abstract LEF obstructs the notch on every layer (section 2). No LEF
-  with an open notch, such as one with an ``OVERLAP`` obstruction of the L,
-  has been written or tried in a hub flow.
+- The abstract LEF gives the L on layer ``OVERLAP`` (section 2), which a
+  hub flow's technology must define. OpenROAD's ``check_placement`` does not
+  check one block against another, so it passed the interrupt router in the
+  notch and equally 1.08 um over the block's north arm, and its padding
+  check rejects a standard cell in the notch. The router's fit in the notch
+  must be checked by the hub's own macro overlap check. No hub flow has read
+  the abstract yet.
 - The timing models carry the late clock-to-output only, so hold at the
   block's outputs needs the early arrivals of section 4.5 or flat timing.
 - The base revision's SRAM clock pins (run 20) miss the project's window

@@ -17,6 +17,15 @@ every later `make signoff` builds (LEF exactly, Liberty within 1% or 0.5
 ps). Rebuild them with `make views` and `make views VIEWS_REVISION=final`,
 and copy them here only from a `make signoff` run.
 
+`abstract.tcl` cuts the obstructions of OpenROAD's abstract back to the
+routed die polygon and writes that polygon on layer `OVERLAP`, and
+`read_abstract.tcl` reads the abstract back for `check_views.py`, which
+compares its outline with the routed block's. `make notch-placement` places
+the abstract beside a block in its notch in OpenROAD. The LEF files
+committed here were written before that step and still obstruct the notch,
+so the rebuilt check of sign-off will find them different from a LEF built
+now until each revision's LEF is written again by a `make signoff` run.
+
 The GDS, netlist, SPEF and SDC views are built under `build/views/` and
 are not committed. The Slider-IOAT integration notes, section 8, describe
-every view.
+every view, and section 2 the abstract's outline.
