@@ -184,8 +184,8 @@ def outside_boxes(points):
     return boxes
 
 
-def cells(boxes, polygons):
-    # Grid cells covered by boxes or polygons, on the grid of all their edges
+def grid(boxes, polygons):
+    # Grid lines through every edge of the boxes and polygons
     xs = sorted({value for box in boxes for value in box[0::2]} | {x for points in polygons for x, _ in points})
     ys = sorted({value for box in boxes for value in box[1::2]} | {y for points in polygons for _, y in points})
     return xs, ys
@@ -247,6 +247,9 @@ def read_back(views, context):
                 raise ValueError
         except (ValueError, IndexError):
             raise Failure(f"unparsed read-back line: {line[:80]}")
+    missing = [kind for kind in ("plain", "dbu", "routed_dbu", "size", "die", "core") if not found.get(kind)]
+    if missing:
+        raise Failure(f"the read-back session gave no {', '.join(missing)}")
     return found
 
 
@@ -263,7 +266,7 @@ def check_lef_outline(views, context):
         return " ".join(f"({x / micron:g}, {y / micron:g})" for x, y in points)
 
     problems = []
-    xs, ys = cells(overlap, [die])
+    xs, ys = grid(overlap, [die])
     if not overlap:
         problems.append("no OVERLAP obstruction read back")
     elif covered(overlap, xs, ys) != enclosed(die, xs, ys):
@@ -274,7 +277,7 @@ def check_lef_outline(views, context):
     if box[:2] != (0, 0) or found["size"] != [box[2], box[3]]:
         problems.append(f"SIZE {found['size']} is not the die polygon's box {box}")
     core = corners(found["core"])
-    xs, ys = cells([], [die, core])
+    xs, ys = grid([], [die, core])
     if not enclosed(core, xs, ys) <= enclosed(die, xs, ys):
         problems.append("the routed core polygon leaves the die polygon")
 
