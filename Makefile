@@ -29,7 +29,8 @@ include flow/final.mk
 
 # The test command: lock, design, bench and mutants, the reference model's
 # own cases, and the flow through global placement with its checks
-test: lock model-test function flow-test reset-random multi-hit final-double-hit
+test: lock model-test function flow-test reset-random multi-hit final-double-hit final-array-parity \
+	final-array-parity-bad
 
 lock:
 	signoff lock

@@ -152,7 +152,7 @@ brought beside a fresh checkout is used as it stands.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the final revision's double_hit run, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 10 min 28 s for commit 41b4504 and 14 min 7 s for commit 28d9915 (beside a detailed route), against 26 min 10 s for a serial `make -k test` of bf7545f |
+| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the final revision's double_hit and array_parity runs, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 10 min 28 s for commit 41b4504 and 14 min 7 s for commit 28d9915 (beside a detailed route), against 26 min 10 s for a serial `make -k test` of bf7545f |
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
@@ -166,6 +166,8 @@ brought beside a fresh checkout is used as it stands.
 | `make views` | GDS, abstract LEF, SS/TT/FF Liberty and SPEF, SDC per mode, netlist and pin order of a revision under `build/views/` |
 | `make final-rtl`, `make final-tb` | The final revision's RTL and testbench: the patches in `eco/` applied to copies under `build/final/` |
 | `make final-double-hit` | The final revision's bench run `test=double_hit` (a way and an array entry hit one request), which passes with exactly one multiple-hit assertion failure; in `make test` |
+| `make final-array-parity` | The final revision's bench run `test=array_parity`, on the double_hit run's bench with a hook that inverts one bit of a large-frame entry: ERROR_LOG bit 4 after way hits, fills and every kind of purge (interface section 8.4); in `make test` |
+| `make final-array-parity-bad` | The same run on two broken copies of the final RTL (`tests/cases/array_parity_*.patch`), each of which must fail it; in `make test` |
 | `make final-synth` to `make final-gds` | The final revision's flow, from the base revision's floorplan database |
 | `make picture` | `doc/layout.png` from the placed database, or `PICTURE_PNG` from `PICTURE_ODB` |
 
