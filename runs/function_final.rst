@@ -159,7 +159,7 @@ run. With ``+verilator+error+limit+100`` on the sign-off build it passes::
 It checks status 8, ``ERROR_LOG`` bit 6, ``HIT_COUNT`` 1 and no walk, and the
 translation after a purge by address space. ``make final-double-hit``
 (commit cadd695, part of ``make test``) runs it on a bench of its own, built
-as the base bench is, and passes only on ``BENCH PASS`` with exactly one
+as the base bench is (since commit 211130a with the hook below), and passes only on ``BENCH PASS`` with exactly one
 failed assertion, at the multiple-hit assertion of the final
 ``ioat_lookup.sv`` (now line 1017), and no other error. It passed at that
 commit, whose patches are those of 26501d6. The build took 2 min 14 s
@@ -167,10 +167,76 @@ on four jobs and the run 0.26 s. The target was seen to fail with
 ``+test=errors`` in place of ``+test=double_hit`` (no multiple hit), without
 the error limit (no verdict) and with no assertion line found.
 
-No run puts a parity error into an array entry. Each write of an entry
-computes its parity, the entries are flip-flops, and the bench does not reach
-inside the design, so the parity rule of interface section 8.4 for
-large-frame entries is unchecked.
+A parity error in an array entry is the bench run ``test=array_parity``,
+which is not among the sign-off runs either. The entries are flip-flops,
+every write computes their parity, and the sign-off bench may not reach
+inside the design, so the error is put in by a hook that the testbench patch
+adds as ``tb/large_frame_deposit.sv``. Only ``eco/eco.mk`` binds it into a
+bench. It inverts one stored bit of an entry at a falling clock edge and
+leaves the parity bits as they are. The run checks the rule of interface
+section 8.4 in five rounds. Each of the first four starts from a purge of
+all, with four frames of one token in entries 0 to 3 and the target
+segment, alone under another token and subchannel, in entry 4. A
+translation bit of entry 4 is inverted (frame, ACC, F, protection or a
+parity bit, and outside the frame field in the round of the purge by real
+frame), and the round then checks:
+
+- eight hits on ways and on the other entries: ``HIT_COUNT`` 8,
+  ``MISS_COUNT`` 0 and ``ERROR_LOG`` 0,
+- a way fill and an array fill into entry 5: ``WALK_COUNT`` 2 and
+  ``ERROR_LOG`` 0,
+- a purge of the round's kind that names only other entries (by subchannel,
+  by address space or by real frame, none in the round of the purge of all):
+  ``ERROR_LOG`` 0 after it, then a request of the target segment that walks
+  and gets the tables' translation, with ``MISS_COUNT`` 1, ``WALK_COUNT`` 1,
+  ``HIT_COUNT`` 0 and ``ERROR_LOG`` 0x10, and another page of the segment
+  that hits the rewritten entry with nothing logged, after which the bit is
+  inverted again,
+- a purge of the round's kind that names the entry: ``ERROR_LOG`` 0 after it,
+  and a request of the segment that walks with nothing logged.
+
+The fifth round inverts a segment bit of the entry's key, so that the entry
+answers to a neighbouring segment mapped as another large frame. The
+target's own segment then walks with nothing logged, the neighbour walks
+with ``ERROR_LOG`` 0x10, and the next page of each hits. Every response is
+checked against the tables as in the other runs. ``make final-array-parity``
+(commit 211130a, part of ``make test``) runs it on the double_hit run's
+bench, now built with the hook, and passes only on ``BENCH PASS`` with eight
+bits inverted and no simulator error. It passed at that commit::
+
+    Array entry 4: bit 101 inverted
+    ...
+    Array entry 0: bit 17 inverted
+    Run array_parity: 94 requests answered, 103 reads, 0 late beats dropped, 256 ring words checked, 29598 cycles
+    BENCH PASS
+
+The run took 0.8 s and the build of the bench about one minute on three
+jobs. Seeds 2 to 9 passed as well. On the bench that sign-off builds, which
+has no hook, the run fails at its first inversion (``bit 101 of array entry
+4 was not inverted``). ``make final-array-parity-bad`` runs it on two broken
+copies of the final RTL, made by the patches in ``tests/cases/``, and passes
+only when each run fails with the error named for its copy. Both failed as
+the table below gives.
+
+====================================== ===========================================================================================
+RTL copy                               Failing run
+====================================== ===========================================================================================
+``array_parity_ignored.patch``         Every matching entry hits and no parity error is reported. Stopped at 20 errors, first
+                                       ``status 0 raddr 000010002c6b2f4c, expected status 0 raddr 000000002c6b2f4c``
+                                       and ``hit an entry with a parity error, expected a walk`` after the purge by
+                                       subchannel, then ``ERROR_LOG`` 0 where 0x10 was due
+``array_parity_every_probe.patch``     Any bad entry sets bit 4 at every lookup. 15 errors, first
+                                       ``register 00000008 reads 00000010, expected 00000000`` after the way hits
+====================================== ===========================================================================================
+
+The run leaves unchecked two matching entries of which one is bad (status 8
+whatever the parity), because the multiple-hit assertion would stop it, a
+frame bit under a purge by real frame, the token, subchannel and valid
+bits, and a replay that meets a bad entry. It does not count towards
+sign-off's coverage or mutants. With its bench patch,
+``signoff run signoff/slider_ioat_final.toml --only bench`` passed again
+(16 of 16 items, 76 s). The design, coverage and mutant groups were not run
+on it.
 
 The sign-off runs leave 8 lines and 6 branches uncovered. The status 8
 branch of the lookup (``ioat_lookup.sv`` lines 704 and 705) is among them, as
