@@ -103,13 +103,16 @@ are named by their plusargs as sign-off names them.
      - Two walks in one large frame filled two array entries.
      - Serious, final revision
      - An array fill rewrites a matching entry.
-     - Final revision, not built yet
+     - ``test=large_frames``: two walks of one frame followed by seven more
+       frames, which must all fit, and a second page of a frame requested
+       at each distance behind the first
    * - DR-12
      - One key per large-frame entry could not cover 256 key bytes.
      - Serious, final revision
      - The proposed large-frame segment entry carries one key for the whole
        frame.
-     - Final revision, not built yet
+     - ``test=large_frames``: all sixteen keys with every access type across
+       three large frames, whose key-table bytes hold other values
    * - DR-13
      - The walk caches did not fit against the east edge.
      - Minor
@@ -156,10 +159,14 @@ are named by their plusargs as sign-off names them.
 The large-frame design of the final revision (Slider-IOAT specification,
 section 13, with the base sections that it builds on, and Slider-IOAT
 interface, section 8) was reviewed in the same way, by working cases through
-the text. The RTL, the testbench and the models were not read. Findings FR-1
-to FR-7 are given in the table below. None is fixed yet, so the fix column
-gives the change proposed to the text, and the covering run is one that the
-final-revision testbench must add.
+the text. The RTL, the testbench and the models were not read. Every finding
+was then fixed in the specification and the interface document, and where
+needed in the final RTL (``eco/final_rtl.patch``). Findings FR-1 to FR-7 are
+given in the table below with the fix as made and the bench run of the final
+revision that covers it. Every run named is a sign-off run of the final
+configuration except ``test=array_parity``, which ``make
+final-array-parity`` runs on a bench of its own (Function group, final
+revision, section 6).
 
 .. list-table::
    :header-rows: 1
@@ -182,14 +189,15 @@ final-revision testbench must add.
        gets status 0, where the tables give status 6. The answer to DR-12 in
        specification 13.7 makes the same claim.
      - Serious
-     - Interface 8.2 and specification 13.7 say that a large-frame walk
-       reads no key byte, and that a 4 KB page entry naming a frame inside
-       a large frame still uses that frame's key byte. The sentence on key
-       bytes is removed from interface 8.5, so a key change keeps the base
-       revision's purge by real frame.
-     - Final-revision bench run of a key change on a 4 KB page that aliases
-       a large frame, followed by a purge by real frame and a fetch that
-       gets status 6
+     - Made as proposed. Interface 8.2 and specification 13.7 say that a
+       large-frame walk reads no key byte, and that a 4 KB page entry naming a
+       frame inside a large frame takes that frame's key byte. Interface 8.5
+       no longer exempts those key bytes from the purge, so a key change keeps
+       the base revision's purge by real frame. The RTL needed no change,
+       since a 4 KB walk reads its frame's key byte as in the base revision.
+     - ``test=large_frames``: the case of the finding, in which a fetch with
+       key 5 gets status 6 after the key byte changes from ACC 5 to ACC 3 and
+       a purge by real frame, which also removes the large frame's array entry
    * - FR-2
      - The ASCEs of tokens 1 and 2 designate one segment table. Token 2,
        subchannel 7, translates virtual page 0x20_0000 through the page
@@ -201,10 +209,12 @@ final-revision testbench must add.
        page gets status 8, which specification 13.3 says the purge rules
        prevent.
      - Minor
-     - Interface 8.5 asks for a purge by address space of every token whose
-       tables lead to the changed entry, or a purge of all.
-     - Final-revision bench run of a shared segment table changed to a
-       large frame, with purges of both tokens
+     - Made as proposed. Interface 8.5 asks for a purge by address space of
+       every token whose tables lead to the changed entry, since several
+       tokens can share one segment table, or a purge of all.
+     - ``test=large_frames``: a segment table shared by two tokens, whose
+       segment becomes a large frame and is purged by both tokens, after which
+       each token gets the large frame's translation
    * - FR-3
      - Subchannels 1 and 2 of token 1 each translate a page of the large
        frame at real address 0x50_0000, which leaves one entry for each
@@ -215,10 +225,14 @@ final-revision testbench must add.
        old ACC. Specification 13.6 removes every matching entry, which is
        the only reading under which the purge rule holds.
      - Minor
-     - Interface 8.5 and specification 13.6 remove every entry whose 1 MB
-       frame holds the frame named.
-     - Final-revision bench run of a purge by real frame with one large
-       frame cached under two subchannels and two tokens
+     - Made as proposed. Interface 8.5 and specification 13.6 remove every
+       entry whose 1 MB frame holds the frame named (entry bits 51:20 equal to
+       operand bits 39:8). The array compares every entry with the operand of
+       the sweep read and invalidates each one that matches.
+     - ``test=large_frames``: one large frame cached under two tokens and two
+       subchannels, of whose four entries purges by frames of the 1 MB frames
+       on either side remove none and a purge by a frame inside it removes all
+       four
    * - FR-4
      - Array entry 5 takes a single-bit error in its frame field. Requests
        that hit ways only follow, and the hub clears ``ERROR_LOG`` bit 4
@@ -230,11 +244,18 @@ final-revision testbench must add.
        compares and sweep reads also see the entry, and neither document
        says whether they log it.
      - Minor
-     - Interface 8.4 states that every lookup of a new request or replay
-       sets bit 4 while any large-frame entry has bad parity, and that fill
-       compares and sweep reads do not.
-     - Final-revision bench run with a parity error forced in one array
-       entry, checking bit 4 after way hits, a fill and a purge
+     - Made otherwise. The proposed rule would need a parity tree for every
+       entry, which specification 13.8 removed. Specification 13.3 and
+       interface 8.4 check an entry's parity only when it matches a new
+       request or a replay. A request whose one matching entry is bad walks as
+       if the entry were absent and sets bit 4, and the walk's fill rewrites
+       the entry. Way hits, fill compares and purge compares set no bit, and a
+       purge removes a bad entry only when the command names it.
+     - ``test=array_parity``: one bit of an entry inverted, then bit 4 after
+       way hits, fills, a purge of each kind that names other entries and one
+       that names the bad entry, and after the requests that meet it. It fails
+       on a copy of the RTL that ignores entry parity and on one that follows
+       the proposed rule.
    * - FR-5
      - Array entry 3 belongs to subchannel 5 and entry 6 has bad parity.
        The hub sends a purge by subchannel with operand 5 and a wrong
@@ -246,12 +267,16 @@ final-revision testbench must add.
        is removed, and the next request for it walks and raises
        ``WALK_COUNT``.
      - Minor
-     - Specification 13.6 states that a command with a parity error makes
-       no array compare, and interface 8.4 limits the removal of bad-parity
-       entries to commands with good parity.
-     - Final-revision bench run of a purge command with a parity error
-       while the array holds an entry that it names, followed by a request
-       for that entry that makes no walk
+     - Specification 13.6 states, as proposed, that a command with a parity
+       error makes no sweep read and leaves the array as it was. Interface 8.4
+       says instead that a purge removes a bad entry only when the command
+       names it, which leaves the rule of interface 3.4, that a command with a
+       parity error purges nothing, to cover the array. The purge engine was
+       not changed.
+     - ``test=large_frames``: purge commands with a parity error, by
+       subchannel and by real frame naming a cached entry and of all, after
+       which a request for the entry hits with no walk. No run gives such a
+       command while an entry has a parity error.
    * - FR-6
      - By specification 13.3 a lookup issued at edge ``k+1`` probes from the
        SRAM stage register in the cycle before ``k+3``, and its result
@@ -262,10 +287,12 @@ final-revision testbench must add.
        stage S has formed its status, so it misses and starts a walk while
        its hit lands on the operation behind it.
      - Minor
-     - Specification 13.8 names the SRAM stage register as the source of
-       the probe's key.
-     - Final-revision bench run of back-to-back array hits on different
-       frames, checking each translation and the 5-cycle latency
+     - Made as proposed. Specification 13.3 and 13.8 name the SRAM stage
+       register as the source of the probe's key, and the RTL keys the array
+       from that register.
+     - ``test=workload``: 2,000 cycles of large-frame hits at one per cycle
+       over eight frames in turn, each translation checked and each answered
+       in 5 cycles
    * - FR-7
      - Hub firmware reads ``IDENT`` as 0x10A7010C and must decide whether
        to write segment entries with bit 10 set. The base revision ends a
@@ -275,9 +302,10 @@ final-revision testbench must add.
        integration carries the base, so firmware can meet either, and no
        register tells them apart.
      - Minor
-     - The final revision reads 2 in the revision field, ``IDENT`` bits
-       15:8 (interface 5 and 8.6).
-     - Final-revision bench run that reads ``IDENT``
+     - Made as proposed. The final revision reads 2 in the revision field,
+       ``IDENT`` bits 15:8 (interface 5 and 8.6), and the base revision 1.
+     - ``test=ring``: ``IDENT`` read with revision 2, and every ``IDENT`` read
+       on the ring checked against it
 
 The following cases were worked through the text and gave one correct answer
 each: a fill and a lookup of one segment in consecutive cycles (the four rows
