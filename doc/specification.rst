@@ -615,7 +615,7 @@ SRAM clock drivers to SLVT      ways 0 to 3               ways 0 to 6
 SRAM clock buffers              none                      way 7, BUFx6f, 26.6 ps ahead
 =============================== ========================= =========================
 
-The ECO's swap for clock-pin slew (section 11.5), which runs after the
+The ECO's swap for clock-pin slew (section 11.6), which runs after the
 balance, makes the base's earliest leaf 6.8 ps earlier again, so its
 routed skew is 56.6 ps rather than the 49.8 ps that the balance leaves.
 
@@ -743,18 +743,37 @@ the ECO's extraction exceeds 85% of the limit (272 ps) is also split. Its
 loads, sorted along the longer side of their bounding box, go in two or
 more groups of at most 32 to a BUFx6f at each group's centre, which the
 legalizer moves into the nearest gap. A split that leaves a path through
-the net under the 20 ps setup margin is taken out again. The route again
-from global route lengthened the slew of a wide net by 13% (net8933 in run
+the net under the 20 ps setup margin is taken out again. The new nets
+and the split net have no extraction, so that check times them on
+placement estimates. The route again from global route lengthened the slew of a wide net by 13% (net8933 in run
 20, from 289 to 328 ps at FF), and a net at 85% of the limit that grows by
 as much reaches about 308 ps, under the limit. In release 1.2 (run 24) five
 nets were split, net8933 into four groups, and no pin of either revision
 exceeds its slew limit at sign-off.
 
-Flip-flops, latches and clock gates keep LVT in every swap. The driver of
-any register clock pin over 65 ps at SS also gets its SLVT twin, because
-the flow times SS and FF only and sign-off holds clock pins to 60 ps at TT.
-The walker table clock pins that failed sign-off in run 17 read 62.5 ps at
-TT and 70.6 ps at SS.
+Flip-flops, latches and clock gates keep LVT in every swap.
+
+11.6 Clock-pin slew
+-------------------
+
+Sign-off holds every clock pin to 60 ps of slew at TT. The ECO therefore
+loads the typical corner beside the slow and fast ones and guards the clock
+pins at 55 ps at TT, after the clock balance and the setup swaps. The
+driver of a pin over the guard gets its SLVT twin. Where the driver has its
+twin already, the loads nearer the far pins' centroid than the driver move
+to a copy of the driver, placed at that centroid and fed from the driver's
+own input net, as the tree stage splits far flip-flops (section 10.5). The
+copy is kept only if every load of both nets reads at most 55 ps on
+placement estimates, and it is routed with the route again from global
+route.
+
+The guard lies 5 ps under the limit. The margin is set from release 1.2's
+final block, whose worst clock pin (a flip-flop of replay buffer slot 2)
+sign-off read at 59.7 ps. The ECO's session, with three corners loaded,
+read the same pin 1.5 ps lower than a session with TT alone (58.2 against
+59.7 ps), and the route again from global route moved it by 0.4 ps. With
+1 ps kept between the sign-off figure and its limit, 2.1 ps remain for a
+leaf that a route again changes more.
 
 12. Verification
 ================

@@ -37,6 +37,7 @@ export SYNTH_ARGS     = -noabc -nofsm
 export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
 
 # ------------------------------------------------------------------------

@@ -264,16 +264,43 @@ foreach pin [slew_violators [file join $::env(REPORTS_DIR) 5_4_eco_slew.rpt]] {
 }
 utl::info FLW 989 "ECO: $slew_swaps slew drivers swapped to SLVT"
 
-# Sign-off holds every register clock pin to 60 ps of slew at TT, a corner
-# that this session does not load. The final revision's run 17 read 62.5 ps
-# at TT and 70.6 ps at SS on two walker table registers 30 um from their
-# leaf buffer, so the driver of any clock pin over 65 ps at SS gets its SLVT
-# twin. The swap keeps the tree's wires and moves the leaf's arrival by a
-# few picoseconds.
-set clock_slew_limit 65
+# Sign-off holds every clock pin to 60 ps of slew at TT. The driver of any
+# clock pin over ECO_CLOCK_SLEW ps at TT on this extraction gets its SLVT
+# twin, which keeps the tree's wires and moves the leaf's arrival by a few
+# picoseconds. The margin under 60 ps covers the route again and sign-off's
+# own reading of the same block (specification section 11). Release 1.2's
+# guard, 65 ps at SS, left the final block at 59.7 ps at TT.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set clock_slew_scene typical
+if {$clock_slew_scene ni $::env(CORNERS)} {
+    utl::error FLW 1060 "ECO: the clock-pin slew guard needs the $clock_slew_scene corner, not only $::env(CORNERS)"
+}
+
+# Worst rising or falling slew of a pin at one corner, from report_slews
+proc scene_slew {pin scene} {
+    with_output_to_variable report [list report_slews -scenes $scene -digits 2 $pin]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $report -> rise fall]} {
+        utl::error FLW 1061 "ECO: unparsed slew report of [get_full_name $pin]: $report"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# Pins under the limit at every corner are under it at TT
+proc clock_slew_pins {limit scene} {
+    set over {}
+    set worst 0.0
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set slew [scene_slew $pin $scene]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $limit} { lappend over $pin }
+    }
+    return [list $over $worst]
+}
+
+lassign [clock_slew_pins $clock_slew_limit $clock_slew_scene] clock_slew_over clock_slew_before
 set clock_swaps 0
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+foreach pin $clock_slew_over {
     set net [[sta::sta_to_db_pin $pin] getNet]
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -285,9 +312,126 @@ foreach pin [get_pins -hierarchical */CLK] {
         incr clock_swaps
     }
 }
-utl::info FLW 1018 "ECO: $clock_swaps clock drivers swapped to SLVT for clock-pin slew over $clock_slew_limit ps at SS"
+lassign [clock_slew_pins $clock_slew_limit $clock_slew_scene] clock_slew_left clock_slew_after
+utl::info FLW 1018 [format "ECO: %d clock pins over %s ps at TT, %d clock drivers swapped to SLVT, %d pins over after (worst %.1f ps before, %.1f ps after)" \
+    [llength $clock_slew_over] $clock_slew_limit $clock_swaps [llength $clock_slew_left] $clock_slew_before $clock_slew_after]
 
 foreach name $protected { [$block findInst $name] setDoNotTouch 0 }
+
+# Nets that the plan makes or changes have no extraction, so they are
+# timed on placement estimates
+proc estimate_nets {nets} {
+    foreach net $nets { est::estimate_parasitic_net $net }
+    sta::delays_invalid
+}
+
+# Worst slew at one corner over the loads of some nets
+proc loads_slew {nets scene} {
+    set worst 0.0
+    foreach net $nets {
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set worst [expr {max($worst, [scene_slew $pin $scene])}]
+        }
+    }
+    return $worst
+}
+
+# ------------------------------------------------------------------------
+# Leaves still over the clock-pin slew guard
+# ------------------------------------------------------------------------
+
+# Where the driver already has its SLVT twin, the loads nearer the far
+# pins' centroid than the driver move to a copy of the driver, fed from the
+# driver's own input net and placed at that centroid, as the tree stage
+# splits far flip-flops (cts_repair.tcl). Release 1.2's final block read
+# 59.7 ps at TT on a replay buffer slot's gated leaf, 24 flip-flops over
+# 28 um from an SLVT BUFx12.
+set leaf_splits {}
+set leaf_buffer_names {}
+set over_by_driver [dict create]
+set driver_pins [dict create]
+foreach pin $clock_slew_left {
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver_pin] != 1} {
+        utl::warn FLW 1062 "ECO: the clock pin [get_full_name $pin] over $clock_slew_limit ps at TT has no single driver"
+        continue
+    }
+    dict lappend over_by_driver [get_full_name $driver_pin] $pin
+    dict set driver_pins [get_full_name $driver_pin] $driver_pin
+}
+dict for {driver_name over} $over_by_driver {
+    set driver_pin [dict get $driver_pins $driver_name]
+    set driver [[sta::sta_to_db_pin $driver_pin] getInst]
+    set net [[sta::sta_to_db_pin $driver_pin] getNet]
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        utl::warn FLW 1063 "ECO: the clock driver $driver_name has no input net to feed a copy"
+        continue
+    }
+    set parent [$input getNet]
+
+    set sx 0
+    set sy 0
+    foreach pin $over {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    set cx [expr {$sx / [llength $over]}]
+    set cy [expr {$sy / [llength $over]}]
+    lassign [$driver getLocation] dx dy
+    set loads {}
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        lassign [[$iterm getInst] getLocation] x y
+        if {[[$iterm getInst] isDoNotTouch]} continue
+        if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} { lappend moved $iterm }
+    }
+    foreach pin $over {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ni $moved && ![[$iterm getInst] isDoNotTouch]} { lappend moved $iterm }
+    }
+    if {[llength $moved] == [llength $loads]} {
+        utl::warn FLW 1064 "ECO: every load of $driver_name lies nearer its far pins than the driver, and the leaf is not split"
+        continue
+    }
+
+    set name clkbuf_eco_leaf_[llength $leaf_splits]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    set trial_nets [list [get_nets -of_objects $driver_pin] [get_nets -of_objects [get_pins $name/Y]] \
+                        [get_nets -of_objects [get_pins $name/A]]]
+    estimate_nets $trial_nets
+    set worst [loads_slew [lrange $trial_nets 0 1] $clock_slew_scene]
+    if {$worst > $clock_slew_limit} {
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf_net
+        estimate_nets [list [get_nets -of_objects $driver_pin] [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]]]
+        utl::warn FLW 1065 [format "ECO: split of %s leaves %.1f ps at TT, over %s ps, and is taken out" \
+            $driver_name $worst $clock_slew_limit]
+        continue
+    }
+    lappend leaf_buffer_names $name
+    lappend leaf_splits [list [$driver getName] [[$driver getMaster] getName] $cx $cy \
+        [lmap iterm $moved { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    utl::info FLW 1066 [format "ECO: %d of the %d loads of %s moved to %s at (%.1f, %.1f), worst %.1f ps at TT" \
+        [llength $moved] [llength $loads] $driver_name $name [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] $worst]
+}
 
 # ------------------------------------------------------------------------
 # Hold check on the new extraction; swaps on failing paths are undone
@@ -313,7 +457,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # ------------------------------------------------------------------------
 
 set swaps [dict create]
-set clock_buffer_names [lmap entry $clock_buffers { lindex $entry 3 }]
+set clock_buffer_names [concat [lmap entry $clock_buffers { lindex $entry 3 }] $leaf_buffer_names]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {$name in $clock_buffer_names} continue
@@ -456,8 +600,11 @@ foreach entry $clock_buffers {
 foreach entry $splits {
     puts $plan [list split {*}$entry]
 }
+foreach entry $leaf_splits {
+    puts $plan [list leaf {*}$entry]
+}
 close $plan
-utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps, [llength $delays] delay cells, [llength $slew_buffers] slew buffers, [llength $clock_buffers] SRAM clock buffers and [llength $splits] split nets written to the plan"
+utl::info FLW 987 "ECO: [dict size $swaps] threshold swaps, [llength $delays] delay cells, [llength $slew_buffers] slew buffers, [llength $clock_buffers] SRAM clock buffers, [llength $splits] split nets and [llength $leaf_splits] split clock leaves written to the plan"
 
 # The final report counts port budgets from the same reference register
 write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]

@@ -19,6 +19,7 @@ set delays {}
 set slews  {}
 set clocks {}
 set splits {}
+set leaves {}
 set plan [open [file join $::env(RESULTS_DIR) 5_4_eco_plan.tcl]]
 foreach line [split [read $plan] "\n"] {
     if {$line eq ""} continue
@@ -28,11 +29,12 @@ foreach line [split [read $plan] "\n"] {
         slew    { lappend slews  [lrange $line 1 end] }
         clock   { lappend clocks [lrange $line 1 end] }
         split   { lappend splits [lrange $line 1 end] }
+        leaf    { lappend leaves [lrange $line 1 end] }
         default { utl::error FLW 1001 "Unknown plan line: $line" }
     }
 }
 close $plan
-set new_cells [expr {[llength $delays] + [llength $slews] + [llength $clocks] + [llength $splits]}]
+set new_cells [expr {[llength $delays] + [llength $slews] + [llength $clocks] + [llength $splits] + [llength $leaves]}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$new_cells} {
@@ -241,6 +243,36 @@ foreach entry $splits {
         incr index
     }
 }
+# A clock leaf over the slew guard: its far loads go to a copy of the
+# driver at their centroid, fed from the driver's input net (eco.tcl)
+set index 0
+foreach entry $leaves {
+    lassign $entry name master x y pins
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} { utl::error FLW 1050 "Plan names no such clock leaf driver: $name" }
+    set net [[$driver findITerm Y] getNet]
+    set parent [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] clkbuf_eco_leaf_$index]
+    if {$buffer eq "NULL"} { utl::error FLW 1051 "ECO: cannot make $master clkbuf_eco_leaf_$index" }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_eco_leaf_$index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+    foreach pin $pins {
+        lassign $pin inst_name mterm
+        set inst [$block findInst $inst_name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm]}]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+            utl::error FLW 1052 "ECO: the clock load $inst_name/$mterm is not on [$net getName]"
+        }
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    lappend touched $parent $net $leaf_net
+    incr index
+}
 detailed_placement
 
 foreach inst [$block getInsts] {
@@ -280,5 +312,5 @@ foreach net [$block getNets] {
 if {[llength $unwired]} {
     utl::error FLW 994 "ECO: [llength $unwired] nets without wires after the route, first [lindex $unwired 0]"
 }
-utl::info FLW 1005 "ECO: [llength $delays] delay cells, [llength $slews] slew buffers, [llength $clocks] SRAM clock buffers and the buffers of [llength $splits] split nets placed, the block routed again, [wired_nets $block] nets with wires"
+utl::info FLW 1005 "ECO: [llength $delays] delay cells, [llength $slews] slew buffers, [llength $clocks] SRAM clock buffers, the buffers of [llength $splits] split nets and [llength $leaves] split clock leaves placed, the block routed again, [wired_nets $block] nets with wires"
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]

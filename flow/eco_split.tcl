@@ -193,11 +193,18 @@ dict for {net_name net} $split_nets {
         incr split_index
         lappend entry_groups [list $cx $cy $names]
     }
+    # The new nets have no extraction and the old one has lost its loads,
+    # so all of them are timed on placement estimates (estimate_nets of
+    # eco.tcl). Release 1.2's ECO timed the new nets with no wire at all
+    # (net8933 split: 429.0 ps of setup through its driver).
+    estimate_nets [concat [list [get_nets -of_objects $driver_pin]] \
+        [lmap inst $made { get_nets -of_objects [get_pins [$inst getName]/Y] }]]
     set setup_after [pin_slack_through $driver_pin]
     utl::info FLW 1046 [format "ECO: %s (%d loads) split in %d groups: setup through its driver %.1f ps (was %.1f)" \
         $net_name [llength $loads] [llength $made] $setup_after $setup_before]
     if {$setup_after < $setup_margin} {
         foreach inst $made { eco_remove_split $net $inst }
+        estimate_nets [list [get_nets -of_objects $driver_pin]]
         utl::warn FLW 1047 [format "ECO: split of %s taken out: setup %.1f ps under the margin of %d ps" \
             $net_name $setup_after $setup_margin]
         continue

@@ -172,10 +172,12 @@ $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 # 10.5); the tree stage balances on placement estimates, which missed the
 # extracted arrivals by 7 ps (one standard deviation) and up to 34 ps. The
 # target leaves 10 ps for a route again from global route, which moved the
-# final revision's register arrivals in run 18 by at most 7 ps. The final
+# final revision's register arrivals in run 18 by at most 7 ps. The driver
+# of a clock pin over ECO_CLOCK_SLEW ps at TT gets its SLVT twin, so the
+# ECO loads the typical corner beside the slow and fast ones. The final
 # revision's ECO adds a split of wide nets near their slew limit
 # (final.mk).
-ECO_CLOCK_ARGS := ECO_CLOCK_SKEW=50 ECO_SRAM_LEAD=20
+ECO_CLOCK_ARGS := ECO_CLOCK_SKEW=50 ECO_SRAM_LEAD=20 ECO_CLOCK_SLEW=55 CORNERS="slow typical fast"
 $(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.tcl flow/eco_split.tcl flow/eco_route.tcl \
 		flow/stage_summary.tcl \
 		$(FLOW_SDC),$(FLOW_VARIABLES) ECO_CLOCK_ARGS)
