@@ -165,27 +165,43 @@ def liberty_pins(text):
     return pins
 
 
-def check_liberty_corner(views, work, order, corner):
-    path = os.path.join(views, f"{DESIGN}_{corner}.lib")
-    text = read(path)
+def liberty_file(views, corner, library):
+    text = read(os.path.join(views, f"{library}.lib"))
     if text.count("{") != text.count("}") or not text.rstrip().endswith("}"):
-        raise Failure("braces do not balance: the file is cut short")
-    if not re.search(rf"^library \({DESIGN}_{corner}\)", text, re.M):
-        raise Failure(f"no library {DESIGN}_{corner}")
+        raise Failure(f"{library}.lib: braces do not balance: the file is cut short")
+    if not re.search(rf"^library \({library}\)", text, re.M):
+        raise Failure(f"no library {library}")
     if not re.search(rf'cell \("{DESIGN}"\)', text):
-        raise Failure(f"no cell {DESIGN}")
+        raise Failure(f"{library}.lib: no cell {DESIGN}")
     voltage, temperature = CORNERS[corner]
     found = re.search(r"nom_voltage\s*:\s*(\S+);", text), re.search(r"nom_temperature\s*:\s*(\S+);", text)
     if not all(found) or float(found[0].group(1)) != voltage or float(found[1].group(1)) != temperature:
-        raise Failure(f"not written at {corner} ({voltage} V, {temperature} C)")
+        raise Failure(f"{library}.lib: not written at {corner} ({voltage} V, {temperature} C)")
+    return text
+
+
+def output_delays(text):
+    # {(pin, table): values} of the clock-to-output tables
+    delays = {}
+    for name, body in re.findall(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}$', text, re.M | re.S):
+        for table, values in re.findall(r'(cell_rise|cell_fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)', body):
+            delays[(name, table)] = [float(value) for value in values.split(",")]
+    return delays
+
+
+def check_liberty_corner(views, work, order, corner):
+    text = liberty_file(views, corner, f"{DESIGN}_{corner}")
+    early = liberty_file(views, corner, f"{DESIGN}_{corner}_early")
 
     pins = liberty_pins(text)
+    early_pins = liberty_pins(early)
     expected = [name for _, _, name in order] + list(SUPPLIES)
     missing = [name for name in expected if name not in pins]
     timed = read(os.path.join(work, f"{DESIGN}_{corner}.timed")).split()
     if len(timed) < 100:
         raise Failure(f"only {len(timed)} timed ports listed by the writing session")
     unarced = [name for name in timed if name in pins and not pins[name]["arcs"]]
+    unarced += [f"{name} (early)" for name in timed if name in pins and not early_pins.get(name, {}).get("arcs")]
     clocks = [clock for clock in CLOCKS if clock in pins and
               {"min_clock_tree_path", "max_clock_tree_path"} - {kind for _, kind in pins[clock]["arcs"]}]
     arrivals = {}
@@ -210,11 +226,20 @@ def check_liberty_corner(views, work, order, corner):
         problems.append(f"timed ports without an arc: {', '.join(unarced[:5])}")
     if clocks:
         problems.append(f"no insertion delay on {', '.join(clocks)}")
+    if sorted(early_pins) != sorted(pins):
+        problems.append("the early model's pins differ from the late model's")
+    late_delays, early_delays = output_delays(text), output_delays(early)
+    later = [name for (name, table), values in early_delays.items()
+             if len(values) != len(late_delays.get((name, table), [])) or
+             any(first > second for first, second in zip(values, late_delays.get((name, table), [])))]
+    if later or not early_delays:
+        problems.append(f"early clock-to-output missing or after the late one at {', '.join(sorted(set(later))[:5])}")
     if problems:
         raise Failure("; ".join(problems))
     arcs = sum(len(pin["arcs"]) for pin in pins.values())
     return (f"{len(pins)} pins, {arcs} arcs, an arc at each of {len(timed)} timed ports, insertion delay on both "
-            f"clocks, early and late arrival at {len(outputs)} outputs")
+            f"clocks, early and late arrival at {len(outputs)} outputs, early model no later at "
+            f"{len({name for name, _ in early_delays})} outputs")
 
 
 def check_liberty(views, order, context):
