@@ -191,10 +191,10 @@ def output_delays(text):
 
 def check_liberty_corner(views, work, order, corner):
     text = liberty_file(views, corner, f"{DESIGN}_{corner}")
-    early = liberty_file(views, corner, f"{DESIGN}_{corner}_early")
+    early_text = liberty_file(views, corner, f"{DESIGN}_{corner}_early")
 
     pins = liberty_pins(text)
-    early_pins = liberty_pins(early)
+    early_pins = liberty_pins(early_text)
     expected = [name for _, _, name in order] + list(SUPPLIES)
     missing = [name for name in expected if name not in pins]
     timed = read(os.path.join(work, f"{DESIGN}_{corner}.timed")).split()
@@ -228,7 +228,7 @@ def check_liberty_corner(views, work, order, corner):
         problems.append(f"no insertion delay on {', '.join(clocks)}")
     if sorted(early_pins) != sorted(pins):
         problems.append("the early model's pins differ from the late model's")
-    late_delays, early_delays = output_delays(text), output_delays(early)
+    late_delays, early_delays = output_delays(text), output_delays(early_text)
     later = [name for (name, table), values in early_delays.items()
              if len(values) != len(late_delays.get((name, table), [])) or
              any(first > second for first, second in zip(values, late_delays.get((name, table), [])))]

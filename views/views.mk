@@ -110,12 +110,15 @@ views_timing = mkdir -p $(dir $(4)) $(VIEWS_WORK); \
 
 VIEWS_TIMING_INPUTS = $(VIEWS_ODB) $(VIEWS_SPEF) $(call views_libs,$(1)) $(VIEWS_SDC_INPUTS) views/timing_view.tcl
 
-# The model is written in functional mode, in which the hub runs. Its
-# clock-to-output arcs are the late paths, and slider_ioat_<corner>_outputs.txt
-# beside it gives the early and late arrival at each output.
+# The models are written in functional mode, in which the hub runs. The
+# late model's clock-to-output arcs are the late paths, and the early model
+# beside it, which a hub reads as its min library, has the early paths.
+# slider_ioat_<corner>_outputs.txt gives both arrivals at each output.
 define views_liberty_rule
 $(VIEWS_OUT)/slider_ioat_$(1).lib: $$(call stamped,$(VIEWS_OUT)/slider_ioat_$(1).lib,$(VIEWS_TIMING_INPUTS),VIEWS_TOOLS)
 	$$(call views_timing,$(1),liberty,constraints/slider_ioat_func.sdc,$$@)
+
+$(VIEWS_OUT)/slider_ioat_$(1)_early.lib: $(VIEWS_OUT)/slider_ioat_$(1).lib
 endef
 
 # Each mode's SDC as sign-off reads it at that corner. The port budgets
@@ -126,6 +129,37 @@ $(VIEWS_OUT)/slider_ioat_$(2)_$(1).sdc: $$(call stamped,$(VIEWS_OUT)/slider_ioat
 	$$(call views_timing,$(1),sdc,constraints/slider_ioat_$(2).sdc,$$@)
 endef
 
+# ------------------------------------------------------------------------
+# Models against the block
+# ------------------------------------------------------------------------
+
+# The block's worst setup and hold slack at each port, with the functional
+# SDC read as the models are written
+define views_slacks_rule
+$(VIEWS_WORK)/slider_ioat_$(1).slacks: $$(call stamped,$(VIEWS_WORK)/slider_ioat_$(1).slacks,$(VIEWS_ODB) $(VIEWS_SPEF) $(call views_libs,$(1)) $(VIEWS_SDC_INPUTS) views/block_slacks.tcl,VIEWS_TOOLS)
+	mkdir -p $$(@D)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_CORNER=$(1) \
+		VIEWS_SDC=constraints/slider_ioat_func.sdc VIEWS_OUTPUT=$$@ \
+		$(VIEWS_OPENROAD) views/block_slacks.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	test -s $$@
+endef
+
+VIEWS_SLACKS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slider_ioat_$(corner).slacks)
+
+# $(1) view folder, $(2) corner, $(3) report folder. The same SDC on a top
+# that holds the late and early model, against the block's slacks; a model
+# slack over 5 ps above the block's fails.
+views_check_models = mkdir -p $(3); \
+	VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_MODEL=$(1)/slider_ioat_$(2).lib \
+	VIEWS_EARLY_MODEL=$(1)/slider_ioat_$(2)_early.lib VIEWS_NETLIST=$(1)/slider_ioat.v \
+	VIEWS_SDC=constraints/slider_ioat_func.sdc VIEWS_SLACKS=$(VIEWS_WORK)/slider_ioat_$(2).slacks \
+	VIEWS_CORNER=$(2) VIEWS_OUTPUT=$(3)/slider_ioat_$(2).models \
+	sta -no_init -no_splash -exit views/check_models.tcl > $(3)/slider_ioat_$(2).models.log 2>&1; \
+	result=$$?; \
+	grep -E '^(models|PASS|FAIL) ' $(3)/slider_ioat_$(2).models.log || tail -n 20 $(3)/slider_ioat_$(2).models.log; \
+	test $$result -eq 0
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_slacks_rule,$(corner))))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_spef_rule,$(corner))))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(corner))))
 $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(corner),$(mode)))))
@@ -135,25 +169,40 @@ $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(eval $(call vi
 # ------------------------------------------------------------------------
 
 VIEWS_FILES := $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PINS) \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/slider_ioat_$(corner).lib $(VIEWS_OUT)/slider_ioat_$(corner).spef \
-		$(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/slider_ioat_$(mode)_$(corner).sdc))
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/slider_ioat_$(corner).lib $(VIEWS_OUT)/slider_ioat_$(corner)_early.lib \
+		$(VIEWS_OUT)/slider_ioat_$(corner).spef $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/slider_ioat_$(mode)_$(corner).sdc))
 
 VIEWS_CHECK = $(PYTHON_EXE) views/check_views.py --work $(VIEWS_WORK) --pin-order flow/pin_order.txt
 
-.PHONY: views check-views test-views-check
+.PHONY: views check-views check-models test-views-check
 
-views: $(VIEWS_FILES)
-	$(VIEWS_CHECK) $(VIEWS_OUT)
+# Both checks run, and either fails the target
+views: $(VIEWS_FILES) $(VIEWS_SLACKS)
+	@status=0; \
+	$(VIEWS_CHECK) $(VIEWS_OUT) || status=1; \
+	for corner in $(VIEWS_CORNERS); do \
+		{ $(call views_check_models,$(VIEWS_OUT),$${corner},$(VIEWS_WORK)/models); } || status=1; \
+	done; \
+	exit $$status
 
 check-views:
 	$(VIEWS_CHECK) $(VIEWS_OUT)
 
+check-models: $(VIEWS_FILES) $(VIEWS_SLACKS)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+		{ $(call views_check_models,$(VIEWS_OUT),$${corner},$(VIEWS_WORK)/models); } || status=1; \
+	done; \
+	exit $$status
+
 # Each view in turn is damaged in a copy of the set, whose other files are
-# links to the good ones, and the check must fail on that view
+# links to the good ones, and the check must fail on that view. Last, the
+# SS model's clock-to-output at mem_arvalid is cut by 20 ps, and the models'
+# check must fail on its setup there.
 VIEWS_DAMAGED := $(VIEWS_WORK)/damaged
 VIEWS_DAMAGES := gds lef liberty netlist spef sdc pin_order
 
-test-views-check: $(VIEWS_FILES)
+test-views-check: $(VIEWS_FILES) $(VIEWS_SLACKS)
 	@status=0; \
 	for view in $(VIEWS_DAMAGES); do \
 		rm -rf $(VIEWS_DAMAGED)/$$view; \
@@ -166,4 +215,15 @@ test-views-check: $(VIEWS_FILES)
 			echo "check_views failed, but not on the $$view view"; status=1; \
 		fi; \
 	done; \
+	rm -rf $(VIEWS_DAMAGED)/model; \
+	if ! $(PYTHON_EXE) tests/cases/damage_views.py model $(VIEWS_OUT) $(VIEWS_DAMAGED)/model; then \
+		status=1; \
+	elif { $(call views_check_models,$(VIEWS_DAMAGED)/model,SS,$(VIEWS_DAMAGED)/model_check); } \
+			> $(VIEWS_DAMAGED)/model.log 2>&1; then \
+		echo "check_models passed a damaged model"; status=1; \
+	elif grep "^FAIL models SS: setup at mem_arvalid:" $(VIEWS_DAMAGED)/model.log; then \
+		echo "check_models rejected the damaged model"; \
+	else \
+		echo "check_models failed, but not on the damaged arc"; status=1; \
+	fi; \
 	exit $$status

@@ -28,6 +28,23 @@ def drop_arcs(text):
     return text[: match.start(1)] + body + text[match.end(1):]
 
 
+def faster_output(text):
+    # A clock-to-output 20 ps faster at mem_arvalid, the rest of the model kept
+    match = re.search(r'^    pin\("mem_arvalid"\) \{\n(.*?)^    \}\n', text, re.S | re.M)
+    if not match:
+        return None
+
+    def shift(table):
+        values = [float(value) - 20.0 for value in table.group(2).split(",")]
+        return table.group(1) + ", ".join(f"{value:.5f}" for value in values) + '")'
+
+    body, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)"\)',
+                          shift, match.group(1))
+    if count == 0:
+        return None
+    return text[: match.start(1)] + body + text[match.end(1):]
+
+
 def drop_delays(text):
     # The output budget of ring_out_valid
     damaged, count = re.subn(r"^set_output_delay .*\[get_ports \{ring_out_valid\}\]\n", "", text, flags=re.M)
@@ -46,6 +63,7 @@ DAMAGES = {
     "gds":       (f"{DESIGN}.gds", lambda data: cut(data, 0.5), True),
     "lef":       (f"{DESIGN}.lef", drop_pin, False),
     "liberty":   (f"{DESIGN}_TT.lib", drop_arcs, False),
+    "model":     (f"{DESIGN}_SS.lib", faster_output, False),
     "netlist":   (f"{DESIGN}.v", lambda text: cut(text, 0.7), False),
     "spef":      (f"{DESIGN}_FF.spef", lambda text: cut(text, 0.9), False),
     "sdc":       (f"{DESIGN}_shift_TT.sdc", drop_delays, False),

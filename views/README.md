@@ -17,6 +17,18 @@ every later `make signoff` builds (LEF exactly, Liberty within 1% or 0.5
 ps). Rebuild them with `make views` and `make views VIEWS_REVISION=final`,
 and copy them here only from a `make signoff` run.
 
+`timing_view.tcl` writes two models a corner: `slider_ioat_<corner>.lib`
+with the late paths and `slider_ioat_<corner>_early.lib` with the early
+paths, which a hub reads as its min library. Both are committed, and the
+sign-off configurations' `slider_ioat_*.lib` pattern takes both. The
+committed models above were written before the early models and the
+measured arcs, so they must be replaced together with the new early models
+from the next `make signoff` run.
+
+`block_slacks.tcl` and `check_models.tcl` check the models against the
+routed block in `make views`, and `check_views.py` checks that every view
+was written whole.
+
 The GDS, netlist, SPEF and SDC views are built under `build/views/` and
 are not committed. The Slider-IOAT integration notes, section 8, describe
 every view.
