@@ -195,61 +195,105 @@ FF     final    ``u_table_walker.g_engine[4].u_engine.request_vaddr[41]`` ``u_ri
 4.3 Timing model
 ----------------
 
-The Liberty views give every arc from the clock pin, with an ideal edge at
-``clk`` or ``ring_clk`` and no driver on any input, so that the hub adds its
-own. The 5% and 10% on-chip variation of the SDC is included in each arc.
+Two Liberty models are delivered at each corner.
+``slider_ioat_<corner>.lib`` holds the late paths and
+``slider_ioat_<corner>_early.lib`` the early paths, and a hub reads them as
+its max and its min library. Both are written from the routed block in
+functional mode, with its SPEF and the functional SDC without
+``set_driving_cell``, one corner a session. Every arc counts from an ideal
+edge at ``clk`` or ``ring_clk`` with no driver on any input, so that the hub
+adds its own, and the 5% and 10% on-chip variation of the SDC is included in
+each arc.
+
+The setup and hold constraint of each input is read on the routed block from
+the worst path of each edge at the pin. Setup is the data delay less the
+capture clock's insertion delay plus the register's setup time, and hold is
+the insertion delay less the data delay plus the hold time. Both models
+carry the same constraints. The clock-to-output and transition tables of
+each output are measured at the port for loads of 1, 2.5, 5, 10, 20, 40 and
+80 fF, from the late paths in the late model and from the early paths in the
+early model. The index is the load that the hub puts on the pin, and the
+output pins carry no capacitance of their own, so the block's wire after the
+last cell and the transition at the port are part of every table.
+
+A hub flow reads the two models of a corner and times the block with
+propagated clocks, as given below for OpenSTA and OpenROAD with a block
+instance ``u_ioat``. Both tools read the models this way on the release 1.2
+blocks (run 24). The derate of 1.0 keeps the hub's own on-chip variation off
+the block's arcs, which already carry it.
+
+.. code-block:: tcl
+
+   read_liberty -max slider_ioat_SS.lib
+   read_liberty -min slider_ioat_SS_early.lib
+   set_propagated_clock [all_clocks]
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_ioat]
+   set_timing_derate -cell_delay -late  1.0 [get_cells u_ioat]
+
+With several corners in one session, each pair is read into its corner:
+
+.. code-block:: tcl
+
+   define_corners SS TT FF
+   foreach corner {SS TT FF} {
+       read_liberty -corner $corner -max slider_ioat_$corner.lib
+       read_liberty -corner $corner -min slider_ioat_${corner}_early.lib
+   }
+
+With an ideal clock, OpenSTA takes the model's insertion delay (section 4.4)
+off every clock-to-output arc: ``scan_out[2]`` of the base revision leaves
+the model at 226.3 ps at SS instead of 530.4 ps.
+
 The worst setup and hold at each input group are given in the table below
-for each revision (ps, Liberty views of run 20 for the base revision and
-of run 23 for the final revision). A negative setup means that the data may
-arrive after the edge at the clock pin.
+for each revision (ps, models that ``make views`` writes from run 24's
+routed blocks). A negative setup means that the data may arrive after the
+edge at the clock pin.
 
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
-``ch_req_*`` (125 pins)      ``clk``      base     65.3     8.6      -19.8    164.1   135.2   118.9
-``ch_req_*`` (125 pins)      ``clk``      final    -27.2    -50.1    -63.5    200.5   162.6   143.4
-``ch_rsp_ready``             ``clk``      base     183.7    137.3    117.0    115.8   100.4   92.3
-``ch_rsp_ready``             ``clk``      final    95.9     56.2     40.9     207.7   166.7   144.3
-``mem_arready``              ``clk``      base     51.2     29.4     19.0     163.2   131.0   115.3
-``mem_arready``              ``clk``      final    -21.4    -24.5    -21.8    187.7   153.1   135.3
-``mem_r*`` (81 pins)         ``clk``      base     -61.5    -68.9    -68.4    156.5   126.0   109.5
-``mem_r*`` (81 pins)         ``clk``      final    -81.9    -83.0    -83.6    187.0   151.1   129.0
-``qui_*`` (50 pins)          ``clk``      base     71.9     7.1      -23.7    191.8   145.5   121.3
-``qui_*`` (50 pins)          ``clk``      final    14.0     -26.4    -45.6    184.0   156.2   138.4
-``ring_in_*`` (37 pins)      ``ring_clk`` base     33.8     12.9     2.7      88.0    68.3    58.4
-``ring_in_*`` (37 pins)      ``ring_clk`` final    1.9      -12.4    -17.7    80.1    64.2    55.6
-``scan_in[14:0]``            ``clk``      base     -89.1    -72.5    -61.9    207.0   155.7   127.4
-``scan_in[14:0]``            ``clk``      final    -79.1    -64.0    -53.5    249.4   187.6   153.8
-``scan_in[15]``              ``ring_clk`` base     -39.0    -37.9    -35.0    78.3    64.2    57.8
-``scan_in[15]``              ``ring_clk`` final    -28.7    -31.0    -29.3    66.7    56.5    52.1
+``ch_req_*`` (125 pins)      ``clk``      base     95.6     30.9     -2.0     184.2   150.0   130.7
+``ch_req_*`` (125 pins)      ``clk``      final    1.0      -29.0    -46.6    223.5   179.6   157.1
+``ch_rsp_ready``             ``clk``      base     220.0    165.7    141.0    137.8   116.2   105.3
+``ch_rsp_ready``             ``clk``      final    131.1    83.0     63.2     229.9   183.4   158.2
+``mem_arready``              ``clk``      base     79.2     50.4     36.3     183.3   146.0   127.2
+``mem_arready``              ``clk``      final    7.7      -2.3     -3.5     211.3   170.7   149.4
+``mem_r*`` (81 pins)         ``clk``      base     -37.7    -51.5    -54.6    175.5   141.6   121.3
+``mem_r*`` (81 pins)         ``clk``      final    -55.8    -63.9    -68.4    209.4   168.0   143.0
+``qui_*`` (50 pins)          ``clk``      base     103.1    30.1     -5.2     210.4   159.7   132.9
+``qui_*`` (50 pins)          ``clk``      final    44.9     -3.7     -27.5    206.7   173.7   152.9
+``ring_in_*`` (37 pins)      ``ring_clk`` base     51.3     25.5     12.5     101.1   78.1    66.3
+``ring_in_*`` (37 pins)      ``ring_clk`` final    17.2     -1.3     -9.0     93.1    73.7    63.2
+``scan_in[14:0]``            ``clk``      base     -66.8    -55.3    -47.8    223.3   168.1   137.6
+``scan_in[14:0]``            ``clk``      final    -53.0    -44.2    -37.2    269.5   202.8   165.8
+``scan_in[15]``              ``ring_clk`` base     -25.1    -27.7    -27.0    91.6    74.5    66.0
+``scan_in[15]``              ``ring_clk`` final    -14.8    -20.9    -21.3    79.9    66.8    60.2
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 
-The latest clock-to-output that the models give at each output group, at a
-load of 10 fF, is given in the table below for each revision (ps, Liberty
-views of run 20 for the base revision and of run 23 for the final
-revision). Section 4.5 gives the outputs at which the routed block is
-slower.
+The latest clock-to-output of the late models and the earliest of the early
+models at each output group, at a load of 10 fF, are given in the table
+below for each revision (ps, the same models).
 
-================================== ============ ======== ====== ====== ======
-Outputs                            Clock        Revision SS     TT     FF
-================================== ============ ======== ====== ====== ======
-``ch_req_ready``                   ``clk``      base     676.8  522.3  435.0
-``ch_req_ready``                   ``clk``      final    732.8  547.6  441.4
-``ch_rsp_*`` (74 timed pins)       ``clk``      base     692.3  533.1  442.9
-``ch_rsp_*`` (74 timed pins)       ``clk``      final    748.3  564.5  457.4
-``mem_ar*`` (62 timed pins)        ``clk``      base     632.1  482.2  397.4
-``mem_ar*`` (62 timed pins)        ``clk``      final    640.1  482.9  390.6
-``mem_rready``                     ``clk``      base     588.3  462.4  392.3
-``mem_rready``                     ``clk``      final    716.8  545.8  446.4
-``qui_ack``, ``qui_purge_*``       ``clk``      base     693.0  534.6  445.4
-``qui_ack``, ``qui_purge_*``       ``clk``      final    734.1  551.8  446.9
-``ring_out_*`` (37 pins)           ``ring_clk`` base     574.0  408.3  314.6
-``ring_out_*`` (37 pins)           ``ring_clk`` final    607.4  432.9  333.7
-``scan_out[14:0]``                 ``clk``      base     609.5  439.3  354.6
-``scan_out[14:0]``                 ``clk``      final    694.7  506.2  402.2
-``scan_out[15]``                   ``ring_clk`` base     527.2  383.0  302.5
-``scan_out[15]``                   ``ring_clk`` final    552.9  396.4  309.3
-================================== ============ ======== ====== ====== ======
+============================ ============ ======== ======= ======= ======= ======== ======== ========
+Outputs                      Clock        Revision Late SS Late TT Late FF Early SS Early TT Early FF
+============================ ============ ======== ======= ======= ======= ======== ======== ========
+``ch_req_ready``             ``clk``      base     683.4   530.6   444.1   412.7    305.7    241.6
+``ch_req_ready``             ``clk``      final    742.6   557.5   451.1   514.1    376.6    294.0
+``ch_rsp_*`` (74 timed pins) ``clk``      base     705.0   545.4   455.0   371.2    277.3    222.7
+``ch_rsp_*`` (74 timed pins) ``clk``      final    758.1   574.6   467.6   408.8    306.0    246.3
+``mem_ar*`` (62 timed pins)  ``clk``      base     636.1   488.3   404.6   379.7    284.3    228.8
+``mem_ar*`` (62 timed pins)  ``clk``      final    652.1   491.5   399.1   409.0    306.9    247.2
+``mem_rready``               ``clk``      base     609.5   479.9   407.8   373.2    278.3    223.6
+``mem_rready``               ``clk``      final    724.9   555.0   455.9   444.0    328.4    261.3
+``qui_ack``, ``qui_purge_*`` ``clk``      base     702.6   544.9   456.0   424.4    316.3    253.8
+``qui_ack``, ``qui_purge_*`` ``clk``      final    760.1   572.3   464.3   424.4    322.6    264.7
+``ring_out_*`` (37 pins)     ``ring_clk`` base     574.6   410.5   317.6   287.0    209.5    165.0
+``ring_out_*`` (37 pins)     ``ring_clk`` final    611.6   436.2   337.5   275.0    201.1    158.4
+``scan_out[14:0]``           ``clk``      base     612.4   464.7   396.1   378.1    285.7    232.3
+``scan_out[14:0]``           ``clk``      final    703.0   523.2   448.4   429.8    327.1    267.9
+``scan_out[15]``             ``ring_clk`` base     525.7   385.3   305.6   458.2    338.2    266.6
+``scan_out[15]``             ``ring_clk`` final    553.6   398.9   313.1   477.6    348.8    271.5
+============================ ============ ======== ======= ======= ======= ======== ======== ========
 
 The models are written in functional mode, with ``scan_en`` and
 ``test_mode`` held at 0, so these two pins have no arc. Outputs that the
@@ -257,8 +301,8 @@ interface document fixes (``mem_arlen``, ``mem_arsize``, ``mem_arburst``,
 ``mem_arprot``, ``mem_arcache``, ``mem_araddr`` bits 2:0 and 63:52,
 ``mem_arpar`` bits 9:7, ``ch_rsp_raddr`` bits 63:52 and ``ch_rsp_par[7]``)
 are tied and have no arc either. The reset inputs are synchronized inside
-the block. Their setup arcs come from the 1,000 ps bound on the reset paths
-and need no timed relation at the hub.
+the block. Their setup arcs come from the 1,000 ps bound on the reset paths,
+which leaves the clock insertion out, and need no timed relation at the hub.
 
 4.4 Clock insertion delay
 -------------------------
@@ -351,53 +395,114 @@ against 60 ps. The final revision's block of run 18 read 54.9 ps.
 4.5 Model against the block
 ---------------------------
 
-A Liberty timing model holds one clock-to-output table an arc, and
-``write_timing_model`` fills it from the late path. ``make views`` therefore
-writes ``slider_ioat_<corner>_outputs.txt`` beside each model, with the
-early and the late arrival at every clocked output as OpenSTA reports them on
-the routed block with the same libraries, SPEF and SDC. The two differ from
-the model as given in the table below (ps, 10 fF, views of run 20 for the
-base revision and of run 23 for the final revision): the
-earliest early arrival of each group at FF, the most by which the model's
-faster clock-to-output edge exceeds a pin's early arrival at FF, and the
-most by which a pin's late arrival at SS exceeds the model.
+``make views`` checks the models of each corner against the routed block
+(``views/block_slacks.tcl`` and ``views/check_models.tcl``). The block's
+worst setup and hold slack at every timed port are read with its SPEF and
+the functional SDC without ``set_driving_cell``, as the models are written.
+A top netlist that ties each pin of the model's cell to a top port of the
+same name is then timed with the same SDC, 10 fF on every output, propagated
+clocks, the late model as max and the early model as min library, and a
+derate of 1.0 on the model's instance. The SDC counts each port budget from
+the clock arrival at a register inside the block (section 4.2), which the
+top does not have, so each max delay is moved by that register's late
+arrival in the block and each min delay by its early arrival. The check
+fails where a model slack lies more than 5 ps above the block's, where the
+block times a port side that the model does not, and where it cannot
+complete. For each corner it reports the most optimistic and the most
+pessimistic port of setup and hold at inputs and at outputs.
 
-============================ ======== ====================== =========================== ===========================
-Outputs                      Revision Earliest at FF         Model over early, FF        Late over model, SS
-============================ ======== ====================== =========================== ===========================
-``ch_req_ready``             base     241.6                  179.4                       6.6
-``ch_req_ready``             final    294.0                  137.7                       9.8
-``ch_rsp_*``                 base     222.7 (``raddr[40]``)  187.7 (``ch_rsp_valid``)    19.5 (``par[6]``)
-``ch_rsp_*``                 final    246.3 (``raddr[12]``)  166.2 (``ch_rsp_valid``)    24.0 (``status[3]``)
-``mem_ar*``                  base     228.8 (``arpar[3]``)   143.5 (``mem_arvalid``)     63.9 (``araddr[4]``)
-``mem_ar*``                  final    247.2 (``arpar[6]``)   122.6 (``mem_arvalid``)     12.7 (``araddr[13]``)
-``mem_rready``               base     223.6                  159.4                       21.2
-``mem_rready``               final    261.3                  176.4                       8.1
-``qui_ack``, ``qui_purge_*`` base     253.8 (``ready``)      175.1 (``qui_purge_ready``) 25.0 (``qui_ack``)
-``qui_ack``, ``qui_purge_*`` final    264.7 (``done``)       154.1 (``qui_ack``)         26.0 (``qui_ack``)
-``ring_out_*``               base     165.0 (``data[29]``)   118.4 (``ring_out_valid``)  16.9 (``data[25]``)
-``ring_out_*``               final    158.4 (``data[16]``)   132.1 (``ring_out_valid``)  4.2 (``valid``)
-``scan_out[14:0]``           base     232.3 (``[5]``)        39.2 (``[9]``)              89.2 (``[2]``)
-``scan_out[14:0]``           final    267.9 (``[1]``)        40.8 (``[12]``)             90.9 (``[13]``)
-``scan_out[15]``             base     266.6                  33.1                        none
-``scan_out[15]``             final    271.5                  35.2                        0.7
-============================ ======== ====================== =========================== ===========================
+On run 24's blocks the models that ``make views`` writes passed at SS, TT
+and FF in both revisions. All 1,013 port sides (311 inputs with setup and
+hold, the three reset inputs with setup, 194 outputs with setup and hold)
+had the model's slack equal to the block's to 0.1 ps.
 
-A hold check at the hub against the model alone is therefore optimistic by
-up to 187.7 ps in the base revision (run 20) and 176.4 ps in the final
-revision (run 23), mostly on the ready and valid outputs, whose late path
-starts at a reset synchronizer. The hub must check hold at the block's
-outputs with the early arrivals of these files, or time the block flat from
-its netlist and SPEF.
+The models written before the measured arcs and the early models, which
+``make signoff`` wrote in run 24 and which the rebuilt check found equal to
+the committed ones, fail the check at every corner. The most optimistic port
+of each group is given in the table below (ps, model slack less block slack,
+run 24's blocks). The least optimistic input was still optimistic by 7.4 to
+13.1 ps in setup and hold, and the least optimistic output by 24.3 to 46.6
+ps in hold. In setup at the outputs the ring outputs were pessimistic, by up
+to 11.4 ps at SS.
 
-The late arrival also exceeds the model at SS, by up to 63.9 ps at
-``mem_araddr[4]`` and 89.2 ps at ``scan_out[2]`` in the base revision (run
-20) and 90.9 ps at ``scan_out[13]`` in the final revision (run 23). These
-pins have a long wire from their last cell (39.2, 106.4 and 110.3 ps of wire
-delay at SS, read with OpenSTA as above), and the gap is largest there,
-which points at the model's treatment of the output wire. It was not traced
-further. Until it is, the hub must take setup at the block's outputs from
-the late arrivals of these files where they exceed the model.
+======== ====== ======================= ================= ================== ================================ ========================
+Revision Corner Setup, inputs           Setup, resets     Setup, outputs     Hold, inputs                     Hold, outputs
+======== ====== ======================= ================= ================== ================================ ========================
+base     SS     36.2 (``ch_rsp_ready``) 289.2 (``por_n``) 24.7 (``qui_ack``) 28.7 (``ch_req_vaddr[56]``)      264.1 (``ch_rsp_valid``)
+base     TT     28.4 (``ch_rsp_ready``) 234.9 (``por_n``) 20.1 (``qui_ack``) 21.4 (``ch_req_vaddr[56]``)      214.8 (``ch_rsp_valid``)
+base     FF     24.1 (``ch_rsp_ready``) 204.6 (``por_n``) 17.6 (``qui_ack``) 17.5 (``qui_purge_par[4]``)      189.9 (``ch_rsp_valid``)
+final    SS     35.2 (``ch_rsp_ready``) 315.3 (``por_n``) 25.7 (``qui_ack``) 28.7 (``qui_purge_operand[32]``) 258.3 (``mem_rready``)
+final    TT     26.8 (``ch_rsp_ready``) 249.7 (``por_n``) 20.3 (``qui_ack``) 21.5 (``qui_purge_operand[32]``) 207.1 (``mem_rready``)
+final    FF     22.3 (``ch_rsp_ready``) 211.2 (``por_n``) 17.2 (``qui_ack``) 17.4 (``qui_purge_operand[37]``) 176.6 (``mem_rready``)
+======== ====== ======================= ================= ================== ================================ ========================
+
+Those models came from ``write_timing_model`` alone, and five causes account
+for the differences:
+
+- Each output pin carried the capacitance of its net inside the block, up
+  to 45.3 fF at ``scan_out[14]``, which OpenSTA adds to the hub's load
+  before it reads the table. Read at 10 fF alone, as the release 1.2
+  edition of these notes read them, the tables put the late arrival up to 89.2 ps
+  (``scan_out[2]``, base) and 90.9 ps (``scan_out[13]``, final) over the
+  model at SS. Read as OpenSTA reads them, they differed from the block by
+  the setup figures above.
+- The tables changed with load only by the last cell's own table, so the
+  wire after that cell kept its delay at 10 fF and the transition was the
+  cell's rather than the port's. At ``scan_out[14]`` at SS the latest
+  clock-to-output was 15.0 ps (base) and 16.8 ps (final) early at 10 fF and
+  96.8 and 144.2 ps early at 40 fF, and its transition at 10 fF was 167.6
+  and 186.9 ps against 466.7 and 562.3 ps at the port.
+- At the ready and valid outputs whose late path starts at a reset
+  synchronizer, such as ``qui_ack``, ``mem_rready`` and ``ch_rsp_valid``,
+  the late clock-to-output lay up to 25.7 ps under the block's late arrival
+  with no wire after the last cell. This was not traced further.
+- The setup and hold constraints left out the on-chip variation of the data
+  and clock paths. At ``ch_req_vaddr[10]`` of the base revision at SS the
+  falling setup was -14.6 ps against 11.6 ps on the block, and the rising
+  hold 68.8 ps against 93.7 ps.
+- The resets' setup arcs had the capture clock's insertion taken off,
+  although their bound in the SDC ignores it, and the outputs had only the
+  late clock-to-output for hold.
+
+The measured arcs of section 4.3 replace all five. The tables include the
+wire after the last cell at every load, so no part of the match rests on
+where the last cell sits. The slow transitions of long output wires remain
+and are now in the tables: ``scan_out[2]`` of the base revision leaves the
+block with a 413.1 ps rising transition at SS and 10 fF.
+
+The check drives no input, as the models are written. With the sign-off
+SDC's ``BUFx4_ASAP7_75t_L`` on every input in both runs, the models were
+optimistic at SS by the figures in the table below (ps, run 24's blocks, one
+run of each revision outside ``make views``, TT and FF not run). Hold at the
+outputs and setup at the other inputs were pessimistic by up to 7.6 ps.
+
+================================== =========== ===========
+Ports                              Base        Final
+================================== =========== ===========
+Setup at the ``clk`` outputs       4.8 to 5.2  2.8 to 3.7
+Setup at the ``ring_clk`` outputs  7.5 to 9.3  7.6 to 9.3
+Hold at the ``ring_clk`` inputs    3.6 to 7.0  3.8 to 7.7
+Setup at ``ring_rst_n``            5.5         3.7
+Setup and hold at the other inputs at most 3.6 at most 4.0
+================================== =========== ===========
+
+OpenSTA puts the driver's delay into the block's clock input nets (19.2 fF
+for ``clk`` and 12.1 fF for ``ring_clk`` in the base revision, nearly all of
+it wire between the pin and the first clock buffer) with their resistance,
+and into the model's lumped pin capacitance at the hub. At ``clk`` of the
+base revision at SS the driver's late delay was 41.3 ps on the block and
+29.2 ps on the model. The models do not carry this difference. A hub that
+drives ``ring_clk`` as weakly as the sign-off SDC must therefore allow 10 ps
+of setup at the ``ring_out_*`` and ``scan_out[15]`` pins and 8 ps of hold at
+the ``ring_in_*`` and ``scan_in[15]`` pins, and one that drives ``clk`` so
+must allow 5.2 ps of setup at the ``clk`` outputs of the base revision.
+Clock buffers at the two clock pins would shorten these nets. That layout
+has not been checked.
+
+The check times the outputs at 10 fF only. The tables at the other loads are
+measured in the same way but are not compared.
+``slider_ioat_<corner>_outputs.txt`` still gives the early and late arrival
+at every output at 10 fF, and equals the two models there.
 
 5. Resets and power-on
 ======================
@@ -508,7 +613,8 @@ File                                 Content
 ==================================== ==================================================================
 ``slider_ioat.gds``                  The routed block's GDS, as the flow streamed it
 ``slider_ioat.lef``                  Abstract LEF from the routed database: pins, supply pins, obstructions
-``slider_ioat_<corner>.lib``         Timing model at SS, TT or FF, functional mode, one corner a session
+``slider_ioat_<corner>.lib``         Late timing model at SS, TT or FF, functional mode, one corner a session
+``slider_ioat_<corner>_early.lib``   Early timing model of the same corner, read by a hub as its min library
 ``slider_ioat_<corner>_outputs.txt`` Early and late arrival at every clocked output, mean clock arrivals, SRAM pins on port paths
 ``slider_ioat.v``                    Verilog netlist of the routed block, without supply ports
 ``slider_ioat_<corner>.spef``        Parasitics of the routed block
@@ -517,12 +623,15 @@ File                                 Content
 ==================================== ==================================================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
-same extraction, as in sign-off. Each timing model is written in a session
-with only its corner's libraries loaded, from the routed block, its SPEF and
-the functional SDC read without ``set_driving_cell``, because the model would
-otherwise add the SDC's input driver to every arc. Each SDC view is written
-by OpenSTA after it has read the mode's SDC on the routed block, with its
-reference registers resolved (section 4.2).
+same extraction, as in sign-off. The two timing models of a corner are
+written in one session with only that corner's libraries loaded, from the
+routed block, its SPEF and the functional SDC read without
+``set_driving_cell``, because the models would otherwise add the SDC's input
+driver to every arc. ``write_timing_model`` gives them their pins, buses,
+input capacitances and clock insertion delay, and every arc on a signal pin
+is measured on the block (section 4.3). Each SDC view is written by OpenSTA
+after it has read the mode's SDC on the routed block, with its reference
+registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
 their ``area`` (21,764.7 um2 in the base revision of run 20 and
@@ -559,6 +668,12 @@ SDC          pass in both modes at SS, TT and FF: both clocks, the mode's case a
 Pin order    pass: equal to ``flow/pin_order.txt``
 ============ ==========================================================================================
 
+``make views`` then runs the models' check of section 4.5 at each corner,
+and ``make check-models`` runs it alone. Either check fails the target. On
+run 24's routed blocks ``make views`` passed every item of both checks for
+both revisions, with the Liberty item reading both models at each corner
+and finding every early clock-to-output no later than the late one.
+
 ``make test-views-check`` damages each view in turn in a copy of the set
 and requires the check to fail on that view: a GDS cut in half, a LEF
 without the ``mem_arvalid`` pin, a TT model without the arcs of
@@ -569,7 +684,10 @@ that run's views of both revisions (``make test-views-check`` and ``make
 test-views-check VIEWS_REVISION=final``) and after run 23 on that run's
 final views, and after runs 22 and 24 on their views of both revisions,
 which equal those of runs 20 and 23. It rejected every damaged view each
-time.
+time. It now also gives the SS model's clock-to-output at ``mem_arvalid``
+20 ps less and requires the models' check to fail on setup there. On the
+views that ``make views`` writes from run 24's blocks it rejected all eight
+damaged views of both revisions, the model by 20.0 ps.
 
 The time that each view took is given in the table below, for the base
 revision in run 20 and for the final revision in run 23, from the file
@@ -591,9 +709,18 @@ Check                              at most 10 s                  at most 8 s
 All                                512 s, one at a time          512 s, one at a time
 ================================== ============================= =============================
 
+With the measured arcs, the two models of a corner took 339 to 414 s and
+the block's slacks for the models' check 118 to 145 s a corner on run 24's
+blocks, the whole of ``make views`` 9 min 50 s for the base revision on
+three jobs and 16 min 30 s for the final revision on two, beside other runs
+on the machine. The models' check itself takes 5 s a corner.
+
 The LEF and Liberty views of both revisions are committed under
 ``views/base/`` and ``views/final/``, the base revision's from run 20 and
-the final revision's from run 23. Sign-off's rebuilt check holds the
+the final revision's from run 23. These Liberty models were written before
+the measured arcs and the early models, so the rebuilt check finds them
+different from the models that ``make views`` now writes until both are
+committed from one ``make signoff`` run. Sign-off's rebuilt check holds the
 committed files equal to the ones that each later ``make signoff`` builds,
 the LEF exactly and the Liberty figures within 1% or 0.5 ps, and ``make
 signoff`` builds each revision's views ahead of its sign-off run for that
@@ -633,12 +760,16 @@ rebuilt check 4 of 4.
 ``scripts/integration_figures.py`` prints the figures of the tables in these
 notes for one revision of a build folder (for example ``python3
 scripts/integration_figures.py final build``). It reads the views, the
-sign-off report and the logs of the own checks, and it times the routed
-block with OpenSTA for the ends of the insertion delay and the output wires
-and reads its database for the utilization. On run 22's build it reproduces
+sign-off report, the logs of the own checks and the models' check, and it
+times the routed block with OpenSTA for the ends of the insertion delay and
+reads its database for the utilization. On run 22's build it reproduced
 the base revision's figures of run 20 and the final revision's of run 18,
-which run 22 rebuilt, in every table of these notes except that of the view
-times, which are those of the run that it reads.
+which run 22 rebuilt, in every table of these notes at the time except that
+of the view times, which are those of the run that it reads. On a build of
+run 24's blocks with the measured arcs it prints the tables of section 4.3
+and the models' check of section 4.5. The tables of section 4.5 on the
+earlier models and on the sign-off driver come from runs of the models'
+check outside ``make views``, which it does not repeat.
 
 9. Revisions
 ============

@@ -231,8 +231,8 @@ def numbers(text):
     return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
 
 
-def liberty(build, corner):
-    text = read(build.view(f"{DESIGN}_{corner}.lib"))
+def liberty(build, corner, kind=""):
+    text = read(build.view(f"{DESIGN}_{corner}{kind}.lib"))
     pins = {}
     for match in re.finditer(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}$', text, re.M | re.S):
         name, body = match.groups()
@@ -288,7 +288,7 @@ def related_clock(pins, names):
     return ", ".join(sorted({arc["related"] for name in names for arc in pins[name]["arcs"] if arc["related"]}))
 
 
-def print_liberty(build, models):
+def print_liberty(build, models, early_models):
     title("4.3 Worst setup and hold at each input group (ps, Liberty)")
     row("Inputs", "Clock", *[f"Setup {corner}" for corner in CORNERS], *[f"Hold {corner}" for corner in CORNERS],
         widths=[26, 10] + [9] * 6)
@@ -307,6 +307,14 @@ def print_liberty(build, models):
     for label, names in grouped(pins, OUTPUT_GROUPS, "output"):
         timed = [name for name in names if clock_to_output(pins[name]) is not None]
         cells = [f"{max(clock_to_output(models[corner][0][name]) for name in timed):.1f}" for corner in CORNERS]
+        row(f"{label} ({len(timed)} timed pins)", related_clock(pins, timed), *cells, widths=[38, 10, 8, 8, 8])
+
+    title("4.3 Earliest clock-to-output at 10 fF (ps, early Liberty)")
+    row("Outputs", "Clock", *CORNERS, widths=[38, 10, 8, 8, 8])
+    for label, names in grouped(pins, OUTPUT_GROUPS, "output"):
+        timed = [name for name in names if clock_to_output(pins[name]) is not None]
+        cells = [f"{min(clock_to_output(early_models[corner][0][name], min) for name in timed):.1f}"
+                 for corner in CORNERS]
         row(f"{label} ({len(timed)} timed pins)", related_clock(pins, timed), *cells, widths=[38, 10, 8, 8, 8])
 
     title("4.4 Insertion delay, rising edge (ps, Liberty)")
@@ -340,30 +348,19 @@ def arrivals(build, corner):
     return means, macros, ports
 
 
-def print_arrivals(build, models, outputs):
+def print_arrivals(build, outputs):
     title("4.4 Mean clock arrival (ps, output arrival files)")
     row("Clock", *CORNERS, widths=[10, 8, 8, 8])
     for clock in CLOCKS:
         row(clock, *[f"{outputs[corner][0][clock]:.1f}" for corner in CORNERS], widths=[10, 8, 8, 8])
 
-    title("4.5 Model against the block (ps, 10 fF)")
-    row("Outputs", "Earliest at FF", "Model over early, FF", "Late over model, SS", widths=[22, 34, 36, 36])
-    pins = models["FF"][0]
-    worst_late = []
-    for label, names in grouped(pins, OUTPUT_GROUPS, "output"):
-        timed = [name for name in names if name in outputs["FF"][2]]
-        earliest = min((outputs["FF"][2][name][0], name) for name in timed)
 
-        # Hold at the hub sees the model's faster edge, setup its slower one
-        faster = max((clock_to_output(models["FF"][0][name], min) - outputs["FF"][2][name][0], name)
-                     for name in timed)
-        slower = max((outputs["SS"][2][name][1] - clock_to_output(models["SS"][0][name]), name) for name in timed)
-        late = f"{slower[0]:.1f} ({slower[1]})" if slower[0] > 0 else f"none ({slower[0]:.1f} at {slower[1]})"
-        row(label, f"{earliest[0]:.1f} ({earliest[1]})", f"{faster[0]:.1f} ({faster[1]})", late,
-            widths=[22, 34, 36, 36])
-        if slower[0] > 0:
-            worst_late.append((slower[0], slower[1]))
-    return sorted(worst_late, reverse=True)
+def print_model_check(build):
+    title("4.5 Models against the block (ps, model slack less block slack, make views)")
+    for corner in CORNERS:
+        text = read(os.path.join(build.views_work, "models", f"{DESIGN}_{corner}.models"))
+        for line in re.findall(r"^# ((?:setup|hold) \w+ .*)$", text, re.M):
+            print(f"{corner} {line}")
 
 
 # ------------------------------------------------------------------------
@@ -385,33 +382,24 @@ def openroad(script, environment):
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, script)]
     result = subprocess.run(command, cwd=REPOSITORY, env={**os.environ, **environment},
                             capture_output=True, text=True)
-    lines = [line for line in result.stdout.splitlines() if re.match(r"(insertion|wire|utilization|FAIL) ", line)]
+    lines = [line for line in result.stdout.splitlines() if re.match(r"(insertion|utilization|FAIL) ", line)]
     if result.returncode or any(line.startswith("FAIL") for line in lines):
         sys.exit(f"{script} failed ({result.returncode}): {' '.join(lines[-3:]) or result.stderr[-400:]}")
     return lines
 
 
-def print_sessions(build, worst_late):
+def print_sessions(build):
     title("4.4 Ends of the insertion delay, without derating (ps, OpenSTA on the routed block)")
-    ports = " ".join(name for _, name in worst_late)
-    wires = []
     for corner in CORNERS:
         environment = {"FIGURES_ODB": os.path.join(build.results, "6_final.odb"),
                        "FIGURES_SPEF": os.path.join(build.results, "6_final.spef"),
                        "FIGURES_LIBS": " ".join(corner_libraries(build, corner)),
-                       "FIGURES_CORNER": corner,
-                       "FIGURES_OUTPUTS": ports if corner == "SS" else ""}
+                       "FIGURES_CORNER": corner}
         for line in openroad("integration_figures.tcl", environment):
             fields = line.split()
             if fields[0] == "insertion":
                 _, _, clock, end, value, kind, pin = fields
                 print(f"{corner} {clock:9} {end} {value:>7} {kind:9} {pin}")
-            elif fields[0] == "wire":
-                wires.append(fields[2:])
-
-    title("4.5 Wire from the last cell at the outputs over the model, late path at SS (ps)")
-    for port, delay in wires:
-        print(f"{port:24} {delay}")
 
 
 def print_utilization(build):
@@ -565,13 +553,15 @@ def main():
 
     print(f"Figures of the {arguments.revision} revision from {build.folder}")
     models = {corner: liberty(build, corner) for corner in CORNERS}
+    early_models = {corner: liberty(build, corner, "_early") for corner in CORNERS}
     outputs = {corner: arrivals(build, corner) for corner in CORNERS}
     report = build.report()
 
     print_lef(build)
     print_references(build)
-    print_liberty(build, models)
-    worst_late = print_arrivals(build, models, outputs)
+    print_liberty(build, models, early_models)
+    print_arrivals(build, outputs)
+    print_model_check(build)
     print_clock_report(build)
     print_scan(build)
     print_signoff(build, report)
@@ -582,7 +572,7 @@ def main():
     print_view_times(build)
     print_sram_paths(outputs)
     if not arguments.no_sessions:
-        print_sessions(build, worst_late)
+        print_sessions(build)
         print_utilization(build)
     return 0
 

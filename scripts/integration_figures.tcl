@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# integration_figures.tcl : clock ends and output wires at one corner
+# integration_figures.tcl : clock insertion ends at one corner
 # ------------------------------------------------------------------------
 
 foreach name {FIGURES_ODB FIGURES_SPEF FIGURES_LIBS FIGURES_CORNER} {
@@ -15,8 +15,6 @@ foreach file [concat $::env(FIGURES_ODB) $::env(FIGURES_SPEF) $::env(FIGURES_LIB
     }
 }
 set corner $::env(FIGURES_CORNER)
-set outputs {}
-if {[info exists ::env(FIGURES_OUTPUTS)]} { set outputs $::env(FIGURES_OUTPUTS) }
 
 # ------------------------------------------------------------------------
 # Design and constraints
@@ -33,27 +31,6 @@ rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/slider_ioat_func.sdc
-
-# ------------------------------------------------------------------------
-# Output wires
-# ------------------------------------------------------------------------
-
-# The last line of the late path is the port, and its increment is the
-# wire from the last cell, derating included as in the arrival files.
-# with_output_to_variable returned nothing inside this loop, so the report
-# is redirected by hand.
-foreach port $outputs {
-    sta::redirect_string_begin
-    catch {report_checks -to [get_ports $port] -path_delay max -format full -digits 3}
-    set report [sta::redirect_string_end]
-    set wire none
-    foreach line [split $report \n] {
-        if {[regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+[v^]\s+(\S+)\s+\(out\)} $line -> increment arrival name]} {
-            set wire $increment
-        }
-    }
-    puts [format "wire %s %s %s" $corner $port $wire]
-}
 
 # ------------------------------------------------------------------------
 # Ends of the insertion delay
