@@ -121,8 +121,9 @@ close $arrivals
 # which ignores it. Each constraint is therefore read here from the worst
 # path of each edge at the port, relative to an ideal edge at the clock
 # pin: setup is data delay less capture insertion plus setup time, hold the
-# reverse, and a set_max_delay -ignore_clock_latency bound keeps no
-# insertion.
+# reverse. Every path-delay end at a port is one of the resets'
+# set_max_delay -ignore_clock_latency bounds, so it keeps no insertion; the
+# models' check would show any other kind.
 set constraints {}
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
