@@ -710,7 +710,7 @@ and the two revisions differ only in their counts of instances and nets.
 View         Result
 ============ ==========================================================================================
 GDS          pass: top cell ``slider_ioat``, 199.8 x 199.8 um as the LEF, 10 SRAM macros, a label on every pin
-LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9
+LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9 (views of runs 20 and 23, written before the outline step)
 Liberty      pass at SS, TT and FF: 565 pins, 823 arcs, an arc at each of the 508 timed ports, insertion delay on both clocks, both arrivals at 194 outputs
 Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,121 instances (base) and 52,465 (final)
 SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,835 nets (base) and 53,142 (final)
@@ -738,6 +738,16 @@ time. It now also gives the SS model's clock-to-output at ``mem_arvalid``
 20 ps less and requires the models' check to fail on setup there. On the
 views that ``make views`` writes from run 24's blocks it rejected all eight
 damaged views of both revisions, the model by 20.0 ps.
+
+The LEF item also reads the abstract back with OpenROAD
+(``views/read_abstract.tcl``) and requires its ``OVERLAP`` outline to equal
+the routed block's die polygon, its size the polygon's box, and no
+obstruction or pin shape in the notch (section 2). ``make
+test-views-outline``, which ``make test-views-check`` runs first, requires
+the check to fail on two more damaged abstracts: one with an M5 obstruction
+in the notch and one whose outline is the bounding box. On the abstracts
+written from run 24's blocks the check passed on the good abstract of both
+revisions and rejected both damaged ones.
 
 The time that each view took is given in the table below, for the base
 revision in run 20 and for the final revision in run 23, from the file
