@@ -168,3 +168,25 @@ test-clock-report: $(CLOCK_ODB)
 	@grep '^FAIL clk slow:' $(CLOCK_BAD_WORK)/slow.log > /dev/null || \
 		{ echo "clock_report failed, but not on clk at the slow corner"; exit 1; }
 	@echo "clock_report rejected the late register"
+
+# ------------------------------------------------------------------------
+# Reset branches
+# ------------------------------------------------------------------------
+
+# A report for specification section 11.7, not a check: each synchronized
+# reset net's branches by kind of load, their buffers, and the arrival,
+# budget and slack at SS of the worst load, with the functional SDC.
+RESET_BRANCH_ODB  ?= $(FINAL_ODB)
+RESET_BRANCH_SPEF ?= $(if $(filter $(FINAL_ODB),$(RESET_BRANCH_ODB)),$(FLOW_RESULTS)/6_final.spef)
+RESET_BRANCH_WORK := $(SCRIPTS_WORK)/reset_branches
+
+.PHONY: reset-branches
+
+reset-branches: $(RESET_BRANCH_ODB)
+	mkdir -p $(RESET_BRANCH_WORK)
+	RESET_ODB=$(RESET_BRANCH_ODB) RESET_SPEF=$(RESET_BRANCH_SPEF) RESET_SDC=constraints/slider_ioat_func.sdc \
+		RESET_LIBS="$(SLOW_LIBS)" RESET_CORNER=SS RESET_OUTPUT=$(RESET_BRANCH_WORK)/slow.txt \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD_SCRIPT) scripts/reset_branches.tcl > $(RESET_BRANCH_WORK)/slow.log 2>&1 || \
+		{ grep -E '^FAIL' $(RESET_BRANCH_WORK)/slow.log || tail -n 20 $(RESET_BRANCH_WORK)/slow.log; exit 1; }
+	cat $(RESET_BRANCH_WORK)/slow.txt
