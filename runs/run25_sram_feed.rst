@@ -43,21 +43,28 @@ speed up as the register paths' cells do.
 2. Change
 =========
 
-Commit 8a6def9 (branch ``sram-feed``) gives ``flow/cts_repair.tcl`` a feed
+Run 25 was made on a branch, ``sram-feed`` (commits 8a6def9, 417530a and
+6438f37), which never reached the main line, so those commits are not in
+this repository. The change gives ``flow/cts_repair.tcl`` a feed
 buffer. Where no net up the partner's path lands a macro within
 ``CTS_SRAM_FEED`` ps of its target, a buffer of its own is tried on each of
 those nets, placed beside the net's sink nearest the macro's buffer, so the
 net carries one more input and no long wire. Each of BUFx2, BUFx3, BUFx4,
 BUFx6f and BUFx12 is timed, and the size that lands the macro nearest the
 target, within the same 10 ps limit on the net's other sinks, is kept when
-it beats the best net without a feed. Commit 417530a sets
-``CTS_SRAM_FEED = 10`` for the base revision, and 6438f37 leaves it empty
-for the final revision, whose SRAM clocks met the window in run 23.
+it beats the best net without a feed. Run 25 set ``CTS_SRAM_FEED = 10``
+for the base revision and left it empty for the final revision, whose SRAM
+clocks met the window in run 23.
+
+The change is on the main line as commit 313108c, made again from this
+description, with ``CTS_SRAM_FEED = 12`` for the base revision so that
+way 7, which run 25 fed for an error of 10.2 ps, keeps its direct net
+(section 5). Run 26 (``run26_signoff.rst``) builds it.
 
 3. Tree stage and global route
 ==============================
 
-Run 25 ran ``make grt`` of 417530a in a clean clone whose ``build/`` held
+Run 25 ran ``make grt`` of the branch's commit 417530a in a clean clone whose ``build/`` held
 run 22's base synthesis, floorplan and placement (whose inputs the change
 leaves alone), adopted with ``make stamps``. The tree stage added five feed
 buffers (``4_1_cts.log``).
@@ -144,6 +151,7 @@ and the own checks of the routed block were not run.
   again.
 - Hold and the clock-pin slew of the feed nets after routing, and the
   post-route ECO's clock balance on a block with feed buffers.
-- The change is on branch ``sram-feed`` and is not in release 1.2. It
+- The change was on branch ``sram-feed`` and is not in release 1.2. It
   changes the base revision's clock tree, so adopting it needs a clean
-  ``make signoff`` of both revisions.
+  ``make signoff`` of both revisions. Commit 313108c puts it on the main
+  line with a limit of 12 ps, and run 26 builds it.

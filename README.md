@@ -140,7 +140,7 @@ the present commit builds. They equal the base revision's of runs 20 and
 
 The project needs the machine's tools as installed: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
-Verilator, Icarus Verilog, KLayout's Python module, and `rumur` (Debian
+OpenSTA (`sta`, for the models' check), Verilator, Icarus Verilog, KLayout's Python module, and `rumur` (Debian
 package) for the protocol models. `build/` holds every output; a clean
 checkout builds from its own files.
 
@@ -156,14 +156,17 @@ brought beside a fresh checkout is used as it stands.
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
-| `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, the SLVT twin for the driver of one less than 25 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 65 ps at SS, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
+| `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, the SLVT twin for the driver of one less than 25 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 55 ps at TT (sign-off's clock-pin slew corner, limit 60 ps), and where that driver is SLVT already a copy of it at the far loads' centroid, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. The splits are timed on placement estimates of the new nets' wires. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
 | `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. The final revision's detailed route starts only once the base's route and ECO route have ended, so that two routes of about 23 GB never run together. Each run's figures go to `runs/signoff.csv` under its configuration's name |
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |
 | `make signoff-final` | The same for the final revision, which also needs the base's routed block: its flow to GDS, `make views VIEWS_REVISION=final`, the run of `signoff/slider_ioat_final.toml` into `build/signoff/final_full`, and its own checks (floorplan against the base, reset on its synthesized netlist, scan and clock tree on its final database) |
 | `make reset-random`, `make multi-hit` | The testbench's random-start reset runs (eight seeds) and its multiple-hit run, both in `make test` |
 | `make clock-report` | Clock skew over the flip-flops, the SRAM clock lead and the insertion delay at SS and FF against specification 10.5 |
-| `make views` | GDS, abstract LEF, SS/TT/FF Liberty and SPEF, SDC per mode, netlist and pin order of a revision under `build/views/` |
+| `make views` | GDS, abstract LEF with the L outline (an `OVERLAP` polygon of the die, no obstruction in the notch), late and early SS/TT/FF Liberty models measured on the routed block, SPEF, SDC per mode, netlist and pin order of a revision under `build/views/`, each corner's model written in a session of its own; then the views' check (which reads the abstract back with OpenROAD and compares its outline with the die polygon) and the models' check |
+| `make check-models` | The models' own check: at each corner, every timed input and output, setup and hold, the late and early model against the routed block's port slacks with the same SDC; fails where a model is more than 5 ps optimistic |
+| `make test-views-check` | Damages each view in turn, the abstract's outline twice and the SS model's `mem_arvalid` arc, and requires the views' or the models' check to reject each |
+| `make notch-placement` | A probe, not a check: what OpenROAD's detailed placement and `check_placement` make of the abstract's outline in a small hub with a macro in the notch |
 | `make final-rtl`, `make final-tb` | The final revision's RTL and testbench: the patches in `eco/` applied to copies under `build/final/` |
 | `make final-double-hit` | The final revision's bench run `test=double_hit` (a way and an array entry hit one request), which passes with exactly one multiple-hit assertion failure; in `make test` |
 | `make final-array-parity` | The final revision's bench run `test=array_parity`, on the double_hit run's bench with a hook that inverts one bit of a large-frame entry: ERROR_LOG bit 4 after way hits, fills and every kind of purge (interface section 8.4); in `make test` |
