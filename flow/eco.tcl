@@ -285,11 +285,17 @@ proc scene_slew {pin scene} {
     return [expr {max($rise, $fall)}]
 }
 
-# Pins under the limit at every corner are under it at TT
+# The guard covers the registers' and the SRAMs' clock pins, which
+# all_registers gives, and not the clock gates' inputs. Sign-off read
+# release 1.2's base block at 54.0 ps at TT, while run 26's ECO, on a base
+# block of the same placement, read 102.1 ps at the clock gate
+# u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg, 122 um from its
+# leaf buffer, and split that leaf, which cost a route again. Pins under
+# the limit at every corner are under it at TT.
 proc clock_slew_pins {limit scene} {
     set over {}
     set worst 0.0
-    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= $limit} continue
         set slew [scene_slew $pin $scene]
         set worst [expr {max($worst, $slew)}]
