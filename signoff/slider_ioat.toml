@@ -118,11 +118,10 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # Hand-off views
 # ------------------------------------------------------------------------
 
-# The LEF and the Liberty models in views/base/ were written by `make views`
-# in flow run 20, `make signoff` from a clean clone of commit 8ea0c29.
-# Releases 1.1 and 1.2 (runs 22 and 24) rebuilt them equal. The rebuilt
-# check reads build/views/base/, which `make signoff` writes ahead of the
-# sign-off run.
+# The LEF and the late and early Liberty models in views/base/ were written
+# by `make views` in flow run 26, `make signoff` from a clean clone of the
+# main line at commit 33dc93f. The rebuilt check reads build/views/base/,
+# which `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]
 committed = "views/base/slider_ioat.lef"

@@ -5,33 +5,35 @@ README.md : hand-off views of both revisions
 # Hand-off views
 
 The files in `base/` and `final/` are generated files. `make views` wrote
-those in `base/` in flow run 20 (`make signoff` from a clean clone of commit
-8ea0c29, whose ECO balances the base revision's clock again; run 22,
-release 1.1, rebuilt them equal), and those in `final/` in flow run 23
+those in `base/` in flow run 26 (`make signoff` from a clean clone of the
+main line, moved to commit 33dc93f before the base's ECO; the base block
+with the SRAM clock feed buffers), and those in `final/` in flow run 23
 (`make signoff-final` of commit bee72ec on run 22's build, whose ECO
-balances the final revision's clock and splits its wide nets). Each comes from its revision's routed block, with
-`abstract.tcl` for the abstract LEF and `timing_view.tcl` for the SS, TT and
-FF Liberty models, one corner a session. They are committed unchanged, and
-each revision's sign-off configuration holds them equal to the views that
-every later `make signoff` builds (LEF exactly, Liberty within 1% or 0.5
-ps). Rebuild them with `make views` and `make views VIEWS_REVISION=final`,
-and copy them here only from a `make signoff` run.
+balances the final revision's clock and splits its wide nets). Each comes
+from its revision's routed block, with `abstract.tcl` for the abstract LEF
+and `timing_view.tcl` for the SS, TT and FF Liberty models, one corner a
+session. They are committed unchanged, and each revision's sign-off
+configuration holds them equal to the views that every later `make
+signoff` builds (LEF exactly, Liberty within 1% or 0.5 ps). Rebuild them
+with `make views` and `make views VIEWS_REVISION=final`, and copy them here
+only from a `make signoff` run.
 
 `abstract.tcl` cuts the obstructions of OpenROAD's abstract back to the
 routed die polygon and writes that polygon on layer `OVERLAP`, and
 `read_abstract.tcl` reads the abstract back for `check_views.py`, which
 compares its outline with the routed block's. `make notch-placement` places
-the abstract beside a block in its notch in OpenROAD. The LEF files
-committed here were written before that step and still obstruct the notch,
-so the rebuilt check of sign-off will find them different from a LEF built
-now until each revision's LEF is written again by a `make signoff` run.
+the abstract beside a block in its notch in OpenROAD. The final
+revision's LEF committed here was written before that step and still
+obstructs the notch, so the rebuilt check of sign-off will find it
+different from a LEF built now until it is written again by a `make
+signoff` run.
 
 `timing_view.tcl` writes two models a corner: `slider_ioat_<corner>.lib`
 with the late paths and `slider_ioat_<corner>_early.lib` with the early
 paths, which a hub reads as its min library. Both are committed, and the
-sign-off configurations' `slider_ioat_*.lib` pattern takes both. The
-committed models above were written before the early models and the
-measured arcs, so they must be replaced together with the new early models
+sign-off configurations' `slider_ioat_*.lib` pattern takes both. The final
+revision's committed models were written before the early models and the
+measured arcs, so they must be replaced together with its new early models
 from the next `make signoff` run.
 
 `block_slacks.tcl` and `check_models.tcl` check the models against the
