@@ -21,14 +21,25 @@ The behaviour at the ports is given in the Slider-IOAT interface document
 and the design behind it in the Slider-IOAT specification. This document
 gives what the hub needs to place, connect, time and test the four copies.
 
-Both revisions' hand-off blocks are those of release 1.2, flow run 24,
+The final revision's hand-off block is that of release 1.2, flow run 24,
 which is ``make signoff THREADS=12`` in a clean clone of commit 728ea44. It
 built both revisions from synthesis to their views (section 8), sign-off
 and the project's own checks, and sign-off read SIGNOFF PASS for both.
 Every figure that sign-off records came out as in the runs that built the
 same blocks before, and the committed views of both revisions equalled
-the rebuilt ones. The figures in these notes therefore come from those
-earlier runs, and each table names its run.
+the rebuilt ones.
+
+The base revision's committed views are newer: flow run 26 (``make
+signoff`` from a clean clone of the main line, at commit 33dc93f from the
+base's ECO on) built the base block with the SRAM clock feed buffers and
+wrote its abstract with the L outline and its measured late and early
+Liberty models. That block is not yet released. The tables of these notes
+still give the base figures of run 20, the block of releases 1.1 and 1.2
+(below), and are to be printed again from release 1.3's
+build with ``scripts/integration_figures.py`` (section 8). Run 26's base
+block closes with setup +19.2 ps at SS, hold +10.4 ps at FF, a clock-pin
+slew of 53.6 ps at TT and every SRAM clock pin 8.8 to 31.9 ps ahead of the
+flip-flops' mean (``runs/run26_signoff.rst``).
 
 The base revision's figures come from flow run 20 (commit 8ea0c29), whose
 block releases 1.1 (run 22) and 1.2 (run 24) rebuilt, run 24 byte for byte
@@ -434,7 +445,8 @@ at SS, and the SRAM clock pin of lookup way 7 53.7 ps ahead of the mean.
 In run 23 the ECO gave 194 clock buffers and the drivers of ways 0 to 6
 their SLVT twins and way 7 a BUFx6f beside its driver, and every SRAM
 clock pin of the final revision lies inside the window at SS and FF. The
-base revision's miss is listed in ``signoff/pending``.
+base revision's miss of runs 20 to 24 is met by run 26's block, whose
+SRAM clock pins all lie 8.8 to 31.9 ps ahead at SS and FF.
 
 Sign-off's port skew and clock-pin slew checks pass on both revisions. The
 worst clock-pin slew at TT is 54.0 ps in the base revision (run 20), at
@@ -913,15 +925,20 @@ The items that remain open for the hub are:
   check rejects a standard cell in the notch. The router's fit in the notch
   must be checked by the hub's own macro overlap check. No hub flow has read
   the abstract yet.
-- The timing models carry the late clock-to-output only, so hold at the
-  block's outputs needs the early arrivals of section 4.5 or flat timing.
-- The base revision's SRAM clock pins (run 20) miss the project's window
-  of 0 to 40 ps ahead of the flip-flops' mean. Lookup way 0 arrives 25.4 ps
-  after the mean at SS, and ways 0 to 3 arrive 9.7 to 33.7 ps after it at
-  FF (section 4.4).
+- The final revision's committed timing models (run 23) carry the late
+  clock-to-output only, so hold at its outputs needs the early arrivals of
+  section 4.5 or flat timing, and its abstract still obstructs the notch.
+  The base revision's committed views (run 26) have the early models and
+  the L outline; the final revision's get them from the next ``make
+  signoff``.
 - The final revision's hold margin is small, +3.2 ps at FF (run 23), and
   its worst clock-pin slew at TT, 59.7 ps, lies 0.3 ps under the limit.
-- The final revision's block of run 23 was built again by a single clean
-  ``make signoff`` in release 1.2 (run 24), with every sign-off figure
-  equal.
+- A clock gate of the base block,
+  ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, 122 um from
+  its leaf buffer, has 102.8 ps of slew at its clock input at TT (run 26).
+  Sign-off's clock-pin slew covers the registers' and SRAMs' clock pins
+  only (53.6 ps on that block).
+- The synchronized resets are buffered by the flow's repair, not by a
+  planned tree, and the ports' last cells are not fixed at their pins
+  (Slider-IOAT specification, section 11.7).
 - No hub-level timing, placement or IR-drop run has used these views.

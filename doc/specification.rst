@@ -756,9 +756,16 @@ Flip-flops, latches and clock gates keep LVT in every swap.
 11.6 Clock-pin slew
 -------------------
 
-Sign-off holds every clock pin to 60 ps of slew at TT. The ECO therefore
-loads the typical corner beside the slow and fast ones and guards the clock
-pins at 55 ps at TT, after the clock balance and the setup swaps. The
+Sign-off holds clock pins to 60 ps of slew at TT. The ECO therefore loads
+the typical corner beside the slow and fast ones and guards the clock pins
+of the registers and SRAMs at 55 ps at TT, after the clock balance and the
+setup swaps. Sign-off's figure is the worst of those pins: on run 26's
+routed base block it read 53.6 ps, which a session with TT alone reads at
+``u_table_walker.g_engine[4].u_engine.request_tag[2]``, while the clock
+gate ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, 122 um from
+its leaf buffer, reads 102.8 ps at its clock input. The clock gates' own
+clock inputs are therefore not guarded, and that pin is an open item of the
+design. The
 driver of a pin over the guard gets its SLVT twin. Where the driver has its
 twin already, the loads nearer the far pins' centroid than the driver move
 to a copy of the driver, placed at that centroid and fed from the driver's
@@ -774,6 +781,49 @@ read the same pin 1.5 ps lower than a session with TT alone (58.2 against
 59.7 ps), and the route again from global route moved it by 0.4 ps. With
 1 ps kept between the sign-off figure and its limit, 2.1 ps remain for a
 leaf that a route again changes more.
+
+11.7 Reset distribution
+-----------------------
+
+The three reset synchronizers sit in the north strip of the west arm
+(section 10.3). ``core_reset`` and ``por_reset`` leave the pair on ``clk``
+as one OR, which synthesis builds as three nets (``_19851_`` to
+``_19853_`` in the base netlist), and ``por_reset`` alone drives two more,
+which reach the registers that only the power-on reset clears (sections
+3.4 and 5.4) and ``mem_arvalid``. ``ring_reset``
+on ``ring_clk`` drives two nets. The loads fall into three kinds of
+branch: a clock gate's enable, which the reset opens so that the
+registers behind it see their synchronous reset; an output that the reset
+gates (``ch_req_ready``, ``ch_rsp_valid``, ``mem_arvalid``, ``mem_rready``,
+``qui_ack``, ``qui_purge_ready``, ``qui_purge_done`` and
+``ring_out_valid``); and the synchronous resets of registers.
+
+Each branch is a one-cycle path from the synchronizer's clock edge. Its
+budget, counted from the synchronizer's clock arrival, is the cycle less
+the setup time, the 30 ps uncertainty and the derate, moved by the load's
+clock arrival against the synchronizer's. A clock gate sits higher in the
+tree than the registers, so the enables' branch has 620.8 to 722.5 ps in
+the base block, and a gated output on ``clk`` has the port budget of section 11.2,
+254.3 to 343.3 ps. The nets are not built as a
+planned tree: placement's repair buffers them as any other net, and a
+planned tree with a budget of its own for each branch is an open item.
+``make reset-branches`` reports each branch on a routed block; the table
+below gives the base block of run 26 at SS with its extraction.
+
+=================== ====== ========== ======== ======== ======= ======================
+Branch              Loads  Buffers,   Arrival  Budget   Slack   Worst net
+                           depth
+=================== ====== ========== ======== ======== ======= ======================
+OR, enables         58     20, 4      544.7    620.8    76.0    ``_19853_``
+OR, gated outputs   7      6, 3       283.1    343.3    60.2    ``_19853_``
+OR, registers       373    30, 5      528.2    733.7    205.5   ``_19853_``
+por, gated output   1      1, 1       179.6    254.3    74.7    ``_25799_``
+por, registers      20     4, 2       176.8    789.4    612.6   ``_25808_``
+ring, all           33     2, 1       227.3    5,810.0  5,582.7 ``_20023_``
+=================== ====== ========== ======== ======== ======= ======================
+
+Arrival, budget and slack are in ps, and each row gives the worst load of
+its nets. In the base block the gated outputs have the least slack.
 
 12. Verification
 ================
