@@ -602,6 +602,12 @@ FF). That delay does not shrink at FF as the register paths' cells do, so
 the ways fall behind the mean most at FF, and the SLVT twin of their
 drivers brings only ways 1 to 3 into the window, and only at SS.
 
+Release 1.2's base block was built before the feed buffers. The base block
+of run 26, which has them on ways 0 to 3, meets every target: clk skew
+50.3 / 44.6 ps, mean insertion 313.3 ps, every SRAM clock pin 25.8 to
+31.9 ps ahead at SS and 8.8 to 18.1 ps at FF, and a clock-pin slew of 53.6
+ps at TT. It is not yet released.
+
 The ECO's balance in release 1.2 (run 24) is given in the table below, at
 SS without derating, from the ECO's log.
 

@@ -75,6 +75,9 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 24    728ea44      199.80    final     +20.5     0         +10.2      0     50,111   57.5%    4.7%  ``run24_release.rst``
 25    417530a      199.80    cts       +29.5     0         +14.2      n/a   49,543   57.1%    n/a   ``run25_sram_feed.rst``
 25    417530a      199.80    grt       +31.0     0         +15.0      0     49,841   57.3%    n/a   ``run25_sram_feed.rst``
+26    19c1928      199.80    cts       +30.2     0         +14.6      n/a   49,540   57.1%    n/a   ``run26_signoff.rst``
+26    19c1928      199.80    grt       +29.1     0         +15.0      0     49,840   57.3%    n/a   ``run26_signoff.rst``
+26    33dc93f      199.80    final     +19.2     0         +10.4      0     49,841   57.3%    4.7%  ``run26_signoff.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -149,8 +152,12 @@ near their slew limit; its row is sign-off's extracted timing.
 Run 24 is ``make signoff`` of both revisions from a clean clone of
 728ea44, release 1.2. Its base row repeats run 22's and its final row (F9)
 run 23's (F8), every sign-off figure equal. Run 25 is the base revision
-with a feed buffer for each late SRAM clock buffer (branch ``sram-feed``),
-built from run 22's placement.
+with a feed buffer for each late SRAM clock buffer (branch ``sram-feed``,
+whose commits are not in this repository), built from run 22's placement.
+Run 26 is ``make signoff`` of both revisions from a clean clone of the
+main line after release 1.2, with the feed buffers on it (313108c); it
+was moved to 33dc93f before the base's ECO. Its final rows are sign-off's
+extracted timing.
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.

@@ -68,8 +68,8 @@ Still open in release 1.2:
   clock buffers on an earlier net without delaying its other sinks by more
   than 10 ps through the 65 um of wire to the ways' north ends. The third
   attempt, a feed buffer of its own beside the earlier net's nearest sink
-  for each such SRAM clock buffer, is run 25 (below). It is not part of
-  the release.
+  for each such SRAM clock buffer, was run 25 and is on the main line
+  (below). It is not part of the release.
 - The final revision's margins are small: setup +9.1 ps, hold +3.2 ps at
   FF, clock-pin slew 59.7 ps at TT against 60. The ECO's guard gives the
   SLVT twin to the driver of a clock pin only over 65 ps at SS, and in the
@@ -77,38 +77,86 @@ Still open in release 1.2:
 - The ECO's split of wide nets checks setup on its new nets without
   parasitics.
 
-### After release 1.2: run 25
+### On the main line after release 1.2
 
-Run 25 is the third attempt at the base revision's SRAM clock lead, on
-branch `sram-feed` (commit 417530a, with 6438f37 keeping the final
-revision's tree as it is). Where no net up an SRAM clock buffer's path
-lands the macro within 10 ps of its 30 ps lead, `flow/cts_repair.tcl`
-gives that buffer a feed buffer of its own beside the earlier net's
-nearest sink, sized from BUFx2 to BUFx12, so that the earlier net carries
-one input more and no long wire. On run 22's placement the tree stage gave
-ways 0 to 3 and way 7 feed buffers and put every SRAM clock pin 23.9 to
-31.2 ps ahead of the mean at SS and 9.2 to 16.9 ps at FF (run 22's tree
-stage, read the same way: way 0 39.8 ps late at SS, ways 0 to 3 8.6 to
-34.7 ps late at FF). Global route had no overflow, with +31.0 ps of setup
-and 4,724 hold buffers (run 22: +30.6 ps, 4,998). Routed again after
-a first route was killed for memory, the block's extraction at SS put
-every SRAM clock pin 15.1 to 36.5 ps ahead of the mean, inside the window
-(way 0 15.1 ps, against 25.4 ps late in release 1.2). Way 7's 36.5 ps is
-over the ECO's 35 ps action limit, so the ECO planned a buffer that needs
-the block routed again; the run was stopped there, and FF, sign-off and
-the own checks were not run. The change is not in release 1.2. Its record is
-`runs/run25_sram_feed.rst`.
+The main line holds the work towards release 1.3. None of it is released:
+release 1.3 is one clean `make signoff` of a commit that holds the views
+which that run rebuilds, and `signoff run --release` of both
+configurations on its build.
 
-The records are `runs/run25_sram_feed.rst`, `runs/run24_release.rst`,
+- Liberty models measured on the routed block (`views/timing_view.tcl`):
+  setup and hold at each input with the on-chip variation, clock-to-output
+  and transition at each output for loads of 1 to 80 fF, and an early
+  model `slider_ioat_<corner>_early.lib` beside each late one for the
+  hub's min library. Each corner is written in a session of its own.
+  `make check-models`, part of `make views`, times both against the
+  block's port slacks and fails on more than 5 ps of optimism. On release
+  1.2's blocks the new models equal the block within 0.1 ps at every port
+  side and corner, where the present models were up to 289.2 ps optimistic
+  (`runs/run24_models.rst`).
+- An abstract with the L outline: an `OVERLAP` polygon of the die and no
+  obstruction in the notch, read back by the views' check and compared
+  with the routed die polygon.
+- The base revision's SRAM clock feed buffers (commit 313108c, run 25's
+  change on the main line, with way 7 left on its own net).
+- The ECO's clock-pin slew guard at TT, 55 ps against sign-off's 60, on
+  the registers' and SRAMs' clock pins, with a split of a leaf whose
+  driver is SLVT already, and the wide-net split timed on placement
+  estimates (specification 11.6).
+- The final bench's `array_parity` run (`make final-array-parity`), the
+  review's findings brought to their fixes, the release records' worst
+  paths, specification 10.5 and 11 as a datasheet with the history in
+  `runs/clock_tree_history.rst`, and the reset branches' report
+  (`make reset-branches`, specification 11.7).
+
+Run 26 (`runs/run26_signoff.rst`) is `make signoff THREADS=12` of the
+main line from a clean clone, moved once to commit 33dc93f, which keeps
+the ECO's clock-pin guard to the registers' and SRAMs' clock pins that
+sign-off's figure covers. Its base revision went through the ECO, its
+views, sign-off and the own checks:
+
+- Every SRAM clock pin lies 25.8 to 31.9 ps ahead of the flip-flops' mean
+  at SS and 8.8 to 18.1 ps at FF, inside the window of 0 to 40 ps, so the
+  base's one open own check of release 1.2 is met and `signoff/pending`
+  is empty. clk skew 50.3 ps at SS and 44.6 ps at FF, mean insertion 313.3
+  ps.
+- Sign-off: setup +19.2 ps, hold +10.4 ps at FF, clock-pin slew 53.6 ps at
+  TT, IR drop 1.05%, 84.1 mW; 28 checks passed and the rebuilt check
+  failed, as expected, against release 1.2's views. Run 26's base views
+  are now committed with its rows of `runs/signoff.csv`.
+- The models' check passed at SS, TT and FF, every one of 1,013 port sides
+  within 0.1 ps of the block, and the abstract's outline equals the die
+  polygon.
+
+The final revision's detailed route was stopped after 1 h 23 min so that
+the run could be recorded, and its ECO, views and sign-off were not run.
+Its committed views are still run 23's, so a `make signoff` of the main
+line fails the final revision's rebuilt check until it writes them again.
+
+Still open on the main line: release 1.3 itself; the final revision's ECO
+with the guard at TT, its views and their check; a clock gate of the base
+block with 102.8 ps of slew at its clock input at TT, outside sign-off's
+clock-pin figure (specification 11.6); the synchronized resets' planned
+tree and the port buffers fixed at their pins (specification 11.7); the
+integration notes' base tables, which still give run 20's figures; and
+the models' check with sign-off's BUFx4 drivers at the inputs, under which
+the models were up to 9.3 ps optimistic on release 1.2's final block
+(`ring_out_valid`, `runs/run24_models.rst`).
+
+The records are `runs/run26_signoff.rst`, `runs/run25_sram_feed.rst`,
+`runs/run24_models.rst`, `runs/run24_release.rst`,
 `runs/run23_final_balance.rst`, `runs/run22_release.rst`,
-`runs/run20_release.rst`, `runs/run18_release.rst`, the rows of
-`runs/runs.rst` and `runs/signoff.csv`.
+`runs/run20_release.rst`, `runs/run18_release.rst`,
+`runs/clock_tree_history.rst`, the rows of `runs/runs.rst` and
+`runs/signoff.csv`.
 
 ## Targets and results
 
-The table below gives the figures of release 1.2 (run 24), the blocks that
-the present commit builds. They equal the base revision's of runs 20 and
-22 and the final revision's of run 23.
+The table below gives the figures of release 1.2 (run 24), which equal the
+base revision's of runs 20 and 22 and the final revision's of run 23. The
+present commit builds another base block, run 26's (above), and its final
+revision's ECO, with the clock-pin guard at TT and the split on estimates,
+has not yet been run to its end.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
