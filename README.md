@@ -182,7 +182,7 @@ has not yet been run to its end.
 | IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | worst rail 1.00% (7.02 mV) | sign-off |
 | Power | n/a | 84.2 mW | 85.4 mW | sign-off |
 | Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (views of run 20) | pass, 4 of 4 (views of run 23) | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 8 min 43 s (50075f4, beside a detailed route), 8 min 14 s (996b548) | | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 12 min 11 s (c559403, on its own), 13 min 36 s (19c1928, beside run 26's synthesis and placement); release 1.2: 8 min 43 s (50075f4), 8 min 14 s (996b548) | | CI script in a clean clone |
 
 ## Using the repository
 
@@ -210,6 +210,7 @@ brought beside a fresh checkout is used as it stands.
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |
 | `make signoff-final` | The same for the final revision, which also needs the base's routed block: its flow to GDS, `make views VIEWS_REVISION=final`, the run of `signoff/slider_ioat_final.toml` into `build/signoff/final_full`, and its own checks (floorplan against the base, reset on its synthesized netlist, scan and clock tree on its final database) |
 | `make reset-random`, `make multi-hit` | The testbench's random-start reset runs (eight seeds) and its multiple-hit run, both in `make test` |
+| `make reset-branches` | A report, not a check: each synchronized reset net's branches by kind of load (clock-gate enables, gated outputs, registers), their buffers and depth, and the worst load's arrival, budget and slack at SS (specification 11.7); `RESET_BRANCH_ODB` and `RESET_BRANCH_SPEF` name another block |
 | `make clock-report` | Clock skew over the flip-flops, the SRAM clock lead and the insertion delay at SS and FF against specification 10.5 |
 | `make views` | GDS, abstract LEF with the L outline (an `OVERLAP` polygon of the die, no obstruction in the notch), late and early SS/TT/FF Liberty models measured on the routed block, SPEF, SDC per mode, netlist and pin order of a revision under `build/views/`, each corner's model written in a session of its own; then the views' check (which reads the abstract back with OpenROAD and compares its outline with the die polygon) and the models' check |
 | `make check-models` | The models' own check: at each corner, every timed input and output, setup and hold, the late and early model against the routed block's port slacks with the same SDC; fails where a model is more than 5 ps optimistic |
