@@ -127,11 +127,11 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # Hand-off views
 # ------------------------------------------------------------------------
 
-# The LEF and the Liberty models in views/final/ were written by
-# `make views VIEWS_REVISION=final` in flow run 23, `make signoff-final` of
-# commit bee72ec on a copy of run 22's build. Release 1.2 (run 24) rebuilt
-# them equal. The rebuilt check reads build/views/final/, which
-# `make signoff` writes ahead of the sign-off run.
+# The LEF and the late and early Liberty models in views/final/ were
+# written by `make views VIEWS_REVISION=final` in flow run 26, `make
+# signoff-final` at commit d3f30f8 on run 26's build, whose final
+# revision's stages are those of commit 33dc93f. The rebuilt check reads
+# build/views/final/, which `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]
 committed = "views/final/slider_ioat.lef"

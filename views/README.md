@@ -7,9 +7,10 @@ README.md : hand-off views of both revisions
 The files in `base/` and `final/` are generated files. `make views` wrote
 those in `base/` in flow run 26 (`make signoff` from a clean clone of the
 main line, moved to commit 33dc93f before the base's ECO; the base block
-with the SRAM clock feed buffers), and those in `final/` in flow run 23
-(`make signoff-final` of commit bee72ec on run 22's build, whose ECO
-balances the final revision's clock and splits its wide nets). Each comes
+with the SRAM clock feed buffers), and those in `final/` also in flow run
+26 (`make signoff-final` at commit d3f30f8 on run 26's build, whose final
+revision's stages are those of 33dc93f: the ECO with the clock-pin guard
+at TT and the wide-net split on estimates). Each comes
 from its revision's routed block, with `abstract.tcl` for the abstract LEF
 and `timing_view.tcl` for the SS, TT and FF Liberty models, one corner a
 session. They are committed unchanged, and each revision's sign-off
@@ -22,19 +23,12 @@ only from a `make signoff` run.
 routed die polygon and writes that polygon on layer `OVERLAP`, and
 `read_abstract.tcl` reads the abstract back for `check_views.py`, which
 compares its outline with the routed block's. `make notch-placement` places
-the abstract beside a block in its notch in OpenROAD. The final
-revision's LEF committed here was written before that step and still
-obstructs the notch, so the rebuilt check of sign-off will find it
-different from a LEF built now until it is written again by a `make
-signoff` run.
+the abstract beside a block in its notch in OpenROAD.
 
 `timing_view.tcl` writes two models a corner: `slider_ioat_<corner>.lib`
 with the late paths and `slider_ioat_<corner>_early.lib` with the early
 paths, which a hub reads as its min library. Both are committed, and the
-sign-off configurations' `slider_ioat_*.lib` pattern takes both. The final
-revision's committed models were written before the early models and the
-measured arcs, so they must be replaced together with its new early models
-from the next `make signoff` run.
+sign-off configurations' `slider_ioat_*.lib` pattern takes both.
 
 `block_slacks.tcl` and `check_models.tcl` check the models against the
 routed block in `make views`, and `check_views.py` checks that every view
