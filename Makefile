@@ -83,9 +83,15 @@ final-own-checks: $(FINAL_FLOW_SYNTH) $(FINAL_FLOW_FINAL)
 # rather than starting it.
 signoff_failed = build/signoff/$(1).failed
 
+# The views' timing sessions (one corner and kind each, single-threaded,
+# about 1.2 GB) run three at a time, beside the other revision's detailed
+# route of 12 threads. In run 26 the base's took 42 minutes on the two jobs
+# of make signoff.
+VIEWS_JOBS ?= 3
+
 signoff-base: $(FINAL_GDS)
 	mkdir -p build/signoff && rm -f $(call signoff_failed,base)
-	$(MAKE) views || echo views >> $(call signoff_failed,base)
+	$(MAKE) -j $(VIEWS_JOBS) views || echo views >> $(call signoff_failed,base)
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full || \
 		echo "signoff run" >> $(call signoff_failed,base)
 	$(MAKE) -k own-checks || echo own-checks >> $(call signoff_failed,base)
@@ -98,7 +104,7 @@ signoff-base: $(FINAL_GDS)
 # configuration's name in runs/signoff.csv, so the two runs keep theirs.
 signoff-final: $(FINAL_FLOW_GDS) $(FINAL_ODB) final-tb
 	mkdir -p build/signoff && rm -f $(call signoff_failed,final)
-	$(MAKE) views VIEWS_REVISION=final || echo views >> $(call signoff_failed,final)
+	$(MAKE) -j $(VIEWS_JOBS) views VIEWS_REVISION=final || echo views >> $(call signoff_failed,final)
 	signoff run $(FINAL_CONFIG) -j $(THREADS) --record --out build/signoff/final_full || \
 		echo "signoff run" >> $(call signoff_failed,final)
 	$(MAKE) -k final-own-checks || echo final-own-checks >> $(call signoff_failed,final)

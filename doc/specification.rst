@@ -689,9 +689,21 @@ Margin     Value                                   Basis
 Setup      30 ps after the tree and global route   41 ps lost from global route to extraction (76 ps in run 10)
 Setup      20 ps in the post-route threshold swap  kept in hand; the swap times the same extraction as sign-off
 Hold       15 ps after the tree and global route   8.4 ps lost at FF from global route to extraction
+Hold       +25 ps at global route, scan inputs     23.9 ps lost on scan_in[4] from global route to extraction
 Hold       1 ps after routing, every path          0.7 ps between the flow and sign-off on a port path (run 14)
 Slew       25% under the kit's 320 ps              extracted slew up to 25% over the estimate (401.7 ps)
 ========== ======================================= ==========================================================
+
+A scan input reaches the first register of its chain through a port
+buffer and a wire, and its hold counts from the port budgets' reference
+register, so the capturing register's clock arrival decides it. In the
+base revision those 16 registers are repaired at global route with 25 ps
+more hold margin, 40 ps in all: in run 26, scan_in[4]'s register, behind
+a walker table entry's clock gate, fell from +15.0 ps at global route to
+-8.9 ps on the extracted block, and its delay cell cost a route of the
+whole block again (section 11.4). The final revision leaves the margin
+unset: on run 26's extracted final block its scan inputs' worst hold was
++4.0 ps, above the ECO's 1 ps target.
 
 11.4 Post-route ECO
 -------------------

@@ -95,12 +95,11 @@ $(FINAL_FLOW_GRT): $(call stamped,$(FINAL_FLOW_GRT),$(FINAL_FLOW_CTS) flow/globa
 
 # Detailed route on the base's thread count, then filler cells
 $(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES)
-	$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) do-5_2_route
+	mkdir -p $(FLOW_WORK)
+	flock $(ROUTE_LOCK) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) do-5_2_route
 	$(ORFS_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# A detailed route holds about 23 GB of the machine's 47, and there is no
-# swap, so this one waits until the base's route and ECO route have ended.
-$(FINAL_FLOW_ROUTE): | $(ECO_ODB)
+# The route takes its turn with the base's under the route lock (flow.mk)
 
 # The base's post-route repair, plan and then its application to a fresh
 # copy of the routed block. The database is written last.
@@ -120,7 +119,8 @@ $(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco
 		FINAL_ECO_ARGS)
 	rm -f $@
 	$(ORFS_FINAL) $(FINAL_ECO_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(call eco_lock,$(FINAL_FLOW_RESULTS)/5_4_eco_plan.tcl) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) \
+		run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 
 # The final SDC is the ECO's, as for the base. The final block is held to

@@ -146,12 +146,26 @@ $(CTS_ODB): $(call stamped,$(CTS_ODB),$(PLACE_ODB) $(FLOW_CONFIG) flow/cts_prepa
 		flow/cts_repair.tcl flow/scan_reorder.tcl flow/stage_summary.tcl,$(FLOW_VARIABLES))
 	$(ORFS) do-cts
 
-$(GRT_ODB): $(call stamped,$(GRT_ODB),$(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl,$(FLOW_VARIABLES))
-	$(ORFS) do-5_1_grt
+# The scan inputs' registers are repaired with this much more hold margin
+# (global_route.tcl, specification 11.3). The final revision leaves it
+# unset: on its extracted block in run 26 the scan inputs' worst hold was
+# +4.0 ps, above the ECO's 1 ps target.
+INPUT_HOLD_MARGIN := 25
+$(GRT_ODB): $(call stamped,$(GRT_ODB),$(CTS_ODB) flow/global_route.tcl flow/global_route_report.tcl,$(FLOW_VARIABLES) \
+		INPUT_HOLD_MARGIN)
+	$(ORFS) INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) do-5_1_grt
+
+# A detailed route holds about 23 GB of the machine's 47, and there is no
+# swap, so each detailed route of either revision runs under this lock and
+# they take turns. An ECO route takes it only when its plan has new cells
+# (eco_lock), since a plan of swaps alone keeps the routed block's wires.
+ROUTE_LOCK := $(FLOW_WORK)/route.lock
+eco_lock = $$(grep -qv '^swap ' $(1) && echo flock $(ROUTE_LOCK))
 
 # Detailed route, then filler cells
 $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	mkdir -p $(FLOW_WORK)
+	flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Post-route repair on the extracted block (eco.tcl): threshold swaps for
@@ -183,7 +197,8 @@ $(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.t
 		$(FLOW_SDC),$(FLOW_VARIABLES) ECO_CLOCK_ARGS)
 	rm -f $@
 	$(ORFS) $(ECO_CLOCK_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(call eco_lock,$(FLOW_RESULTS)/5_4_eco_plan.tcl) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_route
 	test -f $@
 
 # The final SDC is the ECO's, whose port budgets count from the reference

@@ -189,7 +189,7 @@ has not yet been run to its end.
 The project needs the machine's tools as installed: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
 OpenSTA (`sta`, for the models' check), Verilator, Icarus Verilog, KLayout's Python module, and `rumur` (Debian
-package) for the protocol models. `build/` holds every output; a clean
+package) for the protocol models, and `flock` (util-linux) for the flow's route lock. `build/` holds every output; a clean
 checkout builds from its own files.
 
 Each flow stage, and each simulation build of the project's own checks,
@@ -206,7 +206,7 @@ brought beside a fresh checkout is used as it stands.
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
 | `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, the SLVT twin for the driver of one less than 25 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 55 ps at TT (sign-off's clock-pin slew corner, limit 60 ps), and where that driver is SLVT already a copy of it at the far loads' centroid, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. The splits are timed on placement estimates of the new nets' wires. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
-| `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. The final revision's detailed route starts only once the base's route and ECO route have ended, so that two routes of about 23 GB never run together. Each run's figures go to `runs/signoff.csv` under its configuration's name |
+| `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. Every detailed route of either revision, and an ECO route whose plan has new cells, runs under one lock (`build/flow/route.lock`), so that two routes of about 23 GB never run together; the views' timing sessions run three at a time. Each run's figures go to `runs/signoff.csv` under its configuration's name |
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |
 | `make signoff-final` | The same for the final revision, which also needs the base's routed block: its flow to GDS, `make views VIEWS_REVISION=final`, the run of `signoff/slider_ioat_final.toml` into `build/signoff/final_full`, and its own checks (floorplan against the base, reset on its synthesized netlist, scan and clock tree on its final database) |
 | `make reset-random`, `make multi-hit` | The testbench's random-start reset runs (eight seeds) and its multiple-hit run, both in `make test` |
