@@ -603,10 +603,13 @@ the ways fall behind the mean most at FF, and the SLVT twin of their
 drivers brings only ways 1 to 3 into the window, and only at SS.
 
 Release 1.2's base block was built before the feed buffers. The base block
-of run 26, which has them on ways 0 to 3, meets every target: clk skew
-50.3 / 44.6 ps, mean insertion 313.3 ps, every SRAM clock pin 25.8 to
-31.9 ps ahead at SS and 8.8 to 18.1 ps at FF, and a clock-pin slew of 53.6
-ps at TT. It is not yet released.
+of the committed views (run 27), which has them on ways 0 to 3, meets every
+target: clk skew 49.4 / 45.0 ps, mean insertion 312.4 ps, every SRAM clock
+pin 25.1 to 32.6 ps ahead at SS and 8.2 to 19.1 ps at FF, and a clock-pin
+slew of 53.2 ps at TT. The final block of the committed views (run 26)
+reads clk skew 49.8 / 43.6 ps, mean insertion 351.1 ps, SRAM clock pins
+26.2 to 35.1 ps and 4.7 to 19.5 ps ahead, and 53.4 ps at TT. Neither block
+is yet released.
 
 The ECO's balance in release 1.2 (run 24) is given in the table below, at
 SS without derating, from the ECO's log.
@@ -798,7 +801,10 @@ sign-off read at 59.7 ps. The ECO's session, with three corners loaded,
 read the same pin 1.5 ps lower than a session with TT alone (58.2 against
 59.7 ps), and the route again from global route moved it by 0.4 ps. With
 1 ps kept between the sign-off figure and its limit, 2.1 ps remain for a
-leaf that a route again changes more.
+leaf that a route again changes more. On run 26's final block the guard
+found 7 register clock pins over 55 ps at TT (worst 60.2 ps), swapped one
+driver and split replay buffer slot 2's gated leaf, and sign-off then read
+53.4 ps.
 
 11.7 Reset distribution
 -----------------------

@@ -13,8 +13,10 @@ buffers (commit 313108c), both revisions' ECO with the clock-pin slew
 guard at TT and the wide-net split timed on estimates, and the views with
 the measured late and early Liberty models, the models' check and the
 abstract's L outline. It is not a release: the committed views were still
-release 1.2's, so sign-off's rebuilt check was expected to fail, and the
-run was stopped once (section 1).
+release 1.2's, so sign-off's rebuilt check was expected to fail. The run
+was stopped once before the base's ECO (section 1), and its final
+revision was stopped in detailed route and later run to its end in the
+same build folder (section 3).
 
 1. Commits and stops
 ====================
@@ -130,17 +132,83 @@ detailed route waited for the base's ECO route and started at 11:42. At
 13:05 it had run 1 h 23 min, beside the base's views and sign-off, and had
 begun its third optimization pass with 3,144 violations after the second
 (23.6 GB peak). The run was stopped there so that its results could be
-recorded within the session, so the final revision's ECO, views, sign-off
-and own checks were not run in run 26.
+recorded.
 
-The only reading of the ECO's clock-pin guard on a final block is the
-ECO's planning on release 1.2's routed final block (commit e2df519, with
-the guard then on every clock pin): 7 pins over 55 ps at TT, worst 60.2
-ps, 6 after the SLVT swap (58.6 ps), and a leaf split of replay buffer
-slot 2's gated leaf (12 of its 24 loads) that read 19.5 ps on estimates.
-The worst of them, a flip-flop of replay buffer slot 2, is a pin that
-the guard of 33dc93f keeps; which of the other six were clock gates' inputs
-was not read.
+At 13:32 the run went on in the same build folder with ``make
+signoff-final THREADS=12``, the clone moved to d3f30f8. The commits after
+33dc93f change documents, the base's views and the reset branches'
+report, and no input of the final revision's stages, so the stamps took
+every stage to global route and the detailed route started again from its
+beginning. It ran on its own, beside a probe of 2 to 3 threads (section
+3.3) and, from 15:59, nothing but the final revision's own steps. The
+stage times are given in the table below, from the logs and file times.
+
+====================== ============== ====================================================
+Stage                  Time           Figures
+====================== ============== ====================================================
+Detailed route         1 h 15 min     0 violations, 24.1 GB peak; before the ECO setup
+                                      -6.9 ps (TNS -238.4 ps), hold +4.0 ps, as run 18's
+                                      route of the same global route
+ECO plan               8 min          section 3.1
+ECO route again        1 h 3 min      from global route, 0 violations, 23.7 GB peak
+Final report, GDS      5 min          setup +15.4 ps, hold +9.1 SS / +2.4 FF
+====================== ============== ====================================================
+
+3.1 ECO
+-------
+
+The ECO's log (``5_4_eco.log``) read the extracted block before repair at
+setup -6.9 ps and hold +4.0 ps, 16 slew violations. The clock balance
+gave 194 clock buffers their SLVT twins and took clk's skew at SS from
+71.3 to 49.6 ps, swapped the drivers of ways 0 to 6 to SLVT (each then
+27.2 to 34.9 ps ahead of the mean) and gave way 7, 50.6 ps ahead, a
+BUFx6f of its own (26.6 ps ahead). 47 setup swaps gave +20.3 ps. The
+clock-pin guard at TT found 7 register clock pins over 55 ps (worst
+60.2 ps), swapped one driver to SLVT, which left 6 over (58.6 ps), and
+split replay buffer slot 2's gated leaf, 12 of its 24 loads going to an
+SLVT copy of the driver at (20.6, 84.5) um, which read 19.5 ps at worst on
+estimates. The split moved slot 2's registers' clock, and two of their
+shift paths fell under the 1 ps hold target (-8.9 and -7.0 ps); each got
+a delay cell (HB2xp67 and HB1xp67, +6.5 and +2.0 ps planned). One slew
+buffer went beside ``u_table_walker.g_engine[11].u_engine.level_q[0]``,
+and the wide-net split gave five nets of 43 to 122 loads 16 buffers. The
+plan of 250 swaps and 21 new cells went onto the global-route database
+and the block was routed again.
+
+Release 1.2's final ECO (run 24) had the same swaps and split buffers, no
+delay cell and no leaf split; its sign-off read 59.7 ps of clock-pin slew
+at TT.
+
+3.2 The route again
+-------------------
+
+The route again from global route took 1 h 3 min, as release 1.2's did
+(1 h 0 min), and after it the final report read setup +15.4 ps at SS and
+hold +9.1 ps at SS and +2.4 ps at FF, the latter at
+``u_walk_cache.access_walker_q[1]``, which read +4.0 ps before the ECO and
+got no delay cell, being above the 1 ps target.
+
+3.3 Two probes of a route of the new cells alone
+------------------------------------------------
+
+A route again from global route of the whole block costs about an hour
+for one new cell: the base's one delay cell cost 1 h 19 min. The router
+was tried on the routed block with the new cells alone, as specification
+11.4 says it cannot be used, while the final revision's detailed route
+ran, in a scratch folder outside the repository:
+
+- On run 26's routed base block, with the base's plan (35 swaps and the
+  delay cell) applied, the wires of the two touched nets removed, a
+  global route for guides and the guides of every other net deleted, the
+  router at 3 threads assigned tracks to 17 wires and then ran its first
+  pass over the whole block. After 7 minutes it had not reached 10% of
+  that pass and had grown to about 13 GB beside the final revision's
+  route, so it was stopped.
+- On the kit's gcd design, one buffer added before a register's D input
+  in the same way, the router took 25 minutes at 2 threads and ended
+  with 75 violations where the design had none.
+
+The route of new cells alone is left as the specification states it.
 
 4. Base views and sign-off
 ==========================
@@ -168,21 +236,71 @@ early ones). Every other check passed. The base views of run 26 were then
 committed (f49090d) with its rows of ``runs/signoff.csv``, so that the
 next ``make signoff`` of the base compares against them.
 
-5. Not run or still open
+5. Final views and sign-off
+===========================
+
+``make views VIEWS_REVISION=final`` wrote the final views from 16:03 to
+16:28, on one job. Every view passed the views' check, the abstract's
+outline among them (the same polygon as the base's), and the models'
+check passed at each corner with 1,013 port sides compared, the most
+optimistic within 0.1 ps::
+
+    PASS models SS: 1013 port sides compared, 0 timed in the model only, limit 5.0 ps, 4 s
+    PASS models TT: 1013 port sides compared, 0 timed in the model only, limit 5.0 ps, 4 s
+    PASS models FF: 1013 port sides compared, 0 timed in the model only, limit 5.0 ps, 4 s
+
+Sign-off of ``signoff/slider_ioat_final.toml`` read::
+
+    SIGNOFF FAIL slider_ioat_final (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+
+The rebuilt check failed as expected against run 23's views, and every
+other check passed. The own checks (outline and notch, scan shift of all
+16 chains, the reset simulation, the clock report at SS and FF, the Vt
+mix) all passed. The table below sets the final block of run 26 beside
+release 1.2's (run 24), from sign-off's report and the own checks.
+
+=============================== ============================== ==============================
+Figure                          Release 1.2 (run 24)           Run 26
+=============================== ============================== ==============================
+Setup at SS                     +9.1 ps                        +15.4 ps
+Hold at SS, TT, FF              +9.7, +9.7, +3.2 ps            +9.1, +9.1, +2.4 ps
+Clock-pin slew at TT            59.7 ps                        53.4 ps
+clk skew SS / FF (own check)    50.5 / 44.8 ps                 49.8 / 43.6 ps
+SRAM lead at SS                 25.4 to 34.5 ps                26.2 to 35.1 ps
+SRAM lead at FF                 4.5 to 19.2 ps                 4.7 to 19.5 ps
+clk mean insertion at SS        350.5 ps                       351.1 ps (limit 360 ps)
+Placed cells                    52,455                         52,458
+SLVT share after routing        7.0%                           7.0% of 52,326 cells
+Power, IR drop                  85.4 mW, 1.00% (7.02 mV)       85.4 mW, 1.00% (7.01 mV)
+Wire length                     571,737 um                     571,782 um
+=============================== ============================== ==============================
+
+The clock-pin guard at TT took the final block's clock-pin slew from 59.7
+to 53.4 ps, 6.6 ps under the limit, at the cost of a leaf split and two
+delay cells that the route again from global route, needed anyway for the
+ECO's other new cells, took in. Hold at FF fell from +3.2 to +2.4 ps at a
+walk cache register that the ECO did not touch. Every sign-off figure of
+both revisions now lies more than 1 ps from its limit, the closest being
+this hold.
+
+The final views of run 26 were then committed (a5ba496) with its rows of
+``runs/signoff.csv``. ``make test-views-check VIEWS_REVISION=final``
+rejected every damaged view and the damaged model, and ``make
+notch-placement VIEWS_REVISION=final`` gave on the final abstract the
+five outcomes that the Slider-IOAT integration notes, section 2, give for
+the base's.
+
+6. Not run or still open
 ========================
 
-- The final revision's detailed route was stopped (section 3), and its
-  ECO with the guard at TT and the split on estimates, its views with the
-  measured and early models and the L outline, its sign-off and own checks
-  were not run. Its committed views are still run 23's, written before
-  the outline and the measured models, so the final revision's rebuilt
-  check fails until a ``make signoff`` writes them again.
-- ``make test-views-check`` and ``make notch-placement`` were not run on
-  run 26's views.
-- Release 1.3 needs one clean ``make signoff`` of a commit whose views
-  that run rebuilds. The base's views are now such; the final revision's
-  are not, so a ``make signoff`` must first build the final revision's
-  views, and release 1.3 is the clean run of the commit that holds them.
+- Run 26 is not a release. Its base and final revisions were built in one
+  build folder, but its final revision's stages after global route were
+  run in a second ``make signoff-final``, after a stop.
+- The base's one delay cell cost a route again of 1 h 19 min, and with
+  the final revision's detailed route waiting for it, a whole ``make
+  signoff`` of this commit would have taken about 7 h 20 min, from the
+  stage times of sections 2 and 3. Run 27 (``runs/run27_scan_input_hold.rst``)
+  removes the cause.
 - A clock gate of the base block,
   ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, has 102.8 ps
   of slew at its clock input at TT, outside sign-off's clock-pin figure
@@ -190,4 +308,3 @@ next ``make signoff`` of the base compares against them.
 - The synchronized resets are buffered by the flow's repair rather than a
   planned tree, and the port buffers are not fixed at their pins
   (specification 11.7).
-- The integration notes' tables still give run 20's base figures.

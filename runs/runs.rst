@@ -78,6 +78,8 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 26    19c1928      199.80    cts       +30.2     0         +14.6      n/a   49,540   57.1%    n/a   ``run26_signoff.rst``
 26    19c1928      199.80    grt       +29.1     0         +15.0      0     49,840   57.3%    n/a   ``run26_signoff.rst``
 26    33dc93f      199.80    final     +19.2     0         +10.4      0     49,841   57.3%    4.7%  ``run26_signoff.rst``
+27    24cac16      199.80    grt       +30.4     0         +14.9      0     49,875   57.3%    n/a   ``run27_scan_input_hold.rst``
+27    24cac16      199.80    final     +20.4     0         +9.9       0     49,875   57.3%    4.7%  ``run27_scan_input_hold.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -101,6 +103,10 @@ F6    a2162ce      199.80    final     +13.7     0         +4.2       0     52,4
 F7    fe54c4c      199.80    final     +13.7     0         +4.2       0     52,438   61.6%    6.6%  ``run22_release.rst``
 F8    bee72ec      199.80    final     +9.1      0         +3.2       0     52,455   61.6%    7.0%  ``run23_final_balance.rst``
 F9    728ea44      199.80    final     +9.1      0         +3.2       0     52,455   61.6%    7.0%  ``run24_release.rst``
+F10   33dc93f      199.80    cts       +15.9     0         +13.6      n/a   52,009   61.3%    n/a   ``run26_signoff.rst``
+F10   33dc93f      199.80    grt       +25.6     0         +13.7      0     52,437   61.6%    n/a   ``run26_signoff.rst``
+F10   33dc93f      199.80    route     -6.9      -238.4    +4.0       0     52,437   61.6%    n/a   ``run26_signoff.rst``
+F10   33dc93f      199.80    final     +15.4     0         +2.4       0     52,458   61.6%    7.0%  ``run26_signoff.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -156,8 +162,11 @@ with a feed buffer for each late SRAM clock buffer (branch ``sram-feed``,
 whose commits are not in this repository), built from run 22's placement.
 Run 26 is ``make signoff`` of both revisions from a clean clone of the
 main line after release 1.2, with the feed buffers on it (313108c); it
-was moved to 33dc93f before the base's ECO. Its final rows are sign-off's
-extracted timing.
+was moved to 33dc93f before the base's ECO, and its final revision's
+stages after global route (F10) ran in a second ``make signoff-final``
+after a stop. Run 27 rebuilt the base from run 26's tree stage with the
+scan inputs' hold margin of 24cac16. The final rows of runs 26 and 27 are
+sign-off's extracted timing.
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.

@@ -5,10 +5,10 @@ README.md : hand-off views of both revisions
 # Hand-off views
 
 The files in `base/` and `final/` are generated files. `make views` wrote
-those in `base/` in flow run 26 (`make signoff` from a clean clone of the
-main line, moved to commit 33dc93f before the base's ECO; the base block
-with the SRAM clock feed buffers), and those in `final/` also in flow run
-26 (`make signoff-final` at commit d3f30f8 on run 26's build, whose final
+those in `base/` in flow run 27 (the base block of commit 24cac16, with the
+SRAM clock feed buffers and the scan inputs' hold margin, built from run
+26's tree stage), and those in `final/` in flow run 26 (`make
+signoff-final` at commit d3f30f8 on run 26's build, whose final
 revision's stages are those of 33dc93f: the ECO with the clock-pin guard
 at TT and the wide-net split on estimates). Each comes
 from its revision's routed block, with `abstract.tcl` for the abstract LEF
