@@ -148,8 +148,8 @@ does.
 OpenROAD's detailed placement was tried on the final abstract of run 26 in
 a small hub (``make notch-placement VIEWS_REVISION=final``). The block is
 placed at (2.16, 2.16) um, so its notch starts at x and y = 102.06 um. The
-results are given in the table below. The base abstract of run 24 gave the
-same five results, and run 27's base abstract was not tried.
+results are given in the table below. The base abstracts of runs 24 and 27
+gave the same five results.
 
 =============================================== ========================================================== ==================================
 Case                                            ``check_placement``                                        ``detailed_placement``
@@ -754,8 +754,9 @@ pins swapped. It also gives the SS model's clock-to-output at
 ``mem_arvalid`` 20 ps less and requires the models' check to fail on setup
 there. ``make signoff`` does not run it. ``make test-views-check
 VIEWS_REVISION=final`` on run 26's final views rejected every damaged view,
-the model by 20.0 ps. It was not run on run 27's base views. On run 24's
-views it rejected all eight damaged views of both revisions.
+the model by 20.0 ps, and ``make test-views-check`` on run 27's base views
+rejected every damaged view and the damaged model. On run 24's views it
+rejected all eight damaged views of both revisions.
 
 The LEF item also reads the abstract back with OpenROAD
 (``views/read_abstract.tcl``) and requires its ``OVERLAP`` outline to equal
@@ -771,7 +772,7 @@ The time that each view took is given in the table below, for the base
 revision in run 27 and for the final revision in run 26, from the file
 times of the views and the times in their logs. The views ran on the
 15-core machine. In run 27, ``make signoff-base`` on run 27's build, the base
-revision's models and SDC views ran three sessions at a time. In run 26, ``make signoff-final`` on run 26's
+revision's models and SDC views ran four sessions at a time (``make -j4``). In run 26, ``make signoff-final`` on run 26's
 build, the final revision's views ran one at a time after its route. Both
 runs wrote every view of their revision anew.
 
@@ -783,7 +784,7 @@ LEF                                9 s                           10 s
 Late and early models, arrivals    288 to 296 s a corner         334 to 353 s a corner
 SDC                                27 to 103 s a mode and corner 31 to 117 s a mode and corner
 Models' check                      4 s a corner                  4 s a corner
-All                                455 s, three at a time        1,247 s, one at a time
+All                                455 s, four at a time         1,247 s, one at a time
 ================================== ============================= =============================
 
 The LEF and Liberty views of both revisions are committed under

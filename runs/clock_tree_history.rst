@@ -108,6 +108,36 @@ Final SRAM lead, FF              0.7 to 28.7 ps              0.7 to 28.7 ps     
 Final clock-pin slew, TT         54.9 ps                     54.9 ps                     59.7 ps
 ================================ =========================== =========================== ===========================
 
+Runs 26 and 27 build the blocks of the views committed after release 1.2.
+Run 26's base block, with the feed buffers on ways 0 to 3, met every clock
+target, the SRAM lead among them, and run 27 rebuilt it from the same tree
+stage with the scan inputs' hold margin. In run 26's final revision the
+ECO's clock-pin guard at TT swapped one driver and split replay buffer
+slot 2's gated leaf, and sign-off's clock-pin slew fell from 59.7 to
+53.4 ps. Their figures are given in the table below, from the own clock
+report and sign-off.
+
+================================ =========================== =========================== ===========================
+Figure                           Run 26                      Run 27                      Committed views
+================================ =========================== =========================== ===========================
+Base clk skew, SS / FF           50.3 / 44.6 ps              49.4 / 45.0 ps              run 27
+Base ring_clk skew, SS / FF      40.2 / 32.9 ps              41.3 / 33.6 ps              run 27
+Base clk mean insertion, SS      313.3 ps                    312.4 ps                    run 27
+Base SRAM lead, SS               25.8 to 31.9 ps             25.1 to 32.6 ps             run 27
+Base SRAM lead, FF               8.8 to 18.1 ps              8.2 to 19.1 ps              run 27
+Base clock-pin slew, TT          53.6 ps                     53.2 ps                     run 27
+Final clk skew, SS / FF          49.8 / 43.6 ps              not built                   run 26
+Final ring_clk skew, SS / FF     29.2 / 24.3 ps              not built                   run 26
+Final clk mean insertion, SS     351.1 ps                    not built                   run 26
+Final SRAM lead, SS              26.2 to 35.1 ps             not built                   run 26
+Final SRAM lead, FF              4.7 to 19.5 ps              not built                   run 26
+Final clock-pin slew, TT         53.4 ps                     not built                   run 26
+================================ =========================== =========================== ===========================
+
+The base's ring_clk skew at SS reads about 41 ps in runs 26 and 27
+against 32.6 ps in release 1.2, within the 60 ps limit. The cause was not
+traced.
+
 4. Repair margins and the ECO
 =============================
 

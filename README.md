@@ -22,13 +22,14 @@ merge stage near the inside corner (specification section 13). Its RTL and
 testbench are patches in `eco/` on the frozen base, and its flow starts from
 the base's floorplan database.
 
-![Routed final revision of flow run 24](doc/layout_final.png)
+![Routed final revision of flow run 26](doc/layout_final.png)
 
-Routed final revision of flow run 24 (release 1.2), drawn by `make picture`
-from its `6_final.odb`: SRAM macros in grey as facing pairs in both arms,
-flip-flops dark blue, clock cells orange, other cells light blue, signal
-pins red. The north-east quarter belongs to the interrupt router. The base
-revision's placed block, the same in runs 17c to 24, is drawn in
+Routed final revision of flow run 26, the block of the committed final
+views, drawn by `make picture` from its `6_final.odb` (commit d3f30f8):
+SRAM macros in grey as facing pairs in both arms, flip-flops dark blue,
+clock cells orange, other cells light blue, signal pins red. The
+north-east quarter belongs to the interrupt router. The routed base
+revision of flow run 27 (commit 24cac16's flow) is drawn the same way in
 `doc/layout.png`.
 
 ## Release 1.2
@@ -108,55 +109,69 @@ configurations on its build.
   paths, specification 10.5 and 11 as a datasheet with the history in
   `runs/clock_tree_history.rst`, and the reset branches' report
   (`make reset-branches`, specification 11.7).
+- The base revision's scan inputs repaired at global route with 25 ps
+  more hold margin (specification 11.3), detailed routes taking turns
+  under a lock, and the views timed three sessions at a time (commit
+  24cac16).
 
-Run 26 (`runs/run26_signoff.rst`) is `make signoff THREADS=12` of the
-main line from a clean clone, moved once to commit 33dc93f, which keeps
-the ECO's clock-pin guard to the registers' and SRAMs' clock pins that
-sign-off's figure covers. Its base revision went through the ECO, its
-views, sign-off and the own checks:
+The committed views come from two runs, and the table below gives their
+blocks' figures from sign-off and the own checks, beside release 1.2's.
+Run 26 (`runs/run26_signoff.rst`) is `make signoff THREADS=12` of the main
+line from a clean clone, moved once to commit 33dc93f. Its final revision
+was stopped in detailed route and later run to its end in the same build
+folder. Run 27 (`runs/run27_scan_input_hold.rst`) rebuilt the base from
+run 26's tree stage with the scan inputs' hold margin.
 
-- Every SRAM clock pin lies 25.8 to 31.9 ps ahead of the flip-flops' mean
-  at SS and 8.8 to 18.1 ps at FF, inside the window of 0 to 40 ps, so the
-  base's one open own check of release 1.2 is met and `signoff/pending`
-  is empty. clk skew 50.3 ps at SS and 44.6 ps at FF, mean insertion 313.3
-  ps.
-- Sign-off: setup +19.2 ps, hold +10.4 ps at FF, clock-pin slew 53.6 ps at
-  TT, IR drop 1.05%, 84.1 mW; 28 checks passed and the rebuilt check
-  failed, as expected, against release 1.2's views. Run 26's base views
-  are now committed with its rows of `runs/signoff.csv`.
-- The models' check passed at SS, TT and FF, every one of 1,013 port sides
-  within 0.1 ps of the block, and the abstract's outline equals the die
-  polygon.
+| Figure | Base, run 27 | Final, run 26 | Release 1.2, base / final |
+|---|---|---|---|
+| Setup at SS | +20.4 ps | +15.4 ps | +20.5 / +9.1 ps |
+| Hold at SS, TT, FF | +31.2, +19.3, +9.9 ps | +9.1, +9.1, +2.4 ps | +20.2, +16.7, +10.2 / +9.7, +9.7, +3.2 ps |
+| Clock-pin slew at TT (60 ps) | 53.2 ps | 53.4 ps | 54.0 / 59.7 ps |
+| clk skew SS / FF (60 ps) | 49.4 / 45.0 ps | 49.8 / 43.6 ps | 56.6 / 56.9, 50.5 / 44.8 ps |
+| SRAM lead on the mean, SS / FF (0 to 40 ps) | 25.1 to 32.6 / 8.2 to 19.1 ps | 26.2 to 35.1 / 4.7 to 19.5 ps | base missed (way 0 25.4 ps late) |
+| Post-route ECO | 35 swaps, no new cell | 250 swaps, 21 new cells, routed again | 66 swaps / 250 swaps, 18 new cells |
+| Models against the block (5 ps) | within 0.1 ps, 1,013 port sides a corner | within 0.1 ps | up to 289.2 ps optimistic |
+| Sign-off | 28 passed, rebuilt failed against run 26's views | 29 passed, rebuilt failed against run 23's views | SIGNOFF PASS both |
 
-The final revision's detailed route was stopped after 1 h 23 min so that
-the run could be recorded, and its ECO, views and sign-off were not run.
-Its committed views are still run 23's, so a `make signoff` of the main
-line fails the final revision's rebuilt check until it writes them again.
+Every sign-off figure of both blocks lies more than 1 ps from its limit,
+the closest being the final revision's hold of +2.4 ps at FF. Every view,
+the models' check, `make test-views-check` and the own checks passed on
+both blocks, and `make notch-placement` gave on both abstracts the
+outcomes that the integration notes, section 2, describe.
 
-Still open on the main line: release 1.3 itself; the final revision's ECO
-with the guard at TT, its views and their check; a clock gate of the base
-block with 102.8 ps of slew at its clock input at TT, outside sign-off's
-clock-pin figure (specification 11.6); the synchronized resets' planned
-tree and the port buffers fixed at their pins (specification 11.7); the
-integration notes' base tables, which still give run 20's figures; and
-the models' check with sign-off's BUFx4 drivers at the inputs, under which
-the models were up to 9.3 ps optimistic on release 1.2's final block
-(`ring_out_valid`, `runs/run24_models.rst`).
+Release 1.3 is not yet run. From the stage times of runs 26 and 27, one
+`make signoff THREADS=12` of this commit on an otherwise idle machine is
+expected to take about 4 h 40 min: 51 min to the base's global route, its
+detailed route (48 min), the final revision's detailed route under the
+lock (1 h 12 min) while the base's ECO, views and sign-off run beside it,
+the final ECO and its route again (1 h 11 min), and the final views,
+sign-off and own checks (about 40 min). Run 26's flow, with the base's
+route again and the final route waiting for it, would have taken about 7
+h 20 min. The final revision's route again from global route stays, since
+its ECO adds 21 cells.
 
-The records are `runs/run26_signoff.rst`, `runs/run25_sram_feed.rst`,
-`runs/run24_models.rst`, `runs/run24_release.rst`,
-`runs/run23_final_balance.rst`, `runs/run22_release.rst`,
-`runs/run20_release.rst`, `runs/run18_release.rst`,
-`runs/clock_tree_history.rst`, the rows of `runs/runs.rst` and
-`runs/signoff.csv`.
+Still open on the main line: release 1.3 itself; a clock gate of the base
+block with 102.8 ps of slew at its clock input at TT (run 26), outside
+sign-off's clock-pin figure (specification 11.6); the synchronized resets'
+planned tree and the port buffers fixed at their pins (specification
+11.7); and the models' check with sign-off's BUFx4 drivers at the inputs,
+under which the models were up to 9.3 ps optimistic on release 1.2's final
+block (`ring_out_valid`, `runs/run24_models.rst`). The integration notes
+give the committed views' figures (runs 27 and 26), to be printed again
+from release 1.3's build.
+
+The records are `runs/run27_scan_input_hold.rst`, `runs/run26_signoff.rst`,
+`runs/run25_sram_feed.rst`, `runs/run24_models.rst`,
+`runs/run24_release.rst`, `runs/run23_final_balance.rst`,
+`runs/run22_release.rst`, `runs/run20_release.rst`,
+`runs/run18_release.rst`, `runs/clock_tree_history.rst`, the rows of
+`runs/runs.rst` and `runs/signoff.csv`.
 
 ## Targets and results
 
 The table below gives the figures of release 1.2 (run 24), which equal the
 base revision's of runs 20 and 22 and the final revision's of run 23. The
-present commit builds another base block, run 26's (above), and its final
-revision's ECO, with the clock-pin guard at TT and the split on estimates,
-has not yet been run to its end.
+present commit's blocks are run 27's base and run 26's final (above).
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
