@@ -902,8 +902,8 @@ The items that remain open for the hub are:
 - The final revision's hold margin is small, +2.4 ps at FF (run 26).
 - A clock gate of the base block,
   ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, 122 um from
-  its leaf buffer, had 102.8 ps of slew at its clock input at TT in run 26.
-  Run 27 keeps run 26's clock tree, and the figure was not read again.
+  its leaf buffer, has 98.5 ps of slew at its clock input at TT in run 27
+  (102.8 ps in run 26).
   Sign-off's clock-pin slew and the ECO's guard cover the registers' and
   SRAMs' clock pins only.
 - The models' optimism with sign-off's ``BUFx4_ASAP7_75t_L`` at the clock

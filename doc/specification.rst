@@ -780,14 +780,13 @@ Flip-flops, latches and clock gates keep LVT in every swap.
 Sign-off holds clock pins to 60 ps of slew at TT. The ECO therefore loads
 the typical corner beside the slow and fast ones and guards the clock pins
 of the registers and SRAMs at 55 ps at TT, after the clock balance and the
-setup swaps. Sign-off's figure is the worst of those pins: on run 26's
-routed base block it read 53.6 ps, which a session with TT alone reads at
-``u_table_walker.g_engine[4].u_engine.request_tag[2]``, while the clock
+setup swaps. Sign-off's figure is the worst of those pins: on run 27's
+routed base block it read 53.2 ps, which a session with TT alone reads at
+``u_table_walker.g_engine[4].u_engine.request_tag[0]``, while the clock
 gate ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, 122 um from
-its leaf buffer, reads 102.8 ps at its clock input. The clock gates' own
-clock inputs are therefore not guarded, and that pin is an open item of the
-design. The
-driver of a pin over the guard gets its SLVT twin. Where the driver has its
+its leaf buffer, reads 98.5 ps at its clock input (102.8 ps in run 26).
+The clock gates' own clock inputs are therefore not guarded, and that pin
+is an open item of the design. The driver of a pin over the guard gets its SLVT twin. Where the driver has its
 twin already, the loads nearer the far pins' centroid than the driver move
 to a copy of the driver, placed at that centroid and fed from the driver's
 own input net, as the tree stage splits far flip-flops (section 10.5). The

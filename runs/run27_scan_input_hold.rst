@@ -141,6 +141,11 @@ Slider-IOAT integration notes, section 2.
 6. Not run or still open
 ========================
 
+- The clock gate ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``
+  reads 98.5 ps of slew at its clock input at TT, in a session of OpenSTA
+  with the TT libraries and run 27's extraction (102.8 ps in run 26). The
+  worst register clock pin in the same session reads 53.2 ps, as sign-off
+  does. Sign-off's figure and the ECO's guard leave the clock gates out.
 - Run 27 is not a release: it started from run 26's tree stage in a
   build folder of its own, not from a clean clone.
 - The final revision keeps its route again from global route (about an

@@ -151,7 +151,7 @@ h 20 min. The final revision's route again from global route stays, since
 its ECO adds 21 cells.
 
 Still open on the main line: release 1.3 itself; a clock gate of the base
-block with 102.8 ps of slew at its clock input at TT (run 26), outside
+block with 98.5 ps of slew at its clock input at TT (run 27), outside
 sign-off's clock-pin figure (specification 11.6); the synchronized resets'
 planned tree and the port buffers fixed at their pins (specification
 11.7); and the models' check with sign-off's BUFx4 drivers at the inputs,
