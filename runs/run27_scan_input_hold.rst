@@ -138,7 +138,20 @@ reset simulation, the clock report at SS and FF, the Vt mix) all passed.
 model, and ``make notch-placement`` gave the five outcomes of the
 Slider-IOAT integration notes, section 2.
 
-6. Not run or still open
+6. The final revision's global route
+====================================
+
+The change leaves the final revision's global route without the margin,
+but its script is an input of that stage, so every later build runs the
+stage again. To show that it still gives run 26's result, the final
+revision's global route was run once more in a clone of 5ebd2b4, from run
+26's final tree stage and its stamps (12 min 4 s at 4 threads). The
+stage printed no scan-input message, its summary report equals run 26's,
+and the DEF written from its database, its route guides and its SDC are
+byte for byte run 26's. The database files themselves differ in their
+bytes.
+
+7. Not run or still open
 ========================
 
 - The clock gate ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``
