@@ -899,7 +899,12 @@ The items that remain open for the hub are:
   runs 20 and 23, with late models only and an abstract that obstructs the
   notch. Release 1.3 is to be one clean ``make signoff`` of a commit that
   holds the views of runs 27 and 26.
-- The final revision's hold margin is small, +2.4 ps at FF (run 26).
+- The final revision's hold margin is small, +2.4 ps at FF (run 26), at
+  ``u_walk_cache.access_walker_q[1]``. The sign-off tool's notes on closing
+  (``signoff help closing``) report hold inside a block 4 to 6 ps worse in
+  flat timing at a top than in the block alone, so the hub's flat timing
+  may find this path short. The ECO's hold target is 1 ps in both
+  revisions.
 - A clock gate of the base block,
   ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, 122 um from
   its leaf buffer, has 98.5 ps of slew at its clock input at TT in run 27

@@ -301,6 +301,19 @@ the base's.
   signoff`` of this commit would have taken about 7 h 20 min, from the
   stage times of sections 2 and 3. Run 27 (``runs/run27_scan_input_hold.rst``)
   removes the cause.
+- The final revision's hold at FF, +2.4 ps at
+  ``u_walk_cache.access_walker_q[1]``, lies under the 4 to 6 ps that hold
+  inside a block lost in flat timing at a top in the sign-off tool's notes
+  on closing (``signoff help closing``). The ECO's hold target of 1 ps
+  left it, since it read +4.0 ps before the ECO. A higher target for the
+  final revision would cost no extra route, since its ECO routes again
+  anyway, but was not tried.
+- The same notes report a detailed route of an ECO's new cells on the
+  routed block, with the wires of the touched nets and of any net whose
+  pin the router then cannot reach destroyed, in 15 minutes for 40 hold
+  buffers. The probes of section 3.3 did not follow that recipe (they
+  deleted the other nets' guides), so it is untried here. It would
+  shorten the final revision's route again of about an hour.
 - A clock gate of the base block,
   ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, has 102.8 ps
   of slew at its clock input at TT, outside sign-off's clock-pin figure

@@ -150,7 +150,10 @@ route again and the final route waiting for it, would have taken about 7
 h 20 min. The final revision's route again from global route stays, since
 its ECO adds 21 cells.
 
-Still open on the main line: release 1.3 itself; a clock gate of the base
+Still open on the main line: release 1.3 itself; the final revision's
+hold of +2.4 ps at FF, under the 4 to 6 ps that hold inside a block lost
+in flat timing at a top in the sign-off tool's notes on closing, since the
+ECO's hold target is 1 ps; a clock gate of the base
 block with 98.5 ps of slew at its clock input at TT (run 27), outside
 sign-off's clock-pin figure (specification 11.6); the synchronized resets'
 planned tree and the port buffers fixed at their pins (specification
