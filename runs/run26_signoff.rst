@@ -208,7 +208,31 @@ ran, in a scratch folder outside the repository:
   in the same way, the router took 25 minutes at 2 threads and ended
   with 75 violations where the design had none.
 
-The route of new cells alone is left as the specification states it.
+A third probe followed the recipe of the sign-off tool's notes on closing
+(``signoff help closing``), after the final revision's run had ended: the
+final revision's plan of run 26 (250 swaps and 21 new cells) applied by
+``flow/eco_route.tcl`` to the routed block ``5_route.odb`` instead of the
+global-route database, with the router's guides of every net kept from
+the routed database and the wires of the touched nets destroyed, and the
+detailed route at 12 threads. It is compared with the route again from
+global route in the table below, the timing from an extraction of each
+block with the flow's SDC at SS and FF.
+
+=============================== ============================== ==============================
+Figure                          Route again, global route      Routed block, guides kept
+=============================== ============================== ==============================
+Detailed route                  1 h 0 min                      35 min 11 s
+Violations after passes 0, 1    23,521, 4,378                  1,183, 831
+Violations at the end           0                              0
+Peak memory                     23.7 GB                        25.2 GB
+Setup at SS                     +15.4 ps                       +20.5 ps
+Hold at SS, FF                  +9.1, +2.4 ps                  +9.6, +4.0 ps
+=============================== ============================== ==============================
+
+The router kept the ECO's prediction (setup +20.3 ps planned) on the
+routed block, where the route again from global route lost 4.9 ps of it.
+The probe's block went through no final report, views or sign-off, so
+the flow keeps the route again from global route for release 1.3.
 
 4. Base views and sign-off
 ==========================
@@ -308,12 +332,10 @@ the base's.
   left it, since it read +4.0 ps before the ECO. A higher target for the
   final revision would cost no extra route, since its ECO routes again
   anyway, but was not tried.
-- The same notes report a detailed route of an ECO's new cells on the
-  routed block, with the wires of the touched nets and of any net whose
-  pin the router then cannot reach destroyed, in 15 minutes for 40 hold
-  buffers. The probes of section 3.3 did not follow that recipe (they
-  deleted the other nets' guides), so it is untried here. It would
-  shorten the final revision's route again of about an hour.
+- The ECO route on the routed block with the guides kept (section 3.3)
+  routed the final revision's new cells clean in 35 minutes with 5.1 ps
+  more setup and 1.6 ps more hold at FF than the route again from global
+  route, but its block has not been through sign-off.
 - A clock gate of the base block,
   ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, has 102.8 ps
   of slew at its clock input at TT, outside sign-off's clock-pin figure

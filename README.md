@@ -148,7 +148,10 @@ the final ECO and its route again (1 h 11 min), and the final views,
 sign-off and own checks (about 40 min). Run 26's flow, with the base's
 route again and the final route waiting for it, would have taken about 7
 h 20 min. The final revision's route again from global route stays, since
-its ECO adds 21 cells.
+its ECO adds 21 cells. A probe that routed those cells on the routed block
+with its guides kept took 35 minutes instead of an hour, with 5.1 ps more
+setup and 1.6 ps more hold at FF (`runs/run26_signoff.rst`, section 3.3),
+but its block has not been through sign-off.
 
 Still open on the main line: release 1.3 itself; the final revision's
 hold of +2.4 ps at FF, under the 4 to 6 ps that hold inside a block lost
