@@ -728,10 +728,13 @@ its setup keeps 20 ps), legalized alone. The same 1 ps holds for port paths
 and register paths. The target is low because a new cell costs a route
 of the whole block. The threshold flavors share one layout apart from their
 implant, so a plan of swaps alone goes onto the routed block and keeps
-every wire. The router cannot route a few new nets into the routed block,
-where it stops on a pin without an access point, so a plan with a new cell
-is applied to the global-route database and the whole block is then routed
-again from scratch with the route stage's settings.
+every wire. In run 17 the router stopped on a pin without an access point
+when a few new nets were routed into the routed block, so a plan with a
+new cell is applied to the global-route database and the whole block is
+then routed again from scratch with the route stage's settings. On run 26's
+final block a route of the new cells on the routed block with its guides
+kept ended clean in 35 minutes, but that block was not signed off and the
+flow does not use it.
 
 Hold is then reported in func and shift mode on the final block, and a
 negative slack at either corner stops the flow. The ECO of release 1.2
