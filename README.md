@@ -203,7 +203,7 @@ present commit's blocks are run 27's base and run 26's final (above).
 | IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | worst rail 1.00% (7.02 mV) | sign-off |
 | Power | n/a | 84.2 mW | 85.4 mW | sign-off |
 | Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (views of run 20) | pass, 4 of 4 (views of run 23) | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 6 min 9 s (dfd8982, beside a global route of 4 threads), 12 min 11 s (c559403, on its own); release 1.2: 8 min 43 s (50075f4), 8 min 14 s (996b548) | | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 6 min 26 s (b9bf5cd, on its own), 6 min 9 s (dfd8982, beside a global route of 4 threads), 12 min 11 s (c559403); release 1.2: 8 min 43 s (50075f4), 8 min 14 s (996b548) | | CI script in a clean clone |
 
 ## Using the repository
 
