@@ -53,29 +53,39 @@ module ioat_axi_read
     localparam int ID_COUNT = 16;
 
     // ------------------------------------------------------------------------
-    // AR arbiter and next-request register
+    // AR arbiter and next-request slots
     // ------------------------------------------------------------------------
 
+    // Two next-request slots used in turn. The arbiter fills the slot at the
+    // write pointer while it is empty, and the AR output register loads from
+    // the slot at the read pointer. Both choices come from registered state,
+    // so no arbitration sits behind mem_arready, and with reads waiting a
+    // slot is refilled in the cycle that the other one is taken.
     logic [NUM_WALKS-1:0] arbiter_grant;
-    logic                 next_valid_q;
-    logic [3:0]           next_id_q;
-    logic [48:0]          next_address_q;
+    logic [1:0]           slot_valid_q;
+    logic [1:0][3:0]      slot_id_q;
+    logic [1:0][48:0]     slot_address_q;
+    logic                 write_slot_q;
+    logic                 read_slot_q;
+    logic                 slot_fill;
     logic [3:0]           granted_id;
     logic [48:0]          granted_address;
+    logic                 next_valid;
+    logic [3:0]           next_id;
+    logic [48:0]          next_address;
 
-    // The next-request register fills only while empty, so no arbitration
-    // sits behind mem_arready.
     ioat_round_robin #(
         .N (NUM_WALKS)
     ) u_ar_arbiter (
         .clk     (clk),
         .reset   (reset),
         .request (read_request),
-        .advance (!next_valid_q),
+        .advance (!slot_valid_q[write_slot_q]),
         .grant   (arbiter_grant)
     );
 
-    assign read_grant = next_valid_q ? '0 : arbiter_grant;
+    assign read_grant = slot_valid_q[write_slot_q] ? '0 : arbiter_grant;
+    assign slot_fill  = !slot_valid_q[write_slot_q] && (read_request != '0);
 
     always_comb begin
         granted_id      = '0;
@@ -85,6 +95,10 @@ module ioat_axi_read
             granted_address = granted_address | (read_address[index] & {49{arbiter_grant[index]}});
         end
     end
+
+    assign next_valid   = slot_valid_q[read_slot_q];
+    assign next_id      = slot_id_q[read_slot_q];
+    assign next_address = slot_address_q[read_slot_q];
 
     // ------------------------------------------------------------------------
     // AR output register
@@ -102,25 +116,36 @@ module ioat_axi_read
     logic [7:0]  next_address_parity;
 
     // Byte 7 of the address is always zero: its parity bit is a constant
-    assign next_address_parity = odd_parity_64({12'd0, next_address_q, 3'd0});
+    assign next_address_parity = odd_parity_64({12'd0, next_address, 3'd0});
 
     assign ar_load = mem_arready | !arvalid_q;
-    assign ar_take = ar_load & next_valid_q & !reset;
+    assign ar_take = ar_load & next_valid & !reset;
 
+    // The write pointer cannot reach a full slot at the read pointer, so a
+    // slot is never filled and taken at the same edge.
     always_ff @(posedge clk) begin
         if (reset) begin
-            next_valid_q <= 1'b0;
-        end else if (!next_valid_q) begin
-            next_valid_q <= (read_request != '0);
-        end else if (ar_load) begin
-            next_valid_q <= 1'b0;
+            slot_valid_q <= '0;
+            write_slot_q <= 1'b0;
+            read_slot_q  <= 1'b0;
+        end else begin
+            if (slot_fill) begin
+                slot_valid_q[write_slot_q] <= 1'b1;
+                write_slot_q               <= !write_slot_q;
+            end
+            if (ar_take) begin
+                slot_valid_q[read_slot_q] <= 1'b0;
+                read_slot_q               <= !read_slot_q;
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!next_valid_q) begin
-            next_id_q      <= granted_id;
-            next_address_q <= granted_address;
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        always_ff @(posedge clk) begin
+            if (!slot_valid_q[slot] && (write_slot_q == 1'(slot))) begin
+                slot_id_q[slot]      <= granted_id;
+                slot_address_q[slot] <= granted_address;
+            end
         end
     end
 
@@ -128,14 +153,14 @@ module ioat_axi_read
         if (por_reset) begin
             arvalid_q <= 1'b0;
         end else if (ar_load) begin
-            arvalid_q <= next_valid_q & !reset;
+            arvalid_q <= next_valid & !reset;
         end
     end
 
     always_ff @(posedge clk) begin
         if (ar_take) begin
-            arid_q          <= next_id_q;
-            araddr_q        <= next_address_q;
+            arid_q          <= next_id;
+            araddr_q        <= next_address;
             araddr_parity_q <= next_address_parity[6:0];
         end
     end
@@ -157,6 +182,23 @@ module ioat_axi_read
     assign mem_arpar[8]   = odd_parity(mem_arlen);
     assign mem_arpar[9]   = odd_parity({mem_arprot, mem_arburst, mem_arsize});
     assign mem_arpar[10]  = ^arid_q;
+
+    // The address handshake, registered: a beat may follow its read's
+    // handshake at the next edge at the earliest.
+    logic       ar_accepted_q;
+    logic [3:0] ar_accepted_id_q;
+
+    always_ff @(posedge clk) begin
+        if (por_reset) begin
+            ar_accepted_q <= 1'b0;
+        end else begin
+            ar_accepted_q <= mem_arvalid & mem_arready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        ar_accepted_id_q <= arid_q;
+    end
 
     // ------------------------------------------------------------------------
     // R input register
@@ -202,31 +244,42 @@ module ioat_axi_read
     // Outstanding reads
     // ------------------------------------------------------------------------
 
+    // An ID's outstanding flag is set when its read enters the AR output
+    // register, and its accepted flag one edge after the read's handshake.
+    // Only a beat on an accepted read is expected, and only an expected beat
+    // clears the two flags: a beat on an ID whose read is still presented is
+    // dropped and logged, and leaves the read outstanding.
     logic [ID_COUNT-1:0] outstanding_q;
     logic [ID_COUNT-1:0] outstanding_set;
-    logic [ID_COUNT-1:0] outstanding_clear;
+    logic [ID_COUNT-1:0] accepted_q;
+    logic [ID_COUNT-1:0] accepted_set;
+    logic [ID_COUNT-1:0] beat_clear;
     logic                beat_expected;
 
-    assign beat_expected = outstanding_q[rid_q];
+    assign beat_expected = accepted_q[rid_q];
 
     always_comb begin
-        outstanding_set   = '0;
-        outstanding_clear = '0;
-        outstanding_set[next_id_q] = ar_take;
-        outstanding_clear[rid_q]   = rvalid_q;
+        outstanding_set = '0;
+        accepted_set    = '0;
+        beat_clear      = '0;
+        outstanding_set[next_id]        = ar_take;
+        accepted_set[ar_accepted_id_q] = ar_accepted_q;
+        beat_clear[rid_q]               = rvalid_q & beat_expected;
     end
 
     // IDs at or above NUM_WALKS are never set, so a beat on them is dropped
     always_ff @(posedge clk) begin
         if (por_reset) begin
             outstanding_q <= '0;
+            accepted_q    <= '0;
         end else begin
-            outstanding_q <= (outstanding_q & ~outstanding_clear) | outstanding_set;
+            outstanding_q <= (outstanding_q & ~beat_clear) | outstanding_set;
+            accepted_q    <= (accepted_q & ~beat_clear) | accepted_set;
         end
     end
 
     assign id_outstanding = outstanding_q[NUM_WALKS-1:0];
-    assign ar_pending     = next_valid_q;
+    assign ar_pending     = slot_valid_q != '0;
 
     // ------------------------------------------------------------------------
     // Parity check and dispatch
@@ -267,7 +320,8 @@ module ioat_axi_read
 
     always_ff @(posedge clk) begin
         if (!reset) begin
-            assert (!(ar_take && outstanding_q[next_id_q]));
+            assert (!(ar_take && outstanding_q[next_id]));
+            assert (!(slot_fill && ar_take && (write_slot_q == read_slot_q)));
         end
     end
 

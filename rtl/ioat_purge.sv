@@ -20,6 +20,7 @@ module ioat_purge
 
     // Emptiness of the units that hold requests
     input  logic        request_queue_empty,
+    input  logic        request_ready,
     input  logic        lookup_idle,
     input  logic        walkers_idle,
     input  logic        response_queue_empty,
@@ -233,12 +234,16 @@ module ioat_purge
     assign block_empty    = request_queue_empty & lookup_idle & walkers_idle & response_queue_empty;
 
     // The acknowledge holds while quiesced, through the purge sweeps that
-    // keep the pipeline busy.
+    // keep the pipeline busy. It rises only after a cycle in which
+    // ch_req_ready was low: a request accepted at an edge reaches the request
+    // queue's emptiness only after it, so while ch_req_ready is high the
+    // edge may bring a request that block_empty does not show.
     always_ff @(posedge clk) begin
         if (reset) begin
             ack <= 1'b0;
         end else begin
-            ack <= request_seen & init_done & (ack | (block_empty & sequencer_idle));
+            ack <= request_seen & init_done
+                 & (ack | (block_empty & sequencer_idle & ~request_ready));
         end
     end
 

@@ -445,6 +445,7 @@ module slider_ioat #(
         .qui_purge_par        (qui_purge_par),
         .qui_purge_done       (qui_purge_done),
         .request_queue_empty  (request_queue_empty),
+        .request_ready        (ch_req_ready),
         .lookup_idle          (lookup_idle),
         .walkers_idle         (walkers_idle),
         .response_queue_empty (response_queue_empty),

@@ -2079,7 +2079,11 @@ module slider_ioat_tb;
         expect_register(REG_WALK, 32'd32);
         expect_register(REG_HIT, 32'd32);
 
-        // Every way of a set filled in turn, then hit once each
+        // Every way of a set filled in turn, then hit once each. The cold misses
+        // above may have left entries in these sets, so everything is purged first.
+        quiesce_enter();
+        purge(OP_ALL, 40'h0);
+        quiesce_exit();
         for (int round = 0; round < 3; round++) begin
             page_t full_set [$];
             for (int number = REG_HIT; number <= REG_MISS; number++)
