@@ -77,15 +77,18 @@ that reaches the block while the core is in reset is answered with status 1
 2.2 Power-on reset
 ------------------
 
-``por_n`` must be held low for at least 4 rising edges of ``clk``. It does
+``por_n`` must be held low for at least 4 rising edges of ``clk``, and until
+``ring_rst_n`` has been low at 4 rising edges of ``ring_clk``. It does
 everything that the core reset does and also clears the AR output register
 and the record of outstanding reads, so ``mem_arvalid`` is low from the edge
 at which it takes effect. It must be asserted once after power is applied,
-together with the memory system's reset, and is not used otherwise. A ring
-access made while ``por_n`` is low is answered with status 1 and may still be
-carried out when the power-on reset ends. A read
-that is still outstanding when ``por_n`` is asserted alone may later be taken
-as the answer to a new read on its ID.
+together with the memory system's reset, and is not used otherwise.
+
+A ring access made while ``por_n`` is low is answered with status 1 if the
+power-on reset still holds the core when the response must leave the node,
+and may still be carried out when the reset ends. A read that is still
+outstanding when ``por_n`` is asserted alone may later be taken as the answer
+to a new read on its ID.
 
 2.3 Ring reset
 --------------
@@ -130,10 +133,14 @@ Parity bit     Byte
 13             ``{2'b00, ch_req_access, ch_req_key}``
 ============== =================================================
 
-``ch_req_ready`` is low during a reset, until the initialization sweep has
-ended, and from the cycle after ``qui_req`` is seen high until ``qui_ack``
-has fallen again. It may also fall when the request queue is full. The block
-holds up to 8 requests in its queue and one in its input register.
+``ch_req_ready`` is low during a reset and until the initialization sweep has
+ended. When ``qui_req`` is sampled high at edge n, a request can still be
+accepted at edge n+1, and ``ch_req_ready`` is low from just after edge n+1
+until ``qui_ack`` has fallen again (section 3.4). It may also fall when the
+request queue is full. The block holds up to 8 requests, its input register
+included. With ``ch_rsp_ready`` held low it therefore accepts 17 requests that
+hit: 8 held here, 8 responses in the response queue and one in the output
+register.
 
 3.2 Channel response
 --------------------
@@ -173,7 +180,7 @@ Signal                 Dir Bits Function
 ``mem_arcache``        out 4    Always 2 (normal, non-cacheable)
 ``mem_arpar``          out 11   Odd parity, see below
 ``mem_rvalid``         in  1    Read data valid
-``mem_rready``         out 1    Read data accepted; high except during a reset
+``mem_rready``         out 1    Read data accepted, high except during a reset and in the cycle after it ends
 ``mem_rid``            in  4    ID of the read
 ``mem_rdata``          in  64   Read data, little-endian
 ``mem_rresp``          in  2    0 for OKAY; any other value is an error
@@ -195,10 +202,18 @@ Parity bit                Byte
 ========================= ============================================================
 
 Each walk engine has at most one read outstanding, on its own ID, so reads
-of different IDs may return in any order. A beat with a parity error ends
-the walk that it answers with status 4. A beat with an error response ends
-the walk with status 3. A beat on an ID with no outstanding read is dropped
-and logged (``ERROR_LOG`` bit 7).
+of different IDs may return in any order. A read is accepted at the edge of
+its address handshake, and its beat is expected from the next edge. A beat
+with a parity error ends the walk that it answers with status 4. A beat with
+an error response ends the walk with status 3. A beat with both a parity
+error and an error response ends the walk with status 4 and sets
+``ERROR_LOG`` bits 2 and 3.
+
+A beat on an ID with no accepted read is dropped and logged (``ERROR_LOG``
+bit 7). This includes a beat on the ID of a read that is presented but not
+yet accepted, and a beat at the edge of its read's own address handshake.
+Such a beat leaves that read outstanding, and the read's own beat is still
+expected.
 
 3.4 Quiesce port
 ----------------
@@ -225,13 +240,22 @@ The sequence is:
 1. The hub raises ``qui_req`` and keeps taking responses.
 2. The block stops accepting requests, answers every accepted request, and
    raises ``qui_ack`` once no request, walk, lookup or response is left in
-   it and its initialization sweep has ended.
+   it, its initialization sweep has ended and every read left outstanding by
+   a core reset has returned. With ``qui_req`` sampled high at edge n,
+   ``qui_ack`` rises just after edge n+2 at the earliest, or just after edge
+   n+1 if ``ch_req_ready`` was already low at edge n+1.
 3. While ``qui_ack`` is high the hub may issue purge commands.
    ``qui_purge_ready`` is high when a command can be accepted. Each accepted
    command is followed by exactly one ``qui_purge_done`` pulse, after which
    the cached translations that it names are gone.
-4. The hub lowers ``qui_req`` after the last done pulse. ``qui_ack`` falls in
-   the next cycle and ``ch_req_ready`` may rise in the cycle after that.
+4. The hub lowers ``qui_req`` after the last done pulse. With ``qui_req``
+   sampled low at edge n, ``qui_ack`` is low from just after edge n+1 and
+   ``ch_req_ready`` is high from just after edge n+2.
+
+   The hub may also lower ``qui_req`` before ``qui_ack`` rises. If ``qui_ack``
+   is low just after the edge n at which ``qui_req`` is sampled low, it stays
+   low and ``ch_req_ready`` rises just after edge n+1, unless the request
+   queue is full.
 
 A purge by subchannel removes the translation-cache entries of that
 subchannel. A purge by address space removes the translation-cache entries
@@ -278,7 +302,7 @@ Bits      Field
 31        1: header
 30        1: write, 0: read
 29        1: response, set by the node that carried out the access
-28:27     Status in a response: 0 done, 1 core not available, 2 parity error, 3 no such register
+28:27     Status in a response (0 done, 1 core not available, 2 parity error, 3 no such register), ignored in a request
 26:24     Zero
 23:16     Hop count
 15:8      Zero
@@ -293,16 +317,19 @@ The node handles a header as follows:
 - Response bit clear and hop count zero: the frame is addressed to this block.
   The node carries out the register access and forwards the frame with the
   response bit and the status set. The data word carries the register's value
-  for a read and the written value for a write.
+  for a read and the data word as received for a write.
 
 The data word must follow its header directly or after one idle cycle. A
 frame addressed to this block whose data word comes later gets status 1 and
-is not carried out. An access addressed to this block is not carried out, and gets status 2, if
-either word has a parity error. It gets status 1 if the core is in reset or
-the previous access has not finished crossing to the core, and status 3 if
-the register number is not in section 5. Each access crosses to the core
-clock by a four-phase handshake, which ends within the eight cycles of the
-node's latency.
+is not carried out. An access addressed to this block is not carried out if
+either word has a parity error (status 2), if the core is in reset or the
+previous access has not finished crossing to the core (status 1), or if the
+register number is not in section 5 (status 3). A frame that arrives while
+the previous access is still crossing gets status 1 whatever its parity.
+Otherwise a parity error comes before status 1, and status 1 before status 3.
+An access that is not carried out leaves its data word unchanged. Each access
+crosses to the core clock by a four-phase handshake, which ends within the
+eight cycles of the node's latency.
 
 4. Translation
 ==============
@@ -394,8 +421,10 @@ Status Name                         Cause
 0      Translated                   ``ch_rsp_raddr`` = ``{12'b0, frame, vaddr[11:0]}``
 ====== ============================ =================================================================
 
-A read address is above the real-storage limit when its bits 51:12 exceed
-``LIMIT``. Status 8 should never be seen; it reports a fault of the block.
+At the ASCE, nonzero address bits above the top table come before a top-table
+index beyond its length. A read address is above the real-storage limit when
+its bits 51:12 exceed ``LIMIT``. Status 8 should never be seen; it reports a
+fault of the block.
 
 4.5 Caching
 -----------
@@ -404,9 +433,10 @@ The block caches successful translations, keyed by token, subchannel and
 page (virtual address bits 63 to 12), and walk results keyed by token and
 virtual address. A walk that ends in an exception fills no translation-cache
 entry, but the walk caches keep the region and segment results that it read
-without fault. Cached
-translations are used until a purge removes them, so the hub must quiesce
-and purge after it changes a table entry or a storage key (section 3.4).
+without fault. The entry that gives the segment-table origin is not kept when
+the walk's segment index is beyond that table's length. Cached translations
+are used until a purge removes them, so the hub must quiesce and purge after
+it changes a table entry or a storage key (section 3.4).
 A translation-cache entry or walk-cache entry with a parity error is treated
 as absent and logged (``ERROR_LOG`` bits 4 and 5).
 
@@ -429,9 +459,9 @@ Number Name           Access Fields
 0x06   LIMIT_LO       RW     Highest valid frame number, bits 31:0
 0x07   LIMIT_HI       RW     7:0 highest valid frame number, bits 39:32
 0x08   ERROR_LOG      RW1C   Sticky error bits, each cleared by writing 1 (table below)
-0x09   STATUS         RO     0 initialization sweep ended, 1 ``qui_ack``, 2 purge in progress
-0x0A   HIT_COUNT      RC     Lookups of new requests and replays that hit; any write clears it
-0x0B   MISS_COUNT     RC     Lookups of new requests and replays that missed; any write clears it
+0x09   STATUS         RO     0 initialization sweep ended, 1 ``qui_ack``, 2 purge command in progress
+0x0A   HIT_COUNT      RC     Lookups of new requests and replays that hit, except those answered 7 or 9; any write clears it
+0x0B   MISS_COUNT     RC     Lookups of new requests and replays that missed, except those answered 7 or 9; any write clears it
 0x0C   WALK_COUNT     RC     Walks started; any write clears it
 0x0D   EXCEPT_COUNT   RC     Responses with a nonzero status; any write clears it
 ====== ============== ====== ================================================================
@@ -447,8 +477,8 @@ Bit Set by
 3   A read data error response
 4   A translation-cache entry parity error
 5   A walk-cache entry parity error
-6   A translation-cache multiple hit
-7   A read data beat on an ID with no read outstanding
+6   A translation-cache multiple hit, whatever the request's status
+7   A read data beat on an ID with no accepted read (section 3.3)
 === ===========================================
 
 With ``LIMIT`` at its reset value of 0, only frame 0 is valid, so the hub
@@ -633,9 +663,9 @@ Register            Final revision
 =================== ==================================================================
 ``IDENT`` 15:8      Revision 2, so that firmware can tell whether segment entries with bit 10 set are translated
 ``ERROR_LOG`` bit 4 A translation-cache entry parity error, in a way or in a large-frame entry that matches a request
-``ERROR_LOG`` bit 6 A translation-cache multiple hit, counting large-frame entries
-``HIT_COUNT``       Counts lookups that hit a way or a large-frame entry
-``MISS_COUNT``      Counts lookups that hit neither
+``ERROR_LOG`` bit 6 A translation-cache multiple hit, counting large-frame entries, whatever the request's status
+``HIT_COUNT``       Counts lookups that hit a way or a large-frame entry, except those answered 7 or 9
+``MISS_COUNT``      Counts lookups that hit neither, except those answered 7 or 9
 ``WALK_COUNT``      Counts large-frame walks too
 =================== ==================================================================
 
