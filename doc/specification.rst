@@ -43,7 +43,7 @@ Way slice                   ``ioat_way_slice``                                  
 Walk cache                  ``ioat_walk_cache``                                                             Region cache and segment cache, one 256x128 macro each, direct mapped
 Table walker                ``ioat_table_walker``                                                           NUM_WALKS walk engines, walk-cache and completion arbiters, AXI4 read master
 Walk engine                 ``ioat_walk_engine``                                                            One walk: request, state, table address and checks
-AXI read master             ``ioat_axi_read``                                                               AR arbiter and output register, outstanding-read flags, R demultiplexer
+AXI read master             ``ioat_axi_read``                                                               AR arbiter, two next-request slots, AR output register, outstanding and accepted flags, R demultiplexer
 Purge engine                ``ioat_purge``                                                                  Quiesce handshake, purge sweep, initialization sweep
 Response queue              ``ioat_response_queue``                                                         8-entry FIFO with a bypass into the output register
 Ring node                   ``ioat_ring_node``                                                              Forwarding pipeline on ``ring_clk``, frame decode, handshake to the core
@@ -93,19 +93,28 @@ enable, so that registers behind a gate are cleared too.
 A reset input must be low at 4 rising edges of its clock. Two edges carry it
 through the synchronizer, the third applies it to every synchronous reset and
 every gated register, and the fourth is margin for a reset input that changes
-close to an edge. No pipeline or handshake needs more: every register of the
-domain is cleared at one edge, the four-phase handshake between the ring node
-and the core recovers on its own (section 7), and the memory port is not
-cleared by a core reset (section 5.4).
+close to an edge. In operation no pipeline or handshake needs more. Every
+register of the domain is cleared at one edge, the four-phase handshake
+between the ring node and the core recovers on its own (section 7), and the
+memory port is not cleared by a core reset (section 5.4).
+
+At power-up the power-on reset must also cover the ring node's reset, so
+``por_n`` is held low until ``ring_rst_n`` has been low at 4 rising edges of
+``ring_clk``. The ring node's access request starts at a random value. The
+ring reset takes effect only at the second ``ring_clk`` edge at which
+``ring_rst_n`` is seen low and clears the request at the third, up to 30 ns
+after power-up. The core side of the handshake is cleared by the power-on
+reset only (section 3.4), so if that reset ended first the core side could
+take the node's power-up request and carry out an access.
 
 3.4 State kept through a core reset
 -----------------------------------
 
-The AR output register and the outstanding-read flags of the AXI read master
-are cleared by the power-on reset only. The core-clock side of the ring
-handshake is also cleared by the power-on reset only, so that a ring access
-made during a core reset gets a definite answer (status 1) instead of being
-carried out after the reset ends.
+The AR output register and the outstanding and accepted flags of the AXI
+read master are cleared by the power-on reset only. The core-clock side of
+the ring handshake is also cleared by the power-on reset only, so that a ring
+access made during a core reset gets a definite answer (status 1) instead of
+being carried out after the reset ends.
 
 4. Lookup pipeline
 ==================
@@ -252,25 +261,38 @@ formats are in section 8.
 -------------------
 
 Engine ``i`` uses AXI ID ``i``. Read requests from the engines are arbitrated
-round robin into a next-request register, and from there into the AR output
-register. ``mem_arready`` drives the output register's load enable directly,
-so a new read can be presented in the cycle after the last was accepted. The
-R channel is registered at the pins, checked for parity and passed to the
-engine named by ``mem_rid``.
+round robin into two next-request slots, which are used in turn. The arbiter
+fills the slot at the write pointer while that slot is empty, and the AR
+output register loads from the slot at the read pointer. Both choices come
+from registered state, so no arbitration sits behind ``mem_arready``, which
+drives the output register's load enable directly. A slot is refilled in the
+cycle in which the other is taken, so with reads waiting one read is
+accepted at every edge at which ``mem_arready`` is high. The R channel is
+registered at the pins, checked for parity and passed to the engine named by
+``mem_rid``.
 
 5.4 Outstanding reads and the core reset
 ----------------------------------------
 
-The AXI read master keeps one outstanding-read flag per ID. A flag is set when
-a read of that ID enters the AR output register and cleared by the read's last
-beat. The flags and the AR output register survive a core reset and are
-cleared by the power-on reset, which must therefore come together with the
-memory system's own reset. During a core reset ``mem_rready`` is low and
-an AR that is presented stays presented. After the reset, a beat on an ID
-whose engine has no walk is accepted and dropped, and allocation skips an
-engine while its flag is set. Because every read is a single beat and each ID
-has at most one read outstanding, an engine is given a new walk only once its
-ID carries no earlier read.
+The AXI read master keeps two flags per ID. The outstanding flag is set when a
+read of that ID enters the AR output register, and allocation and the
+walkers' idle state use it. The accepted flag is set one edge after the
+read's address handshake, from a register of the handshake. A beat is
+expected only on an ID whose accepted flag is set, so only from the edge
+after the handshake, and only an expected beat clears both flags. Any other
+beat, whether on an ID with no read, on a read that is presented but not yet
+accepted, or at the edge of its read's own handshake, is dropped and logged
+in ``ERROR_LOG`` bit 7, and a read on that ID stays outstanding. A beat on a
+read that the memory has not yet accepted cannot be that read's data.
+
+The flags and the AR output register survive a core reset and are cleared by
+the power-on reset, which must therefore come together with the memory
+system's own reset. During a core reset ``mem_rready`` is low and an AR that
+is presented stays presented. After the reset, a beat on an ID whose engine
+has no walk is accepted and dropped, and allocation skips an engine while its
+outstanding flag is set. Because every read is a single beat and each ID has
+at most one read outstanding, an engine is given a new walk only once its ID
+carries no earlier read.
 
 This replaces the marker reads of the first plan. After two core resets in
 quick succession, the first marker's beats could be taken for the second
@@ -285,8 +307,15 @@ good parity.
 
 ``qui_req`` is registered at the pins. While it is high no new request is
 accepted. ``qui_ack`` rises when the request queue, the pipeline, the replay
-buffer, the walk engines and the response queue are all empty and the
-initialization sweep has ended.
+buffer, the walk engines and the response queue are all empty, no read is
+outstanding on any ID, the purge sequencer is idle and the initialization
+sweep has ended. It also waits for a cycle in which ``ch_req_ready`` was low.
+A request accepted at an edge reaches the request queue's emptiness only
+after that edge, so while ``ch_req_ready`` is high the edge that would raise
+``qui_ack`` can also bring a request that the emptiness does not yet show.
+The acknowledge then holds, through the purge sweeps that keep the pipeline
+busy, until ``qui_req`` is seen low. The edges at the ports are given in the
+interface document, section 3.4.
 
 6.2 Purge sweep
 ---------------
@@ -295,8 +324,16 @@ A purge command is accepted only while ``qui_ack`` is high. For each of the
 256 sets the purge engine issues a read operation of all eight ways, and, when
 its match mask reaches stage S, a write operation that rewrites the matching
 ways as invalid words with good parity. The walk caches are read and rewritten
-alongside, for purges by address space and of all. A sweep takes about 1,300
-cycles. The purge engine then pulses ``qui_purge_done``.
+alongside, for purges by address space and of all. The purge engine then
+pulses ``qui_purge_done``.
+
+A sweep takes 4 cycles a set, the time for a read to return its match mask,
+and one more for each set in which it removes an entry. The done pulse for a
+command accepted at edge ``c`` follows just after edge ``c+1026`` when the
+sweep removes nothing, and just after edge ``c+1282`` when every set holds an
+entry that it removes. Counted from a command presented in the cycle before
+``qui_purge_ready`` rises, that is 1,028 to 1,284 cycles. The walk-cache
+sweep takes at most 768 cycles and always ends first.
 
 6.3 Initialization sweep
 ------------------------
