@@ -583,13 +583,14 @@ domain, so both its assertion and its release take effect at the second
 rising edge at which the input is seen at its new level. The clock must run
 while a reset is asserted. The resets are given in the table below.
 
-============== ============ ================ =====================================================
-Reset          Clock        Minimum length   Clears
-============== ============ ================ =====================================================
-``por_n``      ``clk``      4 rising edges   everything that ``rst_n`` clears, the AR output register and the record of outstanding reads
-``rst_n``      ``clk``      4 rising edges   queues, lookup pipeline, walk engines, purge engine, configuration registers
-``ring_rst_n`` ``ring_clk`` 4 rising edges   the ring node, whose words in flight are lost
-============== ============ ================ =====================================================
+============== ============ ============================================================ =====================================================
+Reset          Clock        Minimum length                                               Clears
+============== ============ ============================================================ =====================================================
+``por_n``      ``clk``      4 rising edges, and until ``ring_rst_n`` has been low at 4   everything that ``rst_n`` clears, the AR output register and the record of outstanding reads
+                            rising edges of ``ring_clk``
+``rst_n``      ``clk``      4 rising edges                                               queues, lookup pipeline, walk engines, purge engine, configuration registers
+``ring_rst_n`` ``ring_clk`` 4 rising edges                                               the ring node, whose words in flight are lost
+============== ============ ============================================================ =====================================================
 
 From the edge at which ``rst_n`` or ``por_n`` takes effect, ``ch_req_ready``,
 ``ch_rsp_valid``, ``mem_rready``, ``qui_ack``, ``qui_purge_ready`` and
@@ -602,9 +603,13 @@ The power-on sequence is:
 
 1. Apply power with ``por_n``, ``rst_n`` and ``ring_rst_n`` low, ``scan_en``
    and ``test_mode`` low, and both clocks running.
-2. Hold ``por_n`` and ``rst_n`` low for at least 4 rising edges of ``clk``,
-   ``por_n`` together with the memory system's reset, and ``ring_rst_n`` for
-   at least 4 rising edges of ``ring_clk``.
+2. Hold ``rst_n`` low for at least 4 rising edges of ``clk`` and
+   ``ring_rst_n`` for at least 4 rising edges of ``ring_clk``. Hold ``por_n``
+   low, together with the memory system's reset, for at least 4 rising edges
+   of ``clk`` and until ``ring_rst_n`` has been low at 4 rising edges of
+   ``ring_clk``. The ring node's request is random at power-up, and the core
+   would otherwise carry out that request as a register access (Slider-IOAT
+   specification, section 3.3).
 3. After the core reset ends, the block writes every cache entry as invalid
    in 256 cycles, and then raises ``ch_req_ready``. A request offered in the
    first cycle in which ``ch_req_ready`` is high is accepted and translated.
