@@ -314,8 +314,8 @@ A request accepted at an edge reaches the request queue's emptiness only
 after that edge, so while ``ch_req_ready`` is high the edge that would raise
 ``qui_ack`` can also bring a request that the emptiness does not yet show.
 The acknowledge then holds, through the purge sweeps that keep the pipeline
-busy, until ``qui_req`` is seen low. The edges at the ports are given in the
-interface document, section 3.4.
+busy, until ``qui_req`` is seen low. The edges at the ports are given in
+Slider-IOAT interface, section 3.4.
 
 6.2 Purge sweep
 ---------------
