@@ -363,15 +363,16 @@ module slider_ioat_tb;
         return {12'b0, frame, 2'b00, protect, 9'b0};
     endfunction
 
-    function automatic void set_key(logic [39:0] frame, logic [7:0] key_byte);
-        logic [63:0] address = frame_address(SKTO_FRAME) + {24'b0, frame};
+    function automatic void set_key(logic [39:0] frame, logic [7:0] key_byte,
+                                    logic [39:0] origin = SKTO_FRAME);
+        logic [63:0] address = frame_address(origin) + {24'b0, frame};
         logic [63:0] word = memory_word({address[63:3], 3'b000});
         word[8*address[2:0] +: 8] = key_byte;
         set_word({address[63:3], 3'b000}, word);
     endfunction
 
-    function automatic logic [7:0] key_of(logic [39:0] frame);
-        logic [63:0] address = frame_address(SKTO_FRAME) + {24'b0, frame};
+    function automatic logic [7:0] key_of(logic [39:0] frame, logic [39:0] origin = SKTO_FRAME);
+        logic [63:0] address = frame_address(origin) + {24'b0, frame};
         logic [63:0] word = memory_word({address[63:3], 3'b000});
         return word[8*address[2:0] +: 8];
     endfunction
@@ -746,6 +747,8 @@ module slider_ioat_tb;
     longint      accepted_count = 0;
     longint      answered_count = 0;
     longint      last_progress = 0;
+    longint      last_accept_cycle = 0;
+    bit          last_accept_quiesced = 0;
     int          latency_max = 0;
     int          latency_probes = 0;
     longint      window_start = -1;
@@ -848,6 +851,8 @@ module slider_ioat_tb;
                 expected[int'(driving_tag)] = expect_for(driving);
                 driving_valid = 0;
                 accepted_count++;
+                last_accept_cycle = cycle;
+                last_accept_quiesced = qui_req;
                 last_progress = cycle;
             end
             if (ch_rsp_valid && ch_rsp_ready)
@@ -915,6 +920,7 @@ module slider_ioat_tb;
     int          inject_byte = 0;
     logic [1:0]  inject_response = 2'b00;
     int          spurious_id = -1;
+    logic [63:0] spurious_data = '0;
     int          reads_accepted = 0;
     int          held_over_reset = 0;
     int          late_beats = 0;
@@ -927,6 +933,7 @@ module slider_ioat_tb;
     int          arready_spacing = 0;
     bit          trace_reads = 0;
     longint unsigned traced_reads [$];
+    longint      traced_cycles [$];
 
     // Round-robin order of the AR arbiter
     bit          order_check = 0;
@@ -998,8 +1005,10 @@ module slider_ioat_tb;
             entry_reads[index] = 1;
         if (order_check)
             check_read_order(id, mem_araddr);
-        if (trace_reads)
+        if (trace_reads) begin
             traced_reads.push_back(index);
+            traced_cycles.push_back(cycle);
+        end
         read_busy[id] = 1;
         read_data[id] = memory_word(mem_araddr);
         read_response[id] = 2'b00;
@@ -1092,7 +1101,7 @@ module slider_ioat_tb;
                 beat_id = spurious_id;
                 spurious_id = -1;
                 mem_rresp <= 2'b00;
-                mem_rpar <= data_parity(64'(0), 4'(beat_id), 2'b00, 1'b1);
+                mem_rpar <= data_parity(spurious_data, 4'(beat_id), 2'b00, 1'b1);
             end else if (candidates.size() != 0) begin
                 pick = r_descending ? candidates[candidates.size() - 1]
                                     : candidates[random_below(candidates.size())];
@@ -1106,7 +1115,7 @@ module slider_ioat_tb;
             end
         end
         if (beat_active && beat_spurious)
-            mem_rdata <= '0;
+            mem_rdata <= spurious_data;
         mem_rvalid <= beat_active;
         mem_rid <= 4'(beat_id);
         mem_rlast <= 1'b1;
@@ -1138,6 +1147,7 @@ module slider_ioat_tb;
     int  qui_high_edges = 0;
     int  qui_low_edges = 0;
     int  purges_done = 0;
+    bit  ack_unanswered = 0;
 
     always @(posedge clk) begin : quiesce_port
         if (core_reset_active) begin
@@ -1188,6 +1198,8 @@ module slider_ioat_tb;
                 done_before_ack = 0;
                 stray_done_allowed = 0;
             end
+            if (qui_ack && expected.num() != 0 && !ack_unanswered)
+                fail($sformatf("qui_ack is high with %0d accepted requests unanswered", expected.num()));
             if (qui_ack && ch_rsp_valid)
                 fail("ch_rsp_valid is high while qui_ack is high");
             if (qui_ack && ch_req_ready)
@@ -1203,6 +1215,7 @@ module slider_ioat_tb;
         end
         done_prev = qui_purge_done && !core_reset_active;
         ack_prev = qui_ack && !core_reset_active;
+        ack_unanswered = ack_prev && expected.num() != 0;
 
         // Purge commands
         if (!purge_driving && purge_queue.size() != 0) begin
@@ -1804,6 +1817,7 @@ module slider_ioat_tb;
         walk_t walk;
         int    first;
         traced_reads.delete();
+        traced_cycles.delete();
         trace_reads = 1;
         send_page(token, vaddr);
         wait_idle();
@@ -1824,6 +1838,71 @@ module slider_ioat_tb;
             if (traced_reads[i] != path_reads[first + i])
                 fail($sformatf("walk of %h from %s: read %0d at %h, expected %h", vaddr, start, i,
                                traced_reads[i] << 3, path_reads[first + i] << 3));
+    endtask
+
+    // ========================================================================
+    // Quiesce races
+    // ========================================================================
+
+    // A page of set 0, the first set that a purge sweep passes, whose page
+    // entry is answered 400 cycles late. A neighbour in its segment is
+    // translated first, so the page's walk starts at the page entry.
+    task automatic race_page(logic [15:0] token, output page_t page, output page_t neighbour);
+        page = new_page(token, 8'h00, 2000);
+        neighbour = '{token: token, vaddr: page.vaddr, frame: random_frame()};
+        neighbour.vaddr[19:12] = 8'hC0;
+        used_pages[$sformatf("%h_%h", token, neighbour.vaddr[63:12])] = 1;
+        void'(map_page(token, neighbour.vaddr, neighbour.frame, 0, 8'h00));
+        send_page(token, neighbour.vaddr);
+        wait_idle();
+        slow_reads[path_address(page.token, page.vaddr, -1) >> 3] = 1;
+    endtask
+
+    task automatic wait_ack(string when, int limit = 3000);
+        int waited = 0;
+        while (!qui_ack && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!qui_ack)
+            fail($sformatf("qui_ack did not rise %s", when));
+    endtask
+
+    // qui_req low at the next one or two edges, then high again. The
+    // response port can be opened at the first of them.
+    task automatic drop_quiesce(int length, bit open_responses = 0);
+        @(negedge clk);
+        qui_req <= 1'b0;
+        if (open_responses)
+            ready_mode = 0;
+        repeat (length) @(negedge clk);
+        qui_req <= 1'b1;
+    endtask
+
+    // Under qui_ack the page moves to a new frame and its old frame is
+    // purged, then the page must translate to the new frame. The change waits
+    // until the page entry has been read, so that a walk still running under
+    // qui_ack fills the old frame.
+    task automatic move_page(string race, page_t page);
+        logic [63:0] address = path_address(page.token, page.vaddr, -1);
+        logic [39:0] frame = random_frame();
+        int          waited = 0;
+        $display("Quiesce race %s: request taken at cycle %0d, qui_ack seen at cycle %0d",
+                 race, last_accept_cycle, cycle);
+        if (!last_accept_quiesced)
+            fail($sformatf("quiesce race %s: the request was not taken with qui_req high", race));
+        while (!page_reads.exists(address >> 3) && waited < 300) begin
+            @(posedge clk);
+            waited++;
+        end
+        set_word(address, page_entry(frame, 1'b0));
+        set_key(frame, key_of(page.frame, config_skto()), config_skto());
+        purge(OP_FRAME, page.frame);
+        quiesce_exit();
+        wait_idle();
+        slow_reads.delete(address >> 3);
+        send_page(page.token, page.vaddr);
+        wait_idle();
     endtask
 
     // ========================================================================
@@ -2168,6 +2247,33 @@ module slider_ioat_tb;
             void'(map_page(token, vaddr, random_frame(), 0, 8'h00));
             check_walk_reads(token, vaddr, 3, "a region-cache hit");
         end
+
+        // A first read waiting from every engine behind a stalled AR port,
+        // then one read accepted at every edge
+        latency_min = 100;
+        latency_span = 20;
+        arready_percent = 100;
+        ar_block = 1;
+        for (int i = 0; i < num_walks; i++) begin
+            token = create_token(3, 3);
+            page = new_page(token, -1, 1);
+            send_page(page.token, page.vaddr);
+        end
+        wait_cycles(300);
+        traced_reads.delete();
+        traced_cycles.delete();
+        trace_reads = 1;
+        ar_block = 0;
+        wait_cycles(2 * num_walks + 10);
+        trace_reads = 0;
+        if (traced_cycles.size() < num_walks)
+            fail($sformatf("%0d of %0d waiting reads accepted once mem_arready was held high",
+                           traced_cycles.size(), num_walks));
+        else if (traced_cycles[num_walks - 1] - traced_cycles[0] != num_walks - 1)
+            fail($sformatf("%0d waiting reads accepted over %0d edges, expected one at each edge",
+                           num_walks, traced_cycles[num_walks - 1] - traced_cycles[0] + 1));
+        wait_idle();
+        arready_percent = 75;
     endtask
 
     // Channel back-pressure with walkers busy and requests parked (DR-1, DR-8)
@@ -2234,6 +2340,7 @@ module slider_ioat_tb;
         page_t       page;
         page_t       token_pages [$];
         walk_t       walk;
+        page_t       other_page;
         longint unsigned segment_index;
         int          segment_reads;
 
@@ -2358,6 +2465,42 @@ module slider_ioat_tb;
             send_page(token, page.vaddr);
             wait_idle();
         end
+
+        // Offered in the cycle after qui_req is first sampled high
+        token = create_token(3, 3);
+        race_page(token, page, other_page);
+        @(negedge clk);
+        qui_req <= 1'b1;
+        send_page(token, page.vaddr);
+        wait_ack("after a request taken with qui_req");
+        move_page("as qui_req rises", page);
+
+        // qui_req low for one cycle while a response is held. Ready rises
+        // after the drop, and the held response is taken at the same edge, so
+        // the block is empty when the offered request is taken.
+        race_page(token, page, other_page);
+        ready_mode = 3;
+        send_page(token, other_page.vaddr);
+        wait_cycles(20);
+        if (!ch_rsp_valid)
+            fail("no response held before the drop of one cycle");
+        @(posedge clk);
+        qui_req <= 1'b1;
+        wait_cycles(4);
+        send_page(token, page.vaddr);
+        wait_cycles(4);
+        drop_quiesce(1, 1);
+        wait_ack("after a drop of one cycle");
+        move_page("after a drop of one cycle", page);
+
+        // qui_req low for two cycles while quiesced
+        race_page(token, page, other_page);
+        quiesce_enter();
+        send_page(token, page.vaddr);
+        wait_cycles(4);
+        drop_quiesce(2);
+        wait_ack("after a drop of two cycles");
+        move_page("after a drop of two cycles", page);
     endtask
 
     // Two ways of one set holding one page. The SRAM model's +sram_flip_pair=17
@@ -2435,6 +2578,8 @@ module slider_ioat_tb;
         request_t    request;
         walk_t       walk;
         int          status;
+        int          waited;
+        int          beats;
 
         for (int i = 0; i < 4; i++)
             tokens[i] = create_token(i, i == 3 ? 0 : 3);
@@ -2668,6 +2813,42 @@ module slider_ioat_tb;
         end
         expect_register(REG_LIMIT_HI, {24'b0, LIMIT_FRAME[39:32]});
         expect_register(REG_ERROR_LOG, 32'h00, 32'hFF);
+
+        // Beat on the ID of a read presented but not yet accepted, with data
+        // that would end the walk: it must be dropped and logged at once, and
+        // the walk must go on with the real beat. A miss sent meanwhile must
+        // not issue a second read on that ID.
+        wait_memory_idle();
+        ar_block = 1;
+        page = new_page(tokens[1], -1, 16);
+        send_page(page.token, page.vaddr);
+        waited = 0;
+        while (!ar_stalled && waited < 500) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!ar_stalled)
+            fail("no read was presented while mem_arready was held low");
+        beats = spurious_beats;
+        spurious_data = EMPTY_WORD;
+        spurious_id = int'(mem_arid);
+        waited = 0;
+        while (spurious_beats == beats && waited < 100) begin
+            @(posedge clk);
+            waited++;
+        end
+        spurious_data = '0;
+        if (spurious_beats == beats)
+            fail("the beat on the presented ID was not taken");
+        expect_register(REG_ERROR_LOG, 32'h80, 32'hFF);
+        page = new_page(tokens[1], -1, 16);
+        send_page(page.token, page.vaddr);
+        wait_cycles(100);
+        ar_block = 0;
+        wait_idle();
+        wait_memory_idle();
+        expect_register(REG_ERROR_LOG, 32'h80, 32'hFF);
+        ring_write(REG_ERROR_LOG, 32'hFF);
     endtask
 
     // Ring forwarding, every register, counters and error log (DR-5 at the ring outputs)
@@ -2842,9 +3023,13 @@ module slider_ioat_tb;
     // Core and power-on resets in mid-traffic (DR-4, DR-5, DR-6)
     task automatic run_resets();
         page_t       page;
+        page_t       neighbour;
+        logic [15:0] token;
         logic [63:0] address;
         logic [31:0] value;
         int          late_before;
+        int          ready_edges;
+        longint      accepted;
 
         check_traffic(40);
 
@@ -2988,6 +3173,42 @@ module slider_ioat_tb;
         end
         restart_after_reset();
         check_traffic(40);
+
+        // A request held through a core reset, taken in the first ready cycle
+        // with qui_req sampled high at the edge that raised ch_req_ready. That
+        // edge is found from a reset before. Only the limit and CONTROL can be
+        // written during the sweep, so both origins stay at zero, and the
+        // page's address-space entry and keys are copied to frame 0.
+        wait_memory_idle();
+        core_reset(4);
+        ready_edges = 0;
+        while (!ch_req_ready && ready_edges < 2000) begin
+            @(negedge clk);
+            ready_edges++;
+        end
+        token = create_token(3, 3);
+        race_page(token, page, neighbour);
+        set_word({45'b0, token, 3'b000}, memory_word(asce_address(token)));
+        set_key(page.frame, key_of(page.frame), 40'h0);
+        core_reset(4);
+        accepted = accepted_count;
+        send_page(token, page.vaddr);
+        fork
+            begin
+                repeat (ready_edges - 1) @(negedge clk);
+                qui_req <= 1'b1;
+            end
+            begin
+                ring_write(REG_LIMIT_LO, LIMIT_FRAME[31:0]);
+                ring_write(REG_CONTROL, 32'h1);
+                if (accepted_count != accepted)
+                    fail("the request was taken before the limit and CONTROL were written");
+            end
+        join
+        wait_ack("after the first ready cycle of the sweep");
+        move_page("at the end of the sweep", page);
+        restart_after_reset();
+        check_traffic(20);
     endtask
 
     // Ring reset alone, and core or ring reset in each cycle of a ring access (DR-5)
