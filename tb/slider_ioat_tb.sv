@@ -3178,7 +3178,10 @@ module slider_ioat_tb;
         // with qui_req sampled high at the edge that raised ch_req_ready. That
         // edge is found from a reset before. Only the limit and CONTROL can be
         // written during the sweep, so both origins stay at zero, and the
-        // page's address-space entry and keys are copied to frame 0.
+        // page's address-space entry and keys are copied to frame 0. The
+        // resets empty the walk caches, so this walk starts at the ASCE.
+        token = create_token(3, 3);
+        race_page(token, page, neighbour);
         wait_memory_idle();
         core_reset(4);
         ready_edges = 0;
@@ -3186,8 +3189,6 @@ module slider_ioat_tb;
             @(negedge clk);
             ready_edges++;
         end
-        token = create_token(3, 3);
-        race_page(token, page, neighbour);
         set_word({45'b0, token, 3'b000}, memory_word(asce_address(token)));
         set_key(page.frame, key_of(page.frame), 40'h0);
         core_reset(4);
