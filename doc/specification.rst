@@ -220,6 +220,15 @@ own translation by the same protection check as a hit, and at stage P the
 response enters the response queue. A fill therefore costs one lookup slot and
 needs no second SRAM port.
 
+The table walker's completion register loads a completion at the edge after
+its walk ends whenever the register is empty, and the lookup unit's
+completion slot takes one completion every two cycles. With no other
+operation issuing, the response of a walk whose last read beat is taken at
+edge ``e`` is loaded into the ``ch_rsp_*`` output register at edge ``e+9``,
+or two edges after the response of the walk before it if that is later. Walks
+whose last beats are two or more cycles apart therefore give responses the
+same distance apart.
+
 4.6 Response queue
 ------------------
 

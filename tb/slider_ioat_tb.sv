@@ -17,6 +17,7 @@ module slider_ioat_tb;
     localparam logic [39:0] DATA_FRAME   = 40'h00_0001_0000;
     localparam int          SWEEP_CYCLES = 250;
     localparam int          SPACING      = 10;
+    localparam int          MISS_LATENCY = 9;
 
     localparam int REG_IDENT   = 8'h00;
     localparam int REG_CONTROL = 8'h01;
@@ -754,6 +755,9 @@ module slider_ioat_tb;
     longint      window_start = -1;
     longint      window_end = -1;
     longint      window_responses = 0;
+    bit          trace_walks = 0;
+    longint      response_cycles [$];
+    logic [39:0] response_frames [$];
     int          status_seen [0:15];
 
     function automatic expect_t expect_for(request_t request);
@@ -816,6 +820,10 @@ module slider_ioat_tb;
         last_progress = cycle;
         if (cycle >= window_start && cycle < window_end)
             window_responses++;
+        if (trace_walks) begin
+            response_cycles.push_back(cycle);
+            response_frames.push_back(ch_rsp_raddr[51:12]);
+        end
     endfunction
 
     function automatic bit take_tag(output logic [7:0] tag);
@@ -934,6 +942,8 @@ module slider_ioat_tb;
     bit          trace_reads = 0;
     longint unsigned traced_reads [$];
     longint      traced_cycles [$];
+    longint unsigned read_index [0:15];
+    longint      beat_cycles [longint unsigned];
 
     // Round-robin order of the AR arbiter
     bit          order_check = 0;
@@ -1010,6 +1020,7 @@ module slider_ioat_tb;
             traced_cycles.push_back(cycle);
         end
         read_busy[id] = 1;
+        read_index[id] = index;
         read_data[id] = memory_word(mem_araddr);
         read_response[id] = 2'b00;
         read_flip[id] = '0;
@@ -1080,6 +1091,8 @@ module slider_ioat_tb;
                         if (expected.num() != 0)
                             late_in_traffic++;
                     end
+                    if (trace_walks)
+                        beat_cycles[read_index[beat_id]] = cycle;
                     read_busy[beat_id] = 0;
                 end
                 beat_active = 0;
@@ -1840,6 +1853,47 @@ module slider_ioat_tb;
                                traced_reads[i] << 3, path_reads[first + i] << 3));
     endtask
 
+    // Each response must be loaded MISS_LATENCY cycles after the last beat of
+    // its walk, its key read, but never less than two cycles after the one
+    // before it, because the lookup unit takes a completion every other
+    // cycle (Slider-IOAT specification, section 4.5). The key beats are
+    // checked to be spacing cycles apart, so that a change in the walks
+    // cannot leave the timing untested.
+    task automatic check_walk_ends(int spacing, int walks);
+        longint          beat;
+        longint          loaded;
+        longint          due;
+        longint          previous_beat = -1;
+        longint          previous = -1;
+        longint unsigned key_index;
+        if (response_cycles.size() != walks) begin
+            fail($sformatf("walks ending %0d cycles apart: %0d responses traced, expected %0d",
+                           spacing, response_cycles.size(), walks));
+            return;
+        end
+        foreach (response_cycles[i]) begin
+            key_index = (frame_address(config_skto()) + {24'b0, response_frames[i]}) >> 3;
+            if (!beat_cycles.exists(key_index)) begin
+                fail($sformatf("walks ending %0d cycles apart: no key beat for frame %h",
+                               spacing, response_frames[i]));
+                return;
+            end
+            beat = beat_cycles[key_index];
+            if (previous_beat >= 0 && beat != previous_beat + spacing)
+                fail($sformatf("walks ending %0d cycles apart: walk %0d ended %0d cycles after the one before",
+                               spacing, i, beat - previous_beat));
+            loaded = response_cycles[i] - 1;
+            due = beat + MISS_LATENCY;
+            if (previous >= 0 && previous + 2 > due)
+                due = previous + 2;
+            if (loaded != due)
+                fail($sformatf("walks ending %0d cycles apart: response %0d loaded %0d cycles after its key beat, expected %0d",
+                               spacing, i, loaded - beat, due - beat));
+            previous_beat = beat;
+            previous = loaded;
+        end
+    endtask
+
     // ========================================================================
     // Quiesce races
     // ========================================================================
@@ -2274,6 +2328,35 @@ module slider_ioat_tb;
                            num_walks, traced_cycles[num_walks - 1] - traced_cycles[0] + 1));
         wait_idle();
         arready_percent = 75;
+
+        // Walk ends at set spacings. Every walk starts from a segment-cache
+        // hit and reads its page entry and key with one fixed latency. The
+        // page-entry reads wait behind a stalled AR port, so that the reads
+        // of the group are accepted arready_spacing cycles apart.
+        token = create_token(2, 3);
+        page = new_page(token, 8'h90, 1);
+        send_page(page.token, page.vaddr);
+        wait_idle();
+        latency_min = 30;
+        latency_span = 0;
+        for (int spacing = 1; spacing <= 3; spacing++) begin
+            ar_block = 1;
+            arready_spacing = spacing;
+            for (int i = 0; i < 4; i++) begin
+                page = new_page(token, 8'h90 + 8'(4 * spacing + i), 1);
+                send_page(page.token, page.vaddr);
+            end
+            wait_cycles(40);
+            beat_cycles.delete();
+            response_cycles.delete();
+            response_frames.delete();
+            trace_walks = 1;
+            ar_block = 0;
+            wait_idle();
+            trace_walks = 0;
+            check_walk_ends(spacing, 4);
+        end
+        arready_spacing = 0;
     endtask
 
     // Channel back-pressure with walkers busy and requests parked (DR-1, DR-8)
