@@ -152,7 +152,10 @@ module reset_tb;
     // ========================================================================
 
     // Each reset is low for a number of rising edges of its clock, 4 by
-    // default (the minimum). A count of 0 leaves that reset high.
+    // default (the minimum). A count of 0 leaves that reset high. The
+    // power-on reset is also held until the ring reset has been low at its
+    // edges, because the core side of the ring handshake would otherwise take
+    // the ring node's power-up request.
     int por_edges;
     int rst_edges;
     int ring_edges;
@@ -163,7 +166,7 @@ module reset_tb;
         if (!$value$plusargs("rst_edges=%d", rst_edges))   rst_edges  = 4;
         if (!$value$plusargs("ring_edges=%d", ring_edges)) ring_edges = 4;
         core_edges = por_edges > rst_edges ? por_edges : rst_edges;
-        $display("Resets low for %0d (por_n), %0d (rst_n) and %0d (ring_rst_n) rising edges",
+        $display("Resets low for %0d (por_n, and until ring_rst_n has been low at its edges), %0d (rst_n) and %0d (ring_rst_n) rising edges",
                  por_edges, rst_edges, ring_edges);
     end
 
@@ -181,10 +184,16 @@ module reset_tb;
             @(posedge clk);
             if (edge_count == core_edges) core_watched = 1'b1;
             @(negedge clk);
-            if (edge_count == por_edges) por_n = 1'b1;
+            if (edge_count == por_edges && ring_watched) por_n = 1'b1;
             if (edge_count == rst_edges) rst_n = 1'b1;
         end
         if (core_edges == 0) core_watched = 1'b1;
+
+        if (!por_n) begin
+            wait (ring_watched);
+            @(negedge clk);
+            por_n = 1'b1;
+        end
     end
 
     initial begin
