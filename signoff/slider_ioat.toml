@@ -119,8 +119,8 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # ------------------------------------------------------------------------
 
 # The LEF and the late and early Liberty models in views/base/ were written
-# by `make views` in flow run 27, the base revision of commit 24cac16 built
-# from run 26's tree stage. The rebuilt check reads build/views/base/,
+# by `make views` in flow run 29, `make signoff` of commit 7fb36c4 from a
+# clean clone. The rebuilt check reads build/views/base/,
 # which `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]

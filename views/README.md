@@ -5,9 +5,9 @@ README.md : hand-off views of both revisions
 # Hand-off views
 
 The files in `base/` and `final/` are generated files. `make views` wrote
-those in `base/` in flow run 27 (the base block of commit 24cac16, with the
-SRAM clock feed buffers and the scan inputs' hold margin, built from run
-26's tree stage), and those in `final/` in flow run 26 (`make
+those in `base/` in flow run 29 (`make signoff` of commit 7fb36c4 from a
+clean clone, the RTL with the quiesce, AR and beat repairs), and those in
+`final/` in flow run 26 (`make
 signoff-final` at commit d3f30f8 on run 26's build, whose final
 revision's stages are those of 33dc93f: the ECO with the clock-pin guard
 at TT and the wide-net split on estimates). Each comes
