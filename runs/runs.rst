@@ -80,6 +80,10 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 26    33dc93f      199.80    final     +19.2     0         +10.4      0     49,841   57.3%    4.7%  ``run26_signoff.rst``
 27    24cac16      199.80    grt       +30.4     0         +14.9      0     49,875   57.3%    n/a   ``run27_scan_input_hold.rst``
 27    24cac16      199.80    final     +20.4     0         +9.9       0     49,875   57.3%    4.7%  ``run27_scan_input_hold.rst``
+29    7fb36c4      199.80    place     -3.6      -3.6      n/a        n/a   43,670   51.6%    19.8% ``run29_rtl_repairs.rst``
+29    7fb36c4      199.80    cts       +32.6     0         +14.0      n/a   50,150   57.4%    n/a   ``run29_rtl_repairs.rst``
+29    7fb36c4      199.80    grt       +29.6     0         +12.7      0     50,425   57.6%    n/a   ``run29_rtl_repairs.rst``
+29    7fb36c4      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run29_rtl_repairs.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -166,7 +170,10 @@ was moved to 33dc93f before the base's ECO, and its final revision's
 stages after global route (F10) ran in a second ``make signoff-final``
 after a stop. Run 27 rebuilt the base from run 26's tree stage with the
 scan inputs' hold margin of 24cac16. The final rows of runs 26 and 27 are
-sign-off's extracted timing.
+sign-off's extracted timing. Run 29 is ``make signoff`` of both revisions
+from a clean clone of 7fb36c4, the RTL repairs, with the flow unchanged;
+F11 is its final revision, and its final rows are sign-off's extracted
+timing.
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.
