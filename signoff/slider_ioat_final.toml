@@ -128,9 +128,8 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # ------------------------------------------------------------------------
 
 # The LEF and the late and early Liberty models in views/final/ were
-# written by `make views VIEWS_REVISION=final` in flow run 26, `make
-# signoff-final` at commit d3f30f8 on run 26's build, whose final
-# revision's stages are those of commit 33dc93f. The rebuilt check reads
+# written by `make views VIEWS_REVISION=final` in flow run 29, `make
+# signoff` of commit 7fb36c4 from a clean clone. The rebuilt check reads
 # build/views/final/, which `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]

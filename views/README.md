@@ -7,10 +7,7 @@ README.md : hand-off views of both revisions
 The files in `base/` and `final/` are generated files. `make views` wrote
 those in `base/` in flow run 29 (`make signoff` of commit 7fb36c4 from a
 clean clone, the RTL with the quiesce, AR and beat repairs), and those in
-`final/` in flow run 26 (`make
-signoff-final` at commit d3f30f8 on run 26's build, whose final
-revision's stages are those of 33dc93f: the ECO with the clock-pin guard
-at TT and the wide-net split on estimates). Each comes
+`final/` in the same run. Each comes
 from its revision's routed block, with `abstract.tcl` for the abstract LEF
 and `timing_view.tcl` for the SS, TT and FF Liberty models, one corner a
 session. They are committed unchanged, and each revision's sign-off
