@@ -107,8 +107,14 @@ foreach entry $delays {
     if {[llength $pin] != 1} {
         utl::error FLW 1007 "ECO: the plan's pin $pin_name matches [llength $pin] pins"
     }
+    # The delay cell goes beside its endpoint pin. An SRAM's data pins lie
+    # tens of microns above the macro's origin, and a delay cell placed at
+    # the origin drives that whole wire.
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
     insert_buffer -load_pins [list $pin] -buffer_cell $cell \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name hold_eco_$index -net_name net_hold_eco_$index
