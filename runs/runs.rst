@@ -111,6 +111,11 @@ F10   33dc93f      199.80    cts       +15.9     0         +13.6      n/a   52,0
 F10   33dc93f      199.80    grt       +25.6     0         +13.7      0     52,437   61.6%    n/a   ``run26_signoff.rst``
 F10   33dc93f      199.80    route     -6.9      -238.4    +4.0       0     52,437   61.6%    n/a   ``run26_signoff.rst``
 F10   33dc93f      199.80    final     +15.4     0         +2.4       0     52,458   61.6%    7.0%  ``run26_signoff.rst``
+F11   7fb36c4      199.80    place     +16.1     0         n/a        n/a   46,098   n/a      4.2%  ``run29_rtl_repairs.rst``
+F11   7fb36c4      199.80    cts       -44.8     -44.8     +14.1      n/a   53,022   62.0%    n/a   ``run29_rtl_repairs.rst``
+F11   7fb36c4      199.80    grt       +22.2     0         +10.2      0     53,510   62.3%    n/a   ``run29_rtl_repairs.rst``
+F11   7fb36c4      199.80    route     -13.1     -70.1     +6.1       0     53,510   62.3%    n/a   ``run29_rtl_repairs.rst``
+F11   7fb36c4      199.80    final     +13.1     0         +8.4       0     53,524   62.3%    4.8%  ``run29_rtl_repairs.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -172,8 +177,8 @@ after a stop. Run 27 rebuilt the base from run 26's tree stage with the
 scan inputs' hold margin of 24cac16. The final rows of runs 26 and 27 are
 sign-off's extracted timing. Run 29 is ``make signoff`` of both revisions
 from a clean clone of 7fb36c4, the RTL repairs, with the flow unchanged;
-F11 is its final revision, and its final rows are sign-off's extracted
-timing.
+F11 is its final revision, whose final row is sign-off's extracted timing
+of a block that failed sign-off on slew at two hold delay cells.
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.

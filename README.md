@@ -22,188 +22,121 @@ merge stage near the inside corner (specification section 13). Its RTL and
 testbench are patches in `eco/` on the frozen base, and its flow starts from
 the base's floorplan database.
 
-![Routed final revision of flow run 26](doc/layout_final.png)
+![Routed final revision of flow run 29](doc/layout_final.png)
 
-Routed final revision of flow run 26, the block of the committed final
-views, drawn by `make picture` from its `6_final.odb` (commit d3f30f8):
+Routed final revision of flow run 29, the block of the committed final
+views, drawn by `make picture` from its `6_final.odb` (commit 7fb36c4):
 SRAM macros in grey as facing pairs in both arms, flip-flops dark blue,
 clock cells orange, other cells light blue, signal pins red. The
 north-east quarter belongs to the interrupt router. The routed base
-revision of flow run 27 (commit 24cac16's flow) is drawn the same way in
-`doc/layout.png`.
+revision of the same run is drawn the same way in `doc/layout.png`.
+
+## Present layout: run 29
+
+The committed views of both revisions come from flow run 29, `make
+signoff THREADS=12` of commit 7fb36c4 from a clean clone with `build/`
+empty, started once and not stopped (4 h 51 min, exit status 2). Commit 7fb36c4 mends three
+faults of the RTL that both revisions share: `qui_ack` rising at the edge
+that accepts a request, the AR port taking one read every second cycle,
+and a beat on the ID of a read not yet accepted being taken as its data
+(`runs/run29_rtl_repairs.rst`). The testbench has a test for each, seen to
+fail on the RTL before the repairs. Run 29's flow is that of release 1.2's
+main line, in which the post-route ECO is a stage of each run, so no ECO
+script or metal patch of an earlier layout is carried over or needed.
+
+In the run, sign-off passed every group of the base revision but
+`rebuilt`, which compared the new block with run 27's views, and with run
+29's views committed `signoff run --release` on the run's build read
+**SIGNOFF PASS** for the base (30 groups). The final revision failed
+`electrical` besides `rebuilt`: two hold delay cells that the ECO put at
+SRAM way 3's origin, 67 um below the data pins they feed, drove their
+wires at 366.1 and 388.7 ps of slew at SS (limit 320). Commit a0e492f
+places a delay cell beside its endpoint pin instead. No final block has
+been built with it in this commit, so the final views are those of run
+29's block, and the final revision is not signed off. The figures of both blocks are given in the table below,
+beside the views of runs 27 and 26 that they replace.
+
+| Figure | Base, run 29 | Final, run 29 | Runs 27 (base) / 26 (final) |
+|---|---|---|---|
+| Setup at SS | +29.7 ps | +13.1 ps | +20.4 / +15.4 ps |
+| Hold at SS, TT, FF | +17.1, +9.7, +3.1 ps | +24.7, +17.9, +8.4 ps | +31.2, +19.3, +9.9 / +9.1, +9.1, +2.4 ps |
+| Clock-pin slew at TT (60 ps) | 40.8 ps | 45.3 ps | 53.2 / 53.4 ps |
+| clk skew SS / FF (60 ps) | 49.9 / 46.7 ps | 50.4 / 48.8 ps | 49.4 / 45.0, 49.8 / 43.6 ps |
+| SRAM lead on the mean, SS / FF (0 to 40 ps) | 23.8 to 33.1 / **missed**, ways 0, 2 and 3 0.3 to 4.0 ps late | 11.5 to 30.1 / 1.8 to 17.2 ps | 25.1 to 32.6 / 8.2 to 19.1, 26.2 to 35.1 / 4.7 to 19.5 ps |
+| SLVT share, routed (28%) | 18.1% | 4.8% | 4.7% / 7.0% |
+| Post-route ECO | 95 swaps, no new cell | 145 swaps, 14 new cells, routed again | 35 swaps / 250 swaps, 21 new cells |
+| Detailed route | 57 min, 0 violations | 1 h 14 min and 1 h 18 min, 0 violations | 48 min / 1 h 15 min and 1 h 3 min |
+| IR drop, power | 1.04%, 84.4 mW | 1.23%, 85.7 mW | 1.05%, 84.1 mW / 1.00%, 85.4 mW |
+| Mutants, all / control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 (bench of 7fb36c4) | 29 of 30, 19 of 20 / 28 of 30, 18 of 20 |
+
+Still open after run 29:
+
+- The base block's SRAM clock lead at FF. Ways 0, 2 and 3 arrive 0.3 to
+  4.0 ps after the flip-flops' mean at FF, while all ten SRAMs lie 23.8 to
+  33.1 ps ahead at SS. The ECO judges the lead at SS only, and had given
+  the four ways' clock buffers their SLVT twins, which gain less at FF
+  than the LVT register tree. Their feed net's driver is SLVT already, so
+  a threshold swap can do no more, and a buffer needs a route again. The
+  item stands in `signoff/pending` as `sram_clock_lead`.
+- The base block's hold at FF of +3.1 ps, on an input path from
+  `qui_purge_valid`, under the 4 to 6 ps that hold inside a block lost in
+  flat timing at a top in the sign-off tool's notes on closing. The ECO's
+  hold target is 1 ps.
+- The base synthesis maps 24.9% of its cells to SLVT (10,739 of 43,087),
+  where the RTL before the repairs gave 9.0%, and either repair alone
+  gave 8.5% (synthesis of each in a scratch clone). The routed base holds
+  18.1%, under the limit of 28%. The cause inside ABC's mapping is not
+  traced.
+- A clock gate input outside sign-off's clock-pin figure, the planned
+  reset tree and port buffers at the pins (specification 11.7), and the
+  models' check with sign-off's BUFx4 drivers (up to 9.3 ps optimistic on
+  release 1.2's final block, `runs/run24_models.rst`), as before.
+
+The records are `runs/run29_rtl_repairs.rst`, `runs/run27_scan_input_hold.rst`,
+`runs/run26_signoff.rst`, `runs/run24_release.rst`,
+`runs/clock_tree_history.rst`, the rows of `runs/runs.rst` and
+`runs/signoff.csv`.
 
 ## Release 1.2
 
-Release 1.2 is commit 728ea44, built by flow run 24: `make signoff
-THREADS=12` from a clean clone, both revisions from RTL to GDS with their
-views, sign-off and the project's own checks, started once and not stopped
-(4 h 10 min, exit status 2 from the base revision's own clock report).
-Sign-off read **SIGNOFF PASS** for both revisions in the run (base 29
-groups, final 30), and `signoff run --release` on its build read
-**SIGNOFF PASS** for both (base 30 groups, final 31). Every figure that sign-off records equalled the
-committed `runs/signoff.csv`, and the rebuilt check found the committed
-views of both revisions equal to the rebuilt ones. Its record is
-`runs/run24_release.rst`.
-
-- Base: the block of release 1.1 (run 22), whose routed database run 24
-  rebuilt byte for byte.
-- Final: the block of run 23, whose ECO balances the clock again on the
-  extracted block and splits every net of 16 loads or more over 85% of the
-  320 ps slew limit into groups of at most 32 loads behind a BUFx6f
-  (`flow/eco_split.tcl`, specification section 11). Every own check of the
-  final revision passes: clk skew 50.5 ps at SS and 44.8 ps at FF, every
-  SRAM clock pin 4.5 to 34.5 ps ahead of the flip-flops' mean (release
-  1.1: 72.1 ps of skew, way 7 53.7 ps early).
-
-Release 1.1 was commit fe54c4c, built by flow run 22 in 4 h 6 min
-(`runs/run22_release.rst`), with run 18's final block. Release 1.0 was
-commit 464a8ac, built by flow run 18 in 4 h 39 min
-(`runs/run18_release.rst`). Both read SIGNOFF PASS for both revisions
-with `signoff run --release`.
-
-Still open in release 1.2:
-
-- The base revision's SRAM clock lead misses its window of 0 to 40 ps ahead
-  of the flip-flops' mean: way 0 arrives 25.4 ps after it at SS, and ways 0
-  to 3 9.7 to 33.7 ps after it at FF. The tree stage could not hang their
-  clock buffers on an earlier net without delaying its other sinks by more
-  than 10 ps through the 65 um of wire to the ways' north ends. The third
-  attempt, a feed buffer of its own beside the earlier net's nearest sink
-  for each such SRAM clock buffer, was run 25 and is on the main line
-  (below). It is not part of the release.
-- The final revision's margins are small: setup +9.1 ps, hold +3.2 ps at
-  FF, clock-pin slew 59.7 ps at TT against 60. The ECO's guard gives the
-  SLVT twin to the driver of a clock pin only over 65 ps at SS, and in the
-  base revision it added 6.8 ps of skew after the balance.
-- The ECO's split of wide nets checks setup on its new nets without
-  parasitics.
-
-### On the main line after release 1.2
-
-The main line holds the work towards release 1.3. None of it is released:
-release 1.3 is one clean `make signoff` of a commit that holds the views
-which that run rebuilds, and `signoff run --release` of both
-configurations on its build.
-
-- Liberty models measured on the routed block (`views/timing_view.tcl`):
-  setup and hold at each input with the on-chip variation, clock-to-output
-  and transition at each output for loads of 1 to 80 fF, and an early
-  model `slider_ioat_<corner>_early.lib` beside each late one for the
-  hub's min library. Each corner is written in a session of its own.
-  `make check-models`, part of `make views`, times both against the
-  block's port slacks and fails on more than 5 ps of optimism. On release
-  1.2's blocks the new models equal the block within 0.1 ps at every port
-  side and corner, where the present models were up to 289.2 ps optimistic
-  (`runs/run24_models.rst`).
-- An abstract with the L outline: an `OVERLAP` polygon of the die and no
-  obstruction in the notch, read back by the views' check and compared
-  with the routed die polygon.
-- The base revision's SRAM clock feed buffers (commit 313108c, run 25's
-  change on the main line, with way 7 left on its own net).
-- The ECO's clock-pin slew guard at TT, 55 ps against sign-off's 60, on
-  the registers' and SRAMs' clock pins, with a split of a leaf whose
-  driver is SLVT already, and the wide-net split timed on placement
-  estimates (specification 11.6).
-- The final bench's `array_parity` run (`make final-array-parity`), the
-  review's findings brought to their fixes, the release records' worst
-  paths, specification 10.5 and 11 as a datasheet with the history in
-  `runs/clock_tree_history.rst`, and the reset branches' report
-  (`make reset-branches`, specification 11.7).
-- The base revision's scan inputs repaired at global route with 25 ps
-  more hold margin (specification 11.3), detailed routes taking turns
-  under a lock, and the views timed three sessions at a time (commit
-  24cac16).
-
-The committed views come from two runs, and the table below gives their
-blocks' figures from sign-off and the own checks, beside release 1.2's.
-Run 26 (`runs/run26_signoff.rst`) is `make signoff THREADS=12` of the main
-line from a clean clone, moved once to commit 33dc93f. Its final revision
-was stopped in detailed route and later run to its end in the same build
-folder. Run 27 (`runs/run27_scan_input_hold.rst`) rebuilt the base from
-run 26's tree stage with the scan inputs' hold margin.
-
-| Figure | Base, run 27 | Final, run 26 | Release 1.2, base / final |
-|---|---|---|---|
-| Setup at SS | +20.4 ps | +15.4 ps | +20.5 / +9.1 ps |
-| Hold at SS, TT, FF | +31.2, +19.3, +9.9 ps | +9.1, +9.1, +2.4 ps | +20.2, +16.7, +10.2 / +9.7, +9.7, +3.2 ps |
-| Clock-pin slew at TT (60 ps) | 53.2 ps | 53.4 ps | 54.0 / 59.7 ps |
-| clk skew SS / FF (60 ps) | 49.4 / 45.0 ps | 49.8 / 43.6 ps | 56.6 / 56.9, 50.5 / 44.8 ps |
-| SRAM lead on the mean, SS / FF (0 to 40 ps) | 25.1 to 32.6 / 8.2 to 19.1 ps | 26.2 to 35.1 / 4.7 to 19.5 ps | base missed (way 0 25.4 ps late) |
-| Post-route ECO | 35 swaps, no new cell | 250 swaps, 21 new cells, routed again | 66 swaps / 250 swaps, 18 new cells |
-| Models against the block (5 ps) | within 0.1 ps, 1,013 port sides a corner | within 0.1 ps | up to 289.2 ps optimistic |
-| Sign-off | 28 passed, rebuilt failed against run 26's views | 29 passed, rebuilt failed against run 23's views | SIGNOFF PASS both |
-
-Every sign-off figure of both blocks lies more than 1 ps from its limit,
-the closest being the final revision's hold of +2.4 ps at FF. Every view,
-the models' check, `make test-views-check` and the own checks passed on
-both blocks, and `make notch-placement` gave on both abstracts the
-outcomes that the integration notes, section 2, describe.
-
-Release 1.3 is not yet run. From the stage times of runs 26 and 27, one
-`make signoff THREADS=12` of this commit on an otherwise idle machine is
-expected to take about 4 h 40 min: 51 min to the base's global route, its
-detailed route (48 min), the final revision's detailed route under the
-lock (1 h 12 min) while the base's ECO, views and sign-off run beside it,
-the final ECO and its route again (1 h 11 min), and the final views,
-sign-off and own checks (about 40 min). Run 26's flow, with the base's
-route again and the final route waiting for it, would have taken about 7
-h 20 min. The final revision's route again from global route stays, since
-its ECO adds 21 cells. A probe that routed those cells on the routed block
-with its guides kept took 35 minutes instead of an hour, with 5.1 ps more
-setup and 1.6 ps more hold at FF (`runs/run26_signoff.rst`, section 3.3),
-but its block has not been through sign-off.
-
-Still open on the main line: release 1.3 itself; the final revision's
-hold of +2.4 ps at FF, under the 4 to 6 ps that hold inside a block lost
-in flat timing at a top in the sign-off tool's notes on closing, since the
-ECO's hold target is 1 ps; a clock gate of the base
-block with 98.5 ps of slew at its clock input at TT (run 27), outside
-sign-off's clock-pin figure (specification 11.6); the synchronized resets'
-planned tree and the port buffers fixed at their pins (specification
-11.7); and the models' check with sign-off's BUFx4 drivers at the inputs,
-under which the models were up to 9.3 ps optimistic on release 1.2's final
-block (`ring_out_valid`, `runs/run24_models.rst`). The integration notes
-give the committed views' figures (runs 27 and 26), to be printed again
-from release 1.3's build.
-
-The records are `runs/run27_scan_input_hold.rst`, `runs/run26_signoff.rst`,
-`runs/run25_sram_feed.rst`, `runs/run24_models.rst`,
-`runs/run24_release.rst`, `runs/run23_final_balance.rst`,
-`runs/run22_release.rst`, `runs/run20_release.rst`,
-`runs/run18_release.rst`, `runs/clock_tree_history.rst`, the rows of
-`runs/runs.rst` and `runs/signoff.csv`.
+Release 1.2 is commit 728ea44, built by flow run 24 (`runs/run24_release.rst`)
+in 4 h 10 min, SIGNOFF PASS for both revisions in the run and with
+`signoff run --release`. Release 1.1 was commit fe54c4c (run 22) and
+release 1.0 commit 464a8ac (run 18). Their RTL has the three faults that
+commit 7fb36c4 mends.
 
 ## Targets and results
 
-The table below gives the figures of release 1.2 (run 24), which equal the
-base revision's of runs 20 and 22 and the final revision's of run 23. The
-present commit's blocks are run 27's base and run 26's final (above).
+The table below gives the figures of the committed blocks, both from flow
+run 29 (commit 7fb36c4): the base's from sign-off's `--release` run on its
+build, the final's from the run's own sign-off, which failed on slew at two
+hold delay cells, and the project's own checks in the run.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +20.5 ps (-4.8 before the ECO; 66 swaps, 59 of them clock buffers) | +9.1 ps (-6.9 before the ECO; 250 swaps, 194 of them clock buffers; release 1.1: +13.7) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +20.2, +16.7, +10.2 ps | +9.7, +9.7, +3.2 ps (release 1.1: +4.2, +10.9, +4.3) | sign-off |
-| Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over (one slew buffer and five split nets added by the ECO) | sign-off |
-| Clock-pin slew at TT | 60 ps | 54.0 ps | 59.7 ps (release 1.1: 54.9 ps) | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +29.7 ps (+29.7 before the ECO; 95 swaps, 94 of them clock buffers) | +13.1 ps (-13.1 before the ECO; 145 swaps, 107 of them clock buffers) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +17.1, +9.7, +3.1 ps | +24.7, +17.9, +8.4 ps | sign-off |
+| Slew, capacitance, fanout | sign-off's limits | no pin over | **two pins over** at SS, `hold_eco_015489/Y` 366.1 ps and `hold_eco_115490/Y` 388.7 ps (limit 320) | sign-off |
+| Clock-pin slew at TT | 60 ps | 40.8 ps | 45.3 ps | sign-off |
 | Hit throughput and latency | 1,000 Mtps, at most 5 cycles | 1,000 Mtps, 5 cycles | 1,000 Mtps, 5 cycles; large-frame hits 1,000 Mtps, 5 cycles | bench, sign-off |
-| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.3% placed, 57.5% routed | 55.2% placed (run 18; the placement of runs 22 and 24 is the same), 61.6% routed | `make check-floorplan` |
-| Cells | 110,000 at most (final) | 42,073 synthesized, 50,111 placed | 44,091 synthesized, 52,455 placed | sign-off |
-| SLVT share of cells | at most 28% | 4.2% placed, 4.7% routed | 6.6% placed (run 18, the same placement), 7.0% routed | `make check-floorplan` |
+| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.6% placed, 57.6% routed | 62.3% routed | `make check-floorplan` |
+| Cells | 110,000 at most (final) | 43,087 synthesized, 50,425 placed | 44,903 synthesized, 53,524 placed | sign-off |
+| SLVT share of cells | at most 28% | 19.8% placed, 18.1% routed | 4.2% placed, 4.8% routed | `make check-floorplan` |
 | Outline, pins, macros, supply | the base's | 199.80 x 199.80 um L | the base's, compared shape by shape; sign-off's frozen check passes | `make final-floorplan-check`, sign-off |
-| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 632, 633 and 434, all flushed | 16 chains of 696, 697 and 434, all flushed | `make scan-shift` |
+| Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 637, 638 and 434, all flushed | 16 chains of 701, 702 and 434, all flushed | `make scan-shift` |
 | Reset | no control output unknown after reset | 26 of 26 | 26 of 26 | `make reset-sim` |
-| Clock skew over flip-flops (specification 10.5) | 60 ps | 56.6 ps SS, 56.9 ps FF (run 18: 74.4, 62.8) | 50.5 ps SS, 44.8 ps FF (release 1.1: 72.1, 52.8) | `make clock-report` |
-| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | **missed**: -25.4 to 32.6 ps SS (way 0 late), -33.7 to 21.2 ps FF (ways 0 to 3 late) | 25.4 to 34.5 ps SS, 4.5 to 19.2 ps FF (release 1.1: way 7 53.7 ps early) | `make clock-report` |
-| Mean clock insertion at SS | at most 360 ps | 311.4 ps | 350.5 ps | `make clock-report` |
-| Line and branch coverage | 90% | 99.37%, 98.53% | 99.41%, 98.59% | sign-off |
-| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off |
+| Clock skew over flip-flops (specification 10.5) | 60 ps | 49.9 ps SS, 46.7 ps FF | 50.4 ps SS, 48.8 ps FF | `make clock-report` |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | 23.8 to 33.1 ps SS; **missed** at FF, ways 0, 2 and 3 0.3 to 4.0 ps late, the others 3.2 to 20.7 ps ahead | 11.5 to 30.1 ps SS, 1.8 to 17.2 ps FF | `make clock-report` |
+| Mean clock insertion at SS | at most 360 ps | 316.3 ps | 352.2 ps | `make clock-report` |
+| Line and branch coverage | 90% | 99.38%, 98.54% | 99.41%, 98.61% (bench of 7fb36c4) | sign-off |
+| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 (bench of 7fb36c4) | sign-off |
 | Global route overflow | 0 | 0 | 0 | flow |
-| Detailed route | no violation | 0, 56 min on 12 threads, 22.5 GB (run 24) | 0, 1 h 4 min on 12 threads, 23.3 GB, and 0 after the ECO's route from global route, 1 h 0 min, 24.3 GB (run 24) | flow |
+| Detailed route | no violation | 0, 57 min on 12 threads, 23.7 GB | 0, 1 h 14 min on 12 threads, 24.8 GB, and 0 after the ECO's route from global route, 1 h 18 min | flow |
 | Routing, DRC, LVS | sign-off | pass | pass | sign-off |
-| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | VDD 0.98%, VSS 1.05% | worst rail 1.00% (7.02 mV) | sign-off |
-| Power | n/a | 84.2 mW | 85.4 mW | sign-off |
-| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 4 of 4 (views of run 20) | pass, 4 of 4 (views of run 23) | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 6 min 26 s (b9bf5cd, on its own), 6 min 9 s (dfd8982, beside a global route of 4 threads), 12 min 11 s (c559403); release 1.2: 8 min 43 s (50075f4), 8 min 14 s (996b548) | | CI script in a clean clone |
+| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | worst rail 1.04% (7.31 mV) | worst rail 1.23% | sign-off |
+| Power | n/a | 84.4 mW | 85.7 mW | sign-off |
+| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 7 of 7 (views of run 29) | not signed off: **electrical failed**, two hold delay cells at 366.1 and 388.7 ps of slew at SS (limit 320) | sign-off |
+| CI time (`make -j 8 -k test`) | 20 minutes | 12 min 12 s (7304ff0, beside a detailed route of 12 threads), 6 min 26 s (b9bf5cd, on its own) | | CI script in a clean clone |
 
 ## Using the repository
 
