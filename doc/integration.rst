@@ -24,10 +24,9 @@ gives what the hub needs to place, connect, time and test the four copies.
 The committed views of both revisions come from blocks that are not
 released yet. Release 1.2 is commit 728ea44, built by flow run 24, and
 release 1.3 is to be one clean ``make signoff`` of a commit that holds the
-views described here. The base revision's views come from flow run 27, which rebuilt
-the base block from run 26's clock-tree database with one change to the
-flow: the 16 scan-input registers are repaired at global route with 25 ps
-more hold margin (Slider-IOAT specification, section 11.3). The final
+views described here. The base revision's views come from flow run 29,
+``make signoff`` of commit 7fb36c4 from a clean clone, whose RTL holds the
+repairs of the quiesce acknowledge and the AXI read port. The final
 revision's views come from flow run 26 (``make signoff-final`` at commit
 d3f30f8 on run 26's build, whose final revision's stages are those of
 commit 33dc93f). Every table and figure in these notes is printed from
@@ -42,12 +41,14 @@ and adds a buffer for an SRAM clock pin more than 35 ps ahead. It then
 swaps cells for setup, guards the clock pins' slew at TT, adds delay cells
 for hold and splits wide nets near their slew limit (sections 10.5 and 11).
 
-In run 27 the base block's route had no violations, and its ECO made 35
+In run 29 the base block's route had no violations, and its ECO made 95
 threshold swaps and added no cell, so the block was not routed again. The
-balance gave 31 clock buffers their SLVT twins and took the ``clk`` skew at
-SS from 64.8 to 49.4 ps, and the other 4 swaps were for setup. Every SRAM
-clock pin already lay inside the ECO's window, and no clock pin was over
-55 ps at TT (worst 53.2 ps).
+balance gave 90 clock buffers their SLVT twins and took the ``clk`` skew at
+SS from 71.9 to 49.9 ps. The clock pins of lookup ways 0 to 3 lay 11.5 to
+19.6 ps ahead of the flip-flops' mean, and the SLVT twins of their drivers
+brought them to 23.8 to 31.3 ps ahead. The last swap was a slew driver.
+Setup already read +29.7 ps, so no cell was swapped for setup, and no clock
+pin was over 55 ps at any corner.
 
 In run 26 the final block's ECO made 250 threshold swaps. The balance gave
 194 clock buffers their SLVT twins (``clk`` skew at SS from 71.3 to
@@ -63,29 +64,33 @@ The closing figures of the two blocks are given in the table below, from
 each run's sign-off and own checks.
 
 =============================================== ============================ ============================
-Figure                                          Base revision (run 27)       Final revision (run 26)
+Figure                                          Base revision (run 29)       Final revision (run 26)
 =============================================== ============================ ============================
-Setup at SS                                     +20.4 ps                     +15.4 ps
-Hold at SS, TT, FF                              +31.2, +19.3, +9.9 ps        +9.1, +9.1, +2.4 ps
-Clock-pin slew at TT (limit 60 ps)              53.2 ps                      53.4 ps
-``clk`` skew at SS, FF (limit 60 ps)            49.4, 45.0 ps                49.8, 43.6 ps
-``clk`` mean insertion at SS (limit 360 ps)     312.4 ps                     351.1 ps
-SRAM clock pins ahead of the mean at SS         25.1 to 32.6 ps              26.2 to 35.1 ps
-SRAM clock pins ahead of the mean at FF         8.2 to 19.1 ps               4.7 to 19.5 ps
-SLVT share of the cells                         4.7% of 49,743               7.0% of 52,326
-Power, worst static IR drop                     84.1 mW, 1.05%               85.4 mW, 1.00%
+Setup at SS                                     +29.7 ps                     +15.4 ps
+Hold at SS, TT, FF                              +17.1, +9.7, +3.1 ps         +9.1, +9.1, +2.4 ps
+Clock-pin slew at TT (limit 60 ps)              40.8 ps                      53.4 ps
+``clk`` skew at SS, FF (limit 60 ps)            49.9, 46.7 ps                49.8, 43.6 ps
+``clk`` mean insertion at SS (limit 360 ps)     316.3 ps                     351.1 ps
+SRAM clock pins ahead of the mean at SS         23.8 to 33.1 ps              26.2 to 35.1 ps
+SRAM clock pins ahead of the mean at FF         **-4.0** to 20.7 ps          4.7 to 19.5 ps
+SLVT share of the cells                         18.1% of 50,293              7.0% of 52,326
+Power, worst static IR drop                     84.4 mW, 1.04%               85.4 mW, 1.00%
 =============================================== ============================ ============================
 
-Against release 1.2's blocks (run 24), the base block's setup at SS and
-hold at FF are nearly unchanged (+20.5 and +10.2 ps then), and its ``clk``
-skew at SS fell from 56.6 to 49.4 ps. The final block gained 6.3 ps of
-setup at SS (+9.1 ps in release 1.2) and lost 0.8 ps of hold at FF
-(+3.2 ps), and its worst clock-pin slew fell from 59.7 to 53.4 ps.
+The figure in bold misses the window of 0 to 40 ps ahead of the mean,
+which three of the base revision's lookup ways leave at FF (section 4.4).
+
+Against release 1.2's blocks (run 24), the base block gained 9.2 ps of
+setup at SS (+20.5 ps then) and lost 7.1 ps of hold at FF (+10.2 ps), and
+its ``clk`` skew at SS fell from 56.6 to 49.9 ps. The final block gained
+6.3 ps of setup at SS (+9.1 ps in release 1.2) and lost 0.8 ps of hold at
+FF (+3.2 ps), and its worst clock-pin slew fell from 59.7 to 53.4 ps.
 
 Each revision's sign-off failed on the rebuilt check alone, which compares
 the committed views with the ones that the run builds and found the older
-views committed at the time (section 8.2). Every other sign-off check and
-every own check passed.
+views committed at the time (section 8.2). The base revision's own clock
+report failed on the SRAM clock pins at FF, and every other own check of
+both revisions passed.
 
 2. Outline
 ==========
@@ -128,9 +133,9 @@ nwell, pwell, Gate, Active, RVTN, RVTP, Pad  None
 ``views/abstract.tcl`` writes the abstract with OpenROAD's
 ``write_abstract_lef`` and then cuts every obstruction back to the routed
 database's die polygon. The database marks the notch as an obstruction on
-every layer, and the writer joins it to the block's own shapes. On run 27's
-base block it dropped 20 rectangles that lay wholly in the notch and cut
-107 back to the L, and on run 26's final block 21 and 97. Every pin shape
+every layer, and the writer joins it to the block's own shapes. On run 29's
+base block it dropped 21 rectangles that lay wholly in the notch and cut
+112 back to the L, and on run 26's final block 21 and 97. Every pin shape
 already lay inside the L. The abstracts of release 1.2 were written without this step and
 obstruct the notch on all 20 layers.
 
@@ -177,7 +182,7 @@ The block has 563 signal pins and two supply pins. ``flow/pin_order.txt``
 lists the signal pins in their order along each edge, from south to north on
 the west edge and from west to east on the others, with the layer of each.
 The abstract LEF gives the rectangle of every pin. The edges are given in the
-table below (abstract LEFs of run 27 for the base revision and of run 26
+table below (abstract LEFs of run 29 for the base revision and of run 26
 for the final revision, the same in both).
 
 ====== ===== ====================== ====================== =================================================================
@@ -200,7 +205,7 @@ holds it there.
 ``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide,
 running north to south. The LEF pins also hold the M8 straps, nine of each,
 running east to west. The M9 straps are given in the table below (abstract
-LEFs of run 27 for the base revision and of run 26 for the final revision,
+LEFs of run 29 for the base revision and of run 26 for the final revision,
 the same in both).
 
 ====== =================================================== ==================================
@@ -260,18 +265,18 @@ clock, chosen again at each corner on the routed block. The hub's registers
 that talk to the block must be clocked at that mean arrival, so the hub
 balances its clock tree to the block's mean insertion delay (section 4.4).
 The reference registers differ between the revisions and are given in the
-table below (SDC views of run 27 for the base revision and of run 26 for
+table below (SDC views of run 29 for the base revision and of run 26 for
 the final revision, equal to those that each revision's sign-off run
 read).
 
 ====== ======== ========================================================= ===================================
 Corner Revision ``clk``                                                   ``ring_clk``
 ====== ======== ========================================================= ===================================
-SS     base     ``u_request_queue.g_entry[4].stored[50]``                 ``u_ring_node.stage_data_q[152]``
+SS     base     ``u_table_walker.g_engine[4].u_engine.offset_q[0]``       ``u_ring_node.stage_data_q[3]``
 SS     final    ``u_table_walker.g_engine[3].u_engine.sum_q[13]``         ``u_ring_node.ring_out_data[30]``
-TT     base     ``u_table_walker.g_engine[8].u_engine.offset_q[2]``       ``u_ring_node.stage_data_q[152]``
+TT     base     ``u_walk_cache.wc_region_origin[6]``                      ``u_ring_node.stage_data_q[3]``
 TT     final    ``u_table_walker.wc_access_vaddr[33]``                    ``u_ring_node.stage_data_q[133]``
-FF     base     ``u_lookup.g_way[7].u_way.hit_frame[12]``                 ``u_ring_node.stage_data_q[152]``
+FF     base     ``u_config.count[26]``                                    ``u_ring_node.stage_data_q[85]``
 FF     final    ``u_response_queue.g_entry[3].stored[8]``                 ``u_ring_node.in_data_q[14]``
 ====== ======== ========================================================= ===================================
 
@@ -327,63 +332,62 @@ With several corners in one session, each pair is read into its corner:
 With an ideal clock, OpenSTA takes the model's insertion delay (section 4.4)
 off every clock-to-output arc. On the base model of run 24's block,
 ``scan_out[2]`` left the model at 226.3 ps at SS instead of 530.4 ps. This
-was not measured again on the models of runs 26 and 27.
+was not measured again on later models.
 
 The worst setup and hold at each input group are given in the table below
-for each revision (ps, the models of run 27 for the base revision and of
+for each revision (ps, the models of run 29 for the base revision and of
 run 26 for the final revision). A negative setup means that the data may arrive after the
 edge at the clock pin.
 
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
-``ch_req_*`` (125 pins)      ``clk``      base     13.0     -17.6    -32.7    183.9   152.3   136.4
+``ch_req_*`` (125 pins)      ``clk``      base     49.8     2.2      -21.5    170.8   150.8   140.0
 ``ch_req_*`` (125 pins)      ``clk``      final    -4.3     -33.1    -49.5    224.3   179.9   157.2
-``ch_rsp_ready``             ``clk``      base     217.3    164.5    140.1    140.1   117.9   107.6
+``ch_rsp_ready``             ``clk``      base     136.1    76.7     54.9     164.7   135.9   120.9
 ``ch_rsp_ready``             ``clk``      final    130.7    83.4     67.8     228.7   182.4   157.2
-``mem_arready``              ``clk``      base     82.3     59.2     51.3     190.4   151.8   131.5
+``mem_arready``              ``clk``      base     5.6      -6.6     -8.8     182.9   143.3   122.3
 ``mem_arready``              ``clk``      final    18.0     9.5      10.1     211.3   170.3   148.9
-``mem_r*`` (81 pins)         ``clk``      base     -36.4    -50.2    -53.1    177.3   142.1   122.5
+``mem_r*`` (81 pins)         ``clk``      base     -43.9    -54.5    -57.8    183.7   147.6   125.7
 ``mem_r*`` (81 pins)         ``clk``      final    -55.6    -63.7    -68.3    209.0   167.8   142.7
-``qui_*`` (50 pins)          ``clk``      base     -33.9    -54.5    -61.9    178.9   147.0   130.5
+``qui_*`` (50 pins)          ``clk``      base     65.9     9.7      -18.3    233.6   180.6   152.2
 ``qui_*`` (50 pins)          ``clk``      final    46.4     -2.8     -26.7    206.1   173.4   152.7
-``ring_in_*`` (37 pins)      ``ring_clk`` base     48.8     23.4     10.6     96.1    75.3    65.2
+``ring_in_*`` (37 pins)      ``ring_clk`` base     58.8     30.5     16.3     100.6   79.1    68.8
 ``ring_in_*`` (37 pins)      ``ring_clk`` final    19.8     0.6      -7.4     94.7    75.8    64.8
-``scan_in[14:0]``            ``clk``      base     8.2      7.3      8.9      176.6   136.9   115.1
+``scan_in[14:0]``            ``clk``      base     -1.2     -14.8    -13.9    200.2   145.0   126.5
 ``scan_in[14:0]``            ``clk``      final    -51.9    -42.1    -35.1    270.7   203.9   167.0
-``scan_in[15]``              ``ring_clk`` base     58.5     28.8     15.3     35.5    33.2    32.0
+``scan_in[15]``              ``ring_clk`` base     72.3     38.7     22.3     20.9    23.9    25.0
 ``scan_in[15]``              ``ring_clk`` final    -14.3    -20.8    -21.2    79.5    66.7    60.3
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 
-The scan inputs of the base revision carry the 25 ps of extra hold margin
-of run 27 (Slider-IOAT specification, section 11.3), which lengthens their
-paths to the first register. Against run 26's base block their setup at SS
-rose from -51.4 to 8.2 ps at ``scan_in[14:0]`` and from -23.2 to 58.5 ps at
-``scan_in[15]``, and their hold fell from 226.3 to 176.6 ps and from 89.4
-to 35.5 ps.
+The scan inputs of the base revision are repaired with 25 ps of extra hold
+margin (Slider-IOAT specification, section 11.3), which lengthens their
+paths to the first register. Run 26's base block, the last built without
+it, read a setup at SS of -51.4 ps at ``scan_in[14:0]`` and -23.2 ps at
+``scan_in[15]``, and a hold of 226.3 and 89.4 ps.
 
 The latest clock-to-output of the late models and the earliest of the early
 models at each output group, at a load of 10 fF, are given in the table
-below for each revision (ps, the same models of runs 27 and 26).
+below for each revision (ps, the same models of runs 29 and 26).
 
 ============================ ============ ======== ======= ======= ======= ======== ======== ========
 Outputs                      Clock        Revision Late SS Late TT Late FF Early SS Early TT Early FF
 ============================ ============ ======== ======= ======= ======= ======== ======== ========
-``ch_req_ready``             ``clk``      base     686.0   523.3   430.6   416.6    309.0    244.3
+``ch_req_ready``             ``clk``      base     755.5   590.0   495.8   523.0    380.5    295.2
 ``ch_req_ready``             ``clk``      final    741.5   556.6   450.7   515.3    377.3    294.4
-``ch_rsp_*`` (74 timed pins) ``clk``      base     707.5   538.2   441.3   374.0    279.3    224.5
+``ch_rsp_*`` (74 timed pins) ``clk``      base     846.1   668.9   567.3   374.8    280.3    225.2
 ``ch_rsp_*`` (74 timed pins) ``clk``      final    754.6   571.9   465.5   409.2    306.4    246.6
-``mem_ar*`` (62 timed pins)  ``clk``      base     619.8   466.7   378.2   376.1    281.7    226.5
+``mem_ar*`` (62 timed pins)  ``clk``      base     618.0   485.8   409.7   399.8    299.9    242.2
 ``mem_ar*`` (62 timed pins)  ``clk``      final    651.2   490.8   398.8   408.4    306.5    246.8
-``mem_rready``               ``clk``      base     628.7   484.3   402.6   403.8    298.8    238.3
+``mem_rready``               ``clk``      base     661.1   520.5   440.4   380.3    283.7    228.4
 ``mem_rready``               ``clk``      final    722.9   553.9   455.3   443.7    328.0    261.0
-``qui_ack``, ``qui_purge_*`` ``clk``      base     730.2   558.3   461.4   446.6    335.7    271.6
+``qui_ack``, ``qui_purge_*`` ``clk``      base     752.0   600.8   514.8   441.1    332.7    270.3
 ``qui_ack``, ``qui_purge_*`` ``clk``      final    758.5   571.0   463.5   424.1    322.4    264.4
-``ring_out_*`` (37 pins)     ``ring_clk`` base     564.2   403.8   313.2   285.1    206.8    162.3
+``ring_out_*`` (37 pins)     ``ring_clk`` base     517.9   369.2   285.0   272.9    199.5    157.3
 ``ring_out_*`` (37 pins)     ``ring_clk`` final    613.7   438.6   339.8   274.5    200.8    157.9
-``scan_out[14:0]``           ``clk``      base     619.7   503.0   435.9   375.3    284.3    231.4
+``scan_out[14:0]``           ``clk``      base     653.6   514.0   431.3   363.5    275.1    224.4
 ``scan_out[14:0]``           ``clk``      final    704.2   520.6   445.7   429.8    327.1    267.9
-``scan_out[15]``             ``ring_clk`` base     548.4   398.2   313.6   477.4    350.9    274.7
+``scan_out[15]``             ``ring_clk`` base     554.0   401.7   316.2   483.4    353.3    276.1
 ``scan_out[15]``             ``ring_clk`` final    552.0   397.8   312.2   476.3    347.9    270.8
 ============================ ============ ======== ======= ======= ======= ======== ======== ========
 
@@ -402,70 +406,72 @@ which leaves the clock insertion out, and need no timed relation at the hub.
 The spread of the clock insertion delay is given in the table below, from
 the clock pin with an ideal edge to the registers' clock pins, as the
 Liberty views carry it: the earliest early arrival and the latest late
-arrival, without the on-chip variation (ps, Liberty views of run 27 for
+arrival, without the on-chip variation (ps, Liberty views of run 29 for
 the base revision and of run 26 for the final revision).
 
 ============ ======== ====== ====== ====== ====== ====== ======
 Clock        Revision SS min SS max TT min TT max FF min FF max
 ============ ======== ====== ====== ====== ====== ====== ======
-``clk``      base     241.3  303.9  184.3  237.0  150.3  201.7
+``clk``      base     243.4  303.6  186.5  239.1  153.1  205.5
 ``clk``      final    275.3  338.0  209.0  262.7  170.5  221.3
-``ring_clk`` base     160.8  210.2  120.1  162.4  97.1   134.5
+``ring_clk`` base     163.2  222.0  121.8  171.7  98.5   142.5
 ``ring_clk`` final    158.2  195.2  118.8  150.8  96.4   124.7
 ============ ======== ====== ====== ====== ====== ====== ======
 
-The base revision's ``clk`` minimum at SS (run 27) is an SRAM clock pin,
-that of lookup way 4, rather than a register, as read with OpenSTA on the
-routed blocks with the models' libraries, parasitics and SDC. Every other
-end of both revisions is a register.
+Every end of the base revision is a register, as read with OpenSTA on
+the routed blocks with the models' libraries, parasitics and SDC. So is
+every end of the final revision (run 26).
 
 The mean arrival, from which the port budgets count, is given in the table
 below, midway between the early and the late arrival at each register and
 averaged over the registers of the clock, with an ideal edge at the clock
-pin (ps, views of run 27 for the base revision and of run 26 for the final
-revision). The final revision's ``clk`` arrives 40.0 ps later at SS
+pin (ps, views of run 29 for the base revision and of run 26 for the final
+revision). The final revision's ``clk`` arrives 36.2 ps later at SS
 than the base revision's, so the hub balances its tree to the mean of the
 revision that it places.
 
 ============ ======== ====== ====== ======
 Clock        Revision SS     TT     FF
 ============ ======== ====== ====== ======
-``clk``      base     274.2  209.7  172.4
+``clk``      base     278.0  213.1  175.5
 ``clk``      final    314.2  240.8  198.5
-``ring_clk`` base     173.0  130.6  106.7
+``ring_clk`` base     175.0  131.9  107.6
 ``ring_clk`` final    167.8  126.7  103.4
 ============ ======== ====== ====== ======
 
 The sign-off SDC drives every input, the clock pins included, with a
 ``BUFx4_ASAP7_75t_L``, which makes the tree later. The late arrivals with
 that driver are given in the table below (ps, ``make clock-report`` on the
-base revision's routed block of run 27 and the final revision's of run 26).
+base revision's routed block of run 29 and the final revision's of run 26).
 
 ========================================== ======== ======================= =======================
 Figure                                     Revision SS                      FF
 ========================================== ======== ======================= =======================
-``clk`` registers, min / mean / max        base     287.0 / 312.4 / 336.3   168.6 / 187.5 / 213.6
+``clk`` registers, min / mean / max        base     286.4 / 316.3 / 336.3   170.7 / 190.7 / 217.5
 ``clk`` registers, min / mean / max        final    319.0 / 351.1 / 368.8   188.7 / 213.0 / 232.4
-``clk`` SRAM clock pins                    base     279.8 to 287.3          168.5 to 179.3
+``clk`` SRAM clock pins                    base     283.2 to 292.6          170.0 to 194.7
 ``clk`` SRAM clock pins                    final    316.1 to 324.9          193.4 to 208.2
-``ring_clk`` registers, min / mean / max   base     194.5 / 203.6 / 235.8   110.6 / 118.9 / 144.2
+``ring_clk`` registers, min / mean / max   base     195.9 / 204.6 / 246.7   111.8 / 119.6 / 151.9
 ``ring_clk`` registers, min / mean / max   final    190.2 / 196.6 / 219.4   109.4 / 114.9 / 133.7
 ========================================== ======== ======================= =======================
 
 The ``clk`` skew of both revisions is within the project's own target of
-60 ps, at 49.4 ps at SS and 45.0 ps at FF in the base revision (run 27) and 49.8 ps at SS and
-43.6 ps at FF in the final revision (run 26). The final revision's mean
-insertion at SS, 351.1 ps, is within the project's limit of 360 ps. Every
-SRAM clock pin lies inside the window of 0 to 40 ps ahead of the
-flip-flops' mean at SS and FF, 25.1 to 32.6 ps at SS and 8.2 to 19.1 ps at FF in the base revision and 26.2 to
-35.1 ps at SS and 4.7 to 19.5 ps at FF in the final revision. The base
-block of release 1.2 missed this window, with lookup way 0 25.4 ps after
-the mean at SS. The feed buffers that the base revision's tree stage gives
-lookup ways 0 to 3 since run 26 bring every way inside it.
+60 ps, at 49.9 ps at SS and 46.7 ps at FF in the base revision (run 29) and
+49.8 ps at SS and 43.6 ps at FF in the final revision (run 26). The final
+revision's mean insertion at SS, 351.1 ps, is within the project's limit of
+360 ps. The SRAM clock pins must lie inside the window of 0 to 40 ps ahead
+of the flip-flops' mean at SS and FF. The final revision's lie inside it,
+26.2 to 35.1 ps ahead at SS and 4.7 to 19.5 ps at FF. The base revision's
+lie 23.8 to 33.1 ps ahead at SS, but at FF lookup ways 0, 2 and 3 arrive
+0.3, 4.0 and 3.8 ps after the mean, and the clock report fails there. The
+four ways that the base revision's tree stage feeds through feed buffers
+(ways 0 to 3) lead by about 28 ps less at FF than at SS, and the other
+macros by about 12 ps less, so the ECO's limit of 25 ps at SS does not
+keep those four inside the window at FF.
 
 Sign-off's port skew and clock-pin slew checks pass on both revisions. The
-worst clock-pin slew at TT is 53.2 ps in the base revision (run 27), at
-``u_table_walker.g_engine[4].u_engine.request_tag[0]``, and 53.4 ps in the
+worst clock-pin slew at TT is 40.8 ps in the base revision (run 29), at
+``u_table_walker.g_engine[3].u_engine.request_tag[1]``, and 53.4 ps in the
 final revision (run 26), at ``u_lookup.u_replay_buffer.g_slot[6].stored[49]``,
 against 60 ps. Sign-off reads the registers' and SRAMs' clock pins, and the
 ECO's guard works on the same pins at TT with a limit of 55 ps. The final
@@ -491,7 +497,7 @@ complete. For each corner it reports the most optimistic and the most
 pessimistic port of setup and hold at inputs and at outputs.
 
 The models of both revisions passed at SS, TT and FF, those of the base
-revision in run 27 and those of the final revision in run 26. All 1,013
+revision in run 29 and those of the final revision in run 26. All 1,013
 port sides of each corner (311 inputs with setup and hold, the three reset
 inputs with setup, 194 outputs with setup and hold) had the model's slack
 equal to the block's to 0.1 ps.
@@ -534,9 +540,9 @@ for the differences:
 The measured arcs of section 4.3 replace all five. The tables include the
 wire after the last cell at every load, so no part of the match rests on
 where the last cell sits. The slow transitions of long output wires remain
-and are now in the tables: ``scan_out[14]`` leaves the block with a rising
-transition of 608.4 ps in the base revision (run 27) and 560.5 ps in the
-final revision (run 26) at SS and 10 fF.
+and are now in the tables. At SS and 10 fF ``scan_out[2]`` leaves the base
+block (run 29) with a rising transition of 430.3 ps, and ``scan_out[14]``
+leaves the final block (run 26) with 560.5 ps.
 
 The check drives no input, as the models are written. With the sign-off
 SDC's ``BUFx4_ASAP7_75t_L`` on every input of both the block and the
@@ -631,16 +637,16 @@ chain crosses a clock domain and none holds a synchronizer flip-flop.
 ``scan_en`` drives the scan enable of every scan flip-flop and the test
 enable of every clock gate. ``test_mode`` routes each reset pin around its
 synchronizer. The chains are given in the table below (``make scan-shift``
-on the base revision's routed block of run 27 and the final revision's of
+on the base revision's routed block of run 29 and the final revision's of
 run 26, which flushed every chain of both). The ``clk`` chains of the final
 revision are longer by the flip-flops that it adds.
 
-============== ============== ============================================ ===================================================
-Chain          Clock          Base revision                                Final revision
-============== ============== ============================================ ===================================================
-0 to 14        ``clk``        632 (chains 0, 3, 6, 9, 12) or 633 (others)  696 (chains 0, 2, 4, 6, 8, 10, 12) or 697 (others)
-15             ``ring_clk``   434                                          434
-============== ============== ============================================ ===================================================
+============== ============== ==================================================== ===================================================
+Chain          Clock          Base revision                                        Final revision
+============== ============== ==================================================== ===================================================
+0 to 14        ``clk``        637 (chains 0, 2, 4, 6, 8, 10, 12) or 638 (others)   696 (chains 0, 2, 4, 6, 8, 10, 12) or 697 (others)
+15             ``ring_clk``   434                                                  434
+============== ============== ==================================================== ===================================================
 
 A chain's pattern leaves ``scan_out[i]`` exactly its length in cycles after
 it enters ``scan_in[i]``, without inversion. To shift, the tester holds
@@ -655,24 +661,24 @@ The grid runs on M1 and M2 along the rows, with straps on M5 to M9, and the
 hub connects to the M9 straps of section 3.2 from above. Sign-off's static
 analysis fed each rail over its nine M9 straps as ideal sources, with the
 power of the testbench's workload run at TT in functional mode. Its results
-are given in the table below (sign-off of run 27 for the base revision and
+are given in the table below (sign-off of run 29 for the base revision and
 of run 26 for the final revision). They are estimates, because the SRAMs'
 share rests on their typical view (section 10).
 
 =========================== =========== =========== =========== ===========
 Figure                      Base VDD    Base VSS    Final VDD   Final VSS
 =========================== =========== =========== =========== ===========
-Worst static drop           6.88 mV     7.34 mV     6.82 mV     7.01 mV
-Of 0.7 V                    0.98%       1.05%       0.97%       1.00%
+Worst static drop           7.31 mV     7.10 mV     6.82 mV     7.01 mV
+Of 0.7 V                    1.04%       1.01%       0.97%       1.00%
 Limit of the specification  3%          3%          3%          3%
 =========================== =========== =========== =========== ===========
 
-The base revision used 84.1 mW in the sign-off of run 27 and the final
+The base revision used 84.4 mW in the sign-off of run 29 and the final
 revision 85.4 mW in that of run 26, 68.3 mW of it in the SRAMs in both. The
 drop above is the block's own, from its M9 straps down. The hub's drop from
 its bumps to those straps adds to it. The base revision has the larger drop
 on both rails, so within the specification's 3% per rail the hub's grid
-may drop at most 2.02% (14.12 mV) on VDD and 1.95% (13.66 mV) on VSS at
+may drop at most 1.96% (13.69 mV) on VDD and 1.99% (13.90 mV) on VSS at
 each strap.
 
 8. Views
@@ -710,7 +716,7 @@ after it has read the mode's SDC on the routed block, with its reference
 registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
-their ``area`` (21,742.2 um2 in the base revision of run 27 and
+their ``area`` (21,777.5 um2 in the base revision of run 29 and
 22,348.2 um2 in the final revision of run 26) is the cells' and macros'
 area, not the L's. The netlist has no supply ports, so the hub connects the
 supplies in the layout only.
@@ -728,7 +734,7 @@ build.
 
 After the views are written, ``views/check_views.py`` checks that each was
 written whole, and ``make check-views`` runs the check alone. The items of
-the check and their results on the base views of run 27 and the final views
+the check and their results on the base views of run 29 and the final views
 of run 26 are given in the table below. Every view of both revisions passed,
 and the two revisions differ only in their counts of instances, nets and
 obstructions.
@@ -739,15 +745,15 @@ View         Result
 GDS          pass: top cell ``slider_ioat``, 199.8 x 199.8 um as the LEF, 10 SRAM macros, a label on every pin
 LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9, the ``OVERLAP`` outline equal to the routed die polygon, nothing in the notch
 Liberty      pass at SS, TT and FF: 565 pins, 823 arcs, an arc at each of the 508 timed ports, insertion delay on both clocks, both arrivals at 194 outputs, the early model no later at 194 outputs
-Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 49,885 instances (base) and 52,468 (final)
-SPEF         pass at SS, TT and FF: each net closed, every port listed, 50,599 nets (base) and 53,145 (final)
+Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,435 instances (base) and 52,468 (final)
+SPEF         pass at SS, TT and FF: each net closed, every port listed, 51,166 nets (base) and 53,145 (final)
 SDC          pass in both modes at SS, TT and FF: both clocks, the mode's case analysis, a delay and a driver or load on every port
 Pin order    pass: equal to ``flow/pin_order.txt``
 ============ ==========================================================================================
 
 ``make views`` then runs the models' check of section 4.5 at each corner,
 and ``make check-models`` runs it alone. Either check fails the target. In
-runs 27 and 26 both checks passed on every item, with the Liberty item
+runs 29 and 26 both checks passed on every item, with the Liberty item
 reading both models at each corner.
 
 ``make test-views-check`` damages each view in turn in a copy of the set
@@ -774,26 +780,27 @@ abstract the check passed on the good abstract and rejected both damaged
 ones.
 
 The time that each view took is given in the table below, for the base
-revision in run 27 and for the final revision in run 26, from the file
+revision in run 29 and for the final revision in run 26, from the file
 times of the views and the times in their logs. The views ran on the
-15-core machine. In run 27, ``make signoff-base`` on run 27's build, the base
-revision's models and SDC views ran four sessions at a time (``make -j4``). In run 26, ``make signoff-final`` on run 26's
-build, the final revision's views ran one at a time after its route. Both
-runs wrote every view of their revision anew.
+15-core machine. In run 29 the base revision's models and SDC views ran
+three sessions at a time (``VIEWS_JOBS``), beside the final revision's
+detailed route of 12 threads. In run 26, ``make signoff-final`` on run
+26's build, the final revision's views ran one at a time after its route.
+Both runs wrote every view of their revision anew.
 
 ================================== ============================= =============================
 View                               Base revision                 Final revision
 ================================== ============================= =============================
 GDS, netlist, SPEF, pin order      copies                        copies
-LEF                                9 s                           10 s
-Late and early models, arrivals    288 to 296 s a corner         334 to 353 s a corner
-SDC                                27 to 103 s a mode and corner 31 to 117 s a mode and corner
-Models' check                      4 s a corner                  4 s a corner
-All                                455 s, four at a time         1,247 s, one at a time
+LEF                                10 s                          10 s
+Late and early models, arrivals    308 to 314 s a corner         334 to 353 s a corner
+SDC                                29 to 114 s a mode and corner 31 to 117 s a mode and corner
+Models' check                      4 to 5 s a corner             4 s a corner
+All                                524 s, three at a time        1,247 s, one at a time
 ================================== ============================= =============================
 
 The LEF and Liberty views of both revisions are committed under
-``views/base/`` and ``views/final/``, the base revision's from run 27 and
+``views/base/`` and ``views/final/``, the base revision's from run 29 and
 the final revision's from run 26, each with its late and early models.
 Sign-off's rebuilt check holds the committed files equal to the ones that
 each later ``make signoff`` builds, the LEF exactly and the Liberty figures
@@ -803,9 +810,9 @@ SDC views are not committed.
 
 In run 26 the final revision's rebuilt check failed, because the committed
 final views were still run 23's. The LEF differed, and three models were
-committed where six were built. In run 27 the base revision's rebuilt check
-failed, because the committed base views were still run 26's. The LEF
-differed, and each of the six models differed in 1,145 to 1,318 entries.
+committed where six were built. In run 29 the base revision's rebuilt check
+failed, because the committed base views were still run 27's. The LEF
+differed, and each of the six models differed in 2,255 to 2,268 entries.
 Releases 1.1 (run 22) and 1.2 (run 24) read SIGNOFF PASS for both
 revisions, with the views of runs 20 and 23 committed.
 
@@ -815,7 +822,7 @@ scripts/integration_figures.py final build``). It reads the views, the
 sign-off report, the logs of the own checks and the models' check, and it
 times the routed block with OpenSTA for the ends of the insertion delay and
 reads its database for the utilization. The tables of these notes were
-printed with it from run 27's build for the base revision and run 26's for
+printed with it from run 29's build for the base revision and run 26's for
 the final revision. Its list of damaged views reads the views' check only,
 so it lists the damaged model as not rejected, although the models' check
 rejects it. It does not print the figures that these notes name as
@@ -827,7 +834,7 @@ measured on run 24's blocks, which came from runs outside ``make views``.
 The final revision adds large frames of 1 MB to the base revision, and
 everything else that the hub sees is unchanged. The differences are given in
 the table below (Slider-IOAT specification, section 13), for the base
-revision of run 27 and the final revision of run 26.
+revision of run 29 and the final revision of run 26.
 
 =================================== ======================================= ==============================================
 Item                                Base revision                           Final revision
@@ -838,21 +845,21 @@ Resets, registers, port timing      as in sections 4 and 5                  the 
 ``IDENT`` bits 15:8                 1                                       2
 Segment entry with bit 10 set       translation exception (status 1)        translated as a 1 MB large frame
 Large-frame array                   none                                    eight entries in flip-flops in the lookup unit
-Cells after synthesis [1]_          42,083                                  44,101, 4.8% more
-Cells when routed [1]_              49,875                                  52,458, 5.2% more
-Utilization over the L [2]_         51.3% placed, 57.3% routed              55.2% placed, 61.6% routed
-Views                               from run 27, committed                  from run 26, committed
+Cells after synthesis [1]_          43,097                                  44,101, 2.3% more
+Cells when routed [1]_              50,425                                  52,458, 4.0% more
+Utilization over the L [2]_         51.6% placed, 57.6% routed              55.2% placed, 61.6% routed
+Views                               from run 29, committed                  from run 26, committed
 =================================== ======================================= ==============================================
 
 .. [1] The statistics of the flow's Yosys synthesis, which count the ten
    SRAM macros, and the final report of the routed block, less its fill
    and tap cells and its macros, as sign-off records them. The base
-   revision's figures come from run 27, whose synthesis is run 26's, and
-   the final revision's from run 26, and the percentages compare the two.
+   revision's figures come from run 29 and the final revision's from run
+   26, and the percentages compare the two.
 .. [2] The standard cells' area over the L core less the macros, read on
    the placed and the routed database with the floorplan check's measure.
-   The base revision's figures come from run 27, whose placement is run
-   26's, and the final revision's from run 26. The routed figures hold the
+   The base revision's figures come from run 29 and the final revision's
+   from run 26. The routed figures hold the
    tree and repair buffers. The project's targets for the placed block are
    51% for the base and about 55% for the final revision (Slider-IOAT
    specification, section 10.2).
@@ -875,15 +882,15 @@ Figure                                               How it rests on the typical
 ==================================================== =================================================================
 Setup and hold inside the block at SS and FF         Every path into or out of an SRAM, such as the lookup's read of the eight ways (clock-to-output 218 ps typical, 240 ps derated)
 Hold at the SRAM inputs                              The view's 50 ps hold at every corner
-Power and static IR drop                             68.3 of the 84.1 mW (base) and 85.4 mW (final) come from the view and the limit of 4 mW a macro
+Power and static IR drop                             68.3 of the 84.4 mW (base) and 85.4 mW (final) come from the view and the limit of 4 mW a macro
 ==================================================== =================================================================
 
 The port timing of section 4 does not rest on the view's timing arcs. The
-views of run 27 (base revision) and run 26 (final revision) found no SRAM
+views of run 29 (base revision) and run 26 (final revision) found no SRAM
 pin on any path from an input or to an output. The SRAMs' clock pins load
 the tree, but their arrivals do not all lie inside the registers' spread.
-With the sign-off driver at SS, the base revision's lie from 279.8 to
-287.3 ps against the registers' 287.0 to 336.3 ps (run 27), and the final
+With the sign-off driver at SS, the base revision's lie from 283.2 to
+292.6 ps against the registers' 286.4 to 336.3 ps (run 29), and the final
 revision's from 316.1 to 324.9 ps against 319.0 to 368.8 ps (run 26), as
 section 4.4 gives them. Where an end of the models' insertion delay is an
 SRAM clock pin, that end rests on the view's clock pin load.
@@ -903,19 +910,24 @@ The items that remain open for the hub are:
 - Neither block is released. Release 1.2's views (run 24) are those of
   runs 20 and 23, with late models only and an abstract that obstructs the
   notch. Release 1.3 is to be one clean ``make signoff`` of a commit that
-  holds the views of runs 27 and 26.
-- The final revision's hold margin is small, +2.4 ps at FF (run 26), at
-  ``u_walk_cache.access_walker_q[1]``. The sign-off tool's notes on closing
-  (``signoff help closing``) report hold inside a block 4 to 6 ps worse in
-  flat timing at a top than in the block alone, so the hub's flat timing
-  may find this path short. The ECO's hold target is 1 ps in both
-  revisions.
+  holds the views of runs 29 and 26.
+- The hold margins at FF are small: +3.1 ps in the base revision (run 29),
+  from ``qui_purge_valid`` to ``u_purge.command_valid``, and +2.4 ps in the
+  final revision (run 26), at ``u_walk_cache.access_walker_q[1]``. The
+  sign-off tool's notes on closing (``signoff help closing``) report hold
+  inside a block 4 to 6 ps worse in flat timing at a top than in the block
+  alone, so the hub's flat timing may find these paths short. The ECO's
+  hold target is 1 ps in both revisions.
+- At FF the clock pins of the base revision's lookup ways 0, 2 and 3
+  arrive 0.3 to 4.0 ps after the flip-flops' mean (section 4.4), outside
+  the project's window, and the base revision's clock report fails there.
+  Sign-off's hold at FF passes on the macros' inputs.
 - A clock gate of the base block,
-  ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, 122 um from
-  its leaf buffer, has 98.5 ps of slew at its clock input at TT in run 27
-  (102.8 ps in run 26).
-  Sign-off's clock-pin slew and the ECO's guard cover the registers' and
-  SRAMs' clock pins only.
+  ``u_lookup.u_walker_table.g_entry[6].u_gate_walker.u_icg``, about 127 um
+  from its leaf buffer, has 111.5 ps of slew at its clock input at TT
+  (run 29). It is the only one of the 60 clock gates over 60 ps. Sign-off's
+  clock-pin slew and the ECO's guard cover the registers' and SRAMs' clock
+  pins only.
 - The models' optimism with sign-off's ``BUFx4_ASAP7_75t_L`` at the clock
   pins (section 4.5) was measured on run 24's blocks only.
 - The synchronized resets are buffered by the flow's repair, not by a

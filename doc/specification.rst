@@ -649,13 +649,16 @@ the ways fall behind the mean most at FF, and the SLVT twin of their
 drivers brings only ways 1 to 3 into the window, and only at SS.
 
 Release 1.2's base block was built before the feed buffers. The base block
-of the committed views (run 27), which has them on ways 0 to 3, meets every
-target: clk skew 49.4 / 45.0 ps, mean insertion 312.4 ps, every SRAM clock
-pin 25.1 to 32.6 ps ahead at SS and 8.2 to 19.1 ps at FF, and a clock-pin
-slew of 53.2 ps at TT. The final block of the committed views (run 26)
-reads clk skew 49.8 / 43.6 ps, mean insertion 351.1 ps, SRAM clock pins
-26.2 to 35.1 ps and 4.7 to 19.5 ps ahead, and 53.4 ps at TT. Neither block
-is yet released.
+of the committed views (run 29), which has them on ways 0 to 3, reads clk
+skew 49.9 / 46.7 ps, mean insertion 316.3 ps and a clock-pin slew of
+40.8 ps at TT, and its SRAM clock pins lie 23.8 to 33.1 ps ahead at SS.
+At FF it misses the SRAM target: ways 0, 2 and 3 arrive 0.3, 4.0 and
+3.8 ps after the mean, and the other pins lie 3.2 to 20.7 ps ahead. The
+fed ways' leads fall by about 28 ps from SS to FF, against about 12 ps
+for the other macros, which the limit of 25 ps at SS does not cover. The
+final block of the committed views (run 26) reads clk skew 49.8 / 43.6 ps,
+mean insertion 351.1 ps, SRAM clock pins 26.2 to 35.1 ps and 4.7 to
+19.5 ps ahead, and 53.4 ps at TT. Neither block is yet released.
 
 The ECO's balance in release 1.2 (run 24) is given in the table below, at
 SS without derating, from the ECO's log.
@@ -685,9 +688,10 @@ to them from above. Each SRAM gets M5 straps at 2.7 um over its M4 pins.
 Sign-off's static analysis feeds each rail over its nine M9 pin shapes as
 ideal sources, with the cell power of the workload run (``test=workload``,
 6.2 us of warm-up, 2,000 cycles of hits at one per cycle and mixed traffic)
-at TT in func mode, 84.0 mW in all. The SRAMs' share, 68.3 mW, is only what
-their Liberty view and the limits' 4 mW a macro give. The table below gives
-the results of run 14's sign-off.
+at TT in func mode. The SRAMs' share, 68.3 mW, is only what their Liberty
+view and the limits' 4 mW a macro give. The table below gives the results
+of run 14's sign-off, 84.0 mW in all. Those of the committed blocks are
+given in the Slider-IOAT integration notes, section 7.
 
 ====== ============ ========== =============================================
 Rail   Worst drop   Of 0.7 V   Where
@@ -829,19 +833,22 @@ Flip-flops, latches and clock gates keep LVT in every swap.
 Sign-off holds clock pins to 60 ps of slew at TT. The ECO therefore loads
 the typical corner beside the slow and fast ones and guards the clock pins
 of the registers and SRAMs at 55 ps at TT, after the clock balance and the
-setup swaps. Sign-off's figure is the worst of those pins: on run 27's
-routed base block it read 53.2 ps, which a session with TT alone reads at
-``u_table_walker.g_engine[4].u_engine.request_tag[0]``, while the clock
-gate ``u_lookup.u_walker_table.g_entry[1].u_gate_walker.u_icg``, 122 um from
-its leaf buffer, reads 98.5 ps at its clock input (102.8 ps in run 26).
-The clock gates' own clock inputs are therefore not guarded, and that pin
-is an open item of the design. The driver of a pin over the guard gets its SLVT twin. Where the driver has its
-twin already, the loads nearer the far pins' centroid than the driver move
-to a copy of the driver, placed at that centroid and fed from the driver's
-own input net, as the tree stage splits far flip-flops (section 10.5). The
-copy is kept only if every load of both nets reads at most 55 ps on
-placement estimates, and it is routed with the route again from global
-route.
+setup swaps. Sign-off's figure is the worst of those pins: on run 29's
+routed base block it read 40.8 ps, which a session with TT alone reads at
+``u_table_walker.g_engine[3].u_engine.request_tag[1]``. In the same session
+the clock gate ``u_lookup.u_walker_table.g_entry[6].u_gate_walker.u_icg``,
+about 127 um from its leaf buffer, reads 111.5 ps at its clock input, the
+only one of the 60 clock gates over 60 ps. Sign-off's figure leaves the
+clock gates' own clock inputs out, so the guard does too, and that pin is
+an open item of the design.
+
+The driver of a pin over the guard gets its SLVT twin. Where the driver
+has its twin already, the loads nearer the far pins' centroid than the
+driver move to a copy of the driver, placed at that centroid and fed from
+the driver's own input net, as the tree stage splits far flip-flops
+(section 10.5). The copy is kept only if every load of both nets reads at
+most 55 ps on placement estimates, and it is routed with the route again
+from global route.
 
 The guard lies 5 ps under the limit. The margin is set from release 1.2's
 final block, whose worst clock pin (a flip-flop of replay buffer slot 2)
@@ -859,8 +866,8 @@ driver and split replay buffer slot 2's gated leaf, and sign-off then read
 
 The three reset synchronizers sit in the north strip of the west arm
 (section 10.3). ``core_reset`` and ``por_reset`` leave the pair on ``clk``
-as one OR, which synthesis builds as three nets (``_19851_`` to
-``_19853_`` in the base netlist), and ``por_reset`` alone drives two more,
+as one OR, which synthesis built as three nets in run 26's base netlist
+(``_19851_`` to ``_19853_``), and ``por_reset`` alone drives two more,
 which reach the registers that only the power-on reset clears (sections
 3.4 and 5.4) and ``mem_arvalid``. ``ring_reset``
 on ``ring_clk`` drives two nets. The loads fall into three kinds of
@@ -874,9 +881,9 @@ Each branch is a one-cycle path from the synchronizer's clock edge. Its
 budget, counted from the synchronizer's clock arrival, is the cycle less
 the setup time, the 30 ps uncertainty and the derate, moved by the load's
 clock arrival against the synchronizer's. A clock gate sits higher in the
-tree than the registers, so the enables' branch has 620.8 to 722.5 ps in
-the base block, and a gated output on ``clk`` has the port budget of section 11.2,
-254.3 to 343.3 ps. The nets are not built as a
+tree than the registers, so the enables' branch had 620.8 to 722.5 ps in
+run 26's base block, and a gated output on ``clk`` had the port budget of
+section 11.2, 254.3 to 343.3 ps. The nets are not built as a
 planned tree: placement's repair buffers them as any other net, and a
 planned tree with a budget of its own for each branch is an open item.
 ``make reset-branches`` reports each branch on a routed block; the table
@@ -895,7 +902,8 @@ ring, all           33     2, 1       227.3    5,810.0  5,582.7 ``_20023_``
 =================== ====== ========== ======== ======== ======= ======================
 
 Arrival, budget and slack are in ps, and each row gives the worst load of
-its nets. In the base block the gated outputs have the least slack.
+its nets. In that block the gated outputs had the least slack. The report
+has not been made on run 29's blocks.
 
 12. Verification
 ================
