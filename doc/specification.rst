@@ -866,8 +866,8 @@ driver and split replay buffer slot 2's gated leaf, and sign-off then read
 
 The three reset synchronizers sit in the north strip of the west arm
 (section 10.3). ``core_reset`` and ``por_reset`` leave the pair on ``clk``
-as one OR, which synthesis built as three nets in run 26's base netlist
-(``_19851_`` to ``_19853_``), and ``por_reset`` alone drives two more,
+as one OR, which synthesis builds as three nets (``_20067_`` to
+``_20069_`` in run 29's base netlist), and ``por_reset`` alone drives two more,
 which reach the registers that only the power-on reset clears (sections
 3.4 and 5.4) and ``mem_arvalid``. ``ring_reset``
 on ``ring_clk`` drives two nets. The loads fall into three kinds of
@@ -881,29 +881,28 @@ Each branch is a one-cycle path from the synchronizer's clock edge. Its
 budget, counted from the synchronizer's clock arrival, is the cycle less
 the setup time, the 30 ps uncertainty and the derate, moved by the load's
 clock arrival against the synchronizer's. A clock gate sits higher in the
-tree than the registers, so the enables' branch had 620.8 to 722.5 ps in
-run 26's base block, and a gated output on ``clk`` had the port budget of
-section 11.2, 254.3 to 343.3 ps. The nets are not built as a
+tree than the registers, so the enables' branch has 638.7 to 654.0 ps in
+the base block, and a gated output on ``clk`` has the port budget of
+section 11.2, 312.1 to 394.2 ps. The nets are not built as a
 planned tree: placement's repair buffers them as any other net, and a
 planned tree with a budget of its own for each branch is an open item.
 ``make reset-branches`` reports each branch on a routed block; the table
-below gives the base block of run 26 at SS with its extraction.
+below gives the base block of run 29 at SS with its extraction.
 
 =================== ====== ========== ======== ======== ======= ======================
 Branch              Loads  Buffers,   Arrival  Budget   Slack   Worst net
                            depth
 =================== ====== ========== ======== ======== ======= ======================
-OR, enables         58     20, 4      544.7    620.8    76.0    ``_19853_``
-OR, gated outputs   7      6, 3       283.1    343.3    60.2    ``_19853_``
-OR, registers       373    30, 5      528.2    733.7    205.5   ``_19853_``
-por, gated output   1      1, 1       179.6    254.3    74.7    ``_25799_``
-por, registers      20     4, 2       176.8    789.4    612.6   ``_25808_``
-ring, all           33     2, 1       227.3    5,810.0  5,582.7 ``_20023_``
+OR, enables         60     21, 4      589.8    654.0    64.1    ``_20069_``
+OR, gated outputs   7      5, 2       290.1    344.0    53.9    ``_20068_``
+OR, registers       374    27, 4      605.2    668.0    62.8    ``_20069_``
+por, gated output   1      2, 2       215.2    312.1    96.9    ``_25604_``
+por, registers      32     7, 4       352.8    895.1    542.3   ``_25604_``
+ring, all           33     2, 1       144.4    5,778.7  5,634.2 ``_20232_``
 =================== ====== ========== ======== ======== ======= ======================
 
 Arrival, budget and slack are in ps, and each row gives the worst load of
-its nets. In that block the gated outputs had the least slack. The report
-has not been made on run 29's blocks.
+its nets. In the base block the gated outputs have the least slack.
 
 12. Verification
 ================
