@@ -87,7 +87,11 @@ Still open after run 29:
   gave 8.5% (synthesis of each in a scratch clone). The routed base holds
   18.1%, under the limit of 28%. The cause inside ABC's mapping is not
   traced.
-- A clock gate input outside sign-off's clock-pin figure, the planned
+- The integration notes and the specification give the base revision's
+  figures from run 29, and the final revision's still from run 26's block,
+  not yet printed again from run 29's.
+- A clock gate input outside sign-off's clock-pin figure (111.5 ps at TT
+  on the base block, specification 11.6), the planned
   reset tree and port buffers at the pins (specification 11.7), and the
   models' check with sign-off's BUFx4 drivers (up to 9.3 ps optimistic on
   release 1.2's final block, `runs/run24_models.rst`), as before.
