@@ -7,7 +7,8 @@ README.md : hand-off views of both revisions
 The files in `base/` and `final/` are generated files. `make views` wrote
 those in `base/` in flow run 29 (`make signoff` of commit 7fb36c4 from a
 clean clone, the RTL with the quiesce, AR and beat repairs), and those in
-`final/` in the same run. Each comes
+`final/` in flow run 30 (`make signoff` of commit 2580d2d from a clean
+clone; its base block is the same as run 29's). Each comes
 from its revision's routed block, with `abstract.tcl` for the abstract LEF
 and `timing_view.tcl` for the SS, TT and FF Liberty models, one corner a
 session. They are committed unchanged, and each revision's sign-off
