@@ -128,8 +128,8 @@ reason = "a real address is 52 bits, {12'b0, frame, vaddr[11:0]}, so its top 12 
 # ------------------------------------------------------------------------
 
 # The LEF and the late and early Liberty models in views/final/ were
-# written by `make views VIEWS_REVISION=final` in flow run 29, `make
-# signoff` of commit 7fb36c4 from a clean clone. The rebuilt check reads
+# written by `make views VIEWS_REVISION=final` in flow run 30, `make
+# signoff` of commit 2580d2d from a clean clone. The rebuilt check reads
 # build/views/final/, which `make signoff` writes ahead of the sign-off run.
 
 [[rebuilt]]
