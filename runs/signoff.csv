@@ -23,11 +23,11 @@ slider_ioat_final,core_area_um2,38212.4
 slider_ioat_final,die_area_um2,39920
 slider_ioat_final,excepted_endpoints,2904
 slider_ioat_final,exceptions,8
-slider_ioat_final,hold_slack_ns,0.008382
+slider_ioat_final,hold_slack_ns,0.00787
 slider_ioat_final,max_delays_ns,1
 slider_ioat_final,period_ns,1
-slider_ioat_final,power_mw,85.6608
-slider_ioat_final,setup_slack_ns,0.013122
+slider_ioat_final,power_mw,85.6593
+slider_ioat_final,setup_slack_ns,0.017603
 slider_ioat_final,synth_cells,44903
 slider_ioat_final,timed_endpoints,46962
-slider_ioat_final,wire_length_um,588854
+slider_ioat_final,wire_length_um,588245
