@@ -27,10 +27,10 @@ release 1.3 is to be one clean ``make signoff`` of a commit that holds the
 views described here. The base revision's views come from flow run 29,
 ``make signoff`` of commit 7fb36c4 from a clean clone, whose RTL holds the
 repairs of the quiesce acknowledge and the AXI read port. The final
-revision's views come from flow run 26 (``make signoff-final`` at commit
-d3f30f8 on run 26's build, whose final revision's stages are those of
-commit 33dc93f). Every table and figure in these notes is printed from
-these two builds unless it names another run.
+revision's views come from flow run 30, ``make signoff`` of commit 2580d2d
+from a clean clone, whose base views came out equal to run 29's. Every
+table and figure in these notes is printed from these two builds unless it
+names another run.
 
 The post-route ECO balances the clock on the extracted block at SS without
 derating (Slider-IOAT specification, section 10.5). It gives the clock
@@ -50,31 +50,33 @@ brought them to 23.8 to 31.3 ps ahead. The last swap was a slew driver.
 Setup already read +29.7 ps, so no cell was swapped for setup, and no clock
 pin was over 55 ps at any corner.
 
-In run 26 the final block's ECO made 250 threshold swaps. The balance gave
-194 clock buffers their SLVT twins (``clk`` skew at SS from 71.3 to
-49.6 ps) and the drivers of lookup ways 0 to 6 theirs, and way 7 got a
-BUFx6f beside its driver. Of the other swaps, 47 were for setup, one was a
-slew driver and one was at the clock-pin guard, which found 7 register
-clock pins over 55 ps at TT (worst 60.2 ps). The guard then split the gated
-leaf of replay buffer slot 2. The ECO also added 2 hold delay cells, one
-slew buffer and 16 split buffers in 5 nets, and the block was routed again
-from global route.
+In run 30 the final block's ECO made 145 threshold swaps. The balance gave
+106 clock buffers their SLVT twins and took the ``clk`` skew at SS from
+79.3 to 49.8 ps. The clock pins of lookup ways 0 to 7 lay 35.0 to 48.8 ps
+ahead of the flip-flops' mean, and each got a buffer beside its driver
+(BUFx6f for ways 0 and 1, BUFx12 for the others), which brought them to
+14.4 to 24.8 ps ahead. Of the other swaps, 38 were for setup and one was at
+the clock-pin guard, which found 9 register clock pins over 55 ps at TT
+(worst 66.8 ps). The guard then split a gated leaf of walk engine 10
+(``u_table_walker.g_engine[10].u_engine.request_clk``). The ECO also added
+5 hold delay cells at the write-data inputs of lookup ways 2 and 3, and no
+slew or split buffer, and the block was routed again from global route.
 
 The closing figures of the two blocks are given in the table below, from
 each run's sign-off and own checks.
 
 =============================================== ============================ ============================
-Figure                                          Base revision (run 29)       Final revision (run 26)
+Figure                                          Base revision (run 29)       Final revision (run 30)
 =============================================== ============================ ============================
-Setup at SS                                     +29.7 ps                     +15.4 ps
-Hold at SS, TT, FF                              +17.1, +9.7, +3.1 ps         +9.1, +9.1, +2.4 ps
-Clock-pin slew at TT (limit 60 ps)              40.8 ps                      53.4 ps
-``clk`` skew at SS, FF (limit 60 ps)            49.9, 46.7 ps                49.8, 43.6 ps
-``clk`` mean insertion at SS (limit 360 ps)     316.3 ps                     351.1 ps
-SRAM clock pins ahead of the mean at SS         23.8 to 33.1 ps              26.2 to 35.1 ps
-SRAM clock pins ahead of the mean at FF         **-4.0** to 20.7 ps          4.7 to 19.5 ps
-SLVT share of the cells                         18.1% of 50,293              7.0% of 52,326
-Power, worst static IR drop                     84.4 mW, 1.04%               85.4 mW, 1.00%
+Setup at SS                                     +29.7 ps                     +17.6 ps
+Hold at SS, TT, FF                              +17.1, +9.7, +3.1 ps         +24.3, +17.7, +7.9 ps
+Clock-pin slew at TT (limit 60 ps)              40.8 ps                      45.7 ps
+``clk`` skew at SS, FF (limit 60 ps)            49.9, 46.7 ps                48.9, 47.6 ps
+``clk`` mean insertion at SS (limit 360 ps)     316.3 ps                     352.8 ps
+SRAM clock pins ahead of the mean at SS         23.8 to 33.1 ps              12.2 to 31.1 ps
+SRAM clock pins ahead of the mean at FF         **-4.0** to 20.7 ps          2.7 to 17.9 ps
+SLVT share of the cells                         18.1% of 50,293              4.8% of 53,392
+Power, worst static IR drop                     84.4 mW, 1.04%               85.7 mW, 1.23%
 =============================================== ============================ ============================
 
 The figure in bold misses the window of 0 to 40 ps ahead of the mean,
@@ -83,8 +85,8 @@ which three of the base revision's lookup ways leave at FF (section 4.4).
 Against release 1.2's blocks (run 24), the base block gained 9.2 ps of
 setup at SS (+20.5 ps then) and lost 7.1 ps of hold at FF (+10.2 ps), and
 its ``clk`` skew at SS fell from 56.6 to 49.9 ps. The final block gained
-6.3 ps of setup at SS (+9.1 ps in release 1.2) and lost 0.8 ps of hold at
-FF (+3.2 ps), and its worst clock-pin slew fell from 59.7 to 53.4 ps.
+8.5 ps of setup at SS (+9.1 ps in release 1.2) and 4.7 ps of hold at FF
+(+3.2 ps), and its worst clock-pin slew fell from 59.7 to 45.7 ps.
 
 Each revision's sign-off failed on the rebuilt check alone, which compares
 the committed views with the ones that the run builds and found the older
@@ -135,7 +137,7 @@ nwell, pwell, Gate, Active, RVTN, RVTP, Pad  None
 database's die polygon. The database marks the notch as an obstruction on
 every layer, and the writer joins it to the block's own shapes. On run 29's
 base block it dropped 21 rectangles that lay wholly in the notch and cut
-112 back to the L, and on run 26's final block 21 and 97. Every pin shape
+112 back to the L, and on run 30's final block 20 and 93. Every pin shape
 already lay inside the L. The abstracts of release 1.2 were written without this step and
 obstruct the notch on all 20 layers.
 
@@ -182,7 +184,7 @@ The block has 563 signal pins and two supply pins. ``flow/pin_order.txt``
 lists the signal pins in their order along each edge, from south to north on
 the west edge and from west to east on the others, with the layer of each.
 The abstract LEF gives the rectangle of every pin. The edges are given in the
-table below (abstract LEFs of run 29 for the base revision and of run 26
+table below (abstract LEFs of run 29 for the base revision and of run 30
 for the final revision, the same in both).
 
 ====== ===== ====================== ====================== =================================================================
@@ -205,7 +207,7 @@ holds it there.
 ``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide,
 running north to south. The LEF pins also hold the M8 straps, nine of each,
 running east to west. The M9 straps are given in the table below (abstract
-LEFs of run 29 for the base revision and of run 26 for the final revision,
+LEFs of run 29 for the base revision and of run 30 for the final revision,
 the same in both).
 
 ====== =================================================== ==================================
@@ -265,7 +267,7 @@ clock, chosen again at each corner on the routed block. The hub's registers
 that talk to the block must be clocked at that mean arrival, so the hub
 balances its clock tree to the block's mean insertion delay (section 4.4).
 The reference registers differ between the revisions and are given in the
-table below (SDC views of run 29 for the base revision and of run 26 for
+table below (SDC views of run 29 for the base revision and of run 30 for
 the final revision, equal to those that each revision's sign-off run
 read).
 
@@ -273,11 +275,11 @@ read).
 Corner Revision ``clk``                                                   ``ring_clk``
 ====== ======== ========================================================= ===================================
 SS     base     ``u_table_walker.g_engine[4].u_engine.offset_q[0]``       ``u_ring_node.stage_data_q[3]``
-SS     final    ``u_table_walker.g_engine[3].u_engine.sum_q[13]``         ``u_ring_node.ring_out_data[30]``
+SS     final    ``u_table_walker.g_engine[3].u_engine.request_access[0]`` ``u_ring_node.ring_out_data[19]``
 TT     base     ``u_walk_cache.wc_region_origin[6]``                      ``u_ring_node.stage_data_q[3]``
-TT     final    ``u_table_walker.wc_access_vaddr[33]``                    ``u_ring_node.stage_data_q[133]``
+TT     final    ``u_table_walker.g_engine[7].u_engine.base_q[37]``        ``u_ring_node.ring_out_data[19]``
 FF     base     ``u_config.count[26]``                                    ``u_ring_node.stage_data_q[85]``
-FF     final    ``u_response_queue.g_entry[3].stored[8]``                 ``u_ring_node.in_data_q[14]``
+FF     final    ``u_table_walker.g_engine[4].u_engine.request_vaddr[2]``  ``u_ring_node.ring_out_data[19]``
 ====== ======== ========================================================= ===================================
 
 4.3 Timing model
@@ -336,28 +338,28 @@ was not measured again on later models.
 
 The worst setup and hold at each input group are given in the table below
 for each revision (ps, the models of run 29 for the base revision and of
-run 26 for the final revision). A negative setup means that the data may arrive after the
+run 30 for the final revision). A negative setup means that the data may arrive after the
 edge at the clock pin.
 
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 Inputs                       Clock        Revision Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 ``ch_req_*`` (125 pins)      ``clk``      base     49.8     2.2      -21.5    170.8   150.8   140.0
-``ch_req_*`` (125 pins)      ``clk``      final    -4.3     -33.1    -49.5    224.3   179.9   157.2
+``ch_req_*`` (125 pins)      ``clk``      final    33.6     -3.6     -22.8    219.0   176.0   155.4
 ``ch_rsp_ready``             ``clk``      base     136.1    76.7     54.9     164.7   135.9   120.9
-``ch_rsp_ready``             ``clk``      final    130.7    83.4     67.8     228.7   182.4   157.2
+``ch_rsp_ready``             ``clk``      final    247.2    159.2    113.6    176.1   143.4   122.8
 ``mem_arready``              ``clk``      base     5.6      -6.6     -8.8     182.9   143.3   122.3
-``mem_arready``              ``clk``      final    18.0     9.5      10.1     211.3   170.3   148.9
+``mem_arready``              ``clk``      final    16.6     8.7      4.3      220.3   167.5   143.9
 ``mem_r*`` (81 pins)         ``clk``      base     -43.9    -54.5    -57.8    183.7   147.6   125.7
-``mem_r*`` (81 pins)         ``clk``      final    -55.6    -63.7    -68.3    209.0   167.8   142.7
+``mem_r*`` (81 pins)         ``clk``      final    -41.6    -53.2    -61.7    214.5   171.9   146.3
 ``qui_*`` (50 pins)          ``clk``      base     65.9     9.7      -18.3    233.6   180.6   152.2
-``qui_*`` (50 pins)          ``clk``      final    46.4     -2.8     -26.7    206.1   173.4   152.7
+``qui_*`` (50 pins)          ``clk``      final    12.4     -17.3    -34.9    184.4   153.3   133.8
 ``ring_in_*`` (37 pins)      ``ring_clk`` base     58.8     30.5     16.3     100.6   79.1    68.8
-``ring_in_*`` (37 pins)      ``ring_clk`` final    19.8     0.6      -7.4     94.7    75.8    64.8
+``ring_in_*`` (37 pins)      ``ring_clk`` final    93.8     56.4     36.7     70.3    54.2    46.2
 ``scan_in[14:0]``            ``clk``      base     -1.2     -14.8    -13.9    200.2   145.0   126.5
-``scan_in[14:0]``            ``clk``      final    -51.9    -42.1    -35.1    270.7   203.9   167.0
+``scan_in[14:0]``            ``clk``      final    -45.4    -55.3    -55.2    263.6   197.7   160.0
 ``scan_in[15]``              ``ring_clk`` base     72.3     38.7     22.3     20.9    23.9    25.0
-``scan_in[15]``              ``ring_clk`` final    -14.3    -20.8    -21.2    79.5    66.7    60.3
+``scan_in[15]``              ``ring_clk`` final    2.4      -8.0     -11.7    61.8    52.6    48.1
 ============================ ============ ======== ======== ======== ======== ======= ======= =======
 
 The scan inputs of the base revision are repaired with 25 ps of extra hold
@@ -368,27 +370,27 @@ it, read a setup at SS of -51.4 ps at ``scan_in[14:0]`` and -23.2 ps at
 
 The latest clock-to-output of the late models and the earliest of the early
 models at each output group, at a load of 10 fF, are given in the table
-below for each revision (ps, the same models of runs 29 and 26).
+below for each revision (ps, the same models of runs 29 and 30).
 
 ============================ ============ ======== ======= ======= ======= ======== ======== ========
 Outputs                      Clock        Revision Late SS Late TT Late FF Early SS Early TT Early FF
 ============================ ============ ======== ======= ======= ======= ======== ======== ========
 ``ch_req_ready``             ``clk``      base     755.5   590.0   495.8   523.0    380.5    295.2
-``ch_req_ready``             ``clk``      final    741.5   556.6   450.7   515.3    377.3    294.4
+``ch_req_ready``             ``clk``      final    892.9   675.1   554.2   527.1    386.7    304.9
 ``ch_rsp_*`` (74 timed pins) ``clk``      base     846.1   668.9   567.3   374.8    280.3    225.2
-``ch_rsp_*`` (74 timed pins) ``clk``      final    754.6   571.9   465.5   409.2    306.4    246.6
+``ch_rsp_*`` (74 timed pins) ``clk``      final    806.9   610.7   497.8   406.5    303.8    244.4
 ``mem_ar*`` (62 timed pins)  ``clk``      base     618.0   485.8   409.7   399.8    299.9    242.2
-``mem_ar*`` (62 timed pins)  ``clk``      final    651.2   490.8   398.8   408.4    306.5    246.8
+``mem_ar*`` (62 timed pins)  ``clk``      final    658.9   488.0   390.0   385.7    290.1    233.9
 ``mem_rready``               ``clk``      base     661.1   520.5   440.4   380.3    283.7    228.4
-``mem_rready``               ``clk``      final    722.9   553.9   455.3   443.7    328.0    261.0
+``mem_rready``               ``clk``      final    694.6   527.0   431.2   464.6    346.2    277.3
 ``qui_ack``, ``qui_purge_*`` ``clk``      base     752.0   600.8   514.8   441.1    332.7    270.3
-``qui_ack``, ``qui_purge_*`` ``clk``      final    758.5   571.0   463.5   424.1    322.4    264.4
+``qui_ack``, ``qui_purge_*`` ``clk``      final    785.3   597.7   491.9   489.4    366.6    295.2
 ``ring_out_*`` (37 pins)     ``ring_clk`` base     517.9   369.2   285.0   272.9    199.5    157.3
-``ring_out_*`` (37 pins)     ``ring_clk`` final    613.7   438.6   339.8   274.5    200.8    157.9
+``ring_out_*`` (37 pins)     ``ring_clk`` final    606.8   435.9   339.3   263.5    193.0    152.1
 ``scan_out[14:0]``           ``clk``      base     653.6   514.0   431.3   363.5    275.1    224.4
-``scan_out[14:0]``           ``clk``      final    704.2   520.6   445.7   429.8    327.1    267.9
+``scan_out[14:0]``           ``clk``      final    663.4   507.0   419.9   429.6    326.7    268.6
 ``scan_out[15]``             ``ring_clk`` base     554.0   401.7   316.2   483.4    353.3    276.1
-``scan_out[15]``             ``ring_clk`` final    552.0   397.8   312.2   476.3    347.9    270.8
+``scan_out[15]``             ``ring_clk`` final    484.5   349.0   274.6   418.9    306.9    239.5
 ============================ ============ ======== ======= ======= ======= ======== ======== ========
 
 The models are written in functional mode, with ``scan_en`` and
@@ -407,26 +409,26 @@ The spread of the clock insertion delay is given in the table below, from
 the clock pin with an ideal edge to the registers' clock pins, as the
 Liberty views carry it: the earliest early arrival and the latest late
 arrival, without the on-chip variation (ps, Liberty views of run 29 for
-the base revision and of run 26 for the final revision).
+the base revision and of run 30 for the final revision).
 
 ============ ======== ====== ====== ====== ====== ====== ======
 Clock        Revision SS min SS max TT min TT max FF min FF max
 ============ ======== ====== ====== ====== ====== ====== ======
 ``clk``      base     243.4  303.6  186.5  239.1  153.1  205.5
-``clk``      final    275.3  338.0  209.0  262.7  170.5  221.3
+``clk``      final    278.0  338.9  211.3  267.6  172.7  227.3
 ``ring_clk`` base     163.2  222.0  121.8  171.7  98.5   142.5
-``ring_clk`` final    158.2  195.2  118.8  150.8  96.4   124.7
+``ring_clk`` final    137.9  176.4  103.8  136.6  84.4   114.1
 ============ ======== ====== ====== ====== ====== ====== ======
 
 Every end of the base revision is a register, as read with OpenSTA on
 the routed blocks with the models' libraries, parasitics and SDC. So is
-every end of the final revision (run 26).
+every end of the final revision (run 30).
 
 The mean arrival, from which the port budgets count, is given in the table
 below, midway between the early and the late arrival at each register and
 averaged over the registers of the clock, with an ideal edge at the clock
-pin (ps, views of run 29 for the base revision and of run 26 for the final
-revision). The final revision's ``clk`` arrives 36.2 ps later at SS
+pin (ps, views of run 29 for the base revision and of run 30 for the final
+revision). The final revision's ``clk`` arrives 37.8 ps later at SS
 than the base revision's, so the hub balances its tree to the mean of the
 revision that it places.
 
@@ -434,34 +436,34 @@ revision that it places.
 Clock        Revision SS     TT     FF
 ============ ======== ====== ====== ======
 ``clk``      base     278.0  213.1  175.5
-``clk``      final    314.2  240.8  198.5
+``clk``      final    315.8  241.2  198.1
 ``ring_clk`` base     175.0  131.9  107.6
-``ring_clk`` final    167.8  126.7  103.4
+``ring_clk`` final    147.6  111.7  91.5
 ============ ======== ====== ====== ======
 
 The sign-off SDC drives every input, the clock pins included, with a
 ``BUFx4_ASAP7_75t_L``, which makes the tree later. The late arrivals with
 that driver are given in the table below (ps, ``make clock-report`` on the
-base revision's routed block of run 29 and the final revision's of run 26).
+base revision's routed block of run 29 and the final revision's of run 30).
 
 ========================================== ======== ======================= =======================
 Figure                                     Revision SS                      FF
 ========================================== ======== ======================= =======================
 ``clk`` registers, min / mean / max        base     286.4 / 316.3 / 336.3   170.7 / 190.7 / 217.5
-``clk`` registers, min / mean / max        final    319.0 / 351.1 / 368.8   188.7 / 213.0 / 232.4
+``clk`` registers, min / mean / max        final    321.8 / 352.8 / 370.7   190.8 / 212.6 / 238.4
 ``clk`` SRAM clock pins                    base     283.2 to 292.6          170.0 to 194.7
-``clk`` SRAM clock pins                    final    316.1 to 324.9          193.4 to 208.2
+``clk`` SRAM clock pins                    final    321.7 to 340.6          194.7 to 210.0
 ``ring_clk`` registers, min / mean / max   base     195.9 / 204.6 / 246.7   111.8 / 119.6 / 151.9
-``ring_clk`` registers, min / mean / max   final    190.2 / 196.6 / 219.4   109.4 / 114.9 / 133.7
+``ring_clk`` registers, min / mean / max   final    169.4 / 175.9 / 200.5   97.1 / 102.8 / 123.2
 ========================================== ======== ======================= =======================
 
 The ``clk`` skew of both revisions is within the project's own target of
 60 ps, at 49.9 ps at SS and 46.7 ps at FF in the base revision (run 29) and
-49.8 ps at SS and 43.6 ps at FF in the final revision (run 26). The final
-revision's mean insertion at SS, 351.1 ps, is within the project's limit of
+48.9 ps at SS and 47.6 ps at FF in the final revision (run 30). The final
+revision's mean insertion at SS, 352.8 ps, is within the project's limit of
 360 ps. The SRAM clock pins must lie inside the window of 0 to 40 ps ahead
 of the flip-flops' mean at SS and FF. The final revision's lie inside it,
-26.2 to 35.1 ps ahead at SS and 4.7 to 19.5 ps at FF. The base revision's
+12.2 to 31.1 ps ahead at SS and 2.7 to 17.9 ps at FF. The base revision's
 lie 23.8 to 33.1 ps ahead at SS, but at FF lookup ways 0, 2 and 3 arrive
 0.3, 4.0 and 3.8 ps after the mean, and the clock report fails there. The
 four ways that the base revision's tree stage feeds through feed buffers
@@ -471,8 +473,8 @@ keep those four inside the window at FF.
 
 Sign-off's port skew and clock-pin slew checks pass on both revisions. The
 worst clock-pin slew at TT is 40.8 ps in the base revision (run 29), at
-``u_table_walker.g_engine[3].u_engine.request_tag[1]``, and 53.4 ps in the
-final revision (run 26), at ``u_lookup.u_replay_buffer.g_slot[6].stored[49]``,
+``u_table_walker.g_engine[3].u_engine.request_tag[1]``, and 45.7 ps in the
+final revision (run 30), at ``u_lookup.u_replay_buffer.g_slot[5].stored[41]``,
 against 60 ps. Sign-off reads the registers' and SRAMs' clock pins, and the
 ECO's guard works on the same pins at TT with a limit of 55 ps. The final
 block of release 1.2 read 59.7 ps.
@@ -497,7 +499,7 @@ complete. For each corner it reports the most optimistic and the most
 pessimistic port of setup and hold at inputs and at outputs.
 
 The models of both revisions passed at SS, TT and FF, those of the base
-revision in run 29 and those of the final revision in run 26. All 1,013
+revision in run 29 and those of the final revision in run 30. All 1,013
 port sides of each corner (311 inputs with setup and hold, the three reset
 inputs with setup, 194 outputs with setup and hold) had the model's slack
 equal to the block's to 0.1 ps.
@@ -541,16 +543,16 @@ The measured arcs of section 4.3 replace all five. The tables include the
 wire after the last cell at every load, so no part of the match rests on
 where the last cell sits. The slow transitions of long output wires remain
 and are now in the tables. At SS and 10 fF ``scan_out[2]`` leaves the base
-block (run 29) with a rising transition of 430.3 ps, and ``scan_out[14]``
-leaves the final block (run 26) with 560.5 ps.
+block (run 29) with a rising transition of 430.3 ps, and ``scan_out[5]``
+leaves the final block (run 30) with 261.9 ps.
 
 The check drives no input, as the models are written. With the sign-off
 SDC's ``BUFx4_ASAP7_75t_L`` on every input of both the block and the
 model, the measured models were optimistic at SS by the figures in the
 table below (ps). This was measured once for each revision on run 24's
-blocks, outside ``make views``, and was not repeated on the blocks of runs
-26 and 27 or at TT and FF. Hold at the outputs and setup at the other
-inputs were pessimistic by up to 7.6 ps.
+blocks, outside ``make views``, and was not repeated on later blocks or at
+TT and FF. Hold at the outputs and setup at the other inputs were
+pessimistic by up to 7.6 ps.
 
 ================================== =========== ===========
 Ports                              Base        Final
@@ -638,13 +640,13 @@ chain crosses a clock domain and none holds a synchronizer flip-flop.
 enable of every clock gate. ``test_mode`` routes each reset pin around its
 synchronizer. The chains are given in the table below (``make scan-shift``
 on the base revision's routed block of run 29 and the final revision's of
-run 26, which flushed every chain of both). The ``clk`` chains of the final
+run 30, which flushed every chain of both). The ``clk`` chains of the final
 revision are longer by the flip-flops that it adds.
 
 ============== ============== ==================================================== ===================================================
 Chain          Clock          Base revision                                        Final revision
 ============== ============== ==================================================== ===================================================
-0 to 14        ``clk``        637 (chains 0, 2, 4, 6, 8, 10, 12) or 638 (others)   696 (chains 0, 2, 4, 6, 8, 10, 12) or 697 (others)
+0 to 14        ``clk``        637 (chains 0, 2, 4, 6, 8, 10, 12) or 638 (others)   702 (chains 2, 4, 7, 9, 12, 14) or 701 (others)
 15             ``ring_clk``   434                                                  434
 ============== ============== ==================================================== ===================================================
 
@@ -662,24 +664,24 @@ hub connects to the M9 straps of section 3.2 from above. Sign-off's static
 analysis fed each rail over its nine M9 straps as ideal sources, with the
 power of the testbench's workload run at TT in functional mode. Its results
 are given in the table below (sign-off of run 29 for the base revision and
-of run 26 for the final revision). They are estimates, because the SRAMs'
+of run 30 for the final revision). They are estimates, because the SRAMs'
 share rests on their typical view (section 10).
 
 =========================== =========== =========== =========== ===========
 Figure                      Base VDD    Base VSS    Final VDD   Final VSS
 =========================== =========== =========== =========== ===========
-Worst static drop           7.31 mV     7.10 mV     6.82 mV     7.01 mV
-Of 0.7 V                    1.04%       1.01%       0.97%       1.00%
+Worst static drop           7.31 mV     7.10 mV     7.44 mV     8.60 mV
+Of 0.7 V                    1.04%       1.01%       1.06%       1.23%
 Limit of the specification  3%          3%          3%          3%
 =========================== =========== =========== =========== ===========
 
 The base revision used 84.4 mW in the sign-off of run 29 and the final
-revision 85.4 mW in that of run 26, 68.3 mW of it in the SRAMs in both. The
+revision 85.7 mW in that of run 30, 68.3 mW of it in the SRAMs in both. The
 drop above is the block's own, from its M9 straps down. The hub's drop from
-its bumps to those straps adds to it. The base revision has the larger drop
-on both rails, so within the specification's 3% per rail the hub's grid
-may drop at most 1.96% (13.69 mV) on VDD and 1.99% (13.90 mV) on VSS at
-each strap.
+its bumps to those straps adds to it. The final revision has the larger
+drop on both rails, so within the specification's 3% per rail the hub's
+grid may drop at most 1.94% (13.56 mV) on VDD and 1.77% (12.40 mV) on VSS
+at each strap.
 
 8. Views
 ========
@@ -717,7 +719,7 @@ registers resolved (section 4.2).
 
 The models name ``VDD`` and ``VSS`` as plain input pins without arcs, and
 their ``area`` (21,777.5 um2 in the base revision of run 29 and
-22,348.2 um2 in the final revision of run 26) is the cells' and macros'
+22,444.5 um2 in the final revision of run 30) is the cells' and macros'
 area, not the L's. The netlist has no supply ports, so the hub connects the
 supplies in the layout only.
 
@@ -735,7 +737,7 @@ build.
 After the views are written, ``views/check_views.py`` checks that each was
 written whole, and ``make check-views`` runs the check alone. The items of
 the check and their results on the base views of run 29 and the final views
-of run 26 are given in the table below. Every view of both revisions passed,
+of run 30 are given in the table below. Every view of both revisions passed,
 and the two revisions differ only in their counts of instances, nets and
 obstructions.
 
@@ -745,15 +747,15 @@ View         Result
 GDS          pass: top cell ``slider_ioat``, 199.8 x 199.8 um as the LEF, 10 SRAM macros, a label on every pin
 LEF          pass: 563 signal pins on their edges and layers in the pin order, VDD and VSS with 9 M9 shapes each, obstructions on M1 to M9, the ``OVERLAP`` outline equal to the routed die polygon, nothing in the notch
 Liberty      pass at SS, TT and FF: 565 pins, 823 arcs, an arc at each of the 508 timed ports, insertion delay on both clocks, both arrivals at 194 outputs, the early model no later at 194 outputs
-Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,435 instances (base) and 52,468 (final)
-SPEF         pass at SS, TT and FF: each net closed, every port listed, 51,166 nets (base) and 53,145 (final)
+Netlist      pass: 563 ports as in the pin order, 10 SRAM macros, 50,435 instances (base) and 53,534 (final)
+SPEF         pass at SS, TT and FF: each net closed, every port listed, 51,166 nets (base) and 54,183 (final)
 SDC          pass in both modes at SS, TT and FF: both clocks, the mode's case analysis, a delay and a driver or load on every port
 Pin order    pass: equal to ``flow/pin_order.txt``
 ============ ==========================================================================================
 
 ``make views`` then runs the models' check of section 4.5 at each corner,
 and ``make check-models`` runs it alone. Either check fails the target. In
-runs 29 and 26 both checks passed on every item, with the Liberty item
+runs 29 and 30 both checks passed on every item, with the Liberty item
 reading both models at each corner.
 
 ``make test-views-check`` damages each view in turn in a copy of the set
@@ -780,39 +782,40 @@ abstract the check passed on the good abstract and rejected both damaged
 ones.
 
 The time that each view took is given in the table below, for the base
-revision in run 29 and for the final revision in run 26, from the file
+revision in run 29 and for the final revision in run 30, from the file
 times of the views and the times in their logs. The views ran on the
 15-core machine. In run 29 the base revision's models and SDC views ran
 three sessions at a time (``VIEWS_JOBS``), beside the final revision's
-detailed route of 12 threads. In run 26, ``make signoff-final`` on run
-26's build, the final revision's views ran one at a time after its route.
-Both runs wrote every view of their revision anew.
+detailed route of 12 threads. In run 30 the final revision's views also
+ran three at a time, after its route. Both runs wrote every view of their
+revision anew.
 
 ================================== ============================= =============================
 View                               Base revision                 Final revision
 ================================== ============================= =============================
 GDS, netlist, SPEF, pin order      copies                        copies
-LEF                                10 s                          10 s
-Late and early models, arrivals    308 to 314 s a corner         334 to 353 s a corner
-SDC                                29 to 114 s a mode and corner 31 to 117 s a mode and corner
-Models' check                      4 to 5 s a corner             4 s a corner
-All                                524 s, three at a time        1,247 s, one at a time
+LEF                                10 s                          12 s
+Late and early models, arrivals    308 to 314 s a corner         362 to 377 s a corner
+SDC                                29 to 114 s a mode and corner 33 to 39 s a mode and corner
+Models' check                      4 to 5 s a corner             5 to 6 s a corner
+All                                524 s, three at a time        478 s, three at a time
 ================================== ============================= =============================
 
 The LEF and Liberty views of both revisions are committed under
 ``views/base/`` and ``views/final/``, the base revision's from run 29 and
-the final revision's from run 26, each with its late and early models.
+the final revision's from run 30, each with its late and early models.
 Sign-off's rebuilt check holds the committed files equal to the ones that
 each later ``make signoff`` builds, the LEF exactly and the Liberty figures
 within 1% or 0.5 ps, and ``make signoff`` builds each revision's views
 ahead of its sign-off run for that comparison. The GDS, netlist, SPEF and
 SDC views are not committed.
 
-In run 26 the final revision's rebuilt check failed, because the committed
-final views were still run 23's. The LEF differed, and three models were
-committed where six were built. In run 29 the base revision's rebuilt check
-failed, because the committed base views were still run 27's. The LEF
-differed, and each of the six models differed in 2,255 to 2,268 entries.
+In run 29 the base revision's rebuilt check failed, because the committed
+base views were still run 27's. The LEF differed, and each of the six
+models differed in 2,255 to 2,268 entries. In run 30 the final revision's
+rebuilt check failed, because the committed final views were still run
+29's. The LEF differed, and each of the six models differed in 500 to 712
+entries.
 Releases 1.1 (run 22) and 1.2 (run 24) read SIGNOFF PASS for both
 revisions, with the views of runs 20 and 23 committed.
 
@@ -822,7 +825,7 @@ scripts/integration_figures.py final build``). It reads the views, the
 sign-off report, the logs of the own checks and the models' check, and it
 times the routed block with OpenSTA for the ends of the insertion delay and
 reads its database for the utilization. The tables of these notes were
-printed with it from run 29's build for the base revision and run 26's for
+printed with it from run 29's build for the base revision and run 30's for
 the final revision. Its list of damaged views reads the views' check only,
 so it lists the damaged model as not rejected, although the models' check
 rejects it. It does not print the figures that these notes name as
@@ -834,7 +837,7 @@ measured on run 24's blocks, which came from runs outside ``make views``.
 The final revision adds large frames of 1 MB to the base revision, and
 everything else that the hub sees is unchanged. The differences are given in
 the table below (Slider-IOAT specification, section 13), for the base
-revision of run 29 and the final revision of run 26.
+revision of run 29 and the final revision of run 30.
 
 =================================== ======================================= ==============================================
 Item                                Base revision                           Final revision
@@ -845,21 +848,21 @@ Resets, registers, port timing      as in sections 4 and 5                  the 
 ``IDENT`` bits 15:8                 1                                       2
 Segment entry with bit 10 set       translation exception (status 1)        translated as a 1 MB large frame
 Large-frame array                   none                                    eight entries in flip-flops in the lookup unit
-Cells after synthesis [1]_          43,097                                  44,101, 2.3% more
-Cells when routed [1]_              50,425                                  52,458, 4.0% more
-Utilization over the L [2]_         51.6% placed, 57.6% routed              55.2% placed, 61.6% routed
-Views                               from run 29, committed                  from run 26, committed
+Cells after synthesis [1]_          43,097                                  44,913, 4.2% more
+Cells when routed [1]_              50,425                                  53,524, 6.1% more
+Utilization over the L [2]_         51.6% placed, 57.6% routed              55.8% placed, 62.3% routed
+Views                               from run 29, committed                  from run 30, committed
 =================================== ======================================= ==============================================
 
 .. [1] The statistics of the flow's Yosys synthesis, which count the ten
    SRAM macros, and the final report of the routed block, less its fill
    and tap cells and its macros, as sign-off records them. The base
    revision's figures come from run 29 and the final revision's from run
-   26, and the percentages compare the two.
+   30, and the percentages compare the two.
 .. [2] The standard cells' area over the L core less the macros, read on
    the placed and the routed database with the floorplan check's measure.
    The base revision's figures come from run 29 and the final revision's
-   from run 26. The routed figures hold the
+   from run 30. The routed figures hold the
    tree and repair buffers. The project's targets for the placed block are
    51% for the base and about 55% for the final revision (Slider-IOAT
    specification, section 10.2).
@@ -882,16 +885,16 @@ Figure                                               How it rests on the typical
 ==================================================== =================================================================
 Setup and hold inside the block at SS and FF         Every path into or out of an SRAM, such as the lookup's read of the eight ways (clock-to-output 218 ps typical, 240 ps derated)
 Hold at the SRAM inputs                              The view's 50 ps hold at every corner
-Power and static IR drop                             68.3 of the 84.4 mW (base) and 85.4 mW (final) come from the view and the limit of 4 mW a macro
+Power and static IR drop                             68.3 of the 84.4 mW (base) and 85.7 mW (final) come from the view and the limit of 4 mW a macro
 ==================================================== =================================================================
 
 The port timing of section 4 does not rest on the view's timing arcs. The
-views of run 29 (base revision) and run 26 (final revision) found no SRAM
+views of run 29 (base revision) and run 30 (final revision) found no SRAM
 pin on any path from an input or to an output. The SRAMs' clock pins load
 the tree, but their arrivals do not all lie inside the registers' spread.
 With the sign-off driver at SS, the base revision's lie from 283.2 to
 292.6 ps against the registers' 286.4 to 336.3 ps (run 29), and the final
-revision's from 316.1 to 324.9 ps against 319.0 to 368.8 ps (run 26), as
+revision's from 321.7 to 340.6 ps against 321.8 to 370.7 ps (run 30), as
 section 4.4 gives them. Where an end of the models' insertion delay is an
 SRAM clock pin, that end rests on the view's clock pin load.
 
@@ -910,14 +913,15 @@ The items that remain open for the hub are:
 - Neither block is released. Release 1.2's views (run 24) are those of
   runs 20 and 23, with late models only and an abstract that obstructs the
   notch. Release 1.3 is to be one clean ``make signoff`` of a commit that
-  holds the views of runs 29 and 26.
-- The hold margins at FF are small: +3.1 ps in the base revision (run 29),
-  from ``qui_purge_valid`` to ``u_purge.command_valid``, and +2.4 ps in the
-  final revision (run 26), at ``u_walk_cache.access_walker_q[1]``. The
-  sign-off tool's notes on closing (``signoff help closing``) report hold
-  inside a block 4 to 6 ps worse in flat timing at a top than in the block
-  alone, so the hub's flat timing may find these paths short. The ECO's
-  hold target is 1 ps in both revisions.
+  holds the views of runs 29 and 30.
+- The hold margin at FF of the base revision is small, +3.1 ps (run 29),
+  from ``qui_purge_valid`` to ``u_purge.command_valid``. The final
+  revision's is +7.9 ps (run 30), from ``u_request_queue.in_vaddr[5]`` to
+  ``u_request_queue.g_entry[1].stored[52]``. The sign-off tool's notes on
+  closing (``signoff help closing``) report hold inside a block 4 to 6 ps
+  worse in flat timing at a top than in the block alone, so the hub's flat
+  timing may find the base revision's path short. The ECO's hold target is
+  1 ps in both revisions.
 - At FF the clock pins of the base revision's lookup ways 0, 2 and 3
   arrive 0.3 to 4.0 ps after the flip-flops' mean (section 4.4), outside
   the project's window, and the base revision's clock report fails there.

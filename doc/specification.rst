@@ -656,9 +656,9 @@ At FF it misses the SRAM target: ways 0, 2 and 3 arrive 0.3, 4.0 and
 3.8 ps after the mean, and the other pins lie 3.2 to 20.7 ps ahead. The
 fed ways' leads fall by about 28 ps from SS to FF, against about 12 ps
 for the other macros, which the limit of 25 ps at SS does not cover. The
-final block of the committed views (run 26) reads clk skew 49.8 / 43.6 ps,
-mean insertion 351.1 ps, SRAM clock pins 26.2 to 35.1 ps and 4.7 to
-19.5 ps ahead, and 53.4 ps at TT. Neither block is yet released.
+final block of the committed views (run 30) reads clk skew 48.9 / 47.6 ps,
+mean insertion 352.8 ps, SRAM clock pins 12.2 to 31.1 ps and 2.7 to
+17.9 ps ahead, and 45.7 ps at TT. Neither block is yet released.
 
 The ECO's balance in release 1.2 (run 24) is given in the table below, at
 SS without derating, from the ECO's log.
@@ -755,8 +755,8 @@ more hold margin, 40 ps in all: in run 26, scan_in[4]'s register, behind
 a walker table entry's clock gate, fell from +15.0 ps at global route to
 -8.9 ps on the extracted block, and its delay cell cost a route of the
 whole block again (section 11.4). The final revision leaves the margin
-unset: on run 26's extracted final block its scan inputs' worst hold was
-+4.0 ps, above the ECO's 1 ps target.
+unset: on run 30's extracted final block its scan inputs' worst hold was
++17.5 ps at FF, above the ECO's 1 ps target.
 
 11.4 Post-route ECO
 -------------------
@@ -856,10 +856,10 @@ sign-off read at 59.7 ps. The ECO's session, with three corners loaded,
 read the same pin 1.5 ps lower than a session with TT alone (58.2 against
 59.7 ps), and the route again from global route moved it by 0.4 ps. With
 1 ps kept between the sign-off figure and its limit, 2.1 ps remain for a
-leaf that a route again changes more. On run 26's final block the guard
-found 7 register clock pins over 55 ps at TT (worst 60.2 ps), swapped one
-driver and split replay buffer slot 2's gated leaf, and sign-off then read
-53.4 ps.
+leaf that a route again changes more. On run 30's final block the guard
+found 9 register clock pins over 55 ps at TT (worst 66.8 ps), swapped one
+driver and split a gated leaf of walk engine 10, and sign-off then read
+45.7 ps.
 
 11.7 Reset distribution
 -----------------------
