@@ -138,6 +138,25 @@ The base's ring_clk skew at SS reads about 41 ps in runs 26 and 27
 against 32.6 ps in release 1.2, within the 60 ps limit. The cause was not
 traced.
 
+Runs 29 and 30 build the blocks of the RTL repairs with the same flow.
+Run 30's base block repeats run 29's, and its final block differs from
+run 29's only in where the ECO put its five hold delay cells. In the base
+block the ECO gave the drivers of ways 0 to 3, 11.5 to 19.6 ps ahead at
+SS, their SLVT twins, which brought them to 23.8 to 31.3 ps at SS, while
+ways 0, 2 and 3 stay 0.3 to 4.0 ps behind the mean at FF. The figures are
+given in the table below, from the own clock report and sign-off.
+
+================================ =========================== =========================== ===========================
+Figure                           Base, runs 29 and 30        Final, run 29               Final, run 30
+================================ =========================== =========================== ===========================
+clk skew, SS / FF                49.9 / 46.7 ps              50.4 / 48.8 ps              48.9 / 47.6 ps
+ring_clk skew, SS / FF           50.8 / 40.1 ps              31.5 / 26.5 ps              31.1 / 26.0 ps
+clk mean insertion, SS           316.3 ps                    352.2 ps                    352.8 ps
+SRAM lead, SS                    23.8 to 33.1 ps             11.5 to 30.1 ps             12.2 to 31.1 ps
+SRAM lead, FF                    -4.0 to 20.7 ps             1.8 to 17.2 ps              2.7 to 17.9 ps
+Clock-pin slew, TT               40.8 ps                     45.3 ps                     45.7 ps
+================================ =========================== =========================== ===========================
+
 4. Repair margins and the ECO
 =============================
 

@@ -238,7 +238,8 @@ hold        FF      ``qui_purge_valid`` (input)                                `
 =======
 
 - The final revision is not signed off. Its block must be built again with
-  commit a0e492f, from its ECO stage.
+  commit a0e492f, from its ECO stage. Run 30 does so
+  (``run30_rebuild.rst``).
 - The base's SRAM clock lead at FF (section 4).
 - The base's hold of +3.1 ps at FF, under the 4 to 6 ps that flat timing at
   a top took from a block's hold in the sign-off tool's notes on closing.

@@ -84,6 +84,7 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 29    7fb36c4      199.80    cts       +32.6     0         +14.0      n/a   50,150   57.4%    n/a   ``run29_rtl_repairs.rst``
 29    7fb36c4      199.80    grt       +29.6     0         +12.7      0     50,425   57.6%    n/a   ``run29_rtl_repairs.rst``
 29    7fb36c4      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run29_rtl_repairs.rst``
+30    2580d2d      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run30_rebuild.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -116,6 +117,8 @@ F11   7fb36c4      199.80    cts       -44.8     -44.8     +14.1      n/a   53,0
 F11   7fb36c4      199.80    grt       +22.2     0         +10.2      0     53,510   62.3%    n/a   ``run29_rtl_repairs.rst``
 F11   7fb36c4      199.80    route     -13.1     -70.1     +6.1       0     53,510   62.3%    n/a   ``run29_rtl_repairs.rst``
 F11   7fb36c4      199.80    final     +13.1     0         +8.4       0     53,524   62.3%    4.8%  ``run29_rtl_repairs.rst``
+F12   2580d2d      199.80    route     -13.1     -70.1     +6.1       0     53,510   62.3%    n/a   ``run30_rebuild.rst``
+F12   2580d2d      199.80    final     +17.6     0         +7.9       0     53,524   62.3%    4.8%  ``run30_rebuild.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -179,6 +182,12 @@ sign-off's extracted timing. Run 29 is ``make signoff`` of both revisions
 from a clean clone of 7fb36c4, the RTL repairs, with the flow unchanged;
 F11 is its final revision, whose final row is sign-off's extracted timing
 of a block that failed sign-off on slew at two hold delay cells.
+Run 30 is ``make signoff`` of both revisions from a clean clone of
+2580d2d, which places each hold delay cell of the ECO beside its endpoint
+pin, on a machine that had not built the project before. Its base rows
+repeat run 29's at every stage, and only the final row is listed. F12 is
+its final revision, whose stages before the ECO repeat F11's and whose
+final row is sign-off's extracted timing of the signed-off block.
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.

@@ -22,54 +22,57 @@ merge stage near the inside corner (specification section 13). Its RTL and
 testbench are patches in `eco/` on the frozen base, and its flow starts from
 the base's floorplan database.
 
-![Routed final revision of flow run 29](doc/layout_final.png)
+![Routed final revision of flow run 30](doc/layout_final.png)
 
-Routed final revision of flow run 29, the block of the committed final
-views, drawn by `make picture` from its `6_final.odb` (commit 7fb36c4):
+Routed final revision of flow run 30, the block of the committed final
+views, drawn by `make picture` from its `6_final.odb` (commit 2580d2d):
 SRAM macros in grey as facing pairs in both arms, flip-flops dark blue,
 clock cells orange, other cells light blue, signal pins red. The
 north-east quarter belongs to the interrupt router. The routed base
-revision of the same run is drawn the same way in `doc/layout.png`.
+revision is drawn the same way in `doc/layout.png`, from run 29, whose
+base block run 30 repeats.
 
-## Present layout: run 29
+## Present layout: runs 29 and 30
 
-The committed views of both revisions come from flow run 29, `make
-signoff THREADS=12` of commit 7fb36c4 from a clean clone with `build/`
-empty, started once and not stopped (4 h 51 min, exit status 2). Commit 7fb36c4 mends three
-faults of the RTL that both revisions share: `qui_ack` rising at the edge
-that accepts a request, the AR port taking one read every second cycle,
-and a beat on the ID of a read not yet accepted being taken as its data
-(`runs/run29_rtl_repairs.rst`). The testbench has a test for each, seen to
-fail on the RTL before the repairs. Run 29's flow is that of release 1.2's
-main line, in which the post-route ECO is a stage of each run, so no ECO
-script or metal patch of an earlier layout is carried over or needed.
+Commit 7fb36c4 mends three faults of the RTL that both revisions share:
+`qui_ack` rising at the edge that accepts a request, the AR port taking
+one read every second cycle, and a beat on the ID of a read not yet
+accepted being taken as its data (`runs/run29_rtl_repairs.rst`). The
+testbench has a test for each, seen to fail on the RTL before the
+repairs. Both revisions were laid out again from the new RTL with the
+flow of release 1.2's main line, in which the post-route ECO is a stage of
+each run, so no ECO script or metal patch of an earlier layout is carried
+over or needed.
 
-In the run, sign-off passed every group of the base revision but
-`rebuilt`, which compared the new block with run 27's views, and with run
-29's views committed `signoff run --release` on the run's build read
-**SIGNOFF PASS** for the base (30 groups). The final revision failed
-`electrical` besides `rebuilt`: two hold delay cells that the ECO put at
-SRAM way 3's origin, 67 um below the data pins they feed, drove their
-wires at 366.1 and 388.7 ps of slew at SS (limit 320). Commit a0e492f
-places a delay cell beside its endpoint pin instead. No final block has
-been built with it in this commit, so the final views are those of run
-29's block, and the final revision is not signed off. The figures of both blocks are given in the table below,
-beside the views of runs 27 and 26 that they replace.
+Flow run 29 (`make signoff THREADS=12` of 7fb36c4 from a clean clone)
+built the base block of the committed base views, which reads **SIGNOFF
+PASS** with `signoff run --release`. Its final block failed sign-off on
+slew at two hold delay cells that the ECO had placed 67 um from their
+endpoint pins, and commit a0e492f places a delay cell beside its endpoint
+pin. Flow run 30 (`make signoff THREADS=12` of 2580d2d from a clean clone,
+4 h 33 min, `runs/run30_rebuild.rst`) built both revisions again. Its base
+block repeats run 29's, and `signoff run --release` on its build read
+**SIGNOFF PASS** for the base again (30 groups). Its final block passed
+every sign-off group in the run but `rebuilt`, which compared it with run
+29's final views. With run 30's final views committed, the final
+revision read **SIGNOFF PASS** with `signoff run --release` on run 30's
+build (31 groups).
 
-| Figure | Base, run 29 | Final, run 29 | Runs 27 (base) / 26 (final) |
+| Figure | Base, runs 29 and 30 | Final, run 30 | Final, run 29 (replaced) |
 |---|---|---|---|
-| Setup at SS | +29.7 ps | +13.1 ps | +20.4 / +15.4 ps |
-| Hold at SS, TT, FF | +17.1, +9.7, +3.1 ps | +24.7, +17.9, +8.4 ps | +31.2, +19.3, +9.9 / +9.1, +9.1, +2.4 ps |
-| Clock-pin slew at TT (60 ps) | 40.8 ps | 45.3 ps | 53.2 / 53.4 ps |
-| clk skew SS / FF (60 ps) | 49.9 / 46.7 ps | 50.4 / 48.8 ps | 49.4 / 45.0, 49.8 / 43.6 ps |
-| SRAM lead on the mean, SS / FF (0 to 40 ps) | 23.8 to 33.1 / **missed**, ways 0, 2 and 3 0.3 to 4.0 ps late | 11.5 to 30.1 / 1.8 to 17.2 ps | 25.1 to 32.6 / 8.2 to 19.1, 26.2 to 35.1 / 4.7 to 19.5 ps |
-| SLVT share, routed (28%) | 18.1% | 4.8% | 4.7% / 7.0% |
-| Post-route ECO | 95 swaps, no new cell | 145 swaps, 14 new cells, routed again | 35 swaps / 250 swaps, 21 new cells |
-| Detailed route | 57 min, 0 violations | 1 h 14 min and 1 h 18 min, 0 violations | 48 min / 1 h 15 min and 1 h 3 min |
-| IR drop, power | 1.04%, 84.4 mW | 1.23%, 85.7 mW | 1.05%, 84.1 mW / 1.00%, 85.4 mW |
-| Mutants, all / control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 (bench of 7fb36c4) | 29 of 30, 19 of 20 / 28 of 30, 18 of 20 |
+| Setup at SS | +29.7 ps | +17.6 ps | +13.1 ps |
+| Hold at SS, TT, FF | +17.1, +9.7, +3.1 ps | +24.3, +17.7, +7.9 ps | +24.7, +17.9, +8.4 ps |
+| Worst slew at SS (320 ps) | 313.7 ps | 295.3 ps | **388.7 ps**, two pins over |
+| Clock-pin slew at TT (60 ps) | 40.8 ps | 45.7 ps | 45.3 ps |
+| clk skew SS / FF (60 ps) | 49.9 / 46.7 ps | 48.9 / 47.6 ps | 50.4 / 48.8 ps |
+| SRAM lead on the mean, SS / FF (0 to 40 ps) | 23.8 to 33.1 / **missed**, ways 0, 2 and 3 0.3 to 4.0 ps late | 12.2 to 31.1 / 2.7 to 17.9 ps | 11.5 to 30.1 / 1.8 to 17.2 ps |
+| SLVT share, routed (28%) | 18.1% | 4.8% | 4.8% |
+| Post-route ECO | 95 swaps, no new cell | 145 swaps, 14 new cells, routed again | the same plan |
+| Detailed route | 54 min, 0 violations | 1 h 11 min and 1 h 9 min, 0 violations | 1 h 14 min and 1 h 18 min |
+| IR drop, power | 1.04%, 84.4 mW | 1.23%, 85.7 mW | 1.23%, 85.7 mW |
+| Mutants, all / control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (older bench) |
 
-Still open after run 29:
+Still open:
 
 - The base block's SRAM clock lead at FF. Ways 0, 2 and 3 arrive 0.3 to
   4.0 ps after the flip-flops' mean at FF, while all ten SRAMs lie 23.8 to
@@ -81,23 +84,19 @@ Still open after run 29:
 - The base block's hold at FF of +3.1 ps, on an input path from
   `qui_purge_valid`, under the 4 to 6 ps that hold inside a block lost in
   flat timing at a top in the sign-off tool's notes on closing. The ECO's
-  hold target is 1 ps.
+  hold target is 1 ps. The final block's is +7.9 ps.
 - The base synthesis maps 24.9% of its cells to SLVT (10,739 of 43,087),
   where the RTL before the repairs gave 9.0%, and either repair alone
   gave 8.5% (synthesis of each in a scratch clone). The routed base holds
   18.1%, under the limit of 28%. The cause inside ABC's mapping is not
   traced.
-- The integration notes and the specification give the base revision's
-  figures from run 29, and the final revision's still from run 26's block,
-  not yet printed again from run 29's.
 - A clock gate input outside sign-off's clock-pin figure (111.5 ps at TT
   on the base block, specification 11.6), the planned
   reset tree and port buffers at the pins (specification 11.7), and the
   models' check with sign-off's BUFx4 drivers (up to 9.3 ps optimistic on
   release 1.2's final block, `runs/run24_models.rst`), as before.
 
-The records are `runs/run29_rtl_repairs.rst`, `runs/run27_scan_input_hold.rst`,
-`runs/run26_signoff.rst`, `runs/run24_release.rst`,
+The records are `runs/run30_rebuild.rst`, `runs/run29_rtl_repairs.rst`,
 `runs/clock_tree_history.rst`, the rows of `runs/runs.rst` and
 `runs/signoff.csv`.
 
@@ -111,17 +110,18 @@ commit 7fb36c4 mends.
 
 ## Targets and results
 
-The table below gives the figures of the committed blocks, both from flow
-run 29 (commit 7fb36c4): the base's from sign-off's `--release` run on its
-build, the final's from the run's own sign-off, which failed on slew at two
-hold delay cells, and the project's own checks in the run.
+The table below gives the figures of the committed blocks: the base's from
+flow run 29 (commit 7fb36c4), repeated by run 30, and the final's from flow
+run 30 (commit 2580d2d). Sign-off figures are from the `--release` runs on
+each build, and the other figures from the project's own checks in the
+runs.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +29.7 ps (+29.7 before the ECO; 95 swaps, 94 of them clock buffers) | +13.1 ps (-13.1 before the ECO; 145 swaps, 107 of them clock buffers) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +17.1, +9.7, +3.1 ps | +24.7, +17.9, +8.4 ps | sign-off |
-| Slew, capacitance, fanout | sign-off's limits | no pin over | **two pins over** at SS, `hold_eco_015489/Y` 366.1 ps and `hold_eco_115490/Y` 388.7 ps (limit 320) | sign-off |
-| Clock-pin slew at TT | 60 ps | 40.8 ps | 45.3 ps | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +29.7 ps (+29.7 before the ECO; 95 swaps, 94 of them clock buffers) | +17.6 ps (-13.1 before the ECO; 145 swaps, 107 of them clock buffers) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +17.1, +9.7, +3.1 ps | +24.3, +17.7, +7.9 ps | sign-off |
+| Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over | sign-off |
+| Clock-pin slew at TT | 60 ps | 40.8 ps | 45.7 ps | sign-off |
 | Hit throughput and latency | 1,000 Mtps, at most 5 cycles | 1,000 Mtps, 5 cycles | 1,000 Mtps, 5 cycles; large-frame hits 1,000 Mtps, 5 cycles | bench, sign-off |
 | Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.6% placed, 57.6% routed | 62.3% routed | `make check-floorplan` |
 | Cells | 110,000 at most (final) | 43,087 synthesized, 50,425 placed | 44,903 synthesized, 53,524 placed | sign-off |
@@ -129,17 +129,18 @@ hold delay cells, and the project's own checks in the run.
 | Outline, pins, macros, supply | the base's | 199.80 x 199.80 um L | the base's, compared shape by shape; sign-off's frozen check passes | `make final-floorplan-check`, sign-off |
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 637, 638 and 434, all flushed | 16 chains of 701, 702 and 434, all flushed | `make scan-shift` |
 | Reset | no control output unknown after reset | 26 of 26 | 26 of 26 | `make reset-sim` |
-| Clock skew over flip-flops (specification 10.5) | 60 ps | 49.9 ps SS, 46.7 ps FF | 50.4 ps SS, 48.8 ps FF | `make clock-report` |
-| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | 23.8 to 33.1 ps SS; **missed** at FF, ways 0, 2 and 3 0.3 to 4.0 ps late, the others 3.2 to 20.7 ps ahead | 11.5 to 30.1 ps SS, 1.8 to 17.2 ps FF | `make clock-report` |
-| Mean clock insertion at SS | at most 360 ps | 316.3 ps | 352.2 ps | `make clock-report` |
-| Line and branch coverage | 90% | 99.38%, 98.54% | 99.41%, 98.61% (bench of 7fb36c4) | sign-off |
-| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 (bench of 7fb36c4) | sign-off |
+| Clock skew over flip-flops (specification 10.5) | 60 ps | 49.9 ps SS, 46.7 ps FF | 48.9 ps SS, 47.6 ps FF | `make clock-report` |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | 23.8 to 33.1 ps SS; **missed** at FF, ways 0, 2 and 3 0.3 to 4.0 ps late, the others 3.2 to 20.7 ps ahead | 12.2 to 31.1 ps SS, 2.7 to 17.9 ps FF | `make clock-report` |
+| Mean clock insertion at SS | at most 360 ps | 316.3 ps | 352.8 ps | `make clock-report` |
+| Line and branch coverage | 90% | 99.38%, 98.54% | 99.41%, 98.61% | sign-off |
+| Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off |
 | Global route overflow | 0 | 0 | 0 | flow |
-| Detailed route | no violation | 0, 57 min on 12 threads, 23.7 GB | 0, 1 h 14 min on 12 threads, 24.8 GB, and 0 after the ECO's route from global route, 1 h 18 min | flow |
+| Detailed route | no violation | 0, 54 min on 12 threads, 23.8 GB (run 30) | 0, 1 h 11 min on 12 threads, 24.8 GB, and 0 after the ECO's route from global route, 1 h 9 min | flow |
 | Routing, DRC, LVS | sign-off | pass | pass | sign-off |
-| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | worst rail 1.04% (7.31 mV) | worst rail 1.23% | sign-off |
+| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | worst rail 1.04% (7.31 mV) | worst rail 1.23% (8.60 mV) | sign-off |
 | Power | n/a | 84.4 mW | 85.7 mW | sign-off |
-| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 7 of 7 (views of run 29) | not signed off: **electrical failed**, two hold delay cells at 366.1 and 388.7 ps of slew at SS (limit 320) | sign-off |
+| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 7 of 7 (views of run 29) | pass, 7 of 7 (views of run 30) | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, `--release` on run 30's build | **SIGNOFF PASS**, `--release` on run 30's build | sign-off |
 | CI time (`make -j 8 -k test`) | 20 minutes | 12 min 12 s (7304ff0, beside a detailed route of 12 threads), 6 min 26 s (b9bf5cd, on its own) | | CI script in a clean clone |
 
 ## Using the repository
