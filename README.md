@@ -68,7 +68,7 @@ build (31 groups).
 | SRAM lead on the mean, SS / FF (0 to 40 ps) | 23.8 to 33.1 / **missed**, ways 0, 2 and 3 0.3 to 4.0 ps late | 12.2 to 31.1 / 2.7 to 17.9 ps | 11.5 to 30.1 / 1.8 to 17.2 ps |
 | SLVT share, routed (28%) | 18.1% | 4.8% | 4.8% |
 | Post-route ECO | 95 swaps, no new cell | 145 swaps, 14 new cells, routed again | the same plan |
-| Detailed route | 54 min, 0 violations | 1 h 11 min and 1 h 9 min, 0 violations | 1 h 14 min and 1 h 18 min |
+| Detailed route | 57 and 54 min, 0 violations | 1 h 11 min and 1 h 9 min, 0 violations | 1 h 14 min and 1 h 18 min |
 | IR drop, power | 1.04%, 84.4 mW | 1.23%, 85.7 mW | 1.23%, 85.7 mW |
 | Mutants, all / control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (older bench) |
 
@@ -141,7 +141,7 @@ runs.
 | Power | n/a | 84.4 mW | 85.7 mW | sign-off |
 | Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 7 of 7 (views of run 29) | pass, 7 of 7 (views of run 30) | sign-off |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, `--release` on run 30's build | **SIGNOFF PASS**, `--release` on run 30's build | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 12 min 12 s (7304ff0, beside a detailed route of 12 threads), 6 min 26 s (b9bf5cd, on its own) | | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 9 min 59 s (7bcbb60, beside the clock tree and route stages of a flow run of 12 threads), 6 min 26 s (b9bf5cd, on its own) | | CI script in a clean clone |
 
 ## Using the repository
 
