@@ -165,7 +165,17 @@ runs 29 and 30 and the final's from run 30.
 =======
 
 - The base's SRAM clock lead at FF, in ``signoff/pending`` as
-  ``sram_clock_lead`` (run 29's record, section 4).
+  ``sram_clock_lead`` (run 29's record, section 4). A probe session in
+  OpenROAD on run 30's base block, one corner at a time with the block's
+  SPEF, traced the cause. Ways 0 to 3 hang with five other loads on
+  ``clkbuf_3_5_0_clk_regs`` at (35.8, 123.4) um, while their own clock
+  buffers sit beside the macros' clock pins near y = 190 um. The wire
+  between them takes 34.8 to 40.7 ps at SS and 34.6 to 40.7 ps at FF, so
+  it does not shrink at FF as the register tree's cells do (clock port to
+  that net 204.1 ps at SS, 124.0 ps at FF). A threshold swap cannot mend
+  this. The SRAM clock buffer would have to drive that wire itself, placed
+  at the branch rather than at the pin, which changes the tree stage and so
+  needs a new base layout from its clock tree.
 - The base's hold of +3.1 ps at FF, under the 4 to 6 ps that flat timing at
   a top took from a block's hold in the sign-off tool's notes on closing.
   The final block's is +7.9 ps.
