@@ -167,7 +167,7 @@ runs 29 and 30 and the final's from run 30.
 - The base's SRAM clock lead at FF, in ``signoff/pending`` as
   ``sram_clock_lead`` (run 29's record, section 4). A probe session in
   OpenROAD on run 30's base block, one corner at a time with the block's
-  SPEF, traced the cause. Ways 0 to 3 hang with five other loads on
+  SPEF, traced the cause. Ways 0 to 3 hang with four other loads on
   ``clkbuf_3_5_0_clk_regs`` at (35.8, 123.4) um, while their own clock
   buffers sit beside the macros' clock pins near y = 190 um. The wire
   between them takes 34.8 to 40.7 ps at SS and 34.6 to 40.7 ps at FF, so
