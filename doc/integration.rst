@@ -21,11 +21,9 @@ The behaviour at the ports is given in the Slider-IOAT interface document
 and the design behind it in the Slider-IOAT specification. This document
 gives what the hub needs to place, connect, time and test the four copies.
 
-The committed views of both revisions come from blocks that read SIGNOFF
-PASS with sign-off's release run but are not part of a release yet.
-Release 1.2 is commit 728ea44, built by flow run 24, and
-release 1.3 is to be one clean ``make signoff`` of a commit that holds the
-views described here. The base revision's views come from flow run 29,
+The committed views of both revisions are those of release 1.3, commit
+fd3b45c, built by flow run 31, one clean ``make signoff`` in which both
+revisions read SIGNOFF PASS and rebuilt the committed views. The base revision's views come from flow run 29,
 ``make signoff`` of commit 7fb36c4 from a clean clone, whose RTL holds the
 repairs of the quiesce acknowledge and the AXI read port. The final
 revision's views come from flow run 30, ``make signoff`` of commit 2580d2d
@@ -911,11 +909,6 @@ The items that remain open for the hub are:
   check rejects a standard cell in the notch. The router's fit in the notch
   must be checked by the hub's own macro overlap check. No hub flow has read
   the abstract yet.
-- Neither block is part of a release, though both read SIGNOFF PASS
-  with sign-off's release run. Release 1.2's views (run 24) are those of
-  runs 20 and 23, with late models only and an abstract that obstructs the
-  notch. Release 1.3 is to be one clean ``make signoff`` of a commit that
-  holds the views of runs 29 and 30.
 - The hold margin at FF of the base revision is small, +3.1 ps (run 29),
   from ``qui_purge_valid`` to ``u_purge.command_valid``. The final
   revision's is +7.9 ps (run 30), from ``u_request_queue.in_vaddr[5]`` to

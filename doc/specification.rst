@@ -658,8 +658,8 @@ fed ways' leads fall by about 28 ps from SS to FF, against about 12 ps
 for the other macros, which the limit of 25 ps at SS does not cover. The
 final block of the committed views (run 30) reads clk skew 48.9 / 47.6 ps,
 mean insertion 352.8 ps, SRAM clock pins 12.2 to 31.1 ps and 2.7 to
-17.9 ps ahead, and 45.7 ps at TT. Both blocks read SIGNOFF PASS with
-sign-off's release run, and neither is yet part of a release.
+17.9 ps ahead, and 45.7 ps at TT. Both blocks are those of release 1.3
+(run 31).
 
 The ECO's balance in release 1.2 (run 24) is given in the table below, at
 SS without derating, from the ECO's log.

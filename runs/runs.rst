@@ -85,6 +85,7 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 29    7fb36c4      199.80    grt       +29.6     0         +12.7      0     50,425   57.6%    n/a   ``run29_rtl_repairs.rst``
 29    7fb36c4      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run29_rtl_repairs.rst``
 30    2580d2d      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run30_rebuild.rst``
+31    fd3b45c      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run31_release.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -119,6 +120,7 @@ F11   7fb36c4      199.80    route     -13.1     -70.1     +6.1       0     53,5
 F11   7fb36c4      199.80    final     +13.1     0         +8.4       0     53,524   62.3%    4.8%  ``run29_rtl_repairs.rst``
 F12   2580d2d      199.80    route     -13.1     -70.1     +6.1       0     53,510   62.3%    n/a   ``run30_rebuild.rst``
 F12   2580d2d      199.80    final     +17.6     0         +7.9       0     53,524   62.3%    4.8%  ``run30_rebuild.rst``
+F13   fd3b45c      199.80    final     +17.6     0         +7.9       0     53,524   62.3%    4.8%  ``run31_release.rst``
 ===== ============ ========= ========= ========= ========= ========== ===== ======== ======== ===== =================================
 
 "34,939 s" is the synthesized count, as run 1 recorded no placed count. "GR OF"
@@ -188,6 +190,9 @@ pin, on a machine that had not built the project before. Its base rows
 repeat run 29's at every stage, and only the final row is listed. F12 is
 its final revision, whose stages before the ECO repeat F11's and whose
 final row is sign-off's extracted timing of the signed-off block.
+Run 31 is ``make signoff`` of both revisions from a clean clone of
+fd3b45c, release 1.3, which holds the views of runs 29 and 30. Its rows
+repeat run 30's at every stage, and F13 is its final revision.
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.

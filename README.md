@@ -100,9 +100,21 @@ The records are `runs/run30_rebuild.rst`, `runs/run29_rtl_repairs.rst`,
 `runs/clock_tree_history.rst`, the rows of `runs/runs.rst` and
 `runs/signoff.csv`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 728ea44, built by flow run 24 (`runs/run24_release.rst`)
+Release 1.3 is commit fd3b45c, built by flow run 31
+(`runs/run31_release.rst`), `make signoff THREADS=12` from a clean clone
+with `build/` empty, in 4 h 44 min. Both revisions read SIGNOFF PASS in the
+run and with `signoff run --release` on its build, and the run rebuilt the
+committed views of both: the base block byte for byte as runs 29 and 30,
+the final block as run 30. The project's own checks failed only on the
+base's SRAM clock lead at FF (`sram_clock_lead` in `signoff/pending`).
+Its RTL holds the repairs of commit 7fb36c4, so the figures above are
+release 1.3's.
+
+## Earlier releases
+
+Release 1.2 was commit 728ea44, built by flow run 24 (`runs/run24_release.rst`)
 in 4 h 10 min, SIGNOFF PASS for both revisions in the run and with
 `signoff run --release`. Release 1.1 was commit fe54c4c (run 22) and
 release 1.0 commit 464a8ac (run 18). Their RTL has the three faults that
