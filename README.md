@@ -153,7 +153,7 @@ runs.
 | Power | n/a | 84.4 mW | 85.7 mW | sign-off |
 | Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 7 of 7 (views of run 29) | pass, 7 of 7 (views of run 30) | sign-off |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, `--release` on run 30's build | **SIGNOFF PASS**, `--release` on run 30's build | sign-off |
-| CI time (`make -j 8 -k test`) | 20 minutes | 9 min 59 s (7bcbb60, beside the clock tree and route stages of a flow run of 12 threads), 6 min 26 s (b9bf5cd, on its own) | | CI script in a clean clone |
+| CI time (`make -j 8 -k test`) | 20 minutes | 8 min 11 s (28e0552, on its own), 9 min 59 s (7bcbb60, beside the clock tree and route stages of a flow run of 12 threads) | | CI script in a clean clone |
 
 ## Using the repository
 
