@@ -242,6 +242,7 @@ proc add_feed {block master name net x y} {
     return [list $feed $feed_net]
 }
 
+set sram_choices {}
 foreach pair $::sram_clock_partners {
     lassign $pair macro partner
     set sram_pin [[$block findInst $macro] findITerm clk]
@@ -331,6 +332,8 @@ foreach pair $::sram_clock_partners {
         }
     }
 
+    set feed ""
+    set feed_net ""
     if {$feed_best ne ""} {
         lassign $feed_best net master anchor
         lassign [$anchor getLocation] ax ay
@@ -343,8 +346,143 @@ foreach pair $::sram_clock_partners {
         $buffer_input connect $best
         utl::info FLW 942 "$macro clocked from [$best getName]"
     }
+    lappend sram_choices [list $macro $buffer $feed_name $candidates $feed $feed_net]
 }
-utl::info FLW 955 "$feed_count SRAM clock feed buffers"
+
+# ------------------------------------------------------------------------
+# SRAM clock pins at both corners
+# ------------------------------------------------------------------------
+
+# The choice above judges the slow corner alone. A clock wire's delay is
+# the same at both corners while the cells' shrinks at FF, so a macro
+# clocked over a long wire loses its lead at FF: in run 31 ways 0 to 3 hung
+# on a net whose driver stood 67 um away, whose wire took 36 ps at both
+# corners, and came out 24 to 28 ps ahead at SS but up to 4 ps late at FF.
+# Each macro is judged here by its lead at SS (the late arrival over both
+# corners) and at FF (the early one). One that lies inside the window at
+# both keeps its clock. Any other is clocked afresh: straight from one of
+# the four nets above its partner flip-flop's leaf, or through a feed
+# buffer of each size on one of them, placed beside that net's sink
+# nearest the macro or beside the net's driver. A feed beside the driver
+# takes the long wire off the shared net and drives it alone, which turns
+# wire delay into cell delay. The one whose worse corner lies nearest the
+# window's centre wins, unless it delays the net's other sinks by more than
+# 10 ps.
+set ::sram_window_centre 20.0
+estimate_parasitics -placement
+set sram_flops [lmap pin [all_registers -clock_pins -clock clk] {
+    expr {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getType] eq "BLOCK" ? [continue] : $pin}
+}]
+set ::sram_mean_slow [mean [lmap pin $sram_flops { sta::pin_property $pin arrival_max_rise }]]
+set ::sram_mean_fast [mean [lmap pin $sram_flops { sta::pin_property $pin arrival_min_rise }]]
+utl::info FLW 961 [format "clk mean arrival %.1f ps at SS, %.1f ps at FF" $::sram_mean_slow $::sram_mean_fast]
+
+proc sram_leads {macro} {
+    set pin [get_pins $macro/clk]
+    return [list [expr {$::sram_mean_slow - [sta::pin_property $pin arrival_max_rise]}] \
+                 [expr {$::sram_mean_fast - [sta::pin_property $pin arrival_min_rise]}]]
+}
+
+# Distance of the worse corner from the window's centre, at most the
+# centre itself where the macro lies inside the window at both corners
+proc sram_window_error {lead_slow lead_fast} {
+    return [expr {max(abs($lead_slow - $::sram_window_centre), abs($lead_fast - $::sram_window_centre))}]
+}
+
+set sram_moved 0
+foreach entry $sram_choices {
+    lassign $entry macro buffer feed_name candidates feed feed_net
+    lassign [sram_leads $macro] lead_slow lead_fast
+    if {[sram_window_error $lead_slow $lead_fast] <= $::sram_window_centre} {
+        utl::info FLW 956 [format "%s %.1f ps ahead at SS and %.1f ps at FF, inside the window" \
+            $macro $lead_slow $lead_fast]
+        continue
+    }
+    utl::info FLW 956 [format "%s %.1f ps ahead at SS and %.1f ps at FF, outside the window" \
+        $macro $lead_slow $lead_fast]
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    if {$feed ne ""} {
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $feed_net
+        incr feed_count -1
+    }
+
+    set nets $candidates
+    set net [lindex $candidates end]
+    while {[llength $nets] < 4} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} break
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend nets $net
+    }
+
+    lassign [$buffer getLocation] bx by
+    set choice ""
+    set choice_error 0.0
+    foreach net $nets {
+        set others [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        set before [lmap pin $others { sta::pin_property $pin arrival_max_rise }]
+        set options [list [list direct "" ""]]
+        foreach anchor [list [nearest_input $net $bx $by] [driver_of $net]] place {sink driver} {
+            if {$anchor eq ""} continue
+            foreach size $feed_sizes { lappend options [list $place $size $anchor] }
+        }
+        foreach option $options {
+            lassign $option place size anchor
+            if {$place eq "direct"} {
+                $buffer_input connect $net
+            } else {
+                lassign [$anchor getLocation] ax ay
+                lassign [add_feed $block [[ord::get_db] findMaster $size] $feed_name $net $ax $ay] feed feed_net
+                $buffer_input connect $feed_net
+            }
+            estimate_parasitics -placement
+            lassign [sram_leads $macro] lead_slow lead_fast
+            set shift 0.0
+            foreach pin $others old $before {
+                set shift [expr {max($shift, [sta::pin_property $pin arrival_max_rise] - $old)}]
+            }
+            set error [sram_window_error $lead_slow $lead_fast]
+            if {$shift > 10.0} { set error [expr {$error + 1000.0}] }
+            utl::info FLW 957 [format "%s from %s, %s %s: %.1f ps ahead at SS, %.1f ps at FF, others later by %.1f ps" \
+                $macro [$net getName] $place $size $lead_slow $lead_fast $shift]
+            if {$choice eq "" || $error < $choice_error} {
+                set choice [list $net {*}$option]
+                set choice_error $error
+            }
+            $buffer_input disconnect
+            if {$place ne "direct"} {
+                odb::dbInst_destroy $feed
+                odb::dbNet_destroy $feed_net
+            }
+        }
+    }
+
+    lassign $choice net place size anchor
+    if {$place eq "direct"} {
+        $buffer_input connect $net
+        set how "straight"
+    } else {
+        lassign [$anchor getLocation] ax ay
+        lassign [add_feed $block [[ord::get_db] findMaster $size] $feed_name $net $ax $ay] feed feed_net
+        $buffer_input connect $feed_net
+        incr feed_count
+        set how "through $feed_name ($size) beside [$anchor getName]"
+    }
+    incr sram_moved
+    estimate_parasitics -placement
+    lassign [sram_leads $macro] lead_slow lead_fast
+    set message [format "%s clocked from %s %s: %.1f ps ahead at SS, %.1f ps at FF" \
+        $macro [$net getName] $how $lead_slow $lead_fast]
+    if {$choice_error > $::sram_window_centre} {
+        utl::warn FLW 959 "$message, outside the window"
+    } else {
+        utl::info FLW 958 $message
+    }
+}
+utl::info FLW 955 "$feed_count SRAM clock feed buffers, $sram_moved SRAM clocks chosen again at both corners"
 detailed_placement
 estimate_parasitics -placement
 
