@@ -20,22 +20,26 @@
 #   twin for one buffer, the one nearest the register first. A swap is
 #   kept only if it makes that register earlier and leaves no register
 #   earlier than the earliest was. The swap keeps every wire.
-# - Early SRAM clocks: an SRAM clock pin more than 35 ps ahead of the
-#   flip-flops' mean at SS gets a buffer beside its driver, the one of
-#   eco_sram_cells that lands it nearest ECO_SRAM_LEAD ps ahead while the
-#   paths from the macro keep the setup margin. The buffer is routed with
-#   the delay cells.
-# - Late SRAM clocks: the SRAM leads run about 20 ps shorter at FF than at
-#   SS (run 18: ways 0 to 3 21.8 to 26.0 ps ahead at SS, 0.7 to 4.6 ps at
-#   FF), and the swaps above make the mean a few picoseconds earlier. The
-#   driver of an SRAM clock pin less than 25 ps ahead at SS gets its SLVT
-#   twin, which keeps its wires.
+# - SRAM clocks: each SRAM clock pin is judged by its lead on the
+#   flip-flops' mean at SS and at FF, which differ by 12 to 18 ps where the
+#   macro's clock path is mostly cells and by up to 28 ps over a long wire
+#   (run 31: ways 0 to 3 23.8 to 27.6 ps ahead at SS, -4.0 to 3.2 ps at FF).
+#   A pin outside 5 to 35 ps at either corner is acted on: one early at
+#   either corner gets a buffer beside its driver, the one of
+#   eco_sram_cells that brings the worse corner nearest ECO_SRAM_LEAD ps
+#   while the paths from the macro keep the setup margin, and the buffer
+#   is routed with the delay cells; one late at either corner gets its
+#   driver's SLVT twin, which keeps its wires, if that brings the worse
+#   corner nearer.
 #
-# Arrivals are taken as the clock report takes them: the late rising edge,
-# without the SDC's derating.
+# Arrivals are taken as the clock report takes them: the rising edge,
+# without the SDC's derating. The late arrival over the loaded corners is
+# the slow corner's. The fast corner's lead is taken from the early
+# arrivals, the earliest over the loaded corners: on run 31's base block
+# at FF these gave SRAM leads 1.3 to 2.9 ps shorter than the clock
+# report's late arrivals, so a late pin is judged the more strictly.
 
 set eco_clock_skew  $::env(ECO_CLOCK_SKEW)
-set eco_sram_lead   $::env(ECO_SRAM_LEAD)
 set eco_sram_cells  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Flip-flop clock pins of clk as {arrival pin} pairs, and the SRAM clock
@@ -156,16 +160,39 @@ proc eco_clock_macro_setup {macro} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# An SRAM clock pin is acted on more than 35 ps ahead, 5 ps inside the
-# window's 40, which leaves room for the route, or less than 25 ps ahead
-set eco_sram_lead_limit 35
-set eco_sram_lead_low   25
+# Each SRAM clock pin is judged by its lead at SS (the late arrival over
+# the loaded corners) and at FF (the early one), since a clock wire's
+# delay stays the same at FF while the cells' shrinks. A pin is acted on
+# when either lead lies outside 5 to 35 ps, 5 ps inside the window at each
+# end, which leaves room for the route again. A trial is kept only if it
+# brings the worse corner nearer ECO_SRAM_LEAD ps, the window's centre.
+set eco_sram_band_low  5
+set eco_sram_band_high 35
+set clock_mean_fast [eco_clock_mean [lmap entry $flops {
+    list [sta::pin_property [lindex $entry 1] arrival_min_rise]
+}]]
+utl::info FLW 1053 [format "ECO clock: clk mean %.1f ps at SS, %.1f ps at FF" $clock_mean $clock_mean_fast]
+
+proc eco_sram_leads {pin} {
+    return [list [expr {$::eco_clock_mean_slow - [sta::pin_property $pin arrival_max_rise]}] \
+                 [expr {$::eco_clock_mean_fast - [sta::pin_property $pin arrival_min_rise]}]]
+}
+proc eco_sram_error {leads} {
+    lassign $leads slow fast
+    return [expr {max(abs($slow - $::env(ECO_SRAM_LEAD)), abs($fast - $::env(ECO_SRAM_LEAD)))}]
+}
+set ::eco_clock_mean_slow $clock_mean
+set ::eco_clock_mean_fast $clock_mean_fast
+
 set clock_buffers {}
 set sram_swaps 0
 foreach entry $srams {
     lassign $entry arrival pin
-    set lead [expr {$clock_mean - $arrival}]
-    if {$lead > $eco_sram_lead_low && $lead <= $eco_sram_lead_limit} continue
+    set leads [eco_sram_leads $pin]
+    lassign $leads lead fast_lead
+    set low  [expr {min($lead, $fast_lead)}]
+    set high [expr {max($lead, $fast_lead)}]
+    if {$low >= $eco_sram_band_low && $high <= $eco_sram_band_high} continue
     set iterm [sta::sta_to_db_pin $pin]
     set macro [[$iterm getInst] getName]
     set net [$iterm getNet]
@@ -177,52 +204,71 @@ foreach entry $srams {
         utl::error FLW 1025 "ECO clock: the clock net of $macro has no driving cell"
     }
     set driver_inst [$driver getInst]
-    if {$lead <= $eco_sram_lead_low} {
+    set error [eco_sram_error $leads]
+    if {$low < $eco_sram_band_low && $high > $eco_sram_band_high} {
+        utl::warn FLW 1054 [format "ECO clock: %s %.1f ps ahead at SS and %.1f ps at FF, too far apart for one clock edge" \
+            $macro $lead $fast_lead]
+        continue
+    }
+
+    # Late at either corner: the driver's SLVT twin, which keeps its wires
+    if {$low < $eco_sram_band_low} {
         set original [[$driver_inst getMaster] getName]
         set twin [flavor_twin $original]
-        if {$twin eq ""} continue
+        if {$twin eq ""} {
+            utl::warn FLW 1055 [format "ECO clock: %s %.1f ps ahead at SS and %.1f ps at FF, its driver %s has no twin" \
+                $macro $lead $fast_lead [$driver_inst getName]]
+            continue
+        }
         $driver_inst swapMaster [$db findMaster $twin]
-        incr sram_swaps
-        utl::info FLW 1029 [format "ECO clock: %s %.1f ps ahead, its driver %s to %s, now %.1f ps ahead" \
-            $macro $lead [$driver_inst getName] $twin \
-            [expr {$clock_mean - [sta::pin_property $pin arrival_max_rise]}]]
+        set trial [eco_sram_leads $pin]
+        if {[eco_sram_error $trial] < $error} {
+            incr sram_swaps
+            utl::info FLW 1029 [format "ECO clock: %s %.1f ps ahead at SS and %.1f ps at FF, its driver %s to %s, now %.1f and %.1f ps" \
+                $macro $lead $fast_lead [$driver_inst getName] $twin {*}$trial]
+        } else {
+            $driver_inst swapMaster [$db findMaster $original]
+            utl::warn FLW 1056 [format "ECO clock: %s %.1f ps ahead at SS and %.1f ps at FF, the SLVT twin of %s (%.1f and %.1f ps) is no nearer" \
+                $macro $lead $fast_lead [$driver_inst getName] {*}$trial]
+        }
         continue
     }
     lassign [$driver_inst getLocation] x y
 
-    # One buffer is made and each cell tried on it by a master swap: the
-    # timer crashed (signal 11 in Search::findTag) on the third of a series
-    # of buffers made and taken out again on a macro clock pin
+    # Early at either corner: a buffer beside the driver. One buffer is
+    # made and each cell tried on it by a master swap: the timer crashed
+    # (signal 11 in Search::findTag) on the third of a series of buffers
+    # made and taken out again on a macro clock pin
     set index [llength $clock_buffers]
     set buffer [eco_insert_cell $iterm [lindex $eco_sram_cells end] $x $y clkbuf_eco_$index]
     [$iterm getNet] setSigType CLOCK
     set best ""
-    set best_error 0.0
+    set best_error $error
     foreach cell $eco_sram_cells {
         $buffer swapMaster [$db findMaster $cell]
-        set trial_lead [expr {$clock_mean - [sta::pin_property $pin arrival_max_rise]}]
+        set trial [eco_sram_leads $pin]
         set setup [eco_clock_macro_setup $macro]
-        utl::info FLW 1026 [format "ECO clock: %s with %s: %.1f ps ahead (was %.1f), setup from it %.1f ps" \
-            $macro $cell $trial_lead $lead $setup]
-        set error [expr {abs($trial_lead - $eco_sram_lead)}]
-        if {$setup < $setup_margin || $trial_lead < 0} continue
-        if {$best eq "" || $error < $best_error} {
+        utl::info FLW 1026 [format "ECO clock: %s with %s: %.1f ps ahead at SS and %.1f ps at FF (was %.1f and %.1f), setup from it %.1f ps" \
+            $macro $cell {*}$trial $lead $fast_lead $setup]
+        if {$setup < $setup_margin || min([lindex $trial 0], [lindex $trial 1]) < 0} continue
+        set trial_error [eco_sram_error $trial]
+        if {$trial_error < $best_error} {
             set best $cell
-            set best_error $error
+            set best_error $trial_error
         }
     }
     if {$best eq ""} {
         eco_remove_cell $iterm $net
-        utl::warn FLW 1027 [format "ECO clock: no buffer brings %s (%.1f ps ahead) nearer with setup kept" $macro $lead]
+        utl::warn FLW 1027 [format "ECO clock: no buffer brings %s (%.1f ps ahead at SS, %.1f ps at FF) nearer with setup kept" \
+            $macro $lead $fast_lead]
         continue
     }
 
     # The chosen buffer stays, so that the repair that follows times it
     $buffer swapMaster [$db findMaster $best]
     lappend clock_buffers [list [$driver_inst getName] [[$driver getMTerm] getName] $best [$buffer getName]]
-    utl::info FLW 1028 [format "ECO clock: %s gets %s (%s) beside %s, %.1f ps ahead" $macro $best \
-        [$buffer getName] [$driver_inst getName] \
-        [expr {$clock_mean - [sta::pin_property $pin arrival_max_rise]}]]
+    utl::info FLW 1028 [format "ECO clock: %s gets %s (%s) beside %s, %.1f ps ahead at SS and %.1f ps at FF" $macro $best \
+        [$buffer getName] [$driver_inst getName] {*}[eco_sram_leads $pin]]
 }
 
 utl::info FLW 1030 "ECO clock: [llength $clock_buffers] SRAM clock buffers added, $sram_swaps SRAM clock drivers swapped to SLVT"

@@ -165,7 +165,7 @@ foreach entry $slews {
     }
     incr index
 }
-# An SRAM clock buffer (eco_clock.tcl, final revision) sits on its driver,
+# An SRAM clock buffer (eco_clock.tcl) sits on its driver,
 # takes the loads of the driver's net as it did when eco.tcl timed it, and
 # its net is a clock net
 set index 0

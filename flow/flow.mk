@@ -178,10 +178,11 @@ $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 #
 # The ECO first balances the clock again on the extracted block
 # (eco_clock.tcl): SLVT twins for buffers on the latest flip-flops' clock
-# paths until clk spreads over at most ECO_CLOCK_SKEW ps at SS, a buffer for
-# an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, landing
-# it nearest ECO_SRAM_LEAD ps ahead, and the SLVT twin for the driver of
-# one less than 25 ps ahead. Run 18 read 74.4 ps of clk skew at SS in the
+# paths until clk spreads over at most ECO_CLOCK_SKEW ps at SS; for an SRAM
+# clock pin more than 35 ps ahead of the flip-flops' mean at SS or FF, a
+# buffer that brings the worse corner nearest ECO_SRAM_LEAD ps ahead (the
+# window's centre), and for one less than 5 ps ahead at either corner the
+# SLVT twin of its driver. Run 18 read 74.4 ps of clk skew at SS in the
 # base and 72.1 ps in the final revision, against 60 ps (specification
 # 10.5); the tree stage balances on placement estimates, which missed the
 # extracted arrivals by 7 ps (one standard deviation) and up to 34 ps. The
