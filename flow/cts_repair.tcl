@@ -355,9 +355,8 @@ foreach pair $::sram_clock_partners {
 
 # The choice above judges the slow corner alone. A clock wire's delay is
 # the same at both corners while the cells' shrinks at FF, so a macro
-# clocked over a long wire loses its lead at FF: in run 31 ways 0 to 3 hung
-# on a net whose driver stood 67 um away, whose wire took 36 ps at both
-# corners, and came out 24 to 28 ps ahead at SS but up to 4 ps late at FF.
+# clocked over a long wire loses its lead at FF against the register tree,
+# whose delay is mostly cells.
 # Each macro is judged here by its lead at SS (the late arrival over both
 # corners) and at FF (the early one). One that lies inside the window at
 # both keeps its clock. Any other is clocked afresh: straight from one of

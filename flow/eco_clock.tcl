@@ -21,9 +21,9 @@
 #   kept only if it makes that register earlier and leaves no register
 #   earlier than the earliest was. The swap keeps every wire.
 # - SRAM clocks: each SRAM clock pin is judged by its lead on the
-#   flip-flops' mean at SS and at FF, which differ by 12 to 18 ps where the
-#   macro's clock path is mostly cells and by up to 28 ps over a long wire
-#   (run 31: ways 0 to 3 23.8 to 27.6 ps ahead at SS, -4.0 to 3.2 ps at FF).
+#   flip-flops' mean at SS and at FF, which differ the more the longer
+#   the wire on the macro's clock path, since a wire's delay does not
+#   shrink at FF as the register tree's cells do.
 #   A pin outside 5 to 35 ps at either corner is acted on: one early at
 #   either corner gets a buffer beside its driver, the one of
 #   eco_sram_cells that brings the worse corner nearest ECO_SRAM_LEAD ps
@@ -35,9 +35,9 @@
 # Arrivals are taken as the clock report takes them: the rising edge,
 # without the SDC's derating. The late arrival over the loaded corners is
 # the slow corner's. The fast corner's lead is taken from the early
-# arrivals, the earliest over the loaded corners: on run 31's base block
-# at FF these gave SRAM leads 1.3 to 2.9 ps shorter than the clock
-# report's late arrivals, so a late pin is judged the more strictly.
+# arrivals, the earliest over the loaded corners, which can differ from
+# the clock report's late arrivals at FF by a few ps; the ECO's window of
+# 5 to 35 ps lies inside the report's 0 to 40 ps to leave room for that.
 
 set eco_clock_skew  $::env(ECO_CLOCK_SKEW)
 set eco_sram_cells  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
