@@ -16,6 +16,7 @@ include scripts/scripts.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include eco/eco.mk
+include tb/fault_cases.mk
 include views/views.mk
 include flow/final.mk
 
@@ -29,7 +30,7 @@ include flow/final.mk
 
 # The test command: lock, design, bench and mutants, the reference model's
 # own cases, and the flow through global placement with its checks
-test: lock model-test function flow-test reset-random multi-hit final-double-hit final-array-parity \
+test: lock model-test function flow-test reset-random multi-hit fault-cases final-double-hit final-array-parity \
 	final-array-parity-bad
 
 lock:

@@ -933,9 +933,10 @@ backpressure             Responses held back with the walkers busy and requests 
 quiesce                  Table changes under quiesce and each kind of purge
 errors                   A multiple hit, parity errors on every port, error responses, every exception status, translation
                          disabled, reads returned out of order and a beat with no read outstanding
-ring                     Forwarding, every register, the counters and ``ERROR_LOG``
+ring                     Forwarding, every register, the counters and ``ERROR_LOG``, and data words zero to nine idle cycles
+                         behind their headers
 resets                   Core and power-on resets in mid-traffic, with reads outstanding, twice in quick succession, during a
-                         quiesce and a purge, and together with the ring reset
+                         quiesce and a purge, together with the ring reset, and asserted as an error response is taken
 reset_ring               Ring reset alone, and a core or ring reset in each ring cycle of an access
 random, seeds 1 and 2    Random traffic with quiesce, purges and ring reads
 wakeup                   A miss that waits for reads left outstanding by a core reset
@@ -943,8 +944,15 @@ sram_parity              Entries stored with bit 77 inverted by the SRAM model, 
 ======================== =====================================================================================================
 
 The sign-off runs start every register from zero. ``make test`` also runs
-the testbench, built with the same Verilator options, in two targets of its
-own, ``reset-random`` (section 12.3) and ``multi-hit`` (section 12.4).
+the testbench, built with the same Verilator options, in three targets of its
+own, ``reset-random`` (section 12.3), ``multi-hit`` (section 12.4) and
+``fault-cases`` (section 12.5).
+
+The ring monitor takes status 1 as the only answer to an access whose data
+word comes more than one idle cycle after its header, or has not come by the
+time the header leaves, unless a parity error was seen. An access answered
+with any status but 0 must leave its data word and parity unchanged
+(Slider-IOAT interface, section 3.5).
 
 12.2 Reads per walk
 -------------------
@@ -1007,6 +1015,30 @@ The lookup's assertion that no two ways hit must fail once for each of the
 two requests, and no other assertion may fail. The sign-off SRAM model has
 no such error, so the sign-off errors run sends the same requests and
 expects the twin page to be walked and translated.
+
+12.5 Fault cases
+----------------
+
+``make fault-cases`` builds the testbench of each revision on a copy of its
+RTL with one line broken, and requires the named run to fail with the
+message given in the table below.
+
+====================== ============================================================ ====== =========================================
+Case                   Fault                                                        Run    Message
+====================== ============================================================ ====== =========================================
+``ring_take_response`` ``ioat_ring_node`` sets its response flag in every cycle     ring   ``idle cycles before its data word got
+                       without an answer, so a late access reports the last                status 0, expected 1``
+                       access's status
+``rresp_reset``        ``ioat_axi_read`` leaves ``err_rresp`` out of its reset, so  resets ``register 00000008 reads 00000008,
+                       an error response taken in the cycle before a core reset            expected 00000000``
+                       is logged after it
+====================== ============================================================ ====== =========================================
+
+The first is seen only when a data word comes late, which no other run sends.
+The second needs ``rst_n`` to fall exactly as the error beat is presented:
+the beat is taken at the first edge of the reset synchronizer, ``err_rresp``
+rises at the second, and the core reset holds it from the third. The resets
+run does this once, with the error response on a page entry.
 
 13. Final revision
 ==================

@@ -927,6 +927,7 @@ module slider_ioat_tb;
     int          inject_kind = 0;
     int          inject_byte = 0;
     logic [1:0]  inject_response = 2'b00;
+    bit          reset_on_error_beat = 0;
     int          spurious_id = -1;
     logic [63:0] spurious_data = '0;
     int          reads_accepted = 0;
@@ -1125,6 +1126,12 @@ module slider_ioat_tb;
                 mem_rresp <= read_response[pick];
                 mem_rpar <= data_parity(read_data[pick], 4'(pick), read_response[pick], 1'b1) ^
                             read_flip[pick];
+
+                // rst_n falls as the error beat is presented
+                if (reset_on_error_beat && read_response[pick] != 2'b00) begin
+                    rst_n <= 1'b0;
+                    reset_on_error_beat = 0;
+                end
             end
         end
         if (beat_active && beat_spurious)
@@ -1282,6 +1289,7 @@ module slider_ioat_tb;
         real         capture_time;
         longint      capture_cycle;
         longint      previous_gap;
+        longint      data_gap;
         bit          reset_at_capture;
         int          resets_at_capture;
         bit          header_out;
@@ -1323,6 +1331,8 @@ module slider_ioat_tb;
                     ring_frames[ring_header_frame].data_parity = parity;
                     ring_frames[ring_header_frame].bad_parity |= bad;
                     ring_frames[ring_header_frame].complete = 1;
+                    ring_frames[ring_header_frame].data_gap =
+                        ring_cycle - ring_frames[ring_header_frame].capture_cycle;
                 end
             end else begin
                 stage.kind = WORD_PASS;
@@ -1384,6 +1394,12 @@ module slider_ioat_tb;
                 allowed = '{default: 0};
                 allowed[1] = 1;
             end
+
+            // A data word more than one idle cycle behind its header
+            if (!frame.complete || frame.data_gap > 2) begin
+                allowed = '{default: 0};
+                allowed[1] = 1;
+            end
         end
         if (ring_out_data[31] !== 1'b1 || ring_out_data[30] !== frame.write || ring_out_data[29] !== 1'b1 ||
             ring_out_data[26:0] !== frame.header[26:0])
@@ -1406,7 +1422,11 @@ module slider_ioat_tb;
         frame = ring_frames[stage.frame];
         if (!frame.header_out)
             return;
-        if (frame.status == 0) begin
+        if (frame.status != 0) begin
+            if (ring_out_data !== frame.data || ring_out_par !== frame.data_parity)
+                fail($sformatf("ring access to register %h with status %0d changed its data word %h to %h",
+                               frame.number, frame.status, frame.data, ring_out_data));
+        end else begin
             if (frame.write) begin
                 if (ring_out_data !== frame.data || ring_out_par !== frame.data_parity)
                     fail($sformatf("ring write of %h to register %h came back as %h",
@@ -1587,7 +1607,7 @@ module slider_ioat_tb;
                                output int status, output logic [31:0] value,
                                input int header_flip = -1, input int data_flip = -1,
                                input bit may_be_lost = 0, input bit after_reset = 0,
-                               input bit tight = 0);
+                               input bit tight = 0, input int idle_words = 0);
         int          id = ring_frame_next++;
         logic [31:0] header = {1'b1, write, 1'b0, 2'b00, 3'b000, 8'h00, 8'h00, 8'(number)};
         ring_send_t  word;
@@ -1595,7 +1615,7 @@ module slider_ioat_tb;
         int          elapsed = 0;
         ring_frames[id] = '{write: write, number: 8'(number), header: header, data: data,
                             data_parity: 0, bad_parity: 0, captured: 0, complete: 0,
-                            capture_time: 0.0, capture_cycle: 0, previous_gap: 0,
+                            capture_time: 0.0, capture_cycle: 0, previous_gap: 0, data_gap: 0,
                             reset_at_capture: 0, resets_at_capture: 0, header_out: 0, status: -1,
                             done: 0, value: 0, sent: 0, overlap: 0};
         word = '{valid: 1, data: header, parity: ring_parity(header), frame: id, spaced: !tight,
@@ -1603,6 +1623,8 @@ module slider_ioat_tb;
         if (header_flip >= 0)
             word.parity[header_flip] ^= 1'b1;
         ring_send.push_back(word);
+        repeat (idle_words)
+            ring_send.push_back('{valid: 0, data: 0, parity: 0, frame: 0, spaced: 0, after_reset: 0});
         word = '{valid: 1, data: data, parity: ring_parity(data), frame: id, spaced: 0,
                  after_reset: 0};
         if (data_flip >= 0)
@@ -2942,6 +2964,7 @@ module slider_ioat_tb;
         page_t       fresh [$];
         int          status;
         logic [31:0] writes [0:13];
+        int          late_idles [] = '{0, 1, 2, 3, 9};
 
         // Every register written and read back
         expect_register(REG_IDENT, 32'h10A7_0100, 32'hFFFF_FF00);
@@ -3033,6 +3056,25 @@ module slider_ioat_tb;
             wait_ring_cycles(12);
             expect_register(REG_CONTROL, 32'h1);
         end
+
+        // Data words zero to nine idle cycles behind their headers. Past one
+        // idle cycle the access gets status 1, is not carried out and leaves
+        // its data word unchanged.
+        foreach (late_idles[i]) begin
+            logic [31:0] limit_high = 32'(random_below(256));
+            int          expected_status = late_idles[i] <= 1 ? 0 : 1;
+            ring_write(REG_LIMIT_HI, 32'h0);
+            ring_access(1, REG_LIMIT_HI, limit_high, status, value, -1, -1, 0, 0, 0, late_idles[i]);
+            if (status != expected_status)
+                fail($sformatf("write with %0d idle cycles before its data word got status %0d, expected %0d",
+                               late_idles[i], status, expected_status));
+            expect_register(REG_LIMIT_HI, expected_status == 0 ? limit_high : 32'h0);
+            ring_access(0, REG_LIMIT_HI, 32'h5A5A_5A5A, status, value, -1, -1, 0, 0, 0, late_idles[i]);
+            if (status != expected_status)
+                fail($sformatf("read with %0d idle cycles before its data word got status %0d, expected %0d",
+                               late_idles[i], status, expected_status));
+        end
+        ring_write(REG_LIMIT_HI, {24'b0, LIMIT_FRAME[39:32]});
 
         // Traffic with ring activity alongside
         for (int i = 0; i < 200; i++)
@@ -3150,6 +3192,31 @@ module slider_ioat_tb;
             wait_memory_idle(3000);
         end
         expect_register(REG_ERROR_LOG, 32'h0, 32'hFF);
+
+        // An error response taken in the last cycle before the core reset
+        // leaves no error logged after it
+        page = new_page(traffic_token, -1, 16);
+        inject_address = longint'(path_address(page.token, page.vaddr, -1));
+        inject_kind = 2;
+        inject_response = 2'b10;
+        reset_on_error_beat = 1;
+        send_page(page.token, page.vaddr);
+        begin
+            int waited = 0;
+            while (reset_on_error_beat && waited < 3000) begin
+                @(posedge clk);
+                waited++;
+            end
+        end
+        if (reset_on_error_beat || inject_address >= 0)
+            fail("no error response came back to start the core reset");
+        reset_on_error_beat = 0;
+        repeat (4) @(posedge clk);
+        rst_n <= 1'b1;
+        wait_cycles(30);
+        restart_after_reset();
+        expect_register(REG_ERROR_LOG, 32'h0, 32'hFF);
+        check_traffic(20);
 
         // Reset in each phase of request and response handshakes, with status 9 traffic after
         for (int offset = 0; offset < 6; offset++) begin

@@ -171,7 +171,7 @@ brought beside a fresh checkout is used as it stands.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the final revision's double_hit and array_parity runs, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 10 min 28 s for commit 41b4504 and 14 min 7 s for commit 28d9915 (beside a detailed route), against 26 min 10 s for a serial `make -k test` of bf7545f |
+| `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the fault cases, the final revision's double_hit and array_parity runs, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 10 min 28 s for commit 41b4504 and 14 min 7 s for commit 28d9915 (beside a detailed route), against 26 min 10 s for a serial `make -k test` of bf7545f |
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
@@ -181,6 +181,7 @@ brought beside a fresh checkout is used as it stands.
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |
 | `make signoff-final` | The same for the final revision, which also needs the base's routed block: its flow to GDS, `make views VIEWS_REVISION=final`, the run of `signoff/slider_ioat_final.toml` into `build/signoff/final_full`, and its own checks (floorplan against the base, reset on its synthesized netlist, scan and clock tree on its final database) |
 | `make reset-random`, `make multi-hit` | The testbench's random-start reset runs (eight seeds) and its multiple-hit run, both in `make test` |
+| `make fault-cases` | Copies of each revision's RTL with one line broken (`tests/cases/fault_*.patch`: the ring node's response flag set without an answer, the error-response flag left out of the reset), each of which must fail a named bench run with a named message (specification 12.5); in `make test` |
 | `make reset-branches` | A report, not a check: each synchronized reset net's branches by kind of load (clock-gate enables, gated outputs, registers), their buffers and depth, and the worst load's arrival, budget and slack at SS (specification 11.7); `RESET_BRANCH_ODB` and `RESET_BRANCH_SPEF` name another block |
 | `make clock-report` | Clock skew over the flip-flops, the SRAM clock lead and the insertion delay at SS and FF against specification 10.5 |
 | `make views` | GDS, abstract LEF with the L outline (an `OVERLAP` polygon of the die, no obstruction in the notch), late and early SS/TT/FF Liberty models measured on the routed block, SPEF, SDC per mode, netlist and pin order of a revision under `build/views/`, each corner's model written in a session of its own; then the views' check (which reads the abstract back with OpenROAD and compares its outline with the die polygon) and the models' check |
