@@ -31,14 +31,17 @@ from a clean clone, whose base views came out equal to run 29's. Every
 table and figure in these notes is printed from these two builds unless it
 names another run.
 
-The post-route ECO balances the clock on the extracted block at SS without
-derating (Slider-IOAT specification, section 10.5). It gives the clock
-buffers on the clock paths of the latest flip-flops their SLVT twins until
-``clk`` spreads over at most 50 ps, gives the driver of an SRAM clock pin
-that arrives less than 25 ps ahead of the flip-flops' mean its SLVT twin,
-and adds a buffer for an SRAM clock pin more than 35 ps ahead. It then
-swaps cells for setup, guards the clock pins' slew at TT, adds delay cells
-for hold and splits wide nets near their slew limit (sections 10.5 and 11).
+The post-route ECO balances the clock on the extracted block without
+derating (Slider-IOAT specification, section 10.5): the flip-flops at SS,
+and the SRAM clock pins at SS and FF. It gives the clock buffers on the
+clock paths of the latest flip-flops their SLVT twins until ``clk``
+spreads over at most 50 ps at SS. An SRAM clock pin more than 35 ps ahead
+of the flip-flops' mean at SS or FF gets a buffer beside its driver, and
+one less than 5 ps ahead at either corner gets the SLVT twin of its
+driver; either is kept only if it brings the worse corner nearer 20 ps
+ahead. It then swaps cells for setup, guards the clock pins' slew at TT,
+adds delay cells for hold and splits wide nets near their slew limit
+(sections 10.5 and 11).
 
 In run 29 the base block's route had no violations, and its ECO made 95
 threshold swaps and added no cell, so the block was not routed again. The

@@ -555,19 +555,27 @@ The SRAM clock pins are taken off the tree before it is built. Each pin
 loads 25 fF, so every macro gets a BUFx12 of its own beside the pin. That
 buffer is fed from the tree net above the leaf of the nearest flip-flop, or
 from one of the two nets above that, whichever clocks the macro nearest
-30 ps ahead of the mean register arrival without delaying the net's other
-sinks by more than 10 ps. The early edge gives the macro's inputs their
-50 ps of hold and the read path some time.
+30 ps ahead of the mean register arrival at SS without delaying the net's
+other sinks by more than 10 ps. The early edge gives the macro's inputs
+their 50 ps of hold and the read path some time. In the base revision,
+where no such net lands the macro within 12 ps of that target, a feed
+buffer of its own (BUFx2, BUFx3, BUFx4, BUFx6f or BUFx12) beside the
+candidate net's sink nearest the macro is tried as well.
 
-Where no such net lands the macro within 12 ps of that target, the buffer
-is fed through a feed buffer of its own instead, placed beside the sink of
-the candidate net nearest the macro's buffer, so that the net gains one
-input and no long wire. Each of BUFx2, BUFx3, BUFx4, BUFx6f and BUFx12 is
-timed on each candidate net, under the same 10 ps limit on the net's other
-sinks, and the one that lands the macro nearest its target is kept. In the
-base revision the north ends of lookup ways 0 to 3 lie 65 um and more from
-the drivers of the nets that could clock them early enough, so these ways
-take feed buffers. The final revision builds its tree without them.
+Each macro is then judged at both corners, by its lead on the flip-flops'
+mean at SS and at FF on placement estimates. A clock wire's delay is the
+same at both corners while the cells' delay shrinks at FF, so a macro that
+hangs on a long wire keeps its lead at SS and loses it at FF. A macro that
+lies inside the window of 0 to 40 ps at both corners keeps its clock. Any
+other is clocked afresh, straight from one of the four nets above its
+partner flip-flop's leaf or through a feed buffer of each of the five
+sizes on one of them, placed beside that net's sink nearest the macro or
+beside the net's driver. The choice whose worse corner lies nearest the
+window's centre, 20 ps, is kept, unless it delays the net's other sinks by
+more than 10 ps. A feed beside the driver takes the long wire off the
+shared net and drives it alone, so that a small feed buffer turns the
+wire's fixed delay into cell delay, which scales with the corner as the
+register tree's does.
 
 The built tree is balanced on placement estimates. Each leaf whose
 registers arrive more than 20 ps after the mean is moved, with the other
@@ -581,9 +589,10 @@ from the mean clock arrival, and timing is repaired at both corners.
 The placement estimates miss the extracted arrivals by about 7 ps (one
 standard deviation) and by up to 34 ps on one register, and not evenly
 over the tree (run 18's final block). Both revisions therefore balance the
-clock again in the post-route ECO (section 11.4), on the extracted block at
-SS and without the SDC's derating, as the clock report measures it. The
-steps are given in the table below, in their order.
+clock again in the post-route ECO (section 11.4), on the extracted block
+without the SDC's derating, as the clock report measures it: the
+flip-flops at SS, and the SRAM clock pins at SS and FF. The steps are
+given in the table below, in their order.
 
 =================== ========================================= ==========================================================
 Step                Acts on                                   Action
@@ -594,21 +603,25 @@ Late flip-flops     ``clk`` flip-flops spread over more       The SLVT twin for 
                                                               becomes earlier than the earliest was. Clock gates keep
                                                               LVT. Repeated until the spread is met or no swap helps
 Early SRAM clock    An SRAM clock pin more than 35 ps ahead   A buffer beside the pin's driver, of BUFx2, BUFx3, BUFx4,
-                    of the flip-flops' mean                   BUFx6f and BUFx12 the one that lands the pin nearest
-                                                              20 ps ahead while the paths from the macro keep 20 ps of
-                                                              setup
-Late SRAM clock     An SRAM clock pin less than 25 ps ahead   The SLVT twin for the pin's driver
+                    of the flip-flops' mean at SS or at FF    BUFx6f and BUFx12 the one that brings the worse corner
+                                                              nearest 20 ps ahead, while the paths from the macro keep
+                                                              20 ps of setup and neither corner falls below 0 ps
+Late SRAM clock     An SRAM clock pin less than 5 ps ahead    The SLVT twin for the pin's driver, kept only if it
+                    at SS or at FF                            brings the worse corner nearer 20 ps ahead
 =================== ========================================= ==========================================================
 
-The limit of 35 ps lies 5 ps inside the window's 40 ps, which leaves room
-for the route. The limit of 25 ps allows for the leads, which run about 20
-ps shorter at FF than at SS (21.8 to 26.0 ps ahead at SS and 0.7 to 4.6 ps
-at FF for run 18's final ways 0 to 3). A swap keeps every wire. A plan that
-adds a cell is routed again from the global route, which moved run 18's
-final register arrivals by 0.9 ps (one standard deviation) and at most 7
-ps, so the spread of 50 ps leaves 10 ps of the 60 ps target for it. The
-final revision's ECO also splits the wide nets that such a route could push
-over their slew limit (section 11.5).
+The limits of 5 and 35 ps lie 5 ps inside the window at each end, which
+leaves room for the route. A pin more than 35 ps ahead at one corner and
+less than 5 ps at the other is reported and left, since no single cell
+moves the two corners apart. The lead at FF is taken from the early
+arrival over the loaded corners, which can differ from the clock report's
+late arrival at FF by a few ps, inside the 5 ps left at each end. A swap
+keeps every wire. A plan that adds a cell is routed again from the global
+route (section 11.4), which moved run 18's final register arrivals by
+0.9 ps (one standard deviation) and at most 7 ps, so the spread of 50 ps
+leaves 10 ps of the 60 ps target for it. The final revision's ECO also
+splits the wide nets that such a route could push over their slew limit
+(section 11.5).
 
 The skew is the spread of the late arrivals over the clock's flip-flops.
 Sign-off keeps every register on a port path within 30 ps of the mean at

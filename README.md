@@ -175,7 +175,7 @@ brought beside a fresh checkout is used as it stands.
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
-| `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean, the SLVT twin for the driver of one less than 25 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 55 ps at TT (sign-off's clock-pin slew corner, limit 60 ps), and where that driver is SLVT already a copy of it at the far loads' centroid, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. The splits are timed on placement estimates of the new nets' wires. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
+| `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean at SS or FF, the SLVT twin for the driver of one less than 5 ps ahead at either corner, each kept only if it brings the worse corner nearer 20 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 55 ps at TT (sign-off's clock-pin slew corner, limit 60 ps), and where that driver is SLVT already a copy of it at the far loads' centroid, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. The splits are timed on placement estimates of the new nets' wires. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
 | `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. Every detailed route of either revision, and an ECO route whose plan has new cells, runs under one lock (`build/flow/route.lock`), so that two routes of about 23 GB never run together; the views' timing sessions run three at a time. Each run's figures go to `runs/signoff.csv` under its configuration's name |
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |
