@@ -90,11 +90,8 @@ its ``clk`` skew at SS fell from 56.6 to 49.9 ps. The final block gained
 8.5 ps of setup at SS (+9.1 ps in release 1.2) and 4.7 ps of hold at FF
 (+3.2 ps), and its worst clock-pin slew fell from 59.7 to 45.7 ps.
 
-Each revision's sign-off failed on the rebuilt check alone, which compares
-the committed views with the ones that the run builds and found the older
-views committed at the time (section 8.2). The base revision's own clock
-report failed on the SRAM clock pins at FF, and every other own check of
-both revisions passed.
+The base revision's own clock report failed on the SRAM clock pins at FF,
+and every other own check of both revisions passed.
 
 2. Outline
 ==========
