@@ -21,15 +21,17 @@ The behaviour at the ports is given in the Slider-IOAT interface document
 and the design behind it in the Slider-IOAT specification. This document
 gives what the hub needs to place, connect, time and test the four copies.
 
-The committed views of both revisions are those of release 1.3, commit
-fd3b45c, built by flow run 31, one clean ``make signoff`` in which both
-revisions read SIGNOFF PASS and rebuilt the committed views. The base revision's views come from flow run 29,
-``make signoff`` of commit 7fb36c4 from a clean clone, whose RTL holds the
-repairs of the quiesce acknowledge and the AXI read port. The final
-revision's views come from flow run 30, ``make signoff`` of commit 2580d2d
-from a clean clone, whose base views came out equal to run 29's. Every
-table and figure in these notes is printed from these two builds unless it
-names another run.
+The committed base views come from flow run 33, the first layout with
+the tree stage and post-route ECO that judge the SRAM clock pins at SS
+and FF, committed in f69c9b5. The committed final views are those of
+release 1.3, commit fd3b45c: they come from flow run 30, ``make signoff``
+of commit 2580d2d from a clean clone, which release 1.3's run 31 rebuilt.
+Both blocks hold the RTL repairs of the quiesce acknowledge and the AXI
+read port. The base figures of this section are run 33's. Every other
+table and figure in these notes is printed from run 29's build for the
+base revision and run 30's for the final revision unless it names
+another run: the base tables have not been printed again from run 33's
+build, whose block differs from run 29's in its clock tree and ECO.
 
 The post-route ECO balances the clock on the extracted block without
 derating (Slider-IOAT specification, section 10.5): the flip-flops at SS,
@@ -43,14 +45,14 @@ ahead. It then swaps cells for setup, guards the clock pins' slew at TT,
 adds delay cells for hold and splits wide nets near their slew limit
 (sections 10.5 and 11).
 
-In run 29 the base block's route had no violations, and its ECO made 95
+In run 33 the base block's route had no violations, and its ECO made 78
 threshold swaps and added no cell, so the block was not routed again. The
-balance gave 90 clock buffers their SLVT twins and took the ``clk`` skew at
-SS from 71.9 to 49.9 ps. The clock pins of lookup ways 0 to 3 lay 11.5 to
-19.6 ps ahead of the flip-flops' mean, and the SLVT twins of their drivers
-brought them to 23.8 to 31.3 ps ahead. The last swap was a slew driver.
-Setup already read +29.7 ps, so no cell was swapped for setup, and no clock
-pin was over 55 ps at any corner.
+balance gave 76 clock buffers their SLVT twins and left the ``clk`` skew
+at SS at 49.6 ps. The tree stage had clocked lookup ways 0 to 3 afresh
+through feed buffers; on the extracted block way 2 lay 1.9 ps ahead at SS
+and 2.7 ps late at FF, and the SLVT twin of its driver brought it to 14.4
+and 1.6 ps ahead. One slew driver got its SLVT twin. Setup read +31.8 ps,
+so no cell was swapped for setup, and no clock pin was over 55 ps at TT.
 
 In run 30 the final block's ECO made 145 threshold swaps. The balance gave
 106 clock buffers their SLVT twins and took the ``clk`` skew at SS from
@@ -68,30 +70,27 @@ The closing figures of the two blocks are given in the table below, from
 each run's sign-off and own checks.
 
 =============================================== ============================ ============================
-Figure                                          Base revision (run 29)       Final revision (run 30)
+Figure                                          Base revision (run 33)       Final revision (run 30)
 =============================================== ============================ ============================
-Setup at SS                                     +29.7 ps                     +17.6 ps
-Hold at SS, TT, FF                              +17.1, +9.7, +3.1 ps         +24.3, +17.7, +7.9 ps
-Clock-pin slew at TT (limit 60 ps)              40.8 ps                      45.7 ps
-``clk`` skew at SS, FF (limit 60 ps)            49.9, 46.7 ps                48.9, 47.6 ps
-``clk`` mean insertion at SS (limit 360 ps)     316.3 ps                     352.8 ps
-SRAM clock pins ahead of the mean at SS         23.8 to 33.1 ps              12.2 to 31.1 ps
-SRAM clock pins ahead of the mean at FF         **-4.0** to 20.7 ps          2.7 to 17.9 ps
-SLVT share of the cells                         18.1% of 50,293              4.8% of 53,392
+Setup at SS                                     +31.8 ps                     +17.6 ps
+Hold at SS, TT, FF                              +17.7, +9.4, +3.9 ps         +24.3, +17.7, +7.9 ps
+Clock-pin slew at TT (limit 60 ps)              41.0 ps                      45.7 ps
+``clk`` skew at SS, FF (limit 60 ps)            49.6, 45.4 ps                48.9, 47.6 ps
+``clk`` mean insertion at SS (limit 360 ps)     317.9 ps                     352.8 ps
+SRAM clock pins ahead of the mean at SS         9.6 to 31.0 ps               12.2 to 31.1 ps
+SRAM clock pins ahead of the mean at FF         4.6 to 21.6 ps               2.7 to 17.9 ps
+SLVT share of the cells                         18.1% of 50,277              4.8% of 53,392
 Power, worst static IR drop                     84.4 mW, 1.04%               85.7 mW, 1.23%
 =============================================== ============================ ============================
 
-The figure in bold misses the window of 0 to 40 ps ahead of the mean,
-which three of the base revision's lookup ways leave at FF (section 4.4).
-
-Against release 1.2's blocks (run 24), the base block gained 9.2 ps of
-setup at SS (+20.5 ps then) and lost 7.1 ps of hold at FF (+10.2 ps), and
-its ``clk`` skew at SS fell from 56.6 to 49.9 ps. The final block gained
+Against release 1.2's blocks (run 24), the base block gained 11.3 ps of
+setup at SS (+20.5 ps then) and lost 6.3 ps of hold at FF (+10.2 ps), and
+its ``clk`` skew at SS fell from 56.6 to 49.6 ps. The final block gained
 8.5 ps of setup at SS (+9.1 ps in release 1.2) and 4.7 ps of hold at FF
 (+3.2 ps), and its worst clock-pin slew fell from 59.7 to 45.7 ps.
 
-The base revision's own clock report failed on the SRAM clock pins at FF,
-and every other own check of both revisions passed.
+Every own check of both blocks passed, the base's in run 33 and the
+final's in runs 30 and 31.
 
 2. Outline
 ==========
@@ -443,36 +442,35 @@ Clock        Revision SS     TT     FF
 The sign-off SDC drives every input, the clock pins included, with a
 ``BUFx4_ASAP7_75t_L``, which makes the tree later. The late arrivals with
 that driver are given in the table below (ps, ``make clock-report`` on the
-base revision's routed block of run 29 and the final revision's of run 30).
+base revision's routed block of run 33 and the final revision's of run 30).
 
 ========================================== ======== ======================= =======================
 Figure                                     Revision SS                      FF
 ========================================== ======== ======================= =======================
-``clk`` registers, min / mean / max        base     286.4 / 316.3 / 336.3   170.7 / 190.7 / 217.5
+``clk`` registers, min / mean / max        base     286.8 / 317.9 / 336.4   171.5 / 191.9 / 216.9
 ``clk`` registers, min / mean / max        final    321.8 / 352.8 / 370.7   190.8 / 212.6 / 238.4
-``clk`` SRAM clock pins                    base     283.2 to 292.6          170.0 to 194.7
+``clk`` SRAM clock pins                    base     286.9 to 308.2          170.2 to 187.3
 ``clk`` SRAM clock pins                    final    321.7 to 340.6          194.7 to 210.0
-``ring_clk`` registers, min / mean / max   base     195.9 / 204.6 / 246.7   111.8 / 119.6 / 151.9
+``ring_clk`` registers, min / mean / max   base     196.1 / 204.8 / 253.7   111.9 / 119.6 / 158.1
 ``ring_clk`` registers, min / mean / max   final    169.4 / 175.9 / 200.5   97.1 / 102.8 / 123.2
 ========================================== ======== ======================= =======================
 
 The ``clk`` skew of both revisions is within the project's own target of
-60 ps, at 49.9 ps at SS and 46.7 ps at FF in the base revision (run 29) and
+60 ps, at 49.6 ps at SS and 45.4 ps at FF in the base revision (run 33) and
 48.9 ps at SS and 47.6 ps at FF in the final revision (run 30). The final
 revision's mean insertion at SS, 352.8 ps, is within the project's limit of
 360 ps. The SRAM clock pins must lie inside the window of 0 to 40 ps ahead
 of the flip-flops' mean at SS and FF. The final revision's lie inside it,
-12.2 to 31.1 ps ahead at SS and 2.7 to 17.9 ps at FF. The base revision's
-lie 23.8 to 33.1 ps ahead at SS, but at FF lookup ways 0, 2 and 3 arrive
-0.3, 4.0 and 3.8 ps after the mean, and the clock report fails there. The
-four ways that the base revision's tree stage feeds through feed buffers
-(ways 0 to 3) lead by about 28 ps less at FF than at SS, and the other
-macros by about 12 ps less, so the ECO's limit of 25 ps at SS does not
-keep those four inside the window at FF.
+12.2 to 31.1 ps ahead at SS and 2.7 to 17.9 ps at FF, and the base
+revision's 9.6 to 31.0 ps ahead at SS and 4.6 to 21.6 ps at FF. The
+tree stage and the ECO judge each SRAM clock pin at both corners, since
+a clock wire's delay does not shrink at FF as the register tree's cells
+do (Slider-IOAT specification, section 10.5).
 
 Sign-off's port skew and clock-pin slew checks pass on both revisions. The
-worst clock-pin slew at TT is 40.8 ps in the base revision (run 29), at
-``u_table_walker.g_engine[3].u_engine.request_tag[1]``, and 45.7 ps in the
+worst clock-pin slew at TT is 41.0 ps in the base revision (run 33; 40.8
+ps in run 29, at ``u_table_walker.g_engine[3].u_engine.request_tag[1]``),
+and 45.7 ps in the
 final revision (run 30), at ``u_lookup.u_replay_buffer.g_slot[5].stored[41]``,
 against 60 ps. Sign-off reads the registers' and SRAMs' clock pins, and the
 ECO's guard works on the same pins at TT with a limit of 55 ps. The final
@@ -909,18 +907,15 @@ The items that remain open for the hub are:
   check rejects a standard cell in the notch. The router's fit in the notch
   must be checked by the hub's own macro overlap check. No hub flow has read
   the abstract yet.
-- The hold margin at FF of the base revision is small, +3.1 ps (run 29),
-  from ``qui_purge_valid`` to ``u_purge.command_valid``. The final
+- The hold margin at FF of the base revision is small, +3.9 ps (run 33;
+  +3.1 ps in run 29, from ``qui_purge_valid`` to
+  ``u_purge.command_valid``). The final
   revision's is +7.9 ps (run 30), from ``u_request_queue.in_vaddr[5]`` to
   ``u_request_queue.g_entry[1].stored[52]``. The sign-off tool's notes on
   closing (``signoff help closing``) report hold inside a block 4 to 6 ps
   worse in flat timing at a top than in the block alone, so the hub's flat
   timing may find the base revision's path short. The ECO's hold target is
   1 ps in both revisions.
-- At FF the clock pins of the base revision's lookup ways 0, 2 and 3
-  arrive 0.3 to 4.0 ps after the flip-flops' mean (section 4.4), outside
-  the project's window, and the base revision's clock report fails there.
-  Sign-off's hold at FF passes on the macros' inputs.
 - A clock gate of the base block,
   ``u_lookup.u_walker_table.g_entry[6].u_gate_walker.u_icg``, about 127 um
   from its leaf buffer, has 111.5 ps of slew at its clock input at TT

@@ -661,18 +661,18 @@ FF). That delay does not shrink at FF as the register paths' cells do, so
 the ways fall behind the mean most at FF, and the SLVT twin of their
 drivers brings only ways 1 to 3 into the window, and only at SS.
 
-Release 1.2's base block was built before the feed buffers. The base block
-of the committed views (run 29), which has them on ways 0 to 3, reads clk
-skew 49.9 / 46.7 ps, mean insertion 316.3 ps and a clock-pin slew of
-40.8 ps at TT, and its SRAM clock pins lie 23.8 to 33.1 ps ahead at SS.
-At FF it misses the SRAM target: ways 0, 2 and 3 arrive 0.3, 4.0 and
-3.8 ps after the mean, and the other pins lie 3.2 to 20.7 ps ahead. The
-fed ways' leads fall by about 28 ps from SS to FF, against about 12 ps
-for the other macros, which the limit of 25 ps at SS does not cover. The
-final block of the committed views (run 30) reads clk skew 48.9 / 47.6 ps,
-mean insertion 352.8 ps, SRAM clock pins 12.2 to 31.1 ps and 2.7 to
-17.9 ps ahead, and 45.7 ps at TT. Both blocks are those of release 1.3
-(run 31).
+Release 1.2's base block was built before the feed buffers. Release 1.3's
+base block (run 29), whose tree stage and ECO judged the SRAM clock pins
+at SS only, missed the SRAM target at FF: ways 0, 2 and 3 arrived 0.3,
+4.0 and 3.8 ps after the mean, since the fed ways' leads fell by about
+28 ps from SS to FF against about 12 ps for the other macros. The base
+block of the committed views (run 33), whose tree stage and ECO judge
+both corners, reads clk skew 49.6 / 45.4 ps, mean insertion 317.9 ps, a
+clock-pin slew of 41.0 ps at TT, and SRAM clock pins 9.6 to 31.0 ps
+ahead at SS and 4.6 to 21.6 ps at FF. The final block of the committed
+views (run 30, release 1.3) reads clk skew 48.9 / 47.6 ps, mean
+insertion 352.8 ps, SRAM clock pins 12.2 to 31.1 ps and 2.7 to 17.9 ps
+ahead, and 45.7 ps at TT.
 
 The ECO's balance in release 1.2 (run 24) is given in the table below, at
 SS without derating, from the ECO's log.

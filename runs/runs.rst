@@ -86,6 +86,7 @@ Run   Commit       Box (um)  Stage     WNS (ps)  TNS (ps)  Hold (ps)  GR OF Cell
 29    7fb36c4      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run29_rtl_repairs.rst``
 30    2580d2d      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run30_rebuild.rst``
 31    fd3b45c      199.80    final     +29.7     0         +3.1       0     50,425   57.6%    18.1% ``run31_release.rst``
+33    ff174ce      199.80    final     +31.8     0         +3.9       0     50,409   57.6%    18.1% ``run33_layout.rst``
 F1    911778a      199.80    place     -218.0    -9826     n/a        n/a   46,034   55.6%    6.9%  ``run_final01.rst``
 F1a   911778a      199.80    gpl stop  n/a       n/a       n/a        n/a   n/a      n/a      n/a   ``run_final01.rst``
 F1b   daad3af      199.80    place     +7.9      0         n/a        n/a   45,627   55.3%    7.0%  ``run_final01.rst``
@@ -193,6 +194,10 @@ final row is sign-off's extracted timing of the signed-off block.
 Run 31 is ``make signoff`` of both revisions from a clean clone of
 fd3b45c, release 1.3, which holds the views of runs 29 and 30. Its rows
 repeat run 30's at every stage, and F13 is its final revision.
+Run 33 is the first layout with the flow of ff174ce, whose tree stage and
+ECO judge the SRAM clock pins at SS and FF; its base block is that of the
+committed base views. Only its final row is listed.
+F14 is its final revision (``run33_layout.rst``, section 3).
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.

@@ -25,78 +25,91 @@ the base's floorplan database.
 ![Routed final revision of flow run 30](doc/layout_final.png)
 
 Routed final revision of flow run 30, the block of the committed final
-views, drawn by `make picture` from its `6_final.odb` (commit 2580d2d):
-SRAM macros in grey as facing pairs in both arms, flip-flops dark blue,
-clock cells orange, other cells light blue, signal pins red. The
-north-east quarter belongs to the interrupt router. The routed base
-revision is drawn the same way in `doc/layout.png`, from run 29, whose
-base block run 30 repeats.
+views (release 1.3), drawn by `make picture` from its `6_final.odb`
+(commit 2580d2d): SRAM macros in grey as facing pairs in both arms,
+flip-flops dark blue, clock cells orange, other cells light blue, signal
+pins red. The north-east quarter belongs to the interrupt router. The
+routed base revision of flow run 33, the block of the committed base
+views, is drawn the same way in `doc/layout.png` (commit f69c9b5).
 
-## Present layout: runs 29 and 30
+## Present layout: flow run 33
 
-Commit 7fb36c4 mends three faults of the RTL that both revisions share:
-`qui_ack` rising at the edge that accepts a request, the AR port taking
-one read every second cycle, and a beat on the ID of a read not yet
-accepted being taken as its data (`runs/run29_rtl_repairs.rst`). The
-testbench has a test for each, seen to fail on the RTL before the
-repairs. Both revisions were laid out again from the new RTL with the
-flow of release 1.2's main line, in which the post-route ECO is a stage of
-each run, so no ECO script or metal patch of an earlier layout is carried
-over or needed.
+Flow run 33 laid out both revisions with the flow at the head of main,
+whose flow files are those of commit ff174ce: the tree stage clocks again
+every SRAM clock pin outside the window of 0 to 40 ps ahead of the
+flip-flops' mean at SS or FF, and the post-route ECO acts on one outside
+5 to 35 ps ahead at either corner (specification section 10.5). Its
+stages to global route come from `make signoff THREADS=12` of ff174ce in
+a clean clone; the base's detailed route and every later stage ran from
+that build, as `runs/run33_layout.rst` gives.
 
-Flow run 29 (`make signoff THREADS=12` of 7fb36c4 from a clean clone)
-built the base block of the committed base views, which reads **SIGNOFF
-PASS** with `signoff run --release`. Its final block failed sign-off on
-slew at two hold delay cells that the ECO had placed 67 um from their
-endpoint pins, and commit a0e492f places a delay cell beside its endpoint
-pin. Flow run 30 (`make signoff THREADS=12` of 2580d2d from a clean clone,
-4 h 33 min, `runs/run30_rebuild.rst`) built both revisions again. Its base
-block repeats run 29's, and `signoff run --release` on its build read
-**SIGNOFF PASS** for the base again (30 groups). Its final block passed
-every sign-off group in the run but `rebuilt`, which compared it with run
-29's final views. With run 30's final views committed, the final
-revision read **SIGNOFF PASS** with `signoff run --release` on run 30's
-build (31 groups).
+**Base revision.** Run 33's base block is the block of the committed base
+views (commit f69c9b5). `make signoff-base` in the run passed every
+sign-off group but `rebuilt`, which found release 1.3's views committed,
+and every own check passed, the clock report at SS and FF included.
+`signoff run --release` of f69c9b5 on run 33's build read
+**SIGNOFF PASS** (30 groups). The SRAM clock lead that stood in `signoff/pending`
+as `sram_clock_lead` is met: all ten SRAM clock pins lie 9.6 to 31.0 ps
+ahead of the flip-flops' mean at SS and 4.6 to 21.6 ps at FF.
 
-| Figure | Base, runs 29 and 30 | Final, run 30 | Final, run 29 (replaced) |
-|---|---|---|---|
-| Setup at SS | +29.7 ps | +17.6 ps | +13.1 ps |
-| Hold at SS, TT, FF | +17.1, +9.7, +3.1 ps | +24.3, +17.7, +7.9 ps | +24.7, +17.9, +8.4 ps |
-| Worst slew at SS (320 ps) | 313.7 ps | 295.3 ps | **388.7 ps**, two pins over |
-| Clock-pin slew at TT (60 ps) | 40.8 ps | 45.7 ps | 45.3 ps |
-| clk skew SS / FF (60 ps) | 49.9 / 46.7 ps | 48.9 / 47.6 ps | 50.4 / 48.8 ps |
-| SRAM lead on the mean, SS / FF (0 to 40 ps) | 23.8 to 33.1 / **missed**, ways 0, 2 and 3 0.3 to 4.0 ps late | 12.2 to 31.1 / 2.7 to 17.9 ps | 11.5 to 30.1 / 1.8 to 17.2 ps |
-| SLVT share, routed (28%) | 18.1% | 4.8% | 4.8% |
-| Post-route ECO | 95 swaps, no new cell | 145 swaps, 14 new cells, routed again | the same plan |
-| Detailed route | 57 and 54 min, 0 violations | 1 h 11 min and 1 h 9 min, 0 violations | 1 h 14 min and 1 h 18 min |
-| IR drop, power | 1.04%, 84.4 mW | 1.23%, 85.7 mW | 1.23%, 85.7 mW |
-| Mutants, all / control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (older bench) |
+**Final revision.** The flow at the head of main gives a final block
+that fails sign-off on one M4 spacing fault. A clean `make signoff` of
+ff174ce, whose flow files the head of main keeps, failed on two machines
+on the final block alone: sign-off's routing check found one marker
+between VDD and net `_09493_` at (29.601, 197.355) um
+(`rules/Lef58EolKeepOut/M4` and `rules/Metal_Spacing/M4`), and its DRC
+two `M4.S.1` markers (minimum vertical M4 spacing, 24 nm) at (29.60,
+197.35) and (29.60, 197.36) um, where stock blocks have none. The three
+items stand in `signoff/pending` as misses. The wire comes from the
+ECO's detailed route of the whole block from global route
+(`flow/eco_route.tcl`), which the final's plan of 200 threshold swaps, 2
+SRAM clock buffers and 2 split nets calls for; the router's own report
+after that route was empty, or the stage would have stopped. In run 33's
+route-stage block the same net passes the VDD via stack at that point
+(an M2 to M5 stack under the M5 strap at x = 29.59 to 29.71 um, beside
+the core's top row) 43 nm below its M4 pad, and the router's checker in
+a box around the point finds no marker there. Run 33's route again of the final block with the same plan, which would repeat that block, had not ended when this commit was made. No mend of the
+flow is laid out: each detailed route of the final block takes about
+2 h 50 min on this machine, and no second one fitted after run 33's.
+
+The last finished layout of the final revision that is signed off is
+release 1.3's (commit fd3b45c, flow run 31, which rebuilt run 30's final
+block byte for byte); its views stay committed.
+
+| Figure | Base, run 33 | Final, runs 30 and 31 (release 1.3) |
+|---|---|---|
+| Setup at SS | +31.8 ps | +17.6 ps |
+| Hold at SS, TT, FF | +17.7, +9.4, +3.9 ps | +24.3, +17.7, +7.9 ps |
+| Clock-pin slew at TT (60 ps) | 41.0 ps | 45.7 ps |
+| clk skew SS / FF (60 ps) | 49.6 / 45.4 ps | 48.9 / 47.6 ps |
+| SRAM lead on the mean, SS / FF (0 to 40 ps) | 9.6 to 31.0 / 4.6 to 21.6 ps | 12.2 to 31.1 / 2.7 to 17.9 ps |
+| clk mean insertion at SS (360 ps) | 317.9 ps | 352.8 ps |
+| SLVT share, routed (28%) | 18.1% of 50,277 | 4.8% |
+| Post-route ECO | 78 swaps (76 clock buffers, the SLVT twin for way 2's SRAM clock driver, one slew driver), no new cell | 145 swaps, 14 new cells, routed again from global route |
+| Detailed route | 0 violations, 2 h 4 min on 12 threads | 0 violations |
+| Routing, DRC | 0 router markers, 0 DRC violations | pass |
+| IR drop, power | 1.04%, 84.4 mW | 1.23%, 85.7 mW |
+| Mutants, all / control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 |
 
 Still open:
 
-- The base block's SRAM clock lead at FF. Ways 0, 2 and 3 arrive 0.3 to
-  4.0 ps after the flip-flops' mean at FF, while all ten SRAMs lie 23.8 to
-  33.1 ps ahead at SS. The ECO judges the lead at SS only, and had given
-  the four ways' clock buffers their SLVT twins, which gain less at FF
-  than the LVT register tree. Their feed net's driver is SLVT already, so
-  a threshold swap can do no more, and a buffer needs a route again. The
-  item stands in `signoff/pending` as `sram_clock_lead`.
-- The base block's hold at FF of +3.1 ps, on an input path from
-  `qui_purge_valid`, under the 4 to 6 ps that hold inside a block lost in
-  flat timing at a top in the sign-off tool's notes on closing. The ECO's
-  hold target is 1 ps. The final block's is +7.9 ps.
+- The final block of the flow at the head of main: the M4 spacing fault
+  above, listed in `signoff/pending`. Its cause inside the router is not
+  found, and the flow has no mend for it.
+- The base block's hold at FF of +3.9 ps, under the 4 to 6 ps that hold
+  inside a block lost in flat timing at a top in the sign-off tool's
+  notes on closing. The ECO's hold target is 1 ps.
 - The base synthesis maps 24.9% of its cells to SLVT (10,739 of 43,087),
-  where the RTL before the repairs gave 9.0%, and either repair alone
-  gave 8.5% (synthesis of each in a scratch clone). The routed base holds
-  18.1%, under the limit of 28%. The cause inside ABC's mapping is not
-  traced.
-- A clock gate input outside sign-off's clock-pin figure (111.5 ps at TT
-  on the base block, specification 11.6), the planned
-  reset tree and port buffers at the pins (specification 11.7), and the
-  models' check with sign-off's BUFx4 drivers (up to 9.3 ps optimistic on
-  release 1.2's final block, `runs/run24_models.rst`), as before.
+  where the RTL before release 1.3's repairs gave 9.0%. The routed base
+  holds 18.1%, under the limit of 28%. The cause inside ABC's mapping is
+  not traced.
+- A clock gate input outside sign-off's clock-pin figure (specification
+  11.6), the planned reset tree and port buffers at the pins
+  (specification 11.7), and the models' check with sign-off's BUFx4
+  drivers (up to 9.3 ps optimistic on release 1.2's final block,
+  `runs/run24_models.rst`), as before.
 
-The records are `runs/run30_rebuild.rst`, `runs/run29_rtl_repairs.rst`,
+The records are `runs/run33_layout.rst`, `runs/run31_release.rst`,
 `runs/clock_tree_history.rst`, the rows of `runs/runs.rst` and
 `runs/signoff.csv`.
 
@@ -105,12 +118,10 @@ The records are `runs/run30_rebuild.rst`, `runs/run29_rtl_repairs.rst`,
 Release 1.3 is commit fd3b45c, built by flow run 31
 (`runs/run31_release.rst`), `make signoff THREADS=12` from a clean clone
 with `build/` empty, in 4 h 44 min. Both revisions read SIGNOFF PASS in the
-run and with `signoff run --release` on its build, and the run rebuilt the
-committed views of both: the base block byte for byte as runs 29 and 30,
-the final block as run 30. The project's own checks failed only on the
-base's SRAM clock lead at FF (`sram_clock_lead` in `signoff/pending`).
-Its RTL holds the repairs of commit 7fb36c4, so the figures above are
-release 1.3's.
+run and with `signoff run --release` on its build. Its own checks failed
+only on the base's SRAM clock lead at FF, which run 33's base block meets.
+Its final block is the committed final block above; its base block is
+replaced by run 33's.
 
 ## Earlier releases
 
@@ -123,36 +134,35 @@ commit 7fb36c4 mends.
 ## Targets and results
 
 The table below gives the figures of the committed blocks: the base's from
-flow run 29 (commit 7fb36c4), repeated by run 30, and the final's from flow
-run 30 (commit 2580d2d). Sign-off figures are from the `--release` runs on
-each build, and the other figures from the project's own checks in the
-runs.
+flow run 33 and the final's from flow run 30 (commit 2580d2d, release
+1.3). Sign-off figures are from the `--release` runs on each build, and
+the other figures from the project's own checks in the runs.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +29.7 ps (+29.7 before the ECO; 95 swaps, 94 of them clock buffers) | +17.6 ps (-13.1 before the ECO; 145 swaps, 107 of them clock buffers) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +17.1, +9.7, +3.1 ps | +24.3, +17.7, +7.9 ps | sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, WNS >= 0 | +31.8 ps (+31.8 before the ECO; 78 swaps, 76 of them clock buffers) | +17.6 ps (-13.1 before the ECO; 145 swaps, 107 of them clock buffers) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +17.7, +9.4, +3.9 ps | +24.3, +17.7, +7.9 ps | sign-off |
 | Slew, capacitance, fanout | sign-off's limits | no pin over | no pin over | sign-off |
-| Clock-pin slew at TT | 60 ps | 40.8 ps | 45.7 ps | sign-off |
+| Clock-pin slew at TT | 60 ps | 41.0 ps | 45.7 ps | sign-off |
 | Hit throughput and latency | 1,000 Mtps, at most 5 cycles | 1,000 Mtps, 5 cycles | 1,000 Mtps, 5 cycles; large-frame hits 1,000 Mtps, 5 cycles | bench, sign-off |
-| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.6% placed, 57.6% routed | 62.3% routed | `make check-floorplan` |
-| Cells | 110,000 at most (final) | 43,087 synthesized, 50,425 placed | 44,903 synthesized, 53,524 placed | sign-off |
+| Utilization over the L (specification 10.2) | 51% base, about 55% final | 51.6% placed, 57.6% routed (run 33) | 62.3% routed | `make check-floorplan` |
+| Cells | 110,000 at most (final) | 43,087 synthesized, 50,409 placed | 44,903 synthesized, 53,524 placed | sign-off |
 | SLVT share of cells | at most 28% | 19.8% placed, 18.1% routed | 4.2% placed, 4.8% routed | `make check-floorplan` |
 | Outline, pins, macros, supply | the base's | 199.80 x 199.80 um L | the base's, compared shape by shape; sign-off's frozen check passes | `make final-floorplan-check`, sign-off |
 | Scan | full scan, 15 chains on clk, 1 on ring_clk | 16 chains of 637, 638 and 434, all flushed | 16 chains of 701, 702 and 434, all flushed | `make scan-shift` |
 | Reset | no control output unknown after reset | 26 of 26 | 26 of 26 | `make reset-sim` |
-| Clock skew over flip-flops (specification 10.5) | 60 ps | 49.9 ps SS, 46.7 ps FF | 48.9 ps SS, 47.6 ps FF | `make clock-report` |
-| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | 23.8 to 33.1 ps SS; **missed** at FF, ways 0, 2 and 3 0.3 to 4.0 ps late, the others 3.2 to 20.7 ps ahead | 12.2 to 31.1 ps SS, 2.7 to 17.9 ps FF | `make clock-report` |
-| Mean clock insertion at SS | at most 360 ps | 316.3 ps | 352.8 ps | `make clock-report` |
+| Clock skew over flip-flops (specification 10.5) | 60 ps | 49.6 ps SS, 45.4 ps FF | 48.9 ps SS, 47.6 ps FF | `make clock-report` |
+| SRAM clock lead on the flip-flops' mean | 0 to 40 ps | 9.6 to 31.0 ps SS, 4.6 to 21.6 ps FF | 12.2 to 31.1 ps SS, 2.7 to 17.9 ps FF | `make clock-report` |
+| Mean clock insertion at SS | at most 360 ps | 317.9 ps | 352.8 ps | `make clock-report` |
 | Line and branch coverage | 90% | 99.38%, 98.54% | 99.41%, 98.61% | sign-off |
 | Mutants caught | 85% over all, 70% in control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off |
 | Global route overflow | 0 | 0 | 0 | flow |
-| Detailed route | no violation | 0, 54 min on 12 threads, 23.8 GB (run 30) | 0, 1 h 11 min on 12 threads, 24.8 GB, and 0 after the ECO's route from global route, 1 h 9 min | flow |
+| Detailed route | no violation | 0, 2 h 4 min on 12 threads, 23.7 GB (run 33) | 0, 1 h 11 min on 12 threads, 24.8 GB, and 0 after the ECO's route from global route, 1 h 9 min | flow |
 | Routing, DRC, LVS | sign-off | pass | pass | sign-off |
-| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | worst rail 1.04% (7.31 mV) | worst rail 1.23% (8.60 mV) | sign-off |
+| IR drop over the nine M9 pin shapes of each rail, `test=workload` at TT | at most 3% | worst rail 1.04% (7.31 mV, run 33) | worst rail 1.23% (8.60 mV) | sign-off |
 | Power | n/a | 84.4 mW | 85.7 mW | sign-off |
-| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 7 of 7 (views of run 29) | pass, 7 of 7 (views of run 30) | sign-off |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, `--release` on run 30's build | **SIGNOFF PASS**, `--release` on run 30's build | sign-off |
+| Views, `[[rebuilt]]` | LEF and Liberty committed | pass, 7 of 7 (views of run 33) | pass, 7 of 7 (views of run 30) | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, `--release` of f69c9b5 on run 33's build | **SIGNOFF PASS**, `--release` on run 30's build | sign-off |
 | CI time (`make -j 8 -k test`) | 20 minutes | 8 min 11 s (28e0552, on its own), 9 min 59 s (7bcbb60, beside the clock tree and route stages of a flow run of 12 threads) | | CI script in a clean clone |
 
 ## Using the repository
