@@ -102,7 +102,10 @@ pad. ``drt::check_drc`` with a box of 9 by 4 um around the point found no
 marker in that block.
 
 The ECO's route again from global route had not ended when this record
-was committed: it was in its seventh iteration with 8 markers.
+was committed: at 21:07 it was in its eighth iteration (stubborn tiles),
+after 7 markers in the seventh, where the route stage had reached 0. So
+run 33 has no final block, and its final revision was neither signed off
+nor checked by the project's own checks.
 
 A check of the whole block with ``drt::check_drc`` at three threads was
 stopped by the kernel at 34.7 GB, beside the base's detailed route. In
