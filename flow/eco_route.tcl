@@ -9,7 +9,9 @@
 #
 # A plan of swaps alone goes onto the routed block, whose wires it keeps. A
 # plan with new cells goes onto the global-route database instead, which is
-# then routed from scratch as in the route stage. The detailed route of the
+# then routed from scratch as in the route stage, and the route check
+# (route_check.tcl) judges the written block. Either way the block is
+# written as 5_5_eco_route.odb. The detailed route of the
 # routed block with new cells in it stopped on a pin without an access point
 # (u_lookup.m_tag[5] SE, far from either new cell) in the final revision's
 # run 17.
@@ -73,7 +75,7 @@ if {!$new_cells} {
     if {$wired_after != $wired_before} {
         utl::error FLW 994 "ECO: $wired_before nets had wires before the swap, $wired_after after"
     }
-    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+    orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_route.odb]
     exit
 }
 
@@ -319,4 +321,4 @@ if {[llength $unwired]} {
     utl::error FLW 994 "ECO: [llength $unwired] nets without wires after the route, first [lindex $unwired 0]"
 }
 utl::info FLW 1005 "ECO: [llength $delays] delay cells, [llength $slews] slew buffers, [llength $clocks] SRAM clock buffers, the buffers of [llength $splits] split nets and [llength $leaves] split clock leaves placed, the block routed again, [wired_nets $block] nets with wires"
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+orfs_write_db [file join $::env(RESULTS_DIR) 5_5_eco_route.odb]

@@ -30,7 +30,9 @@ FINAL_FLOW_FLOORPLAN := $(FINAL_FLOW_RESULTS)/2_floorplan.odb
 FINAL_FLOW_PLACE     := $(FINAL_FLOW_RESULTS)/3_place.odb
 FINAL_FLOW_CTS       := $(FINAL_FLOW_RESULTS)/4_cts.odb
 FINAL_FLOW_GRT       := $(FINAL_FLOW_RESULTS)/5_1_grt.odb
+FINAL_FLOW_DRT       := $(FINAL_FLOW_RESULTS)/5_2_route.odb
 FINAL_FLOW_ROUTE     := $(FINAL_FLOW_RESULTS)/5_route.odb
+FINAL_FLOW_ECO_ROUTE := $(FINAL_FLOW_RESULTS)/5_5_eco_route.odb
 FINAL_FLOW_ECO       := $(FINAL_FLOW_RESULTS)/6_1_fill.odb
 FINAL_FLOW_FINAL     := $(FINAL_FLOW_RESULTS)/6_final.odb
 FINAL_FLOW_GDS       := $(FINAL_FLOW_RESULTS)/6_final.gds
@@ -93,11 +95,19 @@ $(FINAL_FLOW_GRT): $(call stamped,$(FINAL_FLOW_GRT),$(FINAL_FLOW_CTS) flow/globa
 		flow/global_route_report.tcl,$(FINAL_FLOW_VARIABLES))
 	$(ORFS_FINAL) do-5_1_grt
 
-# Detailed route on the base's thread count, then filler cells
-$(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES)
+# Detailed route on the base's thread count
+$(FINAL_FLOW_DRT): $(call stamped,$(FINAL_FLOW_DRT),$(FINAL_FLOW_GRT),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES)
 	mkdir -p $(FLOW_WORK)
 	flock $(ROUTE_LOCK) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) do-5_2_route
-	$(ORFS_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Filler cells, then the route check, as for the base (flow.mk)
+$(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_DRT) flow/route_check.tcl,$(FINAL_FLOW_VARIABLES) \
+		FINAL_ROUTE_CORES)
+	$(ORFS_FINAL) do-5_3_fillcell
+	flock $(ROUTE_LOCK) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+		RUN_LOG_NAME_STEM=5_3_route_check ROUTE_CHECK_IN=5_3_fillcell.odb ROUTE_CHECK_OUT=5_route.odb
+	$(ORFS_FINAL) do-5_route.sdc
+	test -f $@
 
 # The route takes its turn with the base's under the route lock (flow.mk)
 
@@ -114,13 +124,24 @@ $(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_GRT),$(FINA
 # before that route had read 289 ps (+13%; run 18: 312.1 ps after the
 # same route). 85% of 320 ps is 272 ps, below 289.
 FINAL_ECO_ARGS := $(ECO_CLOCK_ARGS) ECO_SLEW_SPLIT=0.85 ECO_SPLIT_FANOUT=16
-$(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_clock.tcl flow/eco_split.tcl \
-		flow/eco_route.tcl flow/stage_summary.tcl $(FLOW_SDC) $(FINAL_FLOW_CONFIG),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES \
-		FINAL_ECO_ARGS)
+$(FINAL_FLOW_ECO_ROUTE): $(call stamped,$(FINAL_FLOW_ECO_ROUTE),$(FINAL_FLOW_ROUTE) flow/eco.tcl flow/eco_clock.tcl \
+		flow/eco_split.tcl flow/eco_route.tcl flow/stage_summary.tcl $(FLOW_SDC) \
+		$(FINAL_FLOW_CONFIG),$(FINAL_FLOW_VARIABLES) FINAL_ROUTE_CORES FINAL_ECO_ARGS)
 	rm -f $@
 	$(ORFS_FINAL) $(FINAL_ECO_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call eco_lock,$(FINAL_FLOW_RESULTS)/5_4_eco_plan.tcl) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) \
 		run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -f $@
+
+# The route check of a block that the ECO routed again, as for the base
+$(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ECO_ROUTE) flow/route_check.tcl,$(FINAL_FLOW_VARIABLES) \
+		FINAL_ROUTE_CORES)
+	if grep -qv '^swap ' $(FINAL_FLOW_RESULTS)/5_4_eco_plan.tcl; then \
+		flock $(ROUTE_LOCK) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+			RUN_LOG_NAME_STEM=5_6_eco_route_check ROUTE_CHECK_IN=5_5_eco_route.odb ROUTE_CHECK_OUT=6_1_fill.odb; \
+	else \
+		cp $(FINAL_FLOW_ECO_ROUTE) $@; \
+	fi
 	test -f $@
 
 # The final SDC is the ECO's, as for the base. The final block is held to

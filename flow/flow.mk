@@ -40,7 +40,9 @@ FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACE_ODB     := $(FLOW_RESULTS)/3_place.odb
 CTS_ODB       := $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB       := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_DRT_ODB := $(FLOW_RESULTS)/5_2_route.odb
 ROUTE_ODB     := $(FLOW_RESULTS)/5_route.odb
+ECO_ROUTE_ODB := $(FLOW_RESULTS)/5_5_eco_route.odb
 ECO_ODB       := $(FLOW_RESULTS)/6_1_fill.odb
 FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
@@ -162,19 +164,29 @@ $(GRT_ODB): $(call stamped,$(GRT_ODB),$(CTS_ODB) flow/global_route.tcl flow/glob
 ROUTE_LOCK := $(FLOW_WORK)/route.lock
 eco_lock = $$(grep -qv '^swap ' $(1) && echo flock $(ROUTE_LOCK))
 
-# Detailed route, then filler cells
-$(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
+# Detailed route
+$(ROUTE_DRT_ODB): $(call stamped,$(ROUTE_DRT_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 	mkdir -p $(FLOW_WORK)
 	flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Filler cells, then the route check (route_check.tcl), which writes
+# 5_route.odb in place of the stock copy of 5_3_fillcell.odb. It holds the
+# route lock, since a repair routes again.
+$(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(ROUTE_DRT_ODB) flow/route_check.tcl,$(FLOW_VARIABLES))
+	$(ORFS) do-5_3_fillcell
+	flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+		RUN_LOG_NAME_STEM=5_3_route_check ROUTE_CHECK_IN=5_3_fillcell.odb ROUTE_CHECK_OUT=5_route.odb
+	$(ORFS) do-5_route.sdc
+	test -f $@
 
 # Post-route repair on the extracted block (eco.tcl): threshold swaps for
 # setup and slew, and a delay cell on each endpoint under the hold target.
 # eco_route.tcl applies that plan to a fresh copy of the routed block,
-# legalizes the delay cells alone and routes again, and writes 6_1_fill.odb
-# in place of the stock fill step, which the kit's lack of metal fill makes
-# a copy. The final report and GDS come from the repaired block. The
-# database is written last, so its presence means both scripts ended.
+# legalizes the new cells alone and routes again, and writes
+# 5_5_eco_route.odb. The route check then writes 6_1_fill.odb in place of
+# the stock fill step, which the kit's lack of metal fill makes a copy. The
+# final report and GDS come from the repaired block. Each database is
+# written last, so its presence means its scripts ended.
 #
 # The ECO first balances the clock again on the extracted block
 # (eco_clock.tcl): SLVT twins for buffers on the latest flip-flops' clock
@@ -193,13 +205,25 @@ $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 # revision's ECO adds a split of wide nets near their slew limit
 # (final.mk).
 ECO_CLOCK_ARGS := ECO_CLOCK_SKEW=50 ECO_SRAM_LEAD=20 ECO_CLOCK_SLEW=55 CORNERS="slow typical fast"
-$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.tcl flow/eco_split.tcl flow/eco_route.tcl \
-		flow/stage_summary.tcl \
+$(ECO_ROUTE_ODB): $(call stamped,$(ECO_ROUTE_ODB),$(ROUTE_ODB) flow/eco.tcl flow/eco_clock.tcl flow/eco_split.tcl \
+		flow/eco_route.tcl flow/stage_summary.tcl \
 		$(FLOW_SDC),$(FLOW_VARIABLES) ECO_CLOCK_ARGS)
 	rm -f $@
 	$(ORFS) $(ECO_CLOCK_ARGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call eco_lock,$(FLOW_RESULTS)/5_4_eco_plan.tcl) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_route
+	test -f $@
+
+# A block that the ECO routed again goes through the route check. A plan of
+# swaps alone keeps the checked wires of 5_route.odb, and its block is
+# copied.
+$(ECO_ODB): $(call stamped,$(ECO_ODB),$(ECO_ROUTE_ODB) flow/route_check.tcl,$(FLOW_VARIABLES))
+	if grep -qv '^swap ' $(FLOW_RESULTS)/5_4_eco_plan.tcl; then \
+		flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+			RUN_LOG_NAME_STEM=5_6_eco_route_check ROUTE_CHECK_IN=5_5_eco_route.odb ROUTE_CHECK_OUT=6_1_fill.odb; \
+	else \
+		cp $(ECO_ROUTE_ODB) $@; \
+	fi
 	test -f $@
 
 # The final SDC is the ECO's, whose port budgets count from the reference
