@@ -271,3 +271,43 @@ test-floorplan-check: $(PLACE_ODB)
 	@grep '^FAIL notch' $(FLOW_WORK)/tests/macro_in_notch.log || \
 		{ echo "check_floorplan failed, but not on the notch"; exit 1; }
 	@echo "check_floorplan rejected a macro in the notch"
+
+# ------------------------------------------------------------------------
+# Route check's own test
+# ------------------------------------------------------------------------
+
+# A copy of a routed block with one M4 wire added 12 nm from another net's
+# (tests/cases/route_check_damage.tcl) must fail the route check without
+# its repair, on markers of the two nets; with the repair it must pass, and
+# the repaired block must pass the check again. Outside CI: it needs a
+# routed block, and the three runs take about as long as three checks.
+ROUTE_CHECK_TEST_ODB  ?= $(ROUTE_ODB)
+ROUTE_CHECK_TEST_WORK := $(FLOW_WORK)/tests/route_check
+ROUTE_CHECK_ENV = RESULTS_DIR=$(abspath $(ROUTE_CHECK_TEST_WORK)) REPORTS_DIR=$(abspath $(ROUTE_CHECK_TEST_WORK)) \
+	DETAILED_ROUTE_ARGS="$(shell sed -n 's/^export DETAILED_ROUTE_ARGS *= *//p' $(FLOW_CONFIG))"
+ROUTE_CHECK_RUN = openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/route_check.tcl
+
+.PHONY: test-route-check
+
+test-route-check: $(ROUTE_CHECK_TEST_ODB)
+	rm -rf $(ROUTE_CHECK_TEST_WORK) && mkdir -p $(ROUTE_CHECK_TEST_WORK)
+	DAMAGE_IN=$(ROUTE_CHECK_TEST_ODB) DAMAGE_OUT=$(ROUTE_CHECK_TEST_WORK)/damaged.odb \
+		openroad -no_init -no_splash -exit tests/cases/route_check_damage.tcl \
+		> $(ROUTE_CHECK_TEST_WORK)/damage.log 2>&1
+	grep '^DAMAGE ' $(ROUTE_CHECK_TEST_WORK)/damage.log
+	@if $(ROUTE_CHECK_ENV) ROUTE_CHECK_IN=damaged.odb ROUTE_CHECK_OUT=unrepaired.odb ROUTE_CHECK_NO_REPAIR=1 \
+		$(ROUTE_CHECK_RUN) > $(ROUTE_CHECK_TEST_WORK)/unrepaired.log 2>&1; then \
+		echo "the route check passed the damaged block"; exit 1; \
+	fi
+	@victim=$$(sed -n 's/^DAMAGE victim \([^ ]*\) aggressor \([^ ]*\) .*/\1/p' $(ROUTE_CHECK_TEST_WORK)/damage.log); \
+	aggressor=$$(sed -n 's/^DAMAGE victim \([^ ]*\) aggressor \([^ ]*\) .*/\2/p' $(ROUTE_CHECK_TEST_WORK)/damage.log); \
+	grep -F "stands: " $(ROUTE_CHECK_TEST_WORK)/unrepaired_markers.rpt | grep -F "net:$$victim" | \
+		grep -F "net:$$aggressor" > /dev/null || \
+		{ echo "the route check failed, but not on a marker of $$victim and $$aggressor"; exit 1; }
+	@echo "the route check rejected the damaged block without its repair"
+	$(ROUTE_CHECK_ENV) ROUTE_CHECK_IN=damaged.odb ROUTE_CHECK_OUT=repaired.odb \
+		$(ROUTE_CHECK_RUN) > $(ROUTE_CHECK_TEST_WORK)/repaired.log 2>&1
+	$(ROUTE_CHECK_ENV) ROUTE_CHECK_IN=repaired.odb ROUTE_CHECK_OUT=rechecked.odb ROUTE_CHECK_NO_REPAIR=1 \
+		$(ROUTE_CHECK_RUN) > $(ROUTE_CHECK_TEST_WORK)/rechecked.log 2>&1
+	grep -E 'FLW-11(05|08|12)' $(ROUTE_CHECK_TEST_WORK)/repaired.log $(ROUTE_CHECK_TEST_WORK)/rechecked.log
+	@echo "the route check repaired the damaged block, and the repaired block passed it again"

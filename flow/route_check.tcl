@@ -31,7 +31,8 @@
 # _markers.rpt. ROUTE_CHECK_NO_REPAIR=1 stops at the first marker that
 # stands, for the check's own test (make test-route-check).
 
-foreach {name value} {ROUTE_CHECK_TILE 50 ROUTE_CHECK_ROUNDS 3 ROUTE_CHECK_HALO 5 ROUTE_CHECK_NO_REPAIR 0} {
+foreach {name value} {ROUTE_CHECK_TILE 50 ROUTE_CHECK_ROUNDS 3 ROUTE_CHECK_HALO 5 ROUTE_CHECK_ITERATIONS 8
+        ROUTE_CHECK_NO_REPAIR 0} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
 }
 foreach name {ROUTE_CHECK_IN ROUTE_CHECK_OUT RESULTS_DIR REPORTS_DIR} {
@@ -250,8 +251,18 @@ proc route_again {names} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 
-    detailed_route -no_pin_access {*}$::env(DETAILED_ROUTE_ARGS) \
-        -output_drc [file join $::env(REPORTS_DIR) route_check_drc.rpt]
+    # The router's own count stays above zero here: it reports held M1
+    # shapes against the cells they join, which it cannot move. So it runs
+    # ROUTE_CHECK_ITERATIONS iterations with the route stage's other
+    # settings, and the checker above judges the result.
+    set arguments {}
+    foreach {key value} $::env(DETAILED_ROUTE_ARGS) {
+        if {$key eq "-droute_end_iter"} { set value $::env(ROUTE_CHECK_ITERATIONS) }
+        if {$key eq "-drc_report_iter_step"} continue
+        lappend arguments $key $value
+    }
+    detailed_route -no_pin_access {*}$arguments \
+        -output_drc [file join $::env(REPORTS_DIR) [file rootname $::env(ROUTE_CHECK_OUT)]_route_again_drc.rpt]
 
     foreach entry $held {
         lassign $entry net guides
@@ -297,15 +308,16 @@ proc save_guides {net} {
     set guides {}
     foreach guide [$net getGuides] {
         set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested]]
     }
     return $guides
 }
 
 proc restore_guides {net guides} {
     foreach guide $guides {
-        lassign $guide layer x1 y1 x2 y2 congested
-        odb::dbGuide_create $net $layer $layer [odb::Rect $x1 $y1 $x2 $y2] $congested
+        lassign $guide layer via_layer x1 y1 x2 y2 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
     }
 }
 
