@@ -104,7 +104,7 @@ $(FINAL_FLOW_DRT): $(call stamped,$(FINAL_FLOW_DRT),$(FINAL_FLOW_GRT),$(FINAL_FL
 $(FINAL_FLOW_ROUTE): $(call stamped,$(FINAL_FLOW_ROUTE),$(FINAL_FLOW_DRT) flow/route_check.tcl,$(FINAL_FLOW_VARIABLES) \
 		FINAL_ROUTE_CORES)
 	$(ORFS_FINAL) do-5_3_fillcell
-	flock $(ROUTE_LOCK) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+	$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
 		RUN_LOG_NAME_STEM=5_3_route_check ROUTE_CHECK_IN=5_3_fillcell.odb ROUTE_CHECK_OUT=5_route.odb
 	$(ORFS_FINAL) do-5_route.sdc
 	test -f $@
@@ -137,7 +137,7 @@ $(FINAL_FLOW_ECO_ROUTE): $(call stamped,$(FINAL_FLOW_ECO_ROUTE),$(FINAL_FLOW_ROU
 $(FINAL_FLOW_ECO): $(call stamped,$(FINAL_FLOW_ECO),$(FINAL_FLOW_ECO_ROUTE) flow/route_check.tcl,$(FINAL_FLOW_VARIABLES) \
 		FINAL_ROUTE_CORES)
 	if grep -qv '^swap ' $(FINAL_FLOW_RESULTS)/5_4_eco_plan.tcl; then \
-		flock $(ROUTE_LOCK) $(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+		$(ORFS_FINAL) NUM_CORES=$(FINAL_ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
 			RUN_LOG_NAME_STEM=5_6_eco_route_check ROUTE_CHECK_IN=5_5_eco_route.odb ROUTE_CHECK_OUT=6_1_fill.odb; \
 	else \
 		cp $(FINAL_FLOW_ECO_ROUTE) $@; \

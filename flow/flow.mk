@@ -170,11 +170,11 @@ $(ROUTE_DRT_ODB): $(call stamped,$(ROUTE_DRT_ODB),$(GRT_ODB),$(FLOW_VARIABLES))
 	flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 
 # Filler cells, then the route check (route_check.tcl), which writes
-# 5_route.odb in place of the stock copy of 5_3_fillcell.odb. It holds the
-# route lock, since a repair routes again.
+# 5_route.odb in place of the stock copy of 5_3_fillcell.odb. It runs
+# outside the route lock: its route again holds only the nets at a marker.
 $(ROUTE_ODB): $(call stamped,$(ROUTE_ODB),$(ROUTE_DRT_ODB) flow/route_check.tcl,$(FLOW_VARIABLES))
 	$(ORFS) do-5_3_fillcell
-	flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
 		RUN_LOG_NAME_STEM=5_3_route_check ROUTE_CHECK_IN=5_3_fillcell.odb ROUTE_CHECK_OUT=5_route.odb
 	$(ORFS) do-5_route.sdc
 	test -f $@
@@ -219,7 +219,7 @@ $(ECO_ROUTE_ODB): $(call stamped,$(ECO_ROUTE_ODB),$(ROUTE_ODB) flow/eco.tcl flow
 # copied.
 $(ECO_ODB): $(call stamped,$(ECO_ODB),$(ECO_ROUTE_ODB) flow/route_check.tcl,$(FLOW_VARIABLES))
 	if grep -qv '^swap ' $(FLOW_RESULTS)/5_4_eco_plan.tcl; then \
-		flock $(ROUTE_LOCK) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/route_check.tcl \
 			RUN_LOG_NAME_STEM=5_6_eco_route_check ROUTE_CHECK_IN=5_5_eco_route.odb ROUTE_CHECK_OUT=6_1_fill.odb; \
 	else \
 		cp $(ECO_ROUTE_ODB) $@; \
