@@ -795,7 +795,8 @@ implant, so a plan of swaps alone goes onto the routed block and keeps
 every wire. In run 17 the router stopped on a pin without an access point
 when a few new nets were routed into the routed block, so a plan with a
 new cell is applied to the global-route database and the whole block is
-then routed again from scratch with the route stage's settings. On run 26's
+then routed again from scratch with the route stage's settings, and judged
+by the route check of section 11.8. On run 26's
 final block a route of the new cells on the routed block with its guides
 kept ended clean in 35 minutes, but that block was not signed off and the
 flow does not use it.
@@ -917,6 +918,37 @@ ring, all           33     2, 1       144.4    5,778.7  5,634.2 ``_20232_``
 
 Arrival, budget and slack are in ps, and each row gives the worst load of
 its nets. In the base block the gated outputs have the least slack.
+
+11.8 Route check
+----------------
+
+The router counts its markers in the regions that its last iterations
+route, and writes the block afterwards, so a wire that breaks a rule
+outside those regions can stay unreported. The final block of commit
+ff174ce shows it: after the ECO's route from global route the router's
+report was empty, and sign-off found one M4 spacing and end-of-line
+keep-out marker between VDD and ``_09493_`` at (29.601, 197.355) um. Every
+detailed route that the flow accepts is therefore judged on the written
+database in a session of its own (``flow/route_check.tcl``): the route
+stage's block after its filler cells, and a block that the ECO routed
+again.
+
+The router's checker (``drt::check_drc``) runs over the die in tiles of
+50 um that overlap by 1 um. It reports false markers where its own tiles
+end, so a marker stands only if a check of a box 2 um round it reports it
+again, with the same rule and layer. The signal nets at a standing marker
+are routed again from their guides for 8 iterations, with every other
+wire held: within 5 um of their guides as fixed special shapes, elsewhere
+detached, and both attached again unchanged afterwards. The checker then
+judges the routed nets' region and each earlier marker, for at most three
+rounds. A standing marker without a signal net, or one that stands after
+the third round, stops the flow. Sign-off's routing and DRC checks remain
+the judges of the block.
+
+``make test-route-check`` adds an M4 wire 12 nm from another net's M4
+wire to a copy of a routed block (``tests/cases/route_check_damage.tcl``),
+and requires the check to fail on that pair without its repair, to pass
+with it, and to pass again on the repaired block.
 
 12. Verification
 ================
