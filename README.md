@@ -183,11 +183,12 @@ brought beside a fresh checkout is used as it stands.
 |---|---|
 | `make test` | The test command: lock, the reference model's cases, sign-off's design, bench, coverage and mutant checks, the testbench's random-start and multiple-hit runs, the fault cases, the final revision's double_hit and array_parity runs, and the flow through placement with its floorplan, reset and scan checks and `signoff run --early`. CI runs it as `make -j 8 -k test`, which took 10 min 28 s for commit 41b4504 and 14 min 7 s for commit 28d9915 (beside a detailed route), against 26 min 10 s for a serial `make -k test` of bf7545f |
 | `make model` | The three Murphi models, the base's two and the final revision's pipeline (outside CI, about six minutes) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages, each saving its database. `make route` is the detailed route (`5_2_route.odb`), filler cells and the route check (`flow/route_check.tcl`, specification 11.8), which writes `5_route.odb` |
+| `make test-route-check` | The route check's own test on a routed block (`ROUTE_CHECK_TEST_ODB`, default the base's `5_route.odb`): a copy with one M4 wire added 12 nm from another net's must fail the check without its repair and pass with it, and the repaired copy must pass again; outside CI |
 | `make stamps` | Records the present inputs for every output of a `build/` folder made before the stamps, and runs nothing |
-| `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean at SS or FF, the SLVT twin for the driver of one less than 5 ps ahead at either corner, each kept only if it brings the worse corner nearer 20 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 55 ps at TT (sign-off's clock-pin slew corner, limit 60 ps), and where that driver is SLVT already a copy of it at the far loads' centroid, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. The splits are timed on placement estimates of the new nets' wires. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch. The final report, hold reports and GDS come from its database |
+| `make eco` | The post-route ECO on the extracted block: in both revisions the clock balanced again (SLVT twins for clock buffers until clk spreads over at most 50 ps at SS, a buffer for an SRAM clock pin more than 35 ps ahead of the flip-flops' mean at SS or FF, the SLVT twin for the driver of one less than 5 ps ahead at either corner, each kept only if it brings the worse corner nearer 20 ps ahead), threshold swaps for setup and slew (never on flip-flops, latches or clock gates), the SLVT twin for the driver of a clock pin over 55 ps at TT (sign-off's clock-pin slew corner, limit 60 ps), and where that driver is SLVT already a copy of it at the far loads' centroid, a delay cell on any endpoint under 1 ps of hold, a BUFx12f beside the driver of a net still over its slew limit, and in the final revision a split of every net of 16 loads or more over 85% of the slew limit. The splits are timed on placement estimates of the new nets' wires. A plan of swaps goes onto the routed block; a plan with new cells goes onto the global-route database, which is routed again from scratch and then judged by the route check. The final report, hold reports and GDS come from its database |
 | `make check-floorplan` | Utilization over the L, the notch, pin sides and order, macros, chains, routing layers and Vt mix |
-| `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. Every detailed route of either revision, and an ECO route whose plan has new cells, runs under one lock (`build/flow/route.lock`), so that two routes of about 23 GB never run together; the views' timing sessions run three at a time. Each run's figures go to `runs/signoff.csv` under its configuration's name |
+| `make signoff` | Both revisions from RTL to sign-off: `make signoff-base` and `make signoff-final` side by side with `-k`, on two jobs unless `-j` is given. Every detailed route of either revision, and an ECO route whose plan has new cells, runs under one lock (`build/flow/route.lock`), so that two routes of about 23 GB never run together, and the route checks run outside it; the views' timing sessions run three at a time. Each run's figures go to `runs/signoff.csv` under its configuration's name |
 | `make signoff-base` | The base revision's flow to GDS, its hand-off views, the sign-off run of `signoff/slider_ioat.toml` into `build/signoff/full`, then the project's own checks. Every step runs even when one before it fails, and the target then fails |
 | `make signoff-final` | The same for the final revision, which also needs the base's routed block: its flow to GDS, `make views VIEWS_REVISION=final`, the run of `signoff/slider_ioat_final.toml` into `build/signoff/final_full`, and its own checks (floorplan against the base, reset on its synthesized netlist, scan and clock tree on its final database) |
 | `make reset-random`, `make multi-hit` | The testbench's random-start reset runs (eight seeds) and its multiple-hit run, both in `make test` |
