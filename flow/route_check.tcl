@@ -114,19 +114,40 @@ proc marker_text {marker} {
     return "$type on $layer at ([um $x1], [um $y1]) - ([um $x2], [um $y2]) um: $sources"
 }
 
-# A marker stands if the checker reports it again in a box of 2 um round it
-proc confirmed {marker} {
+# A marker stands if the checker reports it again in a box of 2 um round
+# it. One such box also judges every other marker within 0.5 um of the
+# first, which stays 1.5 um inside the box: markers come in groups at one
+# place, one for each rule.
+proc confirm_markers {markers} {
     global dbu
-    lassign $marker type layer box
-    lassign $box x1 y1 x2 y2
     set margin [expr {2 * $dbu}]
-    foreach again [check_box [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
-        lassign $again again_type again_layer again_box
-        if {$again_type eq $type && $again_layer eq $layer && [boxes_touch $again_box $box 5]} {
-            return 1
+    set near [expr {$dbu / 2}]
+    set verdict [dict create]
+    foreach marker $markers {
+        set key [lrange $marker 0 2]
+        if {[dict exists $verdict $key]} continue
+        lassign [lindex $marker 2] x1 y1 x2 y2
+        set again [check_box [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+        set inner [list [expr {$x1 - $near}] [expr {$y1 - $near}] [expr {$x2 + $near}] [expr {$y2 + $near}]]
+        foreach other $markers {
+            set other_key [lrange $other 0 2]
+            if {[dict exists $verdict $other_key]} continue
+            lassign [lindex $other 2] ox1 oy1 ox2 oy2
+            lassign $inner ix1 iy1 ix2 iy2
+            if {$ox1 < $ix1 || $oy1 < $iy1 || $ox2 > $ix2 || $oy2 > $iy2} continue
+            set stands 0
+            foreach found $again {
+                lassign $found found_type found_layer found_box
+                if {$found_type eq [lindex $other 0] && $found_layer eq [lindex $other 1] && \
+                    [boxes_touch $found_box [lindex $other 2] 5]} {
+                    set stands 1
+                    break
+                }
+            }
+            dict set verdict $other_key $stands
         }
     }
-    return 0
+    return $verdict
 }
 
 # Every marker in the given boxes that stands, without repeats
@@ -134,22 +155,25 @@ proc standing_markers {boxes label} {
     global report_lines
     set found {}
     set seen [dict create]
-    set checked 0
+    set reported {}
     foreach box $boxes {
         foreach marker [check_box {*}$box] {
             set key [lrange $marker 0 2]
             if {[dict exists $seen $key]} continue
             dict set seen $key 1
-            incr checked
-            if {[confirmed $marker]} {
-                lappend found $marker
-                lappend report_lines "$label: stands: [marker_text $marker]"
-            } else {
-                lappend report_lines "$label: not reported again in a box of 2 um round it: [marker_text $marker]"
-            }
+            lappend reported $marker
         }
     }
-    utl::info FLW 1105 "Route check ($label): [llength $boxes] boxes, $checked markers reported, [llength $found] stand"
+    set verdict [confirm_markers $reported]
+    foreach marker $reported {
+        if {[dict get $verdict [lrange $marker 0 2]]} {
+            lappend found $marker
+            lappend report_lines "$label: stands: [marker_text $marker]"
+        } else {
+            lappend report_lines "$label: not reported again in a box of 2 um round it: [marker_text $marker]"
+        }
+    }
+    utl::info FLW 1105 "Route check ($label): [llength $boxes] boxes, [llength $reported] markers reported, [llength $found] stand"
     return $found
 }
 
