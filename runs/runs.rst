@@ -198,6 +198,10 @@ Run 33 is the first layout with the flow of ff174ce, whose tree stage and
 ECO judge the SRAM clock pins at SS and FF; its base block is that of the
 committed base views. Only its final row is listed.
 F14 is its final revision (``run33_layout.rst``, section 3).
+Run 34 is the first run with the route check (specification section
+11.8), from a clean clone on a new machine; it took the final revision
+through its detailed route and route check and no further, so it has no
+row (``run34_route_check.rst``).
 
 ``clock_tree_history.rst`` follows the clock tree, the post-route ECO and
 the timing margins through these runs.

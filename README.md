@@ -32,45 +32,54 @@ pins red. The north-east quarter belongs to the interrupt router. The
 routed base revision of flow run 33, the block of the committed base
 views, is drawn the same way in `doc/layout.png` (commit f69c9b5).
 
-## Present layout: flow run 33
+## Present layout: flow runs 33 and 34
 
-Flow run 33 laid out both revisions with the flow at the head of main,
-whose flow files are those of commit ff174ce: the tree stage clocks again
-every SRAM clock pin outside the window of 0 to 40 ps ahead of the
-flip-flops' mean at SS or FF, and the post-route ECO acts on one outside
-5 to 35 ps ahead at either corner (specification section 10.5). Its
-stages to global route come from `make signoff THREADS=12` of ff174ce in
-a clean clone; the base's detailed route and every later stage ran from
-that build, as `runs/run33_layout.rst` gives.
+Flow run 33 laid out both revisions with the flow of commit ff174ce: the
+tree stage clocks again every SRAM clock pin outside the window of 0 to
+40 ps ahead of the flip-flops' mean at SS or FF, and the post-route ECO
+acts on one outside 5 to 35 ps ahead at either corner (specification
+section 10.5). Its stages to global route come from
+`make signoff THREADS=12` of ff174ce in a clean clone; the base's detailed
+route and every later stage ran from that build, as
+`runs/run33_layout.rst` gives. The flow at the head of main is that flow
+with the route check of specification section 11.8 after each detailed
+route that it accepts (`flow/route_check.tcl`); flow run 34
+(`runs/run34_route_check.rst`) is its first run, and has not laid out
+either revision to the end.
 
 **Base revision.** Run 33's base block is the block of the committed base
 views (commit f69c9b5). `make signoff-base` in the run passed every
 sign-off group but `rebuilt`, which found release 1.3's views committed,
 and every own check passed, the clock report at SS and FF included.
 `signoff run --release` of f69c9b5 on run 33's build read
-**SIGNOFF PASS** (30 groups). The SRAM clock lead that stood in `signoff/pending`
-as `sram_clock_lead` is met: all ten SRAM clock pins lie 9.6 to 31.0 ps
-ahead of the flip-flops' mean at SS and 4.6 to 21.6 ps at FF.
+**SIGNOFF PASS** (30 groups), with 0 router markers and 0 DRC
+violations. The SRAM clock lead that stood in `signoff/pending` as
+`sram_clock_lead` is met: all ten SRAM clock pins lie 9.6 to 31.0 ps
+ahead of the flip-flops' mean at SS and 4.6 to 21.6 ps at FF. The block
+has not been through the route check.
 
-**Final revision.** The flow at the head of main gives a final block
-that fails sign-off on one M4 spacing fault. A clean `make signoff` of
-ff174ce, whose flow files the head of main keeps, failed on two machines
-on the final block alone: sign-off's routing check found one marker
-between VDD and net `_09493_` at (29.601, 197.355) um
-(`rules/Lef58EolKeepOut/M4` and `rules/Metal_Spacing/M4`), and its DRC
-two `M4.S.1` markers (minimum vertical M4 spacing, 24 nm) at (29.60,
-197.35) and (29.60, 197.36) um, where stock blocks have none. The three
-items stand in `signoff/pending` as misses. The wire comes from the
-ECO's detailed route of the whole block from global route
-(`flow/eco_route.tcl`), which the final's plan of 200 threshold swaps, 2
-SRAM clock buffers and 2 split nets calls for; the router's own report
-after that route was empty, or the stage would have stopped. In run 33's
-route-stage block the same net passes the VDD via stack at that point
-(an M2 to M5 stack under the M5 strap at x = 29.59 to 29.71 um, beside
-the core's top row) 43 nm below its M4 pad, and the router's checker in
-a box around the point finds no marker there. Run 33's route again of the final block with the same plan, which would repeat that block, had not ended when this commit was made. No mend of the
-flow is laid out: each detailed route of the final block takes about
-2 h 50 min on this machine, and no second one fitted after run 33's.
+**Final revision.** The final block of the flow of ff174ce fails
+sign-off on one M4 spacing fault. A clean `make signoff` of ff174ce
+failed on two machines on the final block alone: sign-off's routing
+check found one marker between VDD and net `_09493_` at (29.601,
+197.355) um (`rules/Lef58EolKeepOut/M4` and `rules/Metal_Spacing/M4`),
+and its DRC two `M4.S.1` markers (minimum vertical M4 spacing, 24 nm) at
+(29.60, 197.35) and (29.60, 197.36) um, where stock blocks have none.
+The wire comes from the ECO's detailed route of the whole block from
+global route (`flow/eco_route.tcl`), which the final's plan of 200
+threshold swaps, 2 SRAM clock buffers and 2 split nets calls for. The
+router's own report after that route was empty, and the flow accepted the
+route on that report alone. How the router came to leave the wire is not
+located. The flow at the head of main no longer accepts a route on the
+router's report: the route check runs the router's checker on the written
+block and routes again the nets at any marker that stands. In flow run 34
+the check passed the final's route-stage block (970 markers reported,
+none of them reported again in a box of 2 um round it; 27 min), and the final
+revision's ECO and its route again, which would show the check on this
+fault, did not run. So the mended flow has not laid out the final
+revision, and no final block of the head of main exists.
+The three items stay in `signoff/pending` as misses until a final block
+of the mended flow passes sign-off.
 
 The last finished layout of the final revision that is signed off is
 release 1.3's (commit fd3b45c, flow run 31, which rebuilt run 30's final
@@ -93,9 +102,19 @@ block byte for byte); its views stay committed.
 
 Still open:
 
-- The final block of the flow at the head of main: the M4 spacing fault
-  above, listed in `signoff/pending`. Its cause inside the router is not
-  found, and the flow has no mend for it.
+- The final block: the M4 spacing fault above stays in `signoff/pending`
+  until a final block of the flow at the head of main passes sign-off.
+  The route check that mends the flow has not yet judged an ECO's route
+  again, and how the router came to leave the wire is not located.
+- The route check is slow on this block: drt::check_drc reports many
+  false markers where its own tiles end, and each place with one costs a
+  check of its own (27 min for the final's route stage in run 34).
+  `make test-route-check` has run on a small trial block only
+  (`runs/run34_route_check.rst`, section 1), not on a block of this
+  design.
+- Neither revision has been laid out to the end with the flow at the head
+  of main; the base's committed block (run 33) has not been through the
+  route check.
 - The base block's hold at FF of +3.9 ps, under the 4 to 6 ps that hold
   inside a block lost in flat timing at a top in the sign-off tool's
   notes on closing. The ECO's hold target is 1 ps.
@@ -109,7 +128,7 @@ Still open:
   drivers (up to 9.3 ps optimistic on release 1.2's final block,
   `runs/run24_models.rst`), as before.
 
-The records are `runs/run33_layout.rst`, `runs/run31_release.rst`,
+The records are `runs/run34_route_check.rst`, `runs/run33_layout.rst`, `runs/run31_release.rst`,
 `runs/clock_tree_history.rst`, the rows of `runs/runs.rst` and
 `runs/signoff.csv`.
 
